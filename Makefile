@@ -1,0 +1,38 @@
+# Texture block decoder: model, bench, flow and sign-off targets.
+
+SHELL := /bin/bash
+PYTHON ?= python3
+VENV ?= build/venv
+SIGNOFF_OUT ?= build/signoff-ci
+
+.PHONY: all venv model-test vectors ucode bench mutants signoff-function ci clean
+
+all: bench
+
+# PYTHON ENVIRONMENT
+venv: $(VENV)/.done
+
+$(VENV)/.done: model/requirements.txt
+	$(PYTHON) -m venv $(VENV)
+	$(VENV)/bin/pip install --quiet -r model/requirements.txt
+	touch $@
+
+# MODEL AND VECTORS
+model-test: venv
+	$(VENV)/bin/python -m pytest model/tests -q
+
+ucode: venv
+	$(VENV)/bin/python model/txd_model/microcode.py
+
+vectors: venv ucode
+	$(VENV)/bin/python tests/gen_vectors.py
+
+# FUNCTION
+bench:
+	signoff run signoff/txd.toml --only lock,design,bench --out build/signoff-bench
+
+mutants:
+	signoff run signoff/txd.toml --only lock,design,bench,mutants --out build/signoff-mutants
+
+clean:
+	rm -rf build/signoff-* build/venv

@@ -1,0 +1,46 @@
+{
+  "top": "txd",
+  "files": [
+    "rtl/txd_pkg.sv",
+    "rtl/txd_decode_pkg.sv",
+    "rtl/txd_clock_gate.sv",
+    "rtl/txd_reset_sync.sv",
+    "rtl/txd_sync.sv",
+    "rtl/txd_sram_ucode.sv",
+    "rtl/txd_sram_tags.sv",
+    "rtl/txd_sram_bank.sv",
+    "rtl/txd_ring.sv",
+    "rtl/txd_req.sv",
+    "rtl/txd_seq.sv",
+    "rtl/txd_extract.sv",
+    "rtl/txd_part.sv",
+    "rtl/txd_unquant.sv",
+    "rtl/txd_lane.sv",
+    "rtl/txd_fill.sv",
+    "rtl/txd_bank.sv",
+    "rtl/txd.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 0.909, "target_ns": 0.909},
+    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "txd_tb",
+    "files": ["tb/txd_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/txd_model/decode.py",
+  "macros": ["fakeram7_128x64", "fakeram7_64x28", "fakeram_256x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func/txd.sdc"]},
+  "goal": null,
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,301 @@
+Texture block decoder (txd)
+===========================
+
+The texture block decoder takes 128-bit compressed blocks from the texture
+L1, decodes each into a 4x4 tile of 64-bit texels, keeps 64 tiles in four
+texel banks, and returns one 2x2 quad of texels per clock to the filter unit.
+It decodes BC1 to BC7 (BC6H as unsigned and signed half float), ETC2 and EAC,
+and ASTC LDR with 2D footprints up to 12x12, one 4x4 tile of the footprint per
+request. The block is hardened once as a flat ASAP7 macro and placed eight
+times in the GPU, once in each texture unit.
+
+The ports, format codes, texel packing, ring packets and registers are
+specified in "Interface of txd". The exact decode arithmetic of each format is
+given in the decode rules for BCn, ETC2 and EAC and for ASTC, and the
+microcode word in the microcode description. This document covers the
+structure, the pipeline, the cache and its ordering rules, and the derived
+throughput and latency.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Target
+   * - core clock
+     - 909 ps (1.1 GHz), set by the 4.4 Gtexel/s fill target at four texels a clock
+   * - ring clock
+     - 10 ns (100 MHz), asynchronous to the core clock
+   * - corners
+     - setup at SS (0.63 V, 100 C) with 5% OCV, hold at SS and FF
+   * - clock uncertainty
+     - setup 27 ps, hold 8 ps
+   * - port budgets
+     - quad port 590 ps in and out, L1 ports 410 ps, ring 4 ns
+   * - threshold voltage
+     - LVT first (flip-flops and clock), SLVT at most 32% of cells
+   * - floorplan
+     - 54% utilization, width to height 1.2 to 1, outline fixed at RTL freeze
+   * - static IR drop
+     - at most 3% per rail
+   * - decode latency
+     - block accepted to last texels written: 16 cycles for every format
+   * - hit latency
+     - quad request to texels out: at most 6 cycles (5 by design)
+   * - throughput
+     - one tile per 4 cycles on new tiles asked for by four quads each; one quad per cycle on hits
+   * - size
+     - about 50,000 cells and about 9,000 flip-flops, plus six SRAMs
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Kind
+     - Value
+     - Use
+   * - ``clk``
+     - clock
+     - 909 ps
+     - every unit but the ring node
+   * - ``ring_clk``
+     - clock
+     - 10 ns
+     - ring node, asynchronous to ``clk``
+   * - ``rst_n``
+     - reset
+     - active low
+     - core domain
+   * - ``ring_rst_n``
+     - reset
+     - active low
+     - ring domain
+   * - ``func``
+     - mode
+     -
+     - both clocks at their own periods, ``scan_en`` and ``scan_mode`` low
+   * - ``shift``
+     - mode
+     -
+     - both clocks at 10 ns, ``scan_en`` and ``scan_mode`` high
+
+Each reset enters its domain through a two-stage synchronizer that asserts
+asynchronously and releases on the domain's clock. These two flip-flops are
+the only ones with an asynchronous reset and the only ones outside the scan
+chains. Every other flip-flop is a scan flip-flop with a synchronous reset
+from the synchronizer, because no ASAP7 scan flip-flop has an asynchronous
+reset. The ready outputs of a domain are ANDed with its synchronizer output,
+so no port accepts a transfer from the cycle in which its reset pin falls. In
+``scan_mode`` the synchronizer outputs are replaced by the reset pins.
+
+Clock gates are ICG cells behind the ``txd_clock_gate`` wrapper, with
+``scan_en`` on the test pin. They gate the block register, the extractor, the
+lanes, the fill buffers and the output registers.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Unit
+     - Stages
+   * - ``txd_req``
+     - quad request port, tag pipeline, miss keys, 8-entry miss queue, L1 ports, response queue, fill buffers, output registers
+     - hit path
+   * - ``txd_ring``
+     - ring node, control and status registers, microcode FIFO crossing
+     - ``ring_clk``
+   * - ``txd_seq``
+     - half select, format and mode decode, seed hash, microcode sequencer
+     - d00 to d02
+   * - ``txd_extract``
+     - programmable bit-field extractor
+     - d03 to d06
+   * - ``txd_part``
+     - integer-sequence decode, index planes, BC6H delta transform, BC7 p-bits, partition per texel
+     - d07, d08
+   * - ``txd_unquant``
+     - endpoint unquantization and colour endpoint modes, ETC2 and EAC palettes
+     - d08, d09
+   * - ``txd_lane``
+     - weight unquantization and infill, interpolation, ``LANES`` instances of four channels
+     - d10 to d15
+   * - ``txd_fill``
+     - output conversion and fill write registers
+     - d13 to d16
+   * - ``txd_bank``
+     - bank port arbitration, read path and quad swizzle
+     - fill and hit paths
+
+The sizing parameter is ``LANES``, 4 by design. The RTL also accepts 2 and 8.
+With 2 lanes a tile takes eight lane cycles, its last quad is written in
+cycle 20 and the tile rate halves, which misses the latency and the
+throughput targets. With 8 lanes the banks still accept one quad a cycle, so
+the tile rate stays at one per four cycles for about 12,000 more cells.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Words x bits
+     - Use
+   * - ``u_ucode``
+     - ``fakeram7_128x64``
+     - 128 x 64
+     - format microcode, written from the ring
+   * - ``u_tags``
+     - ``fakeram7_64x28``
+     - 64 x 28
+     - one tag a set
+   * - ``u_bank0`` to ``u_bank3``
+     - ``fakeram_256x64``
+     - 256 x 64 each
+     - decoded texels
+
+Every macro sits behind a wrapper (``txd_sram_ucode``, ``txd_sram_tags``,
+``txd_sram_bank``). The SRAM Liberty files are typical only and carry no
+power, so every timing and power figure that rests on them is an estimate.
+
+A bank word holds one texel. Texel (x, y) of the tile in slot s lies in bank
+2*(y mod 2) + (x mod 2) at word 4s + 2*(y div 2) + (x div 2), so every 2x2
+quad, aligned or not, reads exactly one word from each bank.
+
+Decode pipeline
+---------------
+
+A block is accepted at most once every four cycles, and after acceptance it
+never stalls. Cycle 0 is the cycle of the L1 block transfer. Registers are
+named by the stage of their function (``d03_`` for extraction, although one
+such register serves four cycles of a block), and the stage balance report
+groups paths by these names.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - d00
+     - accept block, format and id; half select for the 8-byte formats; format predecode; slot and tile from the miss queue entry of the id
+   * - d01
+     - mode decode (BC6H and BC7 modes, ETC2 mode, ASTC block mode, partition count, dual plane); ASTC partition seed hash from block bits 22 to 11; microcode address
+   * - d02
+     - microcode read and micro-word decode into extractor selects
+   * - d03 to d06
+     - bit-field extraction, one micro-word a cycle
+   * - d07
+     - integer-sequence decode of ASTC colours and weights, ETC2 index planes, anchor indices, BC6H sign extension and delta transform, BC7 p-bit insertion
+   * - d08
+     - partition of each tile texel (ASTC from the seed hash, BC6H and BC7 from the tables); BC6H and BC7 unquantization; ASTC colour unquantization
+   * - d09
+     - ASTC colour endpoint modes, ETC2 and EAC base colours and palettes, BC1 to BC5 endpoints
+   * - 10+q
+     - quad q (0 to 3): weight unquantization and infill
+   * - 11+q
+     - quad q: lane multiply
+   * - 12+q
+     - quad q: sum, round and output conversion into the fill write registers
+   * - 13+q
+     - quad q: bank write
+
+Quad q is the aligned quad with origin (2*(q mod 2), 2*(q div 2)), and it is
+written to word 4s + q of every bank. The last write of a block is in cycle
+16 for every format, which the RTL asserts.
+
+Hit path and ordering
+---------------------
+
+A quad request is accepted in cycle 0, reads its tag in cycle 1, compares
+and forms the four bank addresses in cycle 2, reads the banks in cycle 3 and
+swizzles the four texels into quad order in cycle 4, so that they are on
+``flt_rsp_data`` in cycle 5. Responses return in request order through the
+response queue, and an output skid buffer covers the reads in flight when
+``flt_rsp_ready`` falls.
+
+The tag cache is direct mapped with 64 sets, and the set is the slot. The key
+of a request is {block, tile, format}, 34 bits, where tile bits that the
+format does not use are zero. The set index is a hash of the low block bits
+and the tile, and the tag holds the other 28 bits, from which the key can be
+rebuilt. Valid and fill-pending bits are flip-flops, so a reset clears them in
+one cycle.
+
+The miss queue keeps the key and set of each outstanding miss in flip-flops
+at the tag stage. Every request is compared with these keys and with the
+allocation of the same cycle, ahead of the tag SRAM. A match means that the
+tile is already being fetched, so the request waits without a second miss. A
+different key on a busy set stalls the request port. The tag write of an
+allocation takes a free tag-port cycle, and until then the miss entry answers
+for the set. An entry retires when its block is accepted, after its tag
+write.
+
+Fill writes take the bank port first. Two fill buffers in flip-flops capture
+each tile as it is written, and every request waiting on that tile is served
+from a fill buffer after the tile's last write, with no bank read. Only if
+the buffer has been reused does such a request fall back to a bank read. So
+every fill write that a hit meets comes while an older request is still
+waiting, and a hit with no older request waiting and ``flt_rsp_ready`` high
+returns in five cycles in every traffic mix. Hit latency is defined for such
+a hit.
+
+Hazards
+-------
+
+- A miss to a set whose tile is still referenced by an older queued request,
+  or is still being filled, stalls the request port until the set is free.
+- A request to a tile whose fill is pending issues no second miss, also when
+  it is accepted one or two cycles after the miss.
+- A full miss queue or response queue stalls the request port.
+- ``rst_n`` is the texture unit's core reset, shared with the L1 and the
+  filter, which drop their outstanding transfers with it. A block return whose
+  id has no outstanding miss is accepted and dropped.
+- Decode disable closes the request port and lets outstanding misses fill.
+  Invalidate closes the request port until the miss queue is empty and no
+  fill-pending bit is set, then clears every valid bit in one cycle and opens
+  the port again. The status register shows both as pending until done.
+- Microcode is reloaded in this order: disable decode, wait for idle, write
+  the words, then enable decode and invalidate in one control write.
+- An unsupported format code decodes to four all-zero texels, and a reserved
+  mode to its format's error colour.
+
+Reset of one domain alone
+-------------------------
+
+A core reset alone clears the tags, the queues and the pipeline, and keeps
+the microcode and the control register, which live in the SRAM and the ring
+domain. The microcode FIFO and its write logic are reset by ``ring_rst_n``
+only, so a core reset neither loses an accepted word nor replays an old one.
+A ring reset alone clears the ring node and the control register, which
+disables decode, and empties the microcode FIFO, so a word in flight is lost
+and never written in part. After either reset the node discards ring flits
+until a head flit.
+
+Throughput and latency
+----------------------
+
+Decode latency is fixed by the stage table: accept in cycle 0, last bank
+write in cycle 16.
+
+A stream of new tiles, each asked for by four quads, runs at one tile per four
+cycles. Blocks are accepted every four cycles, and the four fill writes of a
+tile use every bank cycle. The four quads of each tile wait for its last
+write and are served from a fill buffer, so they need no bank cycle, and the
+response port delivers one quad a cycle.
+
+Hits to resident tiles each take one bank cycle. During a fill stream the
+bank port has 4 cycles in every 4 and the fills use 4 per tile, so in mixed
+traffic the bound is
+
+   tile_rate * 4 + bank_hits <= 1 per cycle,
+
+where bank_hits counts quads read from the banks; quads served from a fill
+buffer do not count.
