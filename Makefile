@@ -12,9 +12,9 @@ all: bench
 # PYTHON ENVIRONMENT
 venv: $(VENV)/.done
 
-$(VENV)/.done: model/requirements.txt
+$(VENV)/.done: model/requirements.txt model/requirements-astc.txt
 	$(PYTHON) -m venv $(VENV)
-	$(VENV)/bin/pip install --quiet -r model/requirements.txt
+	$(VENV)/bin/pip install --quiet -r model/requirements.txt -r model/requirements-astc.txt
 	touch $@
 
 # MODEL AND VECTORS
