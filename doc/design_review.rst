@@ -1,0 +1,178 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work, in
+three passes that each worked concrete cases by reading and arithmetic: one
+followed ordinary traffic, one limits, errors and mode changes, and one the
+budgets. A later reading of the plan added the cases S1 to S5. Each row gives
+the failing case, its severity, the fix that the specification now carries,
+and the test or run that must show the fix. Test names are the testbench's
+runs (``+test=NAME``) and its directed cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 17
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - high
+     - Fills take every bank cycle at one tile per four cycles. A hit accepted
+       behind a forwarded miss meets three fill writes and returns after 8
+       cycles, and four quads of a new tile cost 4 writes and 3 reads, so
+       0.57 quads a cycle.
+     - Two fill buffers capture each tile, and every waiter of a tile is
+       served from them after its last write. Hit latency is defined for a
+       hit with no older request waiting.
+     - workload run: ``FIGURE hit_latency`` at most 6, ``FIGURE tile_cycles``
+       at most 4; tag pipeline model
+   * - R2
+     - high
+     - Two 8-byte blocks share one 16-byte word, so both requests had one key
+       and one returned its neighbour's texels (BC1, BC4, ETC2 RGB8 and RGB8A1,
+       EAC R11).
+     - For 8-byte formats tile bit 0 selects the half of the word, is part of
+       the key, and d00 decodes that half.
+     - directed case: neighbouring 8-byte blocks in one word
+   * - R3
+     - high
+     - Quads 0 and 1 of a new tile accepted in cycles 0 and 1: quad 1 reads
+       the old tag before quad 0's tag write, and either stalls for a whole
+       miss or issues a second miss.
+     - Outstanding miss keys in flip-flops are compared with every request
+       and with the allocation of the same cycle, ahead of the tag SRAM. The
+       miss entry answers for its set until the tag write.
+     - tag pipeline model with back-to-back requests on one set; directed
+       case: four quads of one new tile back to back, one L1 miss
+   * - R4
+     - high
+     - After a core reset alone, an old L1 return for id 0 arrives after a new
+       miss has reused id 0 and fills the new tile with the old texels.
+     - ``rst_n`` is shared with the L1 and the filter, which drop their
+       transfers. A return with no outstanding id is accepted and dropped.
+     - directed case: core reset in mid-traffic with the L1 and filter models
+       reset, request in the first cycle after; message model with reset
+   * - R5
+     - high
+     - The ring has no ready. A ring reset in mid-packet drops the header, and
+       the next data flit is parsed as a header that can write control or
+       microcode.
+     - Head flag on the ring. A node discards flits after reset until a head.
+       The master and all nodes share ``ring_rst_n`` and the master sends
+       nothing during it.
+     - directed case: ring reset in mid-packet, packet in the first cycle
+       after
+   * - R6
+     - high
+     - A four-phase microcode handshake overruns at one word per three ring
+       cycles, a toggle handshake writes word 0 with zeros after a ring reset,
+       and a core reset during a reload loses a word without a flag.
+     - Asynchronous FIFO of {address, word}. The node refuses microcode
+       accesses, with a status flag, while decode is enabled, while the core
+       is in reset or while the FIFO is full.
+     - directed cases: broadcast reload at full ring rate with read-back, each
+       reset alone during a reload; crossings check
+   * - R7
+     - medium
+     - An invalidate while a miss is outstanding either waits forever under
+       steady traffic or, with decode disabled, stops the fills.
+     - Invalidate closes the request port until the miss queue is empty, then
+       clears the valid bits in one cycle. Decode disable lets outstanding
+       misses fill. The reload order is stated and both show as pending.
+     - directed cases: invalidate with misses outstanding; microcode reload in
+       the stated order
+   * - R8
+     - high
+     - ASTC partition selection in d08 held the seed hash's two 32-bit carry
+       chains (about 1.0 ns) before the per-texel part (about 0.55 ns).
+     - The seed hash depends only on block bits 22 to 11 and moves to d01.
+       d08 keeps the per-texel part.
+     - placed timing at SS, worst path per stage
+   * - R9
+     - medium
+     - d00 held only the miss queue lookup, with about 330 ps of slack
+       against lane stages near zero, beyond the 91 ps balance rule.
+     - Format and mode predecode move into d00. Registers are named by
+       function stage, and the balance report groups by these names.
+     - stage balance report on placed timing
+   * - R10
+     - medium
+     - The BC6H delta transform and BC7 p-bits came after the unquantization
+       that needs them, leaving three carry chains in d09.
+     - Sign extension, delta transform and p-bits move to d07, BC6H and BC7
+       unquantization to d08, colour endpoint modes and ETC2 and EAC to d09.
+     - directed cases: BC6H transformed modes, signed and unsigned, and BC7
+       p-bit modes; stage balance report
+   * - R11
+     - medium
+     - The cell limit of 100,000 lets synthesis reach 150,000 cells under the
+       1.5 times rule.
+     - None. The limit is a ceiling at twice the estimate, because synthesis
+       settings alone move the count by half. The planned size is tracked at
+       every synthesis and corrected in the specification if the design
+       stays off it.
+     - cell count at each synthesis in the run table
+   * - R12
+     - medium
+     - Two lanes write the last quad in cycle 20 and take eight cycles a
+       tile; eight lanes add about 12,000 cells for no rate.
+     - Four lanes, with the figures for 2 and 8 stated in the specification.
+     - first synthesis cell count; latency figures in the specification
+   * - R13
+     - low
+     - An unsupported format code had no defined output, and the quad port
+       leaves about 290 ps inside the block once uncertainty is taken, not
+       320.
+     - Unsupported codes return four all-zero texels. The plan uses 290 ps.
+     - directed case: unsupported format code
+   * - S1
+     - high
+     - A 40-cycle pause of ``flt_rsp_ready`` during a stream of new tiles lets
+       eight tiles fill while the two fill buffers keep only the last two. On
+       resume the older waiters need bank reads, each admits a new request
+       whose fills then take the bank cycles, and the stream stays at half a
+       quad per cycle long after the pause.
+     - ``l1_blk_ready`` is held low while the oldest waiting request's tile is
+       filled but no longer in a fill buffer, so the backlog drains at full
+       rate and buffered service resumes.
+     - directed case: 40-cycle response pause in a new-tile stream, then one
+       quad per cycle
+   * - S2
+     - high
+     - If a miss entry retires at block acceptance and invalidate waits only
+       for the miss queue, a tile accepted before the invalidate finishes its
+       fill afterwards and sets its valid bit, so data fetched before the
+       invalidate hits after it.
+     - An entry retires at block acceptance after its tag write. Invalidate
+       and the idle status wait until the miss queue is empty and no
+       fill-pending bit is set.
+     - directed case: invalidate with a tile in the decode pipeline; tag
+       pipeline model
+   * - S3
+     - high
+     - Microcode FIFO pointers cleared by either reset: a core reset loses an
+       accepted word without a flag, and a short core reset between ring
+       edges leaves unequal pointers that replay old entries into the SRAM.
+     - Both FIFO pointers and the microcode write logic are reset by
+       ``ring_rst_n`` only, synchronized into each domain.
+     - directed case: core reset alone with words in the FIFO, then
+       read-back
+   * - S4
+     - high
+     - A read reply and a forwarded packet meet on ``ring_out_data``; a
+       broadcast status read makes every node reply into the others.
+     - Reads are never broadcast, the master sends nothing after a read until
+       its reply returns, and every read gets a reply, refused or not, with
+       an opcode that every node forwards.
+     - directed case: status read followed directly by a write to another
+       node
+   * - S5
+     - medium
+     - Signed BC4, BC5 and EAC had no defined encoding at the filter port,
+       whose LDR texels are RGBA8 unorm.
+     - Signed formats return two's complement snorm8, -1.0 as 0x81, with the
+       rounding from 11 bits stated in the interface specification.
+     - directed case: signed BC4, BC5 and EAC values of -1.0
