@@ -29,12 +29,14 @@
   "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
   "bench": {
     "top": "txd_tb",
-    "files": ["tb/txd_tb.sv"],
+    "files": ["tb/txd_tb_l1.sv", "tb/txd_tb_filter.sv", "tb/txd_tb_ring.sv", "tb/txd_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=bc +seed=1", "+test=etc +seed=2", "+test=astc +seed=3",
+                 "+test=stress +seed=4", "+test=stress +seed=5", "+test=core_reset +seed=6",
+                 "+test=ring_reset +seed=7", "+test=ring +seed=8", "+test=invalidate +seed=9"]
   },
   "spec": "doc/specification.rst",
   "model": "model/txd_model/decode.py",
