@@ -1,0 +1,240 @@
+// Programmable bit-field extractor (d03 to d06) and the ASTC colour configuration.
+module txd_extract
+  import txd_pkg::*;
+  import txd_decode_pkg::*;
+(
+  input  logic                        clk,
+  input  logic                        rst_sync_n,
+  input  logic                        scan_en,
+
+  // FROM THE SEQUENCER
+  input  logic [127:0]                d00_block,
+  input  logic                        d01_valid,
+  input  logic                        d02_word_valid,
+  input  logic [1:0]                  d02_word_index,
+  input  logic                        d02_copy,
+  input  logic [1:0]                  d02_view_rep0,
+  input  logic [1:0]                  d02_view_rep1,
+  input  logic [1:0]                  d02_view_rep2,
+  input  operation_t [OPERATIONS-1:0] d02_operation,
+  input  config_t                     d02_config,
+
+  // TO THE PARTITION UNIT
+  output logic [RAW_BITS-1:0]         d03_raw,
+  output logic                        d06_valid,
+  output config_t                     d06_config,
+  output logic [3:0][3:0]             d06_cem,
+  output logic [4:0]                  d06_colour_count,
+  output logic [4:0]                  d06_colour_range,
+  output logic [6:0]                  d06_colour_length,
+  output logic [1:0]                  d06_component
+);
+
+  // FIELD REGISTER LAYOUT OF ASTC
+  localparam int ASTC_CONFIG = 216;
+  localparam int ASTC_MODE_FIELDS = 226;
+
+  // BLOCK COPY
+  logic         block_clk;
+  logic [127:0] d02_block;
+
+  txd_clock_gate u_block_gate (
+    .clk(clk),
+    .enable(d01_valid),
+    .test_enable(scan_en),
+    .gated_clk(block_clk)
+  );
+
+  always_ff @(posedge block_clk) begin
+    d02_block <= d00_block;
+  end
+
+  // VIEW
+  // Every operation of a word reads the same view. Each copy of the view
+  // select drives a third of the view multiplexers.
+  logic [127:0] view_reversed;
+  logic [127:0] view_swapped;
+  logic [127:0] view;
+
+  always_comb begin
+    for (int index = 0; index < 128; index++) begin
+      logic [1:0] select;
+      view_reversed[index] = d02_block[127 - index];
+      view_swapped[index] = d02_block[64 * (index / 64) + 8 * (7 - (index % 64) / 8) + index % 8];
+      select = (index < 43) ? d02_view_rep0 : (index < 86) ? d02_view_rep1 : d02_view_rep2;
+      case (select)
+        VIEW_REVERSED: view[index] = view_reversed[index];
+        VIEW_SWAPPED: view[index] = view_swapped[index];
+        default: view[index] = d02_block[index];
+      endcase
+    end
+  end
+
+  // EXTRACTOR GROUPS
+  // The source shift takes its largest step first and the destination shift
+  // its smallest, so that each step is only as wide as the field can reach.
+  logic [31:0]         field [OPERATIONS];
+  logic [RAW_BITS-1:0] placed [OPERATIONS];
+
+  always_comb begin
+    for (int group = 0; group < OPERATIONS; group++) begin
+      logic [127:0]        source_step;
+      logic [RAW_BITS-1:0] destination_step;
+      logic [31:0]         mask;
+
+      source_step = view;
+      for (int step = 6; step >= 0; step--) begin
+        if (d02_operation[group].source[step]) begin
+          source_step = source_step >> (1 << step);
+        end
+      end
+      mask = ~(32'hffff_ffff << d02_operation[group].width);
+      field[group] = source_step[31:0] & mask;
+
+      destination_step = {224'b0, field[group]};
+      for (int step = 0; step < 8; step++) begin
+        if (d02_operation[group].destination[step]) begin
+          destination_step = destination_step << (1 << step);
+        end
+      end
+      placed[group] = destination_step;
+    end
+  end
+
+  // FIELD REGISTER
+  logic                raw_clk;
+  logic [RAW_BITS-1:0] raw_next;
+
+  txd_clock_gate u_raw_gate (
+    .clk(clk),
+    .enable(d02_word_valid),
+    .test_enable(scan_en),
+    .gated_clk(raw_clk)
+  );
+
+  always_comb begin
+    raw_next = (d02_word_index == 2'd0) ? '0 : d03_raw;
+    if (d02_copy) begin
+      raw_next[127:0] = raw_next[127:0] | view;
+    end
+    for (int group = 0; group < OPERATIONS; group++) begin
+      raw_next = raw_next | placed[group];
+    end
+  end
+
+  always_ff @(posedge raw_clk) begin
+    d03_raw <= raw_next;
+  end
+
+  // ASTC ENDPOINT MODES
+  // The mode fields are written by word 0 and the bits below the weights by
+  // word 1, so both are in the field register from cycle 5 on.
+  logic [9:0]       config_field;
+  logic [7:0]       extra_bits;
+  logic [5:0]       shared_field;
+  logic [13:0]      encoded;
+  logic [1:0]       base_class;
+  logic [3:0][3:0]  cem;
+  logic [5:0]       colour_count;
+
+  logic [3:0][3:0]  d05_cem;
+  logic [5:0]       d05_colour_count;
+  logic [1:0]       d05_component;
+
+  assign config_field = d03_raw[ASTC_CONFIG +: 10];
+  assign extra_bits = d02_config.dual_plane ? config_field[9:2] : config_field[7:0];
+  assign shared_field = d03_raw[ASTC_MODE_FIELDS + 10 +: 6];
+  assign encoded = {extra_bits, shared_field};
+  assign base_class = shared_field[1:0] - 2'd1;
+
+  always_comb begin
+    cem = '0;
+    colour_count = 6'd0;
+    for (int partition = 0; partition < 4; partition++) begin
+      if (d02_config.subsets == 2'd0) begin
+        cem[partition] = d03_raw[ASTC_MODE_FIELDS +: 4];
+      end else if (shared_field[1:0] == 2'b00) begin
+        cem[partition] = shared_field[5:2];
+      end else begin
+        cem[partition][3:2] = base_class + {1'b0, encoded[2 + partition]};
+        cem[partition][1:0] = encoded[3 + int'(d02_config.subsets) + 2 * partition +: 2];
+      end
+      if (partition <= int'(d02_config.subsets)) begin
+        colour_count = colour_count + {3'b0, cem[partition][3:2], 1'b0} + 6'd2;
+      end else begin
+        cem[partition] = 4'd0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (d02_word_valid && d02_word_index == 2'd2) begin
+      d05_cem <= cem;
+      d05_colour_count <= colour_count;
+      d05_component <= config_field[1:0];
+    end
+  end
+
+  // ASTC COLOUR RANGE
+  // The largest range whose sequence fits in the colour data. The lengths are
+  // constants for each pair count, and they grow with the range, so the range
+  // is the last one that fits.
+  logic [6:0]                       colour_bits;
+  logic [3:0]                       colour_pairs;
+  logic [RANGES-1:RANGE_6][6:0]     colour_lengths;
+  logic [RANGES:RANGE_6]            colour_fits;
+  logic [4:0]                       colour_range;
+  logic [6:0]                       colour_length;
+  logic                             colour_error;
+
+  assign colour_bits = astc_colour_bits(d02_config.weight_bits, d02_config.config_bits, d02_config.subsets);
+  assign colour_pairs = d05_colour_count[4:1];
+
+  always_comb begin
+    for (int range = int'(RANGE_6); range < RANGES; range++) begin
+      colour_lengths[range] = 7'd127;
+      for (int pairs = 1; pairs <= 9; pairs++) begin
+        if (colour_pairs == 4'(pairs) && ise_length(7'(2 * pairs), 5'(range)) < 10'd127) begin
+          colour_lengths[range] = 7'(ise_length(7'(2 * pairs), 5'(range)));
+        end
+      end
+      colour_fits[range] = colour_lengths[range] <= colour_bits;
+    end
+    colour_fits[RANGES] = 1'b0;
+
+    colour_range = RANGE_6;
+    colour_length = colour_lengths[RANGE_6];
+    for (int range = int'(RANGE_6) + 1; range < RANGES; range++) begin
+      if (colour_fits[range] && !colour_fits[range + 1]) begin
+        colour_range = 5'(range);
+        colour_length = colour_lengths[range];
+      end
+    end
+    colour_error = (d02_config.family == FAM_ASTC) && !d02_config.void_extent
+                && ((d05_colour_count > 6'd18) || !colour_fits[RANGE_6]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (d02_word_valid && d02_word_index == 2'd3) begin
+      d06_config <= d02_config;
+      d06_config.error <= d02_config.error || colour_error;
+      // The last carry chain of the partition hash is added on the way to d06,
+      // so that no stage holds more than one of its two-chain halves.
+      d06_config.partition_hash <= partition_hash_third(d02_config.partition_hash);
+      d06_cem <= d05_cem;
+      d06_colour_count <= d05_colour_count[4:0];
+      d06_colour_range <= colour_range;
+      d06_colour_length <= colour_length;
+      d06_component <= d05_component;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      d06_valid <= 1'b0;
+    end else begin
+      d06_valid <= d02_word_valid && d02_word_index == 2'd3;
+    end
+  end
+
+endmodule
