@@ -259,7 +259,8 @@ Ring
 
 The ring carries 32-bit flits in the ``ring_clk`` domain with no flow control.
 ``ring_in_head`` marks the header flit of a packet, and data flits follow it
-on consecutive valid cycles.
+on consecutive cycles with ``ring_in_valid`` high. The ring master and every
+node share ``ring_rst_n``.
 
 .. list-table::
    :header-rows: 1
@@ -273,9 +274,11 @@ on consecutive valid cycles.
    * - 26:24
      - opcode
    * - 23
-     - refused (replies only)
+     - refused (replies only, otherwise 0)
+   * - 22:7
+     - zero
    * - 6:0
-     - microcode word address
+     - microcode word address (microcode packets and their replies, otherwise 0)
 
 .. list-table::
    :header-rows: 1
@@ -299,17 +302,179 @@ on consecutive valid cycles.
      - reply
      - 1 for status, 2 for microcode
 
-A node consumes a packet whose hop count is zero and forwards any other
-packet one ``ring_clk`` cycle later, with the hop count decremented. A
-broadcast packet is consumed by every node and forwarded unchanged. A reply is
-forwarded unchanged by every node. Reads must not be broadcast, and the master
-sends nothing after a read until its reply has returned. A node answers every
-read that it consumes, and a refused read answers with the refused bit set and
-zero data.
+Other opcodes are reserved. A node takes a packet with a reserved opcode like
+any other and ignores it.
+
+Forwarding
+~~~~~~~~~~
+
+Every flit that a node forwards is on ``ring_out`` exactly one ``ring_clk``
+cycle after it was on ``ring_in``, so a packet leaves a node as it came, on
+consecutive cycles. The header decides what happens to the whole packet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Header
+     - Taken by this node
+     - Forwarded
+   * - reply (opcode 5)
+     - no
+     - unchanged
+   * - broadcast bit set
+     - yes, except reads
+     - unchanged
+   * - hop count 0
+     - yes
+     - no
+   * - hop count 1 to 15
+     - no
+     - with the hop count decremented
+
+Reads must not be broadcast. A node forwards a broadcast read and answers
+nothing. The master sends nothing after a read until its reply has returned.
+A node answers every read that it takes with a reply whose header has hop
+count 0, broadcast 0, opcode 5, the refused bit and the address of the read,
+and which every later node forwards unchanged back to the master.
+
+- The status reply leaves the node two cycles after the read header arrived.
+  Its data flit holds the status register in bits 7:0 and zero in bits 31:8.
+- The microcode reply leaves when the word has been read from the microcode
+  SRAM in the core, which takes a few ring cycles and waits while the core is
+  in reset. Its data flits hold the word, bits 31:0 first.
+- A refused microcode read is answered two cycles after its header, with the
+  refused bit set and both data flits zero.
+
+The reply uses the node's output in the cycles after the read. A node gives
+its own reply priority over a flit that arrives in those cycles, which is
+lost. A master that keeps to the rule above never sends such a flit.
+
+Microcode accesses
+~~~~~~~~~~~~~~~~~~
+
+Accepted microcode writes and reads enter a FIFO of four entries that crosses
+into the core, and the core performs them on the microcode SRAM in order. A
+read therefore returns the word of every write that was accepted before it. A
+write enters the FIFO whole when its second data flit arrives, and a packet
+cut short by a new header or a reset is dropped, so a word is never written in
+part. Words enter at full ring rate (one write every three cycles) and the
+core drains them faster, so a reload at that rate fills the FIFO only while
+the core is in reset or busy decoding.
+
+The node refuses a microcode write or read, and sets the refused flag, while
+any of these holds at its header:
+
+- decode is enabled, in the control register or still in the core,
+- the core is in reset,
+- the FIFO is full.
+
+A refused write is dropped. A refused read is answered as above.
+
+Reset
+~~~~~
+
+A node leaves reset on the second rising edge of ``ring_clk`` after
+``ring_rst_n`` rises, and it ignores flits in the two cycles up to that edge.
+The master keeps ``ring_in_valid`` low while ``ring_rst_n`` is low and in the
+two cycles after it rises, and may send a header in the third cycle, which
+the node takes. After reset a node discards data flits until it sees a
+header. ``ring_out_valid`` is low from the cycle in which ``ring_rst_n``
+falls, so a packet that was being forwarded is cut at that cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Ring node and registers
+     - Microcode FIFO
+   * - ``ring_rst_n`` alone
+     - node cleared, control register cleared (decode disabled), refused flag cleared, a read waiting for its word gets no reply
+     - emptied, and words not yet written are lost
+   * - ``rst_n`` alone
+     - unchanged, accesses refused while the core is in reset
+     - kept, and its words are written once after the reset, none lost or written twice
 
 Control and status registers
 ----------------------------
 
-The ring node refuses a microcode write or read, and sets the refused flag,
-while decode is enabled, while the core is in reset or while the microcode
-FIFO is full.
+A control write sets the control register from its data flit. Bit 0 is
+written by every control write, so a write that starts an invalidate must
+carry the wanted decode enable too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Control bit
+     - Name
+     - Write effect
+   * - 0
+     - decode enable
+     - 1 enables decode, 0 disables it
+   * - 1
+     - invalidate
+     - 1 starts a cache invalidate, 0 has no effect
+   * - 2
+     - clear refused
+     - 1 clears the refused flag, 0 has no effect
+   * - 31:3
+     -
+     - ignored, written as 0
+
+The status register is read with a status read. Bits that come from the core
+pass through two-flop synchronizers, so they lag the core by up to three ring
+cycles. The node covers that lag where the master relies on a bit: invalidate
+pending is set from the control write itself, and disable pending holds until
+the core has seen the disable and is idle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Status bit
+     - Name
+     - Set while
+   * - 0
+     - decode enabled
+     - the core decodes with decode enabled
+   * - 1
+     - invalidate pending
+     - an invalidate has been written and the core has not yet cleared the valid bits
+   * - 2
+     - disable pending
+     - decode is disabled in the control register and the core still has it enabled or is not idle
+   * - 3
+     - idle
+     - no miss outstanding, no fill pending and no tile in the decode pipeline
+   * - 4
+     - refused
+     - a microcode access was refused since the flag was last cleared
+   * - 5
+     - core in reset
+     - the core domain is in reset
+   * - 6
+     - FIFO full
+     - the microcode FIFO holds four entries
+   * - 7
+     - microcode pending
+     - an accepted microcode access has not yet been done in the core
+   * - 31:8
+     -
+     - always 0
+
+After a reset of both domains the status register reads 0x08 (idle only).
+
+Microcode reload
+~~~~~~~~~~~~~~~~
+
+Microcode is reloaded in this order:
+
+#. Control write 0x0 to disable decode.
+#. Status reads until disable pending is 0, which implies idle.
+#. Microcode writes, usually broadcast.
+#. Status reads until microcode pending is 0. Refused must be 0, or the
+   reload is repeated after a control write that clears it.
+#. Control write 0x3 to enable decode and invalidate together.
+
+The node sends the invalidate to the core one ring cycle ahead of the enable,
+so the core closes its request port for the invalidate before decode is
+enabled, and no request is served from a tile decoded with the old
+microcode. Invalidate pending then reads 1 until the valid bits are cleared.

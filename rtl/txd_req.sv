@@ -1,0 +1,554 @@
+// Request and tag stage: quad requests, tag lookup, misses, response order and texel output.
+module txd_req
+  import txd_pkg::*;
+(
+  input  logic                      clk,
+  input  logic                      rst_sync_n,
+  input  logic                      scan_en,
+
+  // FILTER QUAD REQUEST
+  input  logic                      flt_req_valid,
+  output logic                      flt_req_ready,
+  input  logic [ADDR_BITS-1:0]      flt_req_block,
+  input  logic [TILE_BITS-1:0]      flt_req_tile,
+  input  logic [QUAD_BITS-1:0]      flt_req_quad,
+  input  logic [FORMAT_BITS-1:0]    flt_req_format,
+
+  // FILTER TEXELS
+  output logic                      flt_rsp_valid,
+  input  logic                      flt_rsp_ready,
+  output logic [QUAD_DATA_BITS-1:0] flt_rsp_data,
+
+  // L1 MISS REQUEST
+  output logic                      l1_miss_valid,
+  input  logic                      l1_miss_ready,
+  output logic [ADDR_BITS-1:0]      l1_miss_block,
+  output logic [FORMAT_BITS-1:0]    l1_miss_format,
+  output logic [ID_BITS-1:0]        l1_miss_id,
+
+  // L1 BLOCK RETURN
+  input  logic                      l1_blk_valid,
+  output logic                      l1_blk_ready,
+  input  logic [ID_BITS-1:0]        l1_blk_id,
+
+  // DECODE START
+  output logic                      blk_accept,
+  output logic [SET_BITS-1:0]       blk_slot,
+  output logic [TILE_BITS-1:0]      blk_tile,
+  output logic [ID_BITS-1:0]        blk_id,
+
+  // FILL WRITES
+  input  logic                      fill_valid,
+  input  logic [SET_BITS-1:0]       fill_slot,
+  input  logic [1:0]                fill_quad,
+  input  logic [QUAD_DATA_BITS-1:0] fill_data,
+  input  logic                      fill_last,
+  input  logic [ID_BITS-1:0]        fill_id,
+
+  // BANK READ
+  output logic                      bank_read_valid,
+  output logic [31:0]               bank_read_address,
+  output logic [QUAD_BITS-1:0]      bank_read_origin,
+  input  logic                      bank_read_grant,
+  input  logic [QUAD_DATA_BITS-1:0] bank_read_data,
+
+  // TAG SRAM
+  output logic                      tags_enable,
+  output logic                      tags_write,
+  output logic [SET_BITS-1:0]       tags_address,
+  output logic [TAG_BITS-1:0]       tags_write_data,
+  input  logic [TAG_BITS-1:0]       tags_read_data,
+
+  // CONTROL AND STATUS
+  input  logic                      decode_enable,
+  input  logic                      invalidate_request,
+  output logic                      invalidate_pending,
+  output logic                      idle
+);
+
+  localparam int QUEUE_DEPTH = 32;
+  localparam int OUTPUT_DEPTH = 3;
+
+  // KEY, SET AND TAG
+  // The key is {block, tile, format} with the tile bits that the format does not use
+  // cleared. The set takes block bits 5:0 and tile bit 0, folded with tile bits 3:1,
+  // and the tag is the other 28 key bits, so that set and tag give back the key.
+  function automatic logic [KEY_BITS-1:0] key_of(input logic [ADDR_BITS-1:0] block,
+                                                 input logic [TILE_BITS-1:0] tile,
+                                                 input logic [FORMAT_BITS-1:0] format);
+    logic [TILE_BITS-1:0] used;
+    used = '0;
+    if (format[5]) begin
+      used = tile;
+    end else if (format_is_half(format)) begin
+      used[0] = tile[0];
+    end
+    return {block, used, format};
+  endfunction
+
+  function automatic logic [KEY_BITS-1:0] tag_and_set(input logic [KEY_BITS-1:0] key);
+    return {key[33:15], key[9:7], key[5:0], key[14:12] ^ key[9:7], key[11:10], key[15] ^ key[6]};
+  endfunction
+
+  function automatic logic [QUAD_BITS-1:0] clamp_origin(input logic [QUAD_BITS-1:0] quad);
+    logic [QUAD_BITS-1:0] origin;
+    origin[1:0] = (quad[1:0] == 2'd3) ? 2'd2 : quad[1:0];
+    origin[3:2] = (quad[3:2] == 2'd3) ? 2'd2 : quad[3:2];
+    return origin;
+  endfunction
+
+  // Bank b = 2*(y % 2) + (x % 2) holds the quad texel with that parity, at word
+  // 4*slot + 2*(y / 2) + x / 2.
+  function automatic logic [31:0] bank_addresses(input logic [SET_BITS-1:0] slot,
+                                                 input logic [QUAD_BITS-1:0] origin);
+    logic [31:0] addresses;
+    int x;
+    int y;
+    for (int b = 0; b < 4; b++) begin
+      x = int'(origin[1:0]) + ((b % 2) ^ int'(origin[0]));
+      y = int'(origin[3:2]) + ((b / 2) ^ int'(origin[2]));
+      addresses[8 * b +: 8] = {slot, 1'(y / 2), 1'(x / 2)};
+    end
+    return addresses;
+  endfunction
+
+  // STATE
+  logic                      request_ready;
+  logic                      skid_valid;
+  logic [ADDR_BITS-1:0]      skid_block;
+  logic [TILE_BITS-1:0]      skid_tile;
+  logic [QUAD_BITS-1:0]      skid_quad;
+  logic [FORMAT_BITS-1:0]    skid_format;
+  logic                      lookup_valid;
+  logic [ADDR_BITS-1:0]      lookup_block;
+  logic [TILE_BITS-1:0]      lookup_tile;
+  logic [QUAD_BITS-1:0]      lookup_quad;
+  logic [FORMAT_BITS-1:0]    lookup_format;
+  logic                      compare_valid;
+  logic [KEY_BITS-1:0]       compare_key;
+  logic [TAG_BITS-1:0]       compare_tag;
+  logic [SET_BITS-1:0]       compare_set;
+  logic [QUAD_BITS-1:0]      compare_origin;
+  logic                      compare_matched;       // key found in a miss entry or in compare
+  logic                      compare_hold;          // stalled before, outcome stored
+  logic                      compare_stored_match;
+  logic [SETS-1:0]           tag_valid;
+  logic [SETS-1:0]           fill_pending;
+  logic                      issue_valid;
+  logic [SET_BITS-1:0]       issue_slot;
+  logic [QUAD_BITS-1:0]      issue_origin;
+  logic                      issue_waiter;
+  logic                      issue_from_buffer;
+  logic                      issue_buffer;
+  logic [31:0]               issue_address;
+  logic                      read_valid;
+  logic                      read_from_buffer;
+  logic [QUAD_DATA_BITS-1:0] read_data;
+  logic                      block_ready;
+  logic [1:0]                block_spacing;
+  logic                      invalidate_waiting;
+  logic                      idle_status;
+
+  // UNIT SIGNALS
+  logic                      accept;
+  logic [KEY_BITS-1:0]       lookup_key;
+  logic [TAG_BITS-1:0]       lookup_tag;
+  logic [SET_BITS-1:0]       lookup_set;
+  logic                      lookup_match;
+  logic                      lookup_read;
+  logic                      lookup_go;
+  logic                      lookup_free;
+  logic                      skid_next_valid;
+  logic                      compare_tag_hit;
+  logic                      compare_match;
+  logic                      compare_busy;
+  logic                      compare_go;
+  logic                      compare_allocate;
+  logic                      compare_waiter;
+  logic                      miss_lookup_match;
+  logic                      miss_set_busy;
+  logic                      miss_full;
+  logic                      miss_empty;
+  logic                      tag_write_request;
+  logic                      tag_write_grant;
+  logic [KEY_BITS-1:0]       tag_write_key;
+  logic [SET_BITS-1:0]       tag_write_set;
+  logic                      queue_push;
+  logic                      queue_pop;
+  logic                      queue_head_valid;
+  logic [SET_BITS-1:0]       queue_head_slot;
+  logic [QUAD_BITS-1:0]      queue_head_origin;
+  logic                      queue_head_waiter;
+  logic                      queue_full;
+  logic                      queue_referenced;
+  logic                      candidate_valid;
+  logic [SET_BITS-1:0]       candidate_slot;
+  logic [QUAD_BITS-1:0]      candidate_origin;
+  logic                      candidate_waiter;
+  logic                      candidate_pending;
+  logic [1:0]                buffer_hit;
+  logic                      candidate_from_buffer;
+  logic                      issue_done;
+  logic                      issue_new;
+  logic                      response_transfer;
+  logic [2:0]                outputs_in_use;
+  logic                      outputs_free;
+  logic                      throttle;
+  logic                      block_transfer;
+  logic [1:0]                block_spacing_next;
+  logic                      invalidate_done;
+  logic [QUAD_DATA_BITS-1:0] buffer_read_data;
+  logic                      read_capture_clk;
+  logic [1:0]                output_count;
+  logic                      output_valid;
+
+  // REQUEST PORT
+  assign accept = flt_req_valid && flt_req_ready;
+  assign flt_req_ready = request_ready && rst_sync_n;
+  assign lookup_free = !lookup_valid || lookup_go;
+  assign skid_next_valid = (skid_valid || accept) && !lookup_free;
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      skid_valid <= 1'b0;
+      lookup_valid <= 1'b0;
+    end else begin
+      skid_valid <= skid_next_valid;
+      if (lookup_free) begin
+        lookup_valid <= skid_valid || accept;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept && !skid_valid && !lookup_free) begin
+      skid_block <= flt_req_block;
+      skid_tile <= flt_req_tile;
+      skid_quad <= flt_req_quad;
+      skid_format <= flt_req_format;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (lookup_free && skid_valid) begin
+      lookup_block <= skid_block;
+      lookup_tile <= skid_tile;
+      lookup_quad <= skid_quad;
+      lookup_format <= skid_format;
+    end else if (lookup_free && accept) begin
+      lookup_block <= flt_req_block;
+      lookup_tile <= flt_req_tile;
+      lookup_quad <= flt_req_quad;
+      lookup_format <= flt_req_format;
+    end
+  end
+
+  // LOOKUP
+  // A request whose key is in a miss entry or in compare needs no tag read, which
+  // leaves the port to the tag writes. While compare holds a stalled request the
+  // lookup does not read either, because that stall may wait for a tag write.
+  assign lookup_key = key_of(lookup_block, lookup_tile, lookup_format);
+  assign {lookup_tag, lookup_set} = tag_and_set(lookup_key);
+  assign lookup_match = miss_lookup_match || (compare_valid && (compare_key == lookup_key));
+  assign lookup_read = lookup_valid && !lookup_match && !compare_hold;
+  assign lookup_go = lookup_valid && (lookup_match || lookup_read) && (!compare_valid || compare_go);
+
+  // TAG PORT
+  assign tag_write_grant = tag_write_request && !lookup_read;
+  assign tags_enable = lookup_read || tag_write_grant;
+  assign tags_write = !lookup_read;
+  assign tags_address = lookup_read ? lookup_set : tag_write_set;
+  assign {tags_write_data, tag_write_set} = tag_and_set(tag_write_key);
+
+  // COMPARE
+  assign compare_tag_hit = tag_valid[compare_set] && (tags_read_data == compare_tag);
+  assign compare_match = compare_hold ? compare_stored_match : (compare_matched || compare_tag_hit);
+  assign compare_busy = fill_pending[compare_set] || miss_set_busy || queue_referenced
+                        || (issue_valid && (issue_slot == compare_set));
+  assign compare_go = compare_valid && !queue_full
+                      && (compare_match || (!compare_busy && !miss_full));
+  assign compare_allocate = compare_go && !compare_match;
+  assign compare_waiter = fill_pending[compare_set] || compare_allocate;
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      compare_valid <= 1'b0;
+      compare_hold <= 1'b0;
+    end else if (lookup_go) begin
+      compare_valid <= 1'b1;
+      compare_hold <= 1'b0;
+    end else if (compare_go) begin
+      compare_valid <= 1'b0;
+      compare_hold <= 1'b0;
+    end else if (compare_valid) begin
+      compare_hold <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (lookup_go) begin
+      compare_key <= lookup_key;
+      compare_tag <= lookup_tag;
+      compare_set <= lookup_set;
+      compare_origin <= clamp_origin(lookup_quad);
+      compare_matched <= lookup_match;
+    end
+    if (compare_valid && !compare_hold) begin
+      compare_stored_match <= compare_match;
+    end
+  end
+
+  // VALID AND FILL PENDING BITS
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      tag_valid <= '0;
+      fill_pending <= '0;
+    end else begin
+      for (int s = 0; s < SETS; s++) begin
+        if (invalidate_done) begin
+          tag_valid[s] <= 1'b0;
+        end else if (compare_allocate && (compare_set == SET_BITS'(s))) begin
+          tag_valid[s] <= 1'b0;
+        end else if (tag_write_grant && (tag_write_set == SET_BITS'(s))) begin
+          tag_valid[s] <= 1'b1;
+        end
+        if (compare_allocate && (compare_set == SET_BITS'(s))) begin
+          fill_pending[s] <= 1'b1;
+        end else if (fill_valid && fill_last && (fill_slot == SET_BITS'(s))) begin
+          fill_pending[s] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // MISS QUEUE
+  txd_req_miss u_miss (
+    .clk(clk),
+    .rst_sync_n(rst_sync_n),
+    .lookup_key(lookup_key),
+    .lookup_match(miss_lookup_match),
+    .compare_set(compare_set),
+    .set_busy(miss_set_busy),
+    .allocate(compare_allocate),
+    .allocate_key(compare_key),
+    .allocate_set(compare_set),
+    .full(miss_full),
+    .empty(miss_empty),
+    .tag_write_request(tag_write_request),
+    .tag_write_key(tag_write_key),
+    .tag_write_grant(tag_write_grant),
+    .l1_miss_valid(l1_miss_valid),
+    .l1_miss_ready(l1_miss_ready),
+    .l1_miss_block(l1_miss_block),
+    .l1_miss_format(l1_miss_format),
+    .l1_miss_id(l1_miss_id),
+    .block_transfer(block_transfer),
+    .block_id(l1_blk_id),
+    .blk_accept(blk_accept),
+    .blk_slot(blk_slot),
+    .blk_tile(blk_tile)
+  );
+
+  assign blk_id = l1_blk_id;
+
+  // RESPONSE QUEUE
+  // A request that can issue as it leaves compare goes straight to the issue stage,
+  // which gives the five-cycle hit when nothing older waits.
+  assign queue_push = compare_go && !(issue_new && !queue_head_valid);
+  assign queue_pop = issue_new && queue_head_valid;
+
+  txd_req_queue #(
+    .DEPTH(QUEUE_DEPTH)
+  ) u_queue (
+    .clk(clk),
+    .rst_sync_n(rst_sync_n),
+    .push(queue_push),
+    .push_slot(compare_set),
+    .push_origin(compare_origin),
+    .push_waiter(compare_waiter),
+    .pop(queue_pop),
+    .head_valid(queue_head_valid),
+    .head_slot(queue_head_slot),
+    .head_origin(queue_head_origin),
+    .head_waiter(queue_head_waiter),
+    .full(queue_full),
+    .check_set(compare_set),
+    .check_referenced(queue_referenced)
+  );
+
+  // ISSUE
+  assign candidate_valid = queue_head_valid || (compare_go && compare_match);
+  assign candidate_slot = queue_head_valid ? queue_head_slot : compare_set;
+  assign candidate_origin = queue_head_valid ? queue_head_origin : compare_origin;
+  assign candidate_waiter = queue_head_valid ? queue_head_waiter : compare_waiter;
+  assign candidate_pending = fill_pending[candidate_slot];
+  assign candidate_from_buffer = |buffer_hit;
+
+  // Every read issued takes a place in the output register or the skid two cycles
+  // later. The response taken in this cycle frees one, so that a steady stream issues
+  // every cycle with the output register and two skid entries.
+  assign response_transfer = flt_rsp_valid && flt_rsp_ready;
+  assign outputs_in_use = 3'(issue_valid) + 3'(read_valid) + 3'(output_count);
+  assign outputs_free = outputs_in_use < 3'(OUTPUT_DEPTH) + 3'(response_transfer);
+  assign issue_done = issue_valid && (issue_from_buffer || bank_read_grant);
+  assign issue_new = candidate_valid && !candidate_pending && (!issue_valid || issue_done)
+                     && outputs_free;
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      issue_valid <= 1'b0;
+    end else if (issue_new) begin
+      issue_valid <= 1'b1;
+    end else if (issue_done) begin
+      issue_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue_new) begin
+      issue_slot <= candidate_slot;
+      issue_origin <= candidate_origin;
+      issue_waiter <= candidate_waiter;
+      issue_from_buffer <= candidate_from_buffer;
+      issue_buffer <= buffer_hit[1];
+      issue_address <= bank_addresses(candidate_slot, candidate_origin);
+    end
+  end
+
+  assign bank_read_valid = issue_valid && !issue_from_buffer;
+  assign bank_read_address = issue_address;
+  assign bank_read_origin = issue_origin;
+
+  // FILL BUFFERS
+  txd_req_fill_buffer u_fill_buffer (
+    .clk(clk),
+    .rst_sync_n(rst_sync_n),
+    .scan_en(scan_en),
+    .fill_valid(fill_valid),
+    .fill_slot(fill_slot),
+    .fill_quad(fill_quad),
+    .fill_last(fill_last),
+    .fill_data(fill_data),
+    .lookup_slot(candidate_slot),
+    .lookup_hit(buffer_hit),
+    .read_buffer(issue_buffer),
+    .read_origin(issue_origin),
+    .read_data(buffer_read_data)
+  );
+
+  // READ DATA
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      read_valid <= 1'b0;
+    end else begin
+      read_valid <= issue_done;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue_done) begin
+      read_from_buffer <= issue_from_buffer;
+    end
+  end
+
+  txd_clock_gate u_read_gate (
+    .clk(clk),
+    .enable(issue_done && issue_from_buffer),
+    .test_enable(scan_en),
+    .gated_clk(read_capture_clk)
+  );
+
+  always_ff @(posedge read_capture_clk) begin
+    read_data <= buffer_read_data;
+  end
+
+  // OUTPUT
+  txd_req_output u_output (
+    .clk(clk),
+    .rst_sync_n(rst_sync_n),
+    .scan_en(scan_en),
+    .push(read_valid),
+    .push_data(read_from_buffer ? read_data : bank_read_data),
+    .pop(response_transfer),
+    .valid(output_valid),
+    .data(flt_rsp_data),
+    .count(output_count)
+  );
+
+  assign flt_rsp_valid = output_valid && rst_sync_n;
+
+  // L1 BLOCK PORT
+  // Blocks are held while the oldest waiting request needs a bank read for a tile that
+  // has left both fill buffers. Fills would otherwise take every bank cycle while the
+  // head falls further behind, and a stream of new tiles would stay at half rate.
+  assign throttle = (queue_head_valid && queue_head_waiter && !candidate_pending
+                     && !candidate_from_buffer)
+                    || (issue_valid && !issue_from_buffer && issue_waiter);
+  assign block_transfer = l1_blk_valid && l1_blk_ready;
+  assign l1_blk_ready = block_ready && rst_sync_n;
+
+  always_comb begin
+    if (block_transfer) begin
+      block_spacing_next = 2'd3;
+    end else if (block_spacing != 2'd0) begin
+      block_spacing_next = block_spacing - 2'd1;
+    end else begin
+      block_spacing_next = 2'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      block_spacing <= 2'd0;
+      block_ready <= 1'b0;
+    end else begin
+      block_spacing <= block_spacing_next;
+      block_ready <= (block_spacing_next == 2'd0) && !throttle;
+    end
+  end
+
+  // INVALIDATE AND STATUS
+  assign invalidate_done = invalidate_waiting && miss_empty && !(|fill_pending)
+                           && !skid_valid && !lookup_valid && !compare_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      invalidate_waiting <= 1'b0;
+      request_ready <= 1'b0;
+      idle_status <= 1'b0;
+    end else begin
+      invalidate_waiting <= invalidate_request || (invalidate_waiting && !invalidate_done);
+      request_ready <= !skid_next_valid && !queue_full && !miss_full && decode_enable
+                       && !invalidate_request && !(invalidate_waiting && !invalidate_done);
+      idle_status <= miss_empty && !(|fill_pending) && !skid_valid && !lookup_valid
+                     && !compare_valid;
+    end
+  end
+
+  assign invalidate_pending = invalidate_waiting;
+  assign idle = idle_status;
+
+  // ASSERTIONS
+  a_skid_free: assert property (@(posedge clk) disable iff (!rst_sync_n)
+    accept |-> !skid_valid);
+  a_allocate_free_slot: assert property (@(posedge clk) disable iff (!rst_sync_n)
+    compare_allocate |-> !fill_pending[compare_set] && !miss_set_busy && !queue_referenced
+                         && !(issue_valid && (issue_slot == compare_set)));
+  a_fill_of_pending_slot: assert property (@(posedge clk) disable iff (!rst_sync_n)
+    fill_valid |-> fill_pending[fill_slot]);
+  a_one_buffer_hit: assert property (@(posedge clk) disable iff (!rst_sync_n)
+    $onehot0(buffer_hit));
+  a_bank_data_after_read: assert property (@(posedge clk) disable iff (!rst_sync_n)
+    read_valid && !read_from_buffer |-> $past(bank_read_valid && bank_read_grant));
+  a_block_spacing: assert property (@(posedge clk) disable iff (!rst_sync_n)
+    block_transfer |-> !$past(block_transfer) && !$past(block_transfer, 2) && !$past(block_transfer, 3));
+  // verilator lint_off TICKCOUNT
+  a_decode_latency: assert property (@(posedge clk) disable iff (!rst_sync_n)
+    fill_valid && fill_last |-> $past(blk_accept, DECODE_LATENCY)
+                                && (fill_slot == $past(blk_slot, DECODE_LATENCY))
+                                && (fill_id == $past(blk_id, DECODE_LATENCY)));
+  // verilator lint_on TICKCOUNT
+  a_invalidate_clean: assert property (@(posedge clk) disable iff (!rst_sync_n)
+    invalidate_done |-> !tag_write_grant && !compare_allocate);
+
+endmodule

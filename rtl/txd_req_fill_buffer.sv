@@ -1,0 +1,130 @@
+// Two fill buffers that keep the last two tiles written, for waiting requests.
+module txd_req_fill_buffer
+  import txd_pkg::*;
+(
+  input  logic                      clk,
+  input  logic                      rst_sync_n,
+  input  logic                      scan_en,
+
+  // FILL WRITES
+  input  logic                      fill_valid,
+  input  logic [SET_BITS-1:0]       fill_slot,
+  input  logic [1:0]                fill_quad,
+  input  logic                      fill_last,
+  input  logic [QUAD_DATA_BITS-1:0] fill_data,
+
+  // LOOKUP
+  input  logic [SET_BITS-1:0]       lookup_slot,
+  output logic [1:0]                lookup_hit,
+
+  // READ
+  input  logic                      read_buffer,
+  input  logic [QUAD_BITS-1:0]      read_origin,
+  output logic [QUAD_DATA_BITS-1:0] read_data
+);
+
+  logic [1:0]                buffer_complete;
+  logic [SET_BITS-1:0]       buffer_slot [2];
+  logic                      target;
+  logic [7:0]                capture;
+  logic [7:0]                capture_clk;
+  logic [QUAD_DATA_BITS-1:0] buffer_data [8];   // buffer 4b+q holds aligned quad q
+  logic                      first_write;
+
+  assign first_write = fill_valid && (fill_quad == 2'd0);
+
+  // TAGS
+  // A refilled slot may still sit complete in the other buffer with the tile it held
+  // before, so that copy is dropped at the first write of the new tile.
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      buffer_complete <= 2'b00;
+      target <= 1'b0;
+    end else begin
+      for (int b = 0; b < 2; b++) begin
+        if (first_write && (target == 1'(b))) begin
+          buffer_complete[b] <= 1'b0;
+        end else if (first_write && (buffer_slot[b] == fill_slot)) begin
+          buffer_complete[b] <= 1'b0;
+        end else if (fill_valid && fill_last && (target == 1'(b))) begin
+          buffer_complete[b] <= 1'b1;
+        end
+      end
+      if (fill_valid && fill_last) begin
+        target <= !target;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 2; b++) begin
+      if (first_write && (target == 1'(b))) begin
+        buffer_slot[b] <= fill_slot;
+      end
+    end
+  end
+
+  // A buffer that takes the first write of a new tile in this cycle no longer holds its
+  // old tile in the next, when the issued read selects from it.
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      lookup_hit[b] = buffer_complete[b] && (buffer_slot[b] == lookup_slot)
+                      && !(first_write && (target == 1'(b)));
+    end
+  end
+
+  // QUAD CAPTURE
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      capture[i] = fill_valid && (target == 1'(i / 4)) && (fill_quad == 2'(i % 4));
+    end
+  end
+
+  for (genvar i = 0; i < 8; i++) begin : g_quad
+    txd_clock_gate u_gate (
+      .clk(clk),
+      .enable(capture[i]),
+      .test_enable(scan_en),
+      .gated_clk(capture_clk[i])
+    );
+
+    logic [QUAD_DATA_BITS-1:0] quad_data;
+
+    always_ff @(posedge capture_clk[i]) begin
+      quad_data <= fill_data;
+    end
+
+    assign buffer_data[i] = quad_data;
+  end
+
+  // QUAD SELECT
+  // Output texel k = 2y + x sits at tile texel (oy + y, ox + x), which lies in aligned
+  // quad 2*((oy + y) / 2) + (ox + x) / 2 as its texel 2*((oy + y) % 2) + (ox + x) % 2.
+  always_comb begin
+    logic [1:0] origin_x;
+    logic [1:0] origin_y;
+    logic [1:0] tile_x;
+    logic [1:0] tile_y;
+    logic [2:0] quad_index;
+    logic [1:0] texel_index;
+    origin_x = read_origin[1:0];
+    origin_y = read_origin[3:2];
+    read_data = '0;
+    for (int k = 0; k < 4; k++) begin
+      tile_x = origin_x + 2'(k % 2);
+      tile_y = origin_y + 2'(k / 2);
+      quad_index = {read_buffer, tile_y[1], tile_x[1]};
+      texel_index = {tile_y[0], tile_x[0]};
+      read_data[k * TEXEL_BITS +: TEXEL_BITS] = buffer_data[quad_index][texel_index * TEXEL_BITS +: TEXEL_BITS];
+    end
+  end
+
+  // ASSERTIONS
+  a_one_copy_per_slot: assert property (@(posedge clk) disable iff (!rst_sync_n)
+    &buffer_complete |-> buffer_slot[0] != buffer_slot[1]);
+  a_quads_in_order: assert property (@(posedge clk) disable iff (!rst_sync_n)
+    fill_valid && (fill_quad != 2'd0) |-> $past(fill_valid) && (fill_quad == $past(fill_quad) + 2'd1));
+  a_last_is_quad_three: assert property (@(posedge clk) disable iff (!rst_sync_n)
+    fill_valid |-> fill_last == (fill_quad == 2'd3));
+
+endmodule
