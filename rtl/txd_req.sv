@@ -1,4 +1,4 @@
-// Request and tag stage: quad requests, tag lookup, misses, response order and texel output.
+// Request and tag stage with the miss queue, response order and texel output.
 module txd_req
   import txd_pkg::*;
 (
@@ -71,8 +71,10 @@ module txd_req
 
   // KEY, SET AND TAG
   // The key is {block, tile, format} with the tile bits that the format does not use
-  // cleared. The set takes block bits 5:0 and tile bit 0, folded with tile bits 3:1,
-  // and the tag is the other 28 key bits, so that set and tag give back the key.
+  // cleared. The set is {block[4:2] ^ tile[3:1], block[1:0], block[5] ^ tile[0]} and
+  // the tag {block[23:5], tile[3:1], format}, so that set and tag give back the key,
+  // both halves of an 8-byte word and the tiles of a footprint take different sets,
+  // and 16-byte formats use every set.
   function automatic logic [KEY_BITS-1:0] key_of(input logic [ADDR_BITS-1:0] block,
                                                  input logic [TILE_BITS-1:0] tile,
                                                  input logic [FORMAT_BITS-1:0] format);
@@ -97,8 +99,6 @@ module txd_req
     return origin;
   endfunction
 
-  // Bank b = 2*(y % 2) + (x % 2) holds the quad texel with that parity, at word
-  // 4*slot + 2*(y / 2) + x / 2.
   function automatic logic [31:0] bank_addresses(input logic [SET_BITS-1:0] slot,
                                                  input logic [QUAD_BITS-1:0] origin);
     logic [31:0] addresses;
@@ -181,7 +181,6 @@ module txd_req
   logic                      queue_head_waiter;
   logic                      queue_full;
   logic                      queue_referenced;
-  logic                      candidate_valid;
   logic [SET_BITS-1:0]       candidate_slot;
   logic [QUAD_BITS-1:0]      candidate_origin;
   logic                      candidate_waiter;
@@ -190,9 +189,12 @@ module txd_req
   logic                      candidate_from_buffer;
   logic                      issue_done;
   logic                      issue_new;
+  logic                      issue_from_queue;
+  logic                      issue_bypass;
   logic                      response_transfer;
   logic [2:0]                outputs_in_use;
   logic                      outputs_free;
+  logic                      outputs_free_early;
   logic                      throttle;
   logic                      block_transfer;
   logic [1:0]                block_spacing_next;
@@ -352,10 +354,10 @@ module txd_req
   assign blk_id = l1_blk_id;
 
   // RESPONSE QUEUE
-  // A request that can issue as it leaves compare goes straight to the issue stage,
-  // which gives the five-cycle hit when nothing older waits.
-  assign queue_push = compare_go && !(issue_new && !queue_head_valid);
-  assign queue_pop = issue_new && queue_head_valid;
+  // A hit that can issue as it leaves compare goes straight to the issue stage, which
+  // gives the five-cycle hit when nothing older waits.
+  assign queue_push = compare_go && !issue_bypass;
+  assign queue_pop = issue_from_queue;
 
   txd_req_queue #(
     .DEPTH(QUEUE_DEPTH)
@@ -377,7 +379,6 @@ module txd_req
   );
 
   // ISSUE
-  assign candidate_valid = queue_head_valid || (compare_go && compare_match);
   assign candidate_slot = queue_head_valid ? queue_head_slot : compare_set;
   assign candidate_origin = queue_head_valid ? queue_head_origin : compare_origin;
   assign candidate_waiter = queue_head_valid ? queue_head_waiter : compare_waiter;
@@ -385,14 +386,20 @@ module txd_req
   assign candidate_from_buffer = |buffer_hit;
 
   // Every read issued takes a place in the output register or the skid two cycles
-  // later. The response taken in this cycle frees one, so that a steady stream issues
-  // every cycle with the output register and two skid entries.
+  // later. For the queue head the response taken in this cycle frees one, so that a
+  // steady stream issues every cycle with the output register and two skid entries.
+  // The bypass from compare counts no such response, to keep the late flt_rsp_ready
+  // away from the queue write.
   assign response_transfer = flt_rsp_valid && flt_rsp_ready;
   assign outputs_in_use = 3'(issue_valid) + 3'(read_valid) + 3'(output_count);
   assign outputs_free = outputs_in_use < 3'(OUTPUT_DEPTH) + 3'(response_transfer);
+  assign outputs_free_early = outputs_in_use < 3'(OUTPUT_DEPTH);
   assign issue_done = issue_valid && (issue_from_buffer || bank_read_grant);
-  assign issue_new = candidate_valid && !candidate_pending && (!issue_valid || issue_done)
-                     && outputs_free;
+  assign issue_from_queue = queue_head_valid && !candidate_pending && (!issue_valid || issue_done)
+                            && outputs_free;
+  assign issue_bypass = !queue_head_valid && compare_go && compare_match && !candidate_pending
+                        && (!issue_valid || issue_done) && outputs_free_early;
+  assign issue_new = issue_from_queue || issue_bypass;
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin

@@ -98,24 +98,21 @@ module txd_req_fill_buffer
   end
 
   // QUAD SELECT
-  // Output texel k = 2y + x sits at tile texel (oy + y, ox + x), which lies in aligned
-  // quad 2*((oy + y) / 2) + (ox + x) / 2 as its texel 2*((oy + y) % 2) + (ox + x) % 2.
+  // A captured quad q holds its texel k in the bank k position, as the banks hold word
+  // 4*slot + q, so the read picks one word a bank and swizzles like the bank read path.
   always_comb begin
-    logic [1:0] origin_x;
-    logic [1:0] origin_y;
-    logic [1:0] tile_x;
-    logic [1:0] tile_y;
-    logic [2:0] quad_index;
-    logic [1:0] texel_index;
-    origin_x = read_origin[1:0];
-    origin_y = read_origin[3:2];
-    read_data = '0;
+    logic [TEXEL_BITS-1:0] bank_texel [4];
+    int x;
+    int y;
+    for (int b = 0; b < 4; b++) begin
+      x = int'(read_origin[1:0]) + ((b % 2) ^ int'(read_origin[0]));
+      y = int'(read_origin[3:2]) + ((b / 2) ^ int'(read_origin[2]));
+      bank_texel[b] = buffer_data[{read_buffer, 1'(y / 2), 1'(x / 2)}][b * TEXEL_BITS +: TEXEL_BITS];
+    end
     for (int k = 0; k < 4; k++) begin
-      tile_x = origin_x + 2'(k % 2);
-      tile_y = origin_y + 2'(k / 2);
-      quad_index = {read_buffer, tile_y[1], tile_x[1]};
-      texel_index = {tile_y[0], tile_x[0]};
-      read_data[k * TEXEL_BITS +: TEXEL_BITS] = buffer_data[quad_index][texel_index * TEXEL_BITS +: TEXEL_BITS];
+      x = int'(read_origin[1:0]) + k % 2;
+      y = int'(read_origin[3:2]) + k / 2;
+      read_data[k * TEXEL_BITS +: TEXEL_BITS] = bank_texel[2 * (y % 2) + x % 2];
     end
   end
 

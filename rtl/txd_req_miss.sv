@@ -1,4 +1,4 @@
-// Miss queue: outstanding keys, tag writes, L1 miss port and block return lookup.
+// Miss queue with its keys, tag writes, L1 miss port and block return lookup.
 module txd_req_miss
   import txd_pkg::*;
 (

@@ -1,4 +1,4 @@
-// Response queue: requests in order, waiting for their tile or their turn.
+// Response queue that keeps requests in order until their tile and turn come.
 module txd_req_queue
   import txd_pkg::*;
 #(

@@ -1,0 +1,3 @@
+.PHONY: model
+model:
+	scripts/run_model.sh
