@@ -1,0 +1,51 @@
+# SETTINGS
+MEASURE_PYTHON ?= python3
+MEASURE_OUT ?= build/measure
+MEASURE_RESULTS ?= build/txd/results/asap7/txd/base
+MEASURE_THREADS ?= 2
+
+# The newest placed or routed database, with its parasitics once routed
+MEASURE_CANDIDATES = $(wildcard $(addprefix $(MEASURE_RESULTS)/,6_final.odb 5_route.odb 4_cts.odb 3_place.odb))
+MEASURE_NEWEST = $(if $(MEASURE_CANDIDATES),$(firstword $(shell ls -t $(MEASURE_CANDIDATES))))
+MEASURE_DB ?= $(or $(MEASURE_NEWEST),$(MEASURE_RESULTS)/3_place.odb)
+MEASURE_SPEF ?= $(if $(filter %/6_final.odb,$(MEASURE_DB)),$(wildcard $(MEASURE_RESULTS)/6_final.spef))
+MEASURE_FLOORPLAN ?= $(MEASURE_RESULTS)/2_floorplan.odb
+MEASURE_NETLISTS = $(wildcard $(MEASURE_RESULTS)/1_synth.v $(MEASURE_RESULTS)/1_2_yosys.v)
+MEASURE_SYNTH ?= $(or $(firstword $(MEASURE_NETLISTS)),$(MEASURE_RESULTS)/1_2_yosys.v)
+
+MEASURE = $(MEASURE_PYTHON) scripts/measure
+
+.PHONY: measure measure-stage-balance measure-latency measure-replicas measure-vt-share measure-outline \
+	measure-reset-xcheck measure-failures
+
+# Every script runs, so that all tables are printed, and the target fails if one did.
+measure:
+	@status=0; \
+	for target in measure-stage-balance measure-latency measure-replicas measure-vt-share measure-outline \
+		measure-reset-xcheck; do \
+		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || status=1; \
+	done; \
+	exit $$status
+
+measure-stage-balance:
+	$(MEASURE)/stage_balance.py --design $(MEASURE_DB) $(if $(MEASURE_SPEF),--spef $(MEASURE_SPEF)) \
+		--work $(MEASURE_OUT)
+
+measure-latency:
+	$(MEASURE)/latency.py --threads $(MEASURE_THREADS) --work $(MEASURE_OUT)
+
+measure-replicas:
+	$(MEASURE)/replicas.py --before $(MEASURE_SYNTH) --after $(MEASURE_DB) --work $(MEASURE_OUT)
+
+measure-vt-share:
+	$(MEASURE)/vt_share.py --design $(MEASURE_DB) --work $(MEASURE_OUT)
+
+measure-outline:
+	$(MEASURE)/outline.py --design $(MEASURE_FLOORPLAN) --later $(MEASURE_DB) --work $(MEASURE_OUT)
+
+measure-reset-xcheck:
+	$(MEASURE)/reset_xcheck.py --netlist $(MEASURE_SYNTH) --work $(MEASURE_OUT)
+
+# Each script on inputs that it must fail, and one that it must pass
+measure-failures:
+	$(MEASURE_PYTHON) tests/measure/run_failures.py --work $(MEASURE_OUT)/failures --netlist $(MEASURE_SYNTH)

@@ -1,0 +1,154 @@
+#!/usr/bin/env python3
+"""Worst setup path of each decode stage at the slow corner, and their spread."""
+import argparse
+import re
+import sys
+from pathlib import Path
+
+import measure_tools as tools
+
+SPREAD_SHARE = 0.10           # of the clock period
+
+STAGE_LINE = re.compile(
+    r"stage d(\d\d) registers (\d+) slack (-?[0-9.]+) arrival (-?[0-9.]+) endpoint (\S+) startpoint (\S+)$")
+UNCONSTRAINED_LINE = re.compile(r"stage d(\d\d) registers (\d+) unconstrained$")
+UNIT_SCALE = {"ps": 1.0, "ns": 1000.0}
+
+
+def rtl_stages(paths):
+    stages = set()
+    for name in tools.rtl_registers(paths):
+        match = re.match(r"d(\d\d)_", name)
+        if match:
+            stages.add(match.group(1))
+    if not stages:
+        raise tools.Unreadable("no dNN_ register found in the RTL")
+    return stages
+
+
+def read_report(path):
+    path = Path(path)
+    if not path.is_file():
+        raise tools.Unreadable(f"no such timing report: {path}")
+    report = {"stages": {}, "period": None, "scale": None, "header": []}
+    ended = False
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        line = line.strip()
+        if ended:
+            raise tools.Unreadable(f"{path}:{number}: text after the end line")
+        stage = STAGE_LINE.match(line)
+        unconstrained = UNCONSTRAINED_LINE.match(line)
+        if stage:
+            report["stages"][stage.group(1)] = {
+                "registers": int(stage.group(2)),
+                "slack": float(stage.group(3)),
+                "arrival": float(stage.group(4)),
+                "endpoint": stage.group(5),
+                "startpoint": stage.group(6),
+            }
+        elif unconstrained:
+            report["stages"][unconstrained.group(1)] = {"registers": int(unconstrained.group(2)), "slack": None}
+        elif line == "end":
+            ended = True
+        elif re.match(r"period \S+ [0-9.]+$", line):
+            report["period"] = float(line.split()[2])
+        elif re.match(r"time_unit \S+$", line):
+            unit = line.split()[1]
+            if unit not in UNIT_SCALE:
+                raise tools.Unreadable(f"{path}:{number}: time unit {unit} not known")
+            report["scale"] = UNIT_SCALE[unit]
+        elif re.match(r"(database|parasitics|clocks) \S", line):
+            report["header"].append(line)
+        else:
+            raise tools.Unreadable(f"{path}:{number}: line not understood: {line[:80]!r}")
+    if not ended:
+        raise tools.Unreadable(f"{path}: no end line, so the report is cut short")
+    if report["period"] is None or report["scale"] is None:
+        raise tools.Unreadable(f"{path}: no clock period or time unit")
+    return report
+
+
+def run_timing(arguments, work):
+    design = Path(arguments.design)
+    if not design.is_file():
+        raise tools.Unreadable(f"no such database: {design}")
+    if not Path(arguments.sdc).is_file():
+        raise tools.Unreadable(f"no such SDC: {arguments.sdc}")
+    if arguments.spef and not Path(arguments.spef).is_file():
+        raise tools.Unreadable(f"no such SPEF: {arguments.spef}")
+    report = work / (design.name + ".stages.rpt")
+    if report.exists():
+        report.unlink()
+    environment = {
+        "MEASURE_INPUT": design.resolve(),
+        "MEASURE_REPORT": report,
+        "MEASURE_CLOCK": arguments.clock,
+        "MEASURE_SDC": Path(arguments.sdc).resolve(),
+        "MEASURE_SPEF": Path(arguments.spef).resolve() if arguments.spef else "",
+    }
+    # The flow leaves the test pins free, but functional timing holds them at 0.
+    tools.run_openroad(tools.HERE / "stage_timing.tcl", environment, work / (design.name + ".stages.log"),
+                       drop=("TXD_TEST_PINS_FREE",))
+    return report
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description=__doc__)
+    source = parser.add_mutually_exclusive_group(required=True)
+    source.add_argument("--design", help="placed or routed database (.odb)")
+    source.add_argument("--report", help="report written by stage_timing.tcl")
+    parser.add_argument("--spef", help="parasitics of a routed database; placement estimates otherwise")
+    parser.add_argument("--sdc", default="constraints/func/txd.sdc")
+    parser.add_argument("--clock", default="clk")
+    parser.add_argument("--rtl", nargs="*", help="RTL files that name the stages (default: rtl/*.sv)")
+    parser.add_argument("--work", default="build/measure")
+    arguments = parser.parse_args(argv)
+
+    try:
+        rtl = arguments.rtl
+        if rtl is None:
+            rtl = sorted((tools.ROOT / "rtl").glob("*.sv"))
+        expected = rtl_stages(rtl)
+        report_path = arguments.report or run_timing(arguments, tools.work_folder(arguments.work))
+        report = read_report(report_path)
+    except tools.Unreadable as error:
+        return tools.unreadable("stage_balance", error)
+
+    scale = report["scale"]
+    for line in report["header"]:
+        print(line)
+    rows = []
+    for stage, figures in sorted(report["stages"].items()):
+        if figures["slack"] is None:
+            rows.append([f"d{stage}", figures["registers"], "-", "-", "unconstrained", "-"])
+            continue
+        rows.append([f"d{stage}", figures["registers"], f"{figures['endpoint']}", f"{figures['startpoint']}",
+                     f"{figures['slack'] * scale:.1f}", f"{figures['arrival'] * scale:.1f}"])
+    tools.table(["stage", "regs", "endpoint", "startpoint", "slack_ps", "arrival_ps"], rows,
+                ["<", ">", "<", "<", ">", ">"])
+
+    misses = []
+    missing = sorted(expected - set(report["stages"]))
+    if missing:
+        misses.append("no register in the database for RTL stage " + ", ".join(f"d{stage}" for stage in missing))
+    unconstrained = sorted(stage for stage, figures in report["stages"].items() if figures["slack"] is None)
+    if unconstrained:
+        misses.append("no constrained path into " + ", ".join(f"d{stage}" for stage in unconstrained))
+    timed = {stage: figures for stage, figures in report["stages"].items() if figures["slack"] is not None}
+    if len(timed) < 2:
+        return tools.unreadable("stage_balance", f"{len(timed)} timed stage(s), so there is no spread to measure")
+
+    limit = SPREAD_SHARE * report["period"] * scale
+    best = max(timed, key=lambda stage: timed[stage]["slack"])
+    worst = min(timed, key=lambda stage: timed[stage]["slack"])
+    spread = (timed[best]["slack"] - timed[worst]["slack"]) * scale
+    print(f"spread {spread:.1f} ps between d{worst} (worst) and d{best} (best), limit {limit:.1f} ps")
+    if spread > limit:
+        misses.append(f"spread {spread:.1f} ps over the limit of {limit:.1f} ps")
+    summary = "; ".join(misses) if misses else \
+        f"spread {spread:.1f} ps within {limit:.1f} ps over {len(timed)} stages"
+    return tools.finish("stage_balance", not misses, summary)
+
+
+if __name__ == "__main__":
+    sys.exit(main())
