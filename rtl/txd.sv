@@ -151,11 +151,10 @@ module txd
   logic [ID_BITS-1:0]           step_id;
   output_kind_e                 step_kind;
   lane_control_t [LANES-1:0]    lane_control;
-  logic [INDEX_DATA_BITS-1:0]   index_data;
   logic [31:0]                  texel_partition;
   logic [15:0]                  texel_in_footprint;
   grid_geometry_t               geometry;
-  weight_window_t [WINDOWS-1:0] window;
+  quad_window_t [WINDOWS-1:0]   window;
   endpoint_set_t                endpoints;
 
   // LANES TO FILL
@@ -335,6 +334,8 @@ module txd
     .clk(clk),
     .rst_sync_n(rst_sync_n),
     .scan_en(scan_en),
+    .d02_config(d02_config),
+    .d06_valid(d06_valid),
     .fields(d07_fields),
     .partition(d08_partition),
     .step_valid(step_valid),
@@ -343,7 +344,6 @@ module txd
     .step_id(step_id),
     .step_kind(step_kind),
     .lane_control(lane_control),
-    .index_data(index_data),
     .texel_partition(texel_partition),
     .texel_in_footprint(texel_in_footprint),
     .geometry(geometry),
@@ -363,7 +363,6 @@ module txd
       .step_valid(step_valid),
       .step(step),
       .control(lane_control[lane]),
-      .index_data(index_data),
       .partition(texel_partition),
       .in_footprint(texel_in_footprint),
       .geometry(geometry),

@@ -186,13 +186,29 @@ module txd_fill
   end
 
   // DECODE LATENCY
-  // A block accepted in cycle 0 has its last fill write in cycle 16, and every last
-  // write belongs to such a block. The waiver covers the 16-cycle $past history, which
-  // is one bit wide.
+  // A block accepted in cycle 0 has its last fill write in cycle 16, and every last write
+  // belongs to such a block. A core reset flushes the blocks in flight, so the forward
+  // check starts 16 cycles after reset. The count feeds only the assertions, and
+  // synthesis drops it with them. The waiver covers the 16-cycle $past history.
+  logic [4:0] reset_free_cycles;
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      reset_free_cycles <= 5'd0;
+    end else if (reset_free_cycles != 5'd31) begin
+      reset_free_cycles <= reset_free_cycles + 5'd1;
+    end
+  end
+
   /* verilator lint_off TICKCOUNT */
-  decode_latency : assert property (
+  decode_latency_write : assert property (
     @(posedge clk) disable iff (!rst_sync_n)
-    $past(blk_accept, LAST_WRITE) == (fill_valid && fill_last)
+    !(fill_valid && fill_last) || $past(blk_accept, LAST_WRITE)
+  );
+
+  decode_latency_accept : assert property (
+    @(posedge clk) disable iff (!rst_sync_n)
+    !($past(blk_accept, LAST_WRITE) && reset_free_cycles >= 5'(LAST_WRITE)) || (fill_valid && fill_last)
   );
   /* verilator lint_on TICKCOUNT */
 

@@ -17,14 +17,14 @@ module txd_fill_convert
 
   // BC6H FINISH
   // Unsigned values scale by 31/64. Signed values scale their magnitude by 31/32 and
-  // keep the sign bit, so a negative value whose magnitude rounds to zero gives 0x8000.
+  // keep the sign bit, except that a magnitude that rounds to zero gives +0 (0x0000).
   always_comb begin
     for (int c = 0; c < 3; c++) begin
       negative[c] = (kind == OUTPUT_HALF_SIGNED) && value[c][VALUE_BITS-1];
       magnitude[c] = negative[c] ? 16'(-value[c]) : value[c][15:0];
       scaled[c] = (21'(magnitude[c]) << 5) - 21'(magnitude[c]);
       if (kind == OUTPUT_HALF_SIGNED) begin
-        half[c] = {negative[c], scaled[c][19:5]};
+        half[c] = {negative[c] && (scaled[c][19:5] != 15'd0), scaled[c][19:5]};
       end else begin
         half[c] = {1'b0, scaled[c][20:6]};
       end

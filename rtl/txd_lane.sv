@@ -14,11 +14,10 @@ module txd_lane
   input  logic                                 step_valid,
   input  logic [2:0]                           step,
   input  lane_control_t                        control,
-  input  logic [INDEX_DATA_BITS-1:0]           index_data,
   input  logic [31:0]                          partition,
   input  logic [15:0]                          in_footprint,
   input  grid_geometry_t                       geometry,
-  input  weight_window_t [WINDOWS-1:0]         window,
+  input  quad_window_t [WINDOWS-1:0]           window,
 
   // WEIGHTS AND ENDPOINTS, CYCLE 10+t
   input  endpoint_set_t                        endpoints,
@@ -97,7 +96,7 @@ module txd_lane
     for (int j = 0; j < 2; j++) begin
       for (int i = 0; i < 2; i++) begin
         for (int plane = 0; plane < 2; plane++) begin
-          tap[plane][2*j+i] = window[LANE/4][3*(int'(row_offset)+j) + int'(column_offset) + i][plane];
+          tap[plane][2*j+i] = window[LANE/4].weight[3*(int'(row_offset)+j) + int'(column_offset) + i][plane];
         end
       end
     end
@@ -129,8 +128,8 @@ module txd_lane
   logic                       d09_eac_signed;
 
   always_ff @(posedge d09_clk) begin
-    d09_index[0] <= index_data[5*texel +: 4];
-    d09_index[1] <= index_data[5*(16+texel) +: 4];
+    d09_index[0] <= window[LANE/4].index[number[1:0]][0];
+    d09_index[1] <= window[LANE/4].index[number[1:0]][1];
     d09_partition <= control.partitioned ? partition[2*texel +: 2] : 2'd0;
     d09_subblock <= control.etc_flip ? y[1] : x[1];
     d09_x <= x;

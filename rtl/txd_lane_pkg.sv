@@ -8,25 +8,25 @@ package txd_lane_pkg;
   // entries in pair 1. Palette formats keep entry i in slot i (ETC2 individual and
   // differential: subblock s, index i in slot 4s+i; T and H: paint colour i in slot i;
   // EAC: value i of the channel's own palette in slot i). ETC2 planar keeps O, H-O,
-  // V-O, 3(H-O) and 3(V-O) in slots 0 to 4, for red, green and blue. Missing channels hold their constants, so the lanes need no
-  // per-format fixups.
+  // V-O, 3(H-O) and 3(V-O) in slots 0 to 4, for red, green and blue. Missing channels
+  // hold their constants, so the lanes need no per-format fixups.
   localparam int SLOTS = 8;
   localparam int CHANNELS = 4;
   localparam int VALUE_BITS = 17;
 
   typedef logic [SLOTS-1:0][CHANNELS-1:0][VALUE_BITS-1:0] endpoint_set_t;
 
-  // PER-TEXEL INDICES
-  // Index plane 0 of texel 4y+x in entry 4y+x and plane 1 in entry 16+4y+x, five bits
-  // an entry, as the weight field of the d07 bundle keeps them.
-  localparam int INDEX_DATA_BITS = 160;
-
-  // ASTC WEIGHT WINDOW
-  // The unquantized grid weights around one quad: three grid rows by three grid
-  // columns from the cell of the quad's origin texel, entry 3r+c, each with the plane 0
-  // weight in bits 6:0 and the plane 1 weight in bits 13:7. Every tap of the quad's four
-  // texels lies in it, because neighbouring texels are at most one grid cell apart.
-  typedef logic [8:0][1:0][6:0] weight_window_t;
+  // QUAD WINDOW
+  // What the lanes of one quad read in the step after the window stage: the unquantized
+  // ASTC grid weights around the quad, three grid rows by three grid columns from the
+  // cell of the quad's origin texel (entry 3r+c, plane 0 weight in bits 6:0 and plane 1
+  // in bits 13:7), and the two index planes of the quad's four texels. Every tap of the
+  // four texels lies in the window, because neighbouring texels are at most one grid
+  // cell apart.
+  typedef struct packed {
+    logic [8:0][1:0][6:0] weight;
+    logic [3:0][1:0][3:0] index;    // texel k of the quad, plane p
+  } quad_window_t;
 
   // LANE CONTROL
   typedef enum logic [1:0] {

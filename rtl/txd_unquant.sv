@@ -11,6 +11,14 @@ module txd_unquant
   input  logic                        rst_sync_n,
   input  logic                        scan_en,
 
+  // BLOCK DESCRIPTION, CYCLES 3 TO 7
+  // The ASTC infill geometry is formed ahead of the fields from the front end's block
+  // description, which holds through cycles 3 to 6.
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  config_t                     d02_config,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic                        d06_valid,
+
   // D07 FIELDS, CYCLE 8
   // The bundle also carries fields that only the front end uses.
   /* verilator lint_off UNUSEDSIGNAL */
@@ -27,11 +35,10 @@ module txd_unquant
   output logic [ID_BITS-1:0]          step_id,
   output output_kind_e                step_kind,
   output lane_control_t [LANES-1:0]   lane_control,
-  output logic [INDEX_DATA_BITS-1:0]  index_data,
   output logic [31:0]                 texel_partition,
   output logic [15:0]                 texel_in_footprint,
   output grid_geometry_t              geometry,
-  output weight_window_t [WINDOWS-1:0] window,
+  output quad_window_t [WINDOWS-1:0]  window,
 
   // ENDPOINT SET, CYCLE 10+t
   output endpoint_set_t               endpoints
@@ -246,16 +253,18 @@ module txd_unquant
   end
 
   // ASTC GEOMETRY
-  logic [3:0]   footprint_width;
-  logic [3:0]   footprint_height;
-  logic [3:0]   column_cell [4];
-  logic [3:0]   column_fraction [4];
-  logic [3:0]   row_cell [4];
-  logic [3:0]   row_fraction [4];
-  grid_geometry_t grid;
+  // Grid position g = (scale * s + 32) >> 6 of footprint column or row s, with the step
+  // scale of its axis, gives grid cell g >> 4 and fraction g & 15. Cycle 5 forms the
+  // scales, cycle 6 the cells and fractions of every tile column and row, and cycle 7
+  // the offsets of the quad rows into the weight field, so that the window stage needs
+  // only additions from cycle 8 on.
+  logic [3:0]  footprint_width;
+  logic [3:0]  footprint_height;
+  logic [11:0] column_scale;
+  logic [11:0] row_scale;
 
   always_comb begin
-    case (fields.format[3:0])
+    case (d02_config.format[3:0])
       4'd0: {footprint_width, footprint_height} = {4'd4, 4'd4};
       4'd1: {footprint_width, footprint_height} = {4'd5, 4'd4};
       4'd2: {footprint_width, footprint_height} = {4'd5, 4'd5};
@@ -273,58 +282,97 @@ module txd_unquant
     endcase
   end
 
-  for (genvar i = 0; i < 4; i++) begin : g_grid
-    txd_unquant_grid #(
-      .POSITION(i)
-    ) u_column (
-      .size(footprint_width),
-      .tile(fields.tile[1:0]),
-      .grid_size(fields.grid_width),
-      .grid_cell(column_cell[i]),
-      .fraction(column_fraction[i])
-    );
+  txd_unquant_grid u_column_scale (
+    .size(footprint_width),
+    .grid_size(d02_config.grid_width),
+    .scale(column_scale)
+  );
 
-    txd_unquant_grid #(
-      .POSITION(i)
-    ) u_row (
-      .size(footprint_height),
-      .tile(fields.tile[3:2]),
-      .grid_size(fields.grid_height),
-      .grid_cell(row_cell[i]),
-      .fraction(row_fraction[i])
-    );
+  txd_unquant_grid u_row_scale (
+    .size(footprint_height),
+    .grid_size(d02_config.grid_height),
+    .scale(row_scale)
+  );
+
+  // The d05 and d06 registers follow the description every cycle. Its last cycle, 6,
+  // leaves the block's values in the d06 registers for cycle 7.
+  logic [11:0] d05_column_scale;
+  logic [11:0] d05_row_scale;
+  logic [3:0]  d05_tile;
+  logic [3:0]  d05_grid_width;
+
+  always_ff @(posedge clk) begin
+    d05_column_scale <= column_scale;
+    d05_row_scale <= row_scale;
+    d05_tile <= d02_config.tile;
+    d05_grid_width <= d02_config.grid_width;
   end
 
-  // Window offsets for quad origins x = 0, 2 and y = 0, 2: grid columns js..js+2 and
-  // grid rows jt..jt+2, the rows as offsets jt*N into the weight field.
-  logic [1:0][2:0][5:0] window_column;
-  logic [1:0][2:0][5:0] window_row;
+  logic [7:0] column_position [4];
+  logic [7:0] row_position [4];
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      column_position[i] = 8'((16'(d05_column_scale) * 16'({d05_tile[1:0], 2'(i)}) + 16'd32) >> 6);
+      row_position[i] = 8'((16'(d05_row_scale) * 16'({d05_tile[3:2], 2'(i)}) + 16'd32) >> 6);
+    end
+  end
+
+  logic [3:0]     d06_column_cell [4];
+  logic [3:0]     d06_row_cell [4];
+  logic [3:0]     d06_grid_width;
+  grid_geometry_t d06_grid;
+
+  always_ff @(posedge clk) begin
+    d06_grid_width <= d05_grid_width;
+    for (int i = 0; i < 4; i++) begin
+      d06_column_cell[i] <= column_position[i][7:4];
+      d06_row_cell[i] <= row_position[i][7:4];
+      d06_grid.column_fraction[i] <= column_position[i][3:0];
+      d06_grid.row_fraction[i] <= row_position[i][3:0];
+    end
+    for (int h = 0; h < 2; h++) begin
+      d06_grid.column_step[h] <= column_position[2*h+1][7:4] != column_position[2*h][7:4];
+      d06_grid.row_step[h] <= row_position[2*h+1][7:4] != row_position[2*h][7:4];
+    end
+  end
+
+  // window rows jt*N of quad rows 0 and 1, and window columns js of quad columns 0 and 1
+  logic [1:0][5:0] quad_row_offset;
+  logic [1:0][3:0] quad_column_cell;
 
   always_comb begin
     for (int h = 0; h < 2; h++) begin
-      for (int i = 0; i < 3; i++) begin
-        window_column[h][i] = 6'(column_cell[2*h]) + 6'(i);
-        window_row[h][i] = (6'(row_cell[2*h]) + 6'(i)) * 6'(fields.grid_width);
-      end
-      grid.column_step[h] = column_cell[2*h+1] != column_cell[2*h];
-      grid.row_step[h] = row_cell[2*h+1] != row_cell[2*h];
+      quad_row_offset[h] = 6'(d06_row_cell[2*h]) * 6'(d06_grid_width);
+      quad_column_cell[h] = d06_column_cell[2*h];
     end
-    for (int i = 0; i < 4; i++) begin
-      grid.column_fraction[i] = column_fraction[i];
-      grid.row_fraction[i] = row_fraction[i];
-    end
+  end
+
+  logic            d07_clk;
+  logic [1:0][5:0] d07_row_offset;
+  logic [1:0][3:0] d07_column_cell;
+  logic [3:0]      d07_grid_width;
+  grid_geometry_t  d07_grid;
+
+  txd_clock_gate u_gate_d07 (
+    .clk(clk),
+    .enable(d06_valid),
+    .test_enable(scan_en),
+    .gated_clk(d07_clk)
+  );
+
+  always_ff @(posedge d07_clk) begin
+    d07_row_offset <= quad_row_offset;
+    d07_column_cell <= quad_column_cell;
+    d07_grid_width <= d06_grid_width;
+    d07_grid <= d06_grid;
   end
 
   // D08 REGISTERS
   logic                d08_valid;
   logic                d08_clk;
   logic [255:0]        d08_data;
-  logic [63:0][4:0]    d08_weight;
   grid_geometry_t      d08_geometry;
-  logic [1:0][2:0][5:0] d08_window_column;
-  logic [1:0][2:0][5:0] d08_window_row;
-  logic                d08_dual_plane;
-  logic [3:0]          d08_weight_range;
   family_t             d08_family;
   logic [5:0]          d08_format;
   logic                d08_signed;
@@ -355,12 +403,7 @@ module txd_unquant
 
   always_ff @(posedge d08_clk) begin
     d08_data <= data;
-    d08_weight <= fields.weight;
-    d08_geometry <= grid;
-    d08_window_column <= window_column;
-    d08_window_row <= window_row;
-    d08_dual_plane <= fields.select;
-    d08_weight_range <= fields.weight_range[3:0];
+    d08_geometry <= d07_grid;
     d08_family <= family;
     d08_format <= fields.format;
     d08_signed <= format_signed;
@@ -387,56 +430,83 @@ module txd_unquant
     assign lane_control[lane] = d08_control_rep;
   end
 
-  // STEP SEQUENCER
-  // Steps start in cycle 9 and come every cycle, or every other cycle with 8 lanes so
-  // that the fill can pass two quads to the banks one at a time.
-  logic       d08_run;
-  logic [2:0] d08_count;
+  // WINDOW SEQUENCER
+  // The window of step t is formed in cycle 8+t from the d07 bundle, and the lanes
+  // take step t in cycle 9+t. Steps come every cycle, or every other cycle with 8 lanes
+  // so that the fill can pass two quads to the banks one at a time.
+  logic       window_run;
+  logic [2:0] window_count;
+  logic [2:0] window_cycle;
+  logic       window_valid;
+  logic [2:0] window_step;
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
-      d08_run <= 1'b0;
-      d08_count <= 3'd0;
+      window_run <= 1'b0;
+      window_count <= 3'd0;
     end else if (fields.valid) begin
-      d08_run <= 1'b1;
-      d08_count <= 3'd0;
-    end else if (d08_run) begin
-      d08_run <= d08_count != 3'(RUN_CYCLES - 1);
-      d08_count <= d08_count + 3'd1;
+      window_run <= RUN_CYCLES > 1;
+      window_count <= 3'd1;
+    end else if (window_run) begin
+      window_run <= window_count != 3'(RUN_CYCLES - 1);
+      window_count <= window_count + 3'd1;
     end
   end
 
-  assign step_valid = d08_run && (SPACING == 1 || !d08_count[0]);
-  assign step = (SPACING == 1) ? d08_count : {1'b0, d08_count[2:1]};
+  assign window_cycle = fields.valid ? 3'd0 : window_count;
+  assign window_valid = (fields.valid || window_run) && (SPACING == 1 || !window_cycle[0]);
+  assign window_step = (SPACING == 1) ? window_cycle : {1'b0, window_cycle[2:1]};
+
+  logic       d08_step_valid;
+  logic [2:0] d08_step;
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      d08_step_valid <= 1'b0;
+    end else begin
+      d08_step_valid <= window_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (window_valid) begin
+      d08_step <= window_step;
+    end
+  end
+
+  assign step_valid = d08_step_valid;
+  assign step = d08_step;
   assign step_slot = d08_slot;
   assign step_id = d08_id;
   assign step_kind = d08_kind;
-  assign index_data = d08_weight[31:0];
   assign texel_partition = partition.texel;
   assign texel_in_footprint = partition.in_footprint;
   assign geometry = d08_geometry;
 
   // ASTC WEIGHT WINDOWS
-  // Window w serves quad LANES*step/4 + w. Weights are taken in pairs, which for dual
-  // plane are the two planes of one grid point.
-  logic [31:0][9:0] weight_pair;
-  logic [1:0]       window_quad [WINDOWS];
-  logic [5:0]       window_index [WINDOWS][9];
-  logic [9:0]       window_pair [WINDOWS][9];
-  logic [4:0]       window_coded [WINDOWS][9][2];
+  // Window w serves quad LANES*t/4 + w. Weights are read in pairs, which for dual plane
+  // are the two planes of one grid point.
+  logic [31:0][9:0]  weight_pair;
+  logic [1:0]        window_quad [WINDOWS];
+  logic [5:0]        window_row [WINDOWS][3];
+  logic [5:0]        window_index [WINDOWS][9];
+  logic [9:0]        window_pair [WINDOWS][9];
+  logic [4:0]        window_coded [WINDOWS][9][2];
+  quad_window_t [WINDOWS-1:0] window_next;
 
-  assign weight_pair = d08_weight;
+  assign weight_pair = fields.weight;
 
   always_comb begin
     for (int w = 0; w < WINDOWS; w++) begin
-      window_quad[w] = 2'((int'(step) * LANES) / 4 + w);
+      window_quad[w] = 2'((int'(window_step) * LANES) / 4 + w);
       for (int r = 0; r < 3; r++) begin
+        window_row[w][r] = d07_row_offset[window_quad[w][1]] + 6'(r) * 6'(d07_grid_width);
         for (int c = 0; c < 3; c++) begin
-          window_index[w][3*r+c] = d08_window_row[window_quad[w][1]][r] + d08_window_column[window_quad[w][0]][c];
+          window_index[w][3*r+c] = window_row[w][r] + 6'(d07_column_cell[window_quad[w][0]]) + 6'(c);
         end
       end
       for (int i = 0; i < 9; i++) begin
-        if (d08_dual_plane) begin
+        if (fields.select) begin
           window_pair[w][i] = weight_pair[window_index[w][i][4:0]];
           window_coded[w][i][0] = window_pair[w][i][4:0];
         end else begin
@@ -445,6 +515,11 @@ module txd_unquant
         end
         window_coded[w][i][1] = window_pair[w][i][9:5];
       end
+      // index planes of the quad's texels
+      for (int k = 0; k < 4; k++) begin
+        window_next[w].index[k][0] = fields.weight[{window_quad[w][1], k[1], window_quad[w][0], k[0]}][3:0];
+        window_next[w].index[k][1] = fields.weight[{1'b1, window_quad[w][1], k[1], window_quad[w][0], k[0]}][3:0];
+      end
     end
   end
 
@@ -452,13 +527,30 @@ module txd_unquant
     for (genvar i = 0; i < 9; i++) begin : g_entry
       for (genvar plane = 0; plane < 2; plane++) begin : g_plane
         txd_unquant_weight u_weight (
-          .range(d08_weight_range),
+          .range(fields.weight_range[3:0]),
           .coded(window_coded[w][i][plane]),
-          .weight(window[w][i][plane])
+          .weight(window_next[w].weight[i][plane])
         );
       end
     end
   end
+
+  logic window_clk;
+
+  txd_clock_gate u_gate_window (
+    .clk(clk),
+    .enable(window_valid),
+    .test_enable(scan_en),
+    .gated_clk(window_clk)
+  );
+
+  quad_window_t [WINDOWS-1:0] d08_window;
+
+  always_ff @(posedge window_clk) begin
+    d08_window <= window_next;
+  end
+
+  assign window = d08_window;
 
   // D09 ASTC ENDPOINTS
   localparam logic [63:0] ASTC_ERROR = {16'hffff, 16'hffff, 16'h0000, 16'hffff};

@@ -3,7 +3,7 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/txd/results/asap7/txd/base/1_synth.v"
+synth = "build/txd/results/asap7/txd/base/1_2_yosys.v"
 odb = "build/txd/results/asap7/txd/base/6_final.odb"
 gds = "build/txd/results/asap7/txd/base/6_final.gds"
 

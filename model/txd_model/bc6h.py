@@ -171,7 +171,8 @@ def finish_unquantize(component, signed):
     if not signed:
         return (component * 31) >> 6
     if component < 0:
-        return 0x8000 | (((-component) * 31) >> 5)
+        magnitude = ((-component) * 31) >> 5
+        return 0x8000 | magnitude if magnitude else 0
     return (component * 31) >> 5
 
 
