@@ -223,29 +223,61 @@ response queue, and an output skid buffer covers the reads in flight when
 ``flt_rsp_ready`` falls.
 
 The tag cache is direct mapped with 64 sets, and the set is the slot. The key
-of a request is {block, tile, format}, 34 bits, where tile bits that the
-format does not use are zero. The set index is a hash of the low block bits
-and the tile, and the tag holds the other 28 bits, from which the key can be
-rebuilt. Valid and fill-pending bits are flip-flops, so a reset clears them in
-one cycle.
+of a request is {block, tile, format}, 34 bits, where the tile bits that the
+format does not use are zero: all four for ASTC, bit 0 for the 8-byte
+formats, none otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bits
+   * - set
+     - {block[4:2] xor tile[3:1], block[1:0], block[5] xor tile[0]}
+   * - tag
+     - {block[23:5], tile[3:1], format}
+
+Set and tag give back the key. The two blocks of one 16-byte word and the
+tiles of one ASTC footprint fall in different sets, and the 16-byte formats
+use all 64 sets. Valid and fill-pending bits are flip-flops, so a reset
+clears them in one cycle.
 
 The miss queue keeps the key and set of each outstanding miss in flip-flops
 at the tag stage. Every request is compared with these keys and with the
-allocation of the same cycle, ahead of the tag SRAM. A match means that the
-tile is already being fetched, so the request waits without a second miss. A
-different key on a busy set stalls the request port. The tag write of an
-allocation takes a free tag-port cycle, and until then the miss entry answers
-for the set. An entry retires when its block is accepted, after its tag
-write.
+request in the compare stage, whatever its outcome, ahead of the tag SRAM. A
+match means that the tile is already being fetched, so the request waits
+without a second miss and needs no tag read, and the tag port then takes a
+pending tag write. A stream of new tiles of four quads each so leaves three
+free tag cycles per tile. Only the compare stage allocates, and it stores its
+outcome when it stalls. A miss stalls compare while its set is pending, named
+by a miss entry, referred to by a queued request or being read by the issue
+stage, and while the miss queue or the response queue is full. A miss entry
+retires once its block has been accepted and its tag written, in either
+order, and its id stays outstanding for returns until the block is
+accepted.
 
 Fill writes take the bank port first. Two fill buffers in flip-flops capture
-each tile as it is written, and every request waiting on that tile is served
-from a fill buffer after the tile's last write, with no bank read. Only if
-the buffer has been reused does such a request fall back to a bank read. So
-every fill write that a hit meets comes while an older request is still
-waiting, and a hit with no older request waiting and ``flt_rsp_ready`` high
-returns in five cycles in every traffic mix. Hit latency is defined for such
-a hit.
+each tile as it is written. Every queued request whose slot is not pending,
+hit or waiter, is served from a fill buffer that holds its slot, and
+otherwise from the banks. The first write of a tile into a fill buffer drops
+a complete copy of the same slot from the other buffer, so a refilled slot
+never returns its previous tile. Because no waiter returns before its tile's
+last write, every fill write that a hit meets comes while an older request is
+still waiting. A hit with no older request waiting and ``flt_rsp_ready`` high
+therefore returns in five cycles in every traffic mix, and hit latency is
+defined for such a hit.
+
+``l1_blk_ready`` is held low while the oldest queued request waited for a
+fill that is done and whose tile is in neither fill buffer, and while the
+issue stage holds the bank read of such a request. After a pause of
+``flt_rsp_ready`` in a stream of new tiles, the backlog then drains from the
+banks at one quad a cycle and buffered service resumes, instead of each bank
+read admitting a new fill that takes the next bank cycles.
+
+The output has three places, the output register and two skid entries. A read
+from the head of the response queue issues when the places in use, counting
+the issue and data stages, are fewer than three plus the response taken in
+this cycle. The late ``flt_rsp_ready`` so reaches no queue write.
 
 Hazards
 -------
@@ -259,9 +291,12 @@ Hazards
   filter, which drop their outstanding transfers with it. A block return whose
   id has no outstanding miss is accepted and dropped.
 - Decode disable closes the request port and lets outstanding misses fill.
-  Invalidate closes the request port until the miss queue is empty and no
-  fill-pending bit is set, then clears every valid bit in one cycle and opens
-  the port again. The status register shows both as pending until done.
+  Invalidate closes the request port until the miss queue is empty, no
+  fill-pending bit is set and the skid, lookup and compare stages are empty,
+  then clears every valid bit in one cycle, ahead of any tag write of that
+  cycle, and opens the port again. Idle requires the same, so no request
+  accepted before a decode disable can allocate a miss while microcode is
+  written. The status register shows both as pending until done.
 - Microcode is reloaded in this order: disable decode, wait for idle, write
   the words, then enable decode and invalidate in one control write.
 - An unsupported format code decodes to four all-zero texels, and a reserved
@@ -299,3 +334,28 @@ traffic the bound is
 
 where bank_hits counts quads read from the banks; quads served from a fill
 buffer do not count.
+
+The 32-entry response queue holds eight tiles of four quads, so a stream of
+new tiles keeps one tile per four cycles while those eight tiles cover the
+round trip from a tile's first request to its first response. The request
+unit's own testbench measured the rate against a fixed L1 latency:
+
+.. list-table::
+   :header-rows: 1
+
+   * - L1 latency (cycles)
+     - 2 to 10
+     - 12
+     - 14
+     - 16
+     - 20
+   * - cycles per tile
+     - 4.00
+     - 4.11
+     - 4.34
+     - 4.57
+     - 5.03
+
+The protocol of the request and tag stage was model-checked with Rumur before
+its RTL was written. The models, their sizes, what they leave out and what
+they found are described in the protocol model notes.
