@@ -5,9 +5,11 @@ PYTHON ?= python3
 VENV ?= build/venv
 SIGNOFF_OUT ?= build/signoff-ci
 
-.PHONY: all venv model-test vectors ucode bench mutants signoff-function ci clean
+.PHONY: all venv model-test vectors ucode bench mutants ci-function clean
 
 all: bench
+
+include mk/model.mk
 
 # PYTHON ENVIRONMENT
 venv: $(VENV)/.done
@@ -36,3 +38,11 @@ mutants:
 
 clean:
 	rm -rf build/signoff-* build/venv
+
+# FLOW AND MEASUREMENTS
+include mk/flow.mk
+include mk/measure.mk
+
+# CONTINUOUS INTEGRATION
+ci-function:
+	signoff run signoff/txd.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)

@@ -74,22 +74,18 @@ module txd_req
   // cleared. The set is {block[4:2] ^ tile[3:1], block[1:0], block[5] ^ tile[0]} and
   // the tag {block[23:5], tile[3:1], format}, so that set and tag give back the key,
   // both halves of an 8-byte word and the tiles of a footprint take different sets,
-  // and 16-byte formats use every set.
-  function automatic logic [KEY_BITS-1:0] key_of(input logic [ADDR_BITS-1:0] block,
-                                                 input logic [TILE_BITS-1:0] tile,
-                                                 input logic [FORMAT_BITS-1:0] format);
-    logic [TILE_BITS-1:0] used;
-    used = '0;
-    if (format[5]) begin
-      used = tile;
-    end else if (format_is_half(format)) begin
-      used[0] = tile[0];
-    end
-    return {block, used, format};
+  // and 16-byte formats use every set. The stages keep the key as tag and set.
+  function automatic logic [KEY_BITS-1:0] tag_and_set(input logic [ADDR_BITS-1:0] block,
+                                                      input logic [TILE_BITS-1:0] tile,
+                                                      input logic [FORMAT_BITS-1:0] format);
+    return {block[ADDR_BITS-1:5], tile[3:1], format, block[4:2] ^ tile[3:1], block[1:0], block[5] ^ tile[0]};
   endfunction
 
-  function automatic logic [KEY_BITS-1:0] tag_and_set(input logic [KEY_BITS-1:0] key);
-    return {key[33:15], key[9:7], key[5:0], key[14:12] ^ key[9:7], key[11:10], key[15] ^ key[6]};
+  // Tag and set give back the key, with the tile bits that the format does not use
+  // at zero.
+  function automatic logic [KEY_BITS-1:0] key_of(input logic [TAG_BITS-1:0] tag,
+                                                 input logic [SET_BITS-1:0] set);
+    return {tag[TAG_BITS-1:9], set[5:3] ^ tag[8:6], set[2:1], tag[8:6], set[0] ^ tag[9], tag[5:0]};
   endfunction
 
   function automatic logic [QUAD_BITS-1:0] clamp_origin(input logic [QUAD_BITS-1:0] quad);
@@ -115,32 +111,39 @@ module txd_req
   // STATE
   logic                      request_ready;
   logic                      skid_valid;
-  logic [ADDR_BITS-1:0]      skid_block;
-  logic [TILE_BITS-1:0]      skid_tile;
-  logic [QUAD_BITS-1:0]      skid_quad;
-  logic [FORMAT_BITS-1:0]    skid_format;
+  logic [TAG_BITS-1:0]       skid_tag;
+  logic [SET_BITS-1:0]       skid_set;
+  logic [QUAD_BITS-1:0]      skid_origin;
   logic                      lookup_valid;
-  logic [ADDR_BITS-1:0]      lookup_block;
-  logic [TILE_BITS-1:0]      lookup_tile;
-  logic [QUAD_BITS-1:0]      lookup_quad;
-  logic [FORMAT_BITS-1:0]    lookup_format;
+  logic [TAG_BITS-1:0]       lookup_tag;
+  logic [SET_BITS-1:0]       lookup_set;
+  logic [QUAD_BITS-1:0]      lookup_origin;
   logic                      compare_valid;
-  logic [KEY_BITS-1:0]       compare_key;
   logic [TAG_BITS-1:0]       compare_tag;
   logic [SET_BITS-1:0]       compare_set;
   logic [QUAD_BITS-1:0]      compare_origin;
   logic                      compare_matched;       // key found in a miss entry or in compare
   logic                      compare_hold;          // stalled before, outcome stored
   logic                      compare_stored_match;
+  logic                      lookup_from_port;      // lookup loaded from the port in the cycle before
+  logic                      port_owned;            // flags of the request taken from the port
+  logic                      port_exempt;
+  logic                      port_ahead_set;
+  logic                      port_ahead_key;
+  logic                      held_owned;            // flags of a request that stays in lookup
+  logic                      held_exempt;
+  logic                      held_ahead_set;
+  logic                      held_ahead_key;
+  logic                      compare_conflict;      // set held by an older request for another key
   logic [SETS-1:0]           tag_valid;
   logic [SETS-1:0]           fill_pending;
+  logic [SETS-1:0]           set_owned;             // a request past compare waits on the set
   logic                      issue_valid;
   logic [SET_BITS-1:0]       issue_slot;
   logic [QUAD_BITS-1:0]      issue_origin;
   logic                      issue_waiter;
   logic                      issue_from_buffer;
   logic                      issue_buffer;
-  logic [31:0]               issue_address;
   logic                      read_valid;
   logic                      read_from_buffer;
   logic [QUAD_DATA_BITS-1:0] read_data;
@@ -151,14 +154,38 @@ module txd_req
 
   // UNIT SIGNALS
   logic                      accept;
-  logic [KEY_BITS-1:0]       lookup_key;
-  logic [TAG_BITS-1:0]       lookup_tag;
-  logic [SET_BITS-1:0]       lookup_set;
+  logic [TILE_BITS-1:0]      request_tile;
+  logic [TAG_BITS-1:0]       request_tag;
+  logic [SET_BITS-1:0]       request_set;
+  logic [QUAD_BITS-1:0]      request_origin;
+  logic                      port_hold;
+  logic                      lookup_same_set;
   logic                      lookup_match;
   logic                      lookup_read;
   logic                      lookup_go;
   logic                      lookup_free;
+  logic                      lookup_conflict;
+  logic                      lookup_owned;          // set held, or about to be, by an older request
+  logic                      lookup_exempt;         // that request asks for the same key
+  logic                      lookup_ahead_set;      // the request ahead, now in compare, is on this set
+  logic                      lookup_ahead_key;      // and has this key
   logic                      skid_next_valid;
+  logic [KEY_BITS-1:0]       request_key;
+  logic                      request_astc;          // all tile bits take part in the key
+  logic                      request_half;          // tile bit 0 takes part
+  logic [2:0]                request_low_x;
+  logic [SET_BITS-1:0]       request_sets [3];      // set if no, one or all tile bits take part
+  logic [2:0]                request_in_compare;
+  logic [15:0]               owned_by_low;          // owned bits of the sets on block bits 1:0
+  logic [7:0]                owned_by_high [2];
+  logic                      request_same_lookup;
+  logic                      request_same_compare;
+  logic                      request_ahead_set;
+  logic                      request_ahead_key;
+  logic                      request_issued;
+  logic                      request_owned;
+  logic [SET_BITS-1:0]       answer_slot;
+  logic                      answer_last;
   logic                      compare_tag_hit;
   logic                      compare_match;
   logic                      compare_busy;
@@ -171,44 +198,57 @@ module txd_req
   logic                      miss_empty;
   logic                      tag_write_request;
   logic                      tag_write_grant;
-  logic [KEY_BITS-1:0]       tag_write_key;
+  logic [TAG_BITS-1:0]       tag_write_tag;
   logic [SET_BITS-1:0]       tag_write_set;
   logic                      queue_push;
-  logic                      queue_pop;
   logic                      queue_head_valid;
   logic [SET_BITS-1:0]       queue_head_slot;
   logic [QUAD_BITS-1:0]      queue_head_origin;
   logic                      queue_head_waiter;
   logic                      queue_full;
-  logic                      queue_referenced;
   logic [SET_BITS-1:0]       candidate_slot;
   logic [QUAD_BITS-1:0]      candidate_origin;
   logic                      candidate_waiter;
   logic                      candidate_pending;
   logic [1:0]                buffer_hit;
+  logic [1:0]                buffer_restart;
   logic                      candidate_from_buffer;
+  logic                      place_free;
+  logic                      issue_lost;
   logic                      issue_done;
+  logic                      issue_free;
   logic                      issue_new;
   logic                      issue_from_queue;
   logic                      issue_bypass;
   logic                      response_transfer;
-  logic [2:0]                outputs_in_use;
-  logic                      outputs_free;
-  logic                      outputs_free_early;
   logic                      throttle;
   logic                      block_transfer;
   logic [1:0]                block_spacing_next;
   logic                      invalidate_done;
   logic [QUAD_DATA_BITS-1:0] buffer_read_data;
   logic                      read_capture_clk;
+  logic                      skid_clk;
+  logic                      lookup_clk;
+  logic                      compare_clk;
   logic [1:0]                output_count;
   logic                      output_valid;
 
   // REQUEST PORT
+  // A request on a set that an older unanswered request holds for another key closes
+  // the port from its lookup until it allocates, so that no later request for the
+  // evicted tile is accepted before the older requests for that tile are answered.
+  // The port sees only flags that were worked out as the request was accepted.
+  assign port_hold = lookup_conflict || (compare_valid && compare_conflict);
+  assign flt_req_ready = request_ready && !port_hold && rst_sync_n;
   assign accept = flt_req_valid && flt_req_ready;
-  assign flt_req_ready = request_ready && rst_sync_n;
   assign lookup_free = !lookup_valid || lookup_go;
   assign skid_next_valid = (skid_valid || accept) && !lookup_free;
+
+  assign request_astc = flt_req_format[5] && (flt_req_format[3:0] < 4'(ASTC_FOOTPRINTS));
+  assign request_half = format_is_half(flt_req_format);
+  assign request_tile = {flt_req_tile[3:1] & {3{request_astc}}, flt_req_tile[0] && (request_astc || request_half)};
+  assign {request_tag, request_set} = tag_and_set(flt_req_block, request_tile, flt_req_format);
+  assign request_origin = clamp_origin(flt_req_quad);
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
@@ -222,26 +262,37 @@ module txd_req
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (accept && !skid_valid && !lookup_free) begin
-      skid_block <= flt_req_block;
-      skid_tile <= flt_req_tile;
-      skid_quad <= flt_req_quad;
-      skid_format <= flt_req_format;
-    end
+  // The skid and lookup registers each have a clock gate, which costs less than a
+  // hold multiplexer on every bit.
+  txd_clock_gate u_skid_gate (
+    .clk(clk),
+    .enable(accept && !skid_valid && !lookup_free),
+    .test_enable(scan_en),
+    .gated_clk(skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_tag <= request_tag;
+    skid_set <= request_set;
+    skid_origin <= request_origin;
   end
 
-  always_ff @(posedge clk) begin
-    if (lookup_free && skid_valid) begin
-      lookup_block <= skid_block;
-      lookup_tile <= skid_tile;
-      lookup_quad <= skid_quad;
-      lookup_format <= skid_format;
-    end else if (lookup_free && accept) begin
-      lookup_block <= flt_req_block;
-      lookup_tile <= flt_req_tile;
-      lookup_quad <= flt_req_quad;
-      lookup_format <= flt_req_format;
+  txd_clock_gate u_lookup_gate (
+    .clk(clk),
+    .enable(lookup_free && (skid_valid || accept)),
+    .test_enable(scan_en),
+    .gated_clk(lookup_clk)
+  );
+
+  always_ff @(posedge lookup_clk) begin
+    if (skid_valid) begin
+      lookup_tag <= skid_tag;
+      lookup_set <= skid_set;
+      lookup_origin <= skid_origin;
+    end else begin
+      lookup_tag <= request_tag;
+      lookup_set <= request_set;
+      lookup_origin <= request_origin;
     end
   end
 
@@ -249,24 +300,119 @@ module txd_req
   // A request whose key is in a miss entry or in compare needs no tag read, which
   // leaves the port to the tag writes. While compare holds a stalled request the
   // lookup does not read either, because that stall may wait for a tag write.
-  assign lookup_key = key_of(lookup_block, lookup_tile, lookup_format);
-  assign {lookup_tag, lookup_set} = tag_and_set(lookup_key);
-  assign lookup_match = miss_lookup_match || (compare_valid && (compare_key == lookup_key));
+  assign lookup_same_set = compare_valid && (compare_set == lookup_set);
+  assign lookup_match = miss_lookup_match || (lookup_same_set && (compare_tag == lookup_tag));
   assign lookup_read = lookup_valid && !lookup_match && !compare_hold;
   assign lookup_go = lookup_valid && (lookup_match || lookup_read) && (!compare_valid || compare_go);
+
+  // SET CONFLICTS
+  // Every request that waits on a set past compare asks for the tile that the set
+  // holds, because a miss allocates only once no such request is left. A request with
+  // the key of the request ahead, of compare or of an issued hit asks for that tile
+  // too, and any other request on an owned set is a conflict. The flags are worked out
+  // at acceptance and kept up to date while the request waits in lookup. A request
+  // from the skid is taken as a conflict, which costs a cycle or two.
+  //
+  // The flags are on the quad port's input path, so the format decode only picks among
+  // results worked out from the raw block and tile bits. Keys are compared as raw
+  // fields, so a request with unused tile bits set is taken as a new key.
+  assign request_key = {flt_req_block, flt_req_tile, flt_req_format};
+  assign request_same_lookup = lookup_valid && (request_key == key_of(lookup_tag, lookup_set));
+  assign request_same_compare = compare_valid && (request_key == key_of(compare_tag, compare_set));
+
+  assign request_low_x = flt_req_block[4:2] ^ flt_req_tile[3:1];
+  assign request_sets[0] = {flt_req_block[4:2], flt_req_block[1:0], flt_req_block[5]};
+  assign request_sets[1] = {flt_req_block[4:2], flt_req_block[1:0], flt_req_block[5] ^ flt_req_tile[0]};
+  assign request_sets[2] = {request_low_x, flt_req_block[1:0], flt_req_block[5] ^ flt_req_tile[0]};
+
+  // owned bits picked by the raw block bits first
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      owned_by_low[i] = set_owned[{3'(i / 2), flt_req_block[1:0], 1'(i % 2)}];
+    end
+    for (int i = 0; i < 8; i++) begin
+      owned_by_high[0][i] = owned_by_low[2 * i + int'(flt_req_block[5])];
+      owned_by_high[1][i] = owned_by_low[2 * i + int'(!flt_req_block[5])];
+    end
+  end
+
+  always_comb begin
+    logic [1:0] owned_plain;
+    logic [1:0] owned_astc;
+    logic [2:0] ahead;
+    for (int v = 0; v < 2; v++) begin
+      owned_plain[v] = owned_by_high[v][flt_req_block[4:2]];
+      owned_astc[v] = owned_by_high[v][request_low_x];
+    end
+    for (int c = 0; c < 3; c++) begin
+      ahead[c] = lookup_valid ? (lookup_set == request_sets[c])
+                              : (compare_valid && (compare_set == request_sets[c]));
+      request_in_compare[c] = compare_valid && (compare_set == request_sets[c]);
+    end
+    if (request_astc) begin
+      request_owned = owned_astc[flt_req_tile[0]] || request_in_compare[2];
+      request_ahead_set = ahead[2];
+    end else if (request_half) begin
+      request_owned = owned_plain[flt_req_tile[0]] || request_in_compare[1];
+      request_ahead_set = ahead[1];
+    end else begin
+      request_owned = owned_plain[0] || request_in_compare[0];
+      request_ahead_set = ahead[0];
+    end
+  end
+
+  assign request_ahead_key = lookup_valid ? request_same_lookup : request_same_compare;
+
+  // The flags of a request taken from the port load their own registers with no
+  // select in front, and replace the held flags in the cycle after.
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      lookup_from_port <= 1'b0;
+    end else begin
+      lookup_from_port <= lookup_free && !skid_valid && accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    port_owned <= request_owned;
+    port_exempt <= request_same_lookup || request_same_compare || request_issued;
+    port_ahead_set <= request_ahead_set;
+    port_ahead_key <= request_ahead_key;
+  end
+
+  assign lookup_owned = lookup_from_port ? port_owned : held_owned;
+  assign lookup_exempt = lookup_from_port ? port_exempt : held_exempt;
+  assign lookup_ahead_set = lookup_from_port ? port_ahead_set : held_ahead_set;
+  assign lookup_ahead_key = lookup_from_port ? port_ahead_key : held_ahead_key;
+
+  always_ff @(posedge clk) begin
+    if (lookup_free) begin
+      held_owned <= 1'b1;
+      held_exempt <= 1'b0;
+      held_ahead_set <= 1'b1;
+      held_ahead_key <= 1'b0;
+    end else begin
+      held_owned <= lookup_owned || (compare_go && lookup_same_set);
+      held_exempt <= lookup_exempt && !(compare_allocate && lookup_same_set && !lookup_ahead_key);
+      held_ahead_set <= lookup_ahead_set && !compare_go;
+      held_ahead_key <= lookup_ahead_key;
+    end
+  end
+
+  assign lookup_conflict = lookup_valid && ((lookup_owned && !lookup_exempt)
+                                            || (lookup_ahead_set && !lookup_ahead_key));
 
   // TAG PORT
   assign tag_write_grant = tag_write_request && !lookup_read;
   assign tags_enable = lookup_read || tag_write_grant;
   assign tags_write = !lookup_read;
   assign tags_address = lookup_read ? lookup_set : tag_write_set;
-  assign {tags_write_data, tag_write_set} = tag_and_set(tag_write_key);
+  assign tags_write_data = tag_write_tag;
 
   // COMPARE
   assign compare_tag_hit = tag_valid[compare_set] && (tags_read_data == compare_tag);
   assign compare_match = compare_hold ? compare_stored_match : (compare_matched || compare_tag_hit);
-  assign compare_busy = fill_pending[compare_set] || miss_set_busy || queue_referenced
-                        || (issue_valid && (issue_slot == compare_set));
+  assign compare_busy = fill_pending[compare_set] || miss_set_busy || set_owned[compare_set];
   assign compare_go = compare_valid && !queue_full
                       && (compare_match || (!compare_busy && !miss_full));
   assign compare_allocate = compare_go && !compare_match;
@@ -287,26 +433,42 @@ module txd_req
     end
   end
 
+  txd_clock_gate u_compare_gate (
+    .clk(clk),
+    .enable(lookup_go),
+    .test_enable(scan_en),
+    .gated_clk(compare_clk)
+  );
+
+  always_ff @(posedge compare_clk) begin
+    compare_tag <= lookup_tag;
+    compare_set <= lookup_set;
+    compare_origin <= lookup_origin;
+    compare_matched <= lookup_match;
+    compare_conflict <= lookup_conflict;
+  end
+
   always_ff @(posedge clk) begin
-    if (lookup_go) begin
-      compare_key <= lookup_key;
-      compare_tag <= lookup_tag;
-      compare_set <= lookup_set;
-      compare_origin <= clamp_origin(lookup_quad);
-      compare_matched <= lookup_match;
-    end
     if (compare_valid && !compare_hold) begin
       compare_stored_match <= compare_match;
     end
   end
 
-  // VALID AND FILL PENDING BITS
+  // VALID, FILL PENDING AND OWNED BITS
+  // A set is owned from the compare of a request on it until the filter has taken the
+  // texels of the last such request.
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       tag_valid <= '0;
       fill_pending <= '0;
+      set_owned <= '0;
     end else begin
       for (int s = 0; s < SETS; s++) begin
+        if (compare_go && (compare_set == SET_BITS'(s))) begin
+          set_owned[s] <= 1'b1;
+        end else if (response_transfer && answer_last && (answer_slot == SET_BITS'(s))) begin
+          set_owned[s] <= 1'b0;
+        end
         if (invalidate_done) begin
           tag_valid[s] <= 1'b0;
         end else if (compare_allocate && (compare_set == SET_BITS'(s))) begin
@@ -327,17 +489,20 @@ module txd_req
   txd_req_miss u_miss (
     .clk(clk),
     .rst_sync_n(rst_sync_n),
-    .lookup_key(lookup_key),
+    .scan_en(scan_en),
+    .lookup_tag(lookup_tag),
+    .lookup_set(lookup_set),
     .lookup_match(miss_lookup_match),
     .compare_set(compare_set),
     .set_busy(miss_set_busy),
     .allocate(compare_allocate),
-    .allocate_key(compare_key),
+    .allocate_tag(compare_tag),
     .allocate_set(compare_set),
     .full(miss_full),
     .empty(miss_empty),
     .tag_write_request(tag_write_request),
-    .tag_write_key(tag_write_key),
+    .tag_write_tag(tag_write_tag),
+    .tag_write_set(tag_write_set),
     .tag_write_grant(tag_write_grant),
     .l1_miss_valid(l1_miss_valid),
     .l1_miss_ready(l1_miss_ready),
@@ -357,48 +522,56 @@ module txd_req
   // A hit that can issue as it leaves compare goes straight to the issue stage, which
   // gives the five-cycle hit when nothing older waits.
   assign queue_push = compare_go && !issue_bypass;
-  assign queue_pop = issue_from_queue;
+  assign response_transfer = flt_rsp_valid && flt_rsp_ready;
 
   txd_req_queue #(
     .DEPTH(QUEUE_DEPTH)
   ) u_queue (
     .clk(clk),
     .rst_sync_n(rst_sync_n),
+    .scan_en(scan_en),
     .push(queue_push),
     .push_slot(compare_set),
     .push_origin(compare_origin),
     .push_waiter(compare_waiter),
-    .pop(queue_pop),
+    .pop(issue_from_queue),
     .head_valid(queue_head_valid),
     .head_slot(queue_head_slot),
     .head_origin(queue_head_origin),
     .head_waiter(queue_head_waiter),
     .full(queue_full),
-    .check_set(compare_set),
-    .check_referenced(queue_referenced)
+    .issue(issue_new),
+    .issue_slot(candidate_slot),
+    .issue_tag(compare_tag),
+    .issue_tag_known(issue_bypass),
+    .answer(response_transfer),
+    .probe_key(request_key),
+    .probe_issued(request_issued),
+    .answer_slot(answer_slot),
+    .answer_last(answer_last),
+    .allocate(compare_allocate),
+    .allocate_set(compare_set)
   );
 
   // ISSUE
+  // The issue stage reads only when the output has a place for the data two cycles on,
+  // counting the read in flight but no response, so the late flt_rsp_ready reaches no
+  // issue or queue enable. A buffer read whose buffer restarts while it waits falls
+  // back to the banks, which keep the tile while its set is referenced. A restart in
+  // the cycle of the read itself is harmless, as the read sees the old texels.
   assign candidate_slot = queue_head_valid ? queue_head_slot : compare_set;
   assign candidate_origin = queue_head_valid ? queue_head_origin : compare_origin;
   assign candidate_waiter = queue_head_valid ? queue_head_waiter : compare_waiter;
   assign candidate_pending = fill_pending[candidate_slot];
   assign candidate_from_buffer = |buffer_hit;
 
-  // Every read issued takes a place in the output register or the skid two cycles
-  // later. For the queue head the response taken in this cycle frees one, so that a
-  // steady stream issues every cycle with the output register and two skid entries.
-  // The bypass from compare counts no such response, to keep the late flt_rsp_ready
-  // away from the queue write.
-  assign response_transfer = flt_rsp_valid && flt_rsp_ready;
-  assign outputs_in_use = 3'(issue_valid) + 3'(read_valid) + 3'(output_count);
-  assign outputs_free = outputs_in_use < 3'(OUTPUT_DEPTH) + 3'(response_transfer);
-  assign outputs_free_early = outputs_in_use < 3'(OUTPUT_DEPTH);
-  assign issue_done = issue_valid && (issue_from_buffer || bank_read_grant);
-  assign issue_from_queue = queue_head_valid && !candidate_pending && (!issue_valid || issue_done)
-                            && outputs_free;
+  assign place_free = (3'(read_valid) + 3'(output_count)) < 3'(OUTPUT_DEPTH);
+  assign issue_done = issue_valid && place_free && (issue_from_buffer || bank_read_grant);
+  assign issue_lost = issue_valid && !issue_done && issue_from_buffer && buffer_restart[issue_buffer];
+  assign issue_free = !issue_valid || issue_done;
+  assign issue_from_queue = queue_head_valid && !candidate_pending && issue_free;
   assign issue_bypass = !queue_head_valid && compare_go && compare_match && !candidate_pending
-                        && (!issue_valid || issue_done) && outputs_free_early;
+                        && issue_free;
   assign issue_new = issue_from_queue || issue_bypass;
 
   always_ff @(posedge clk) begin
@@ -418,12 +591,13 @@ module txd_req
       issue_waiter <= candidate_waiter;
       issue_from_buffer <= candidate_from_buffer;
       issue_buffer <= buffer_hit[1];
-      issue_address <= bank_addresses(candidate_slot, candidate_origin);
+    end else if (issue_lost) begin
+      issue_from_buffer <= 1'b0;
     end
   end
 
-  assign bank_read_valid = issue_valid && !issue_from_buffer;
-  assign bank_read_address = issue_address;
+  assign bank_read_valid = issue_valid && !issue_from_buffer && place_free;
+  assign bank_read_address = bank_addresses(issue_slot, issue_origin);
   assign bank_read_origin = issue_origin;
 
   // FILL BUFFERS
@@ -438,6 +612,7 @@ module txd_req
     .fill_data(fill_data),
     .lookup_slot(candidate_slot),
     .lookup_hit(buffer_hit),
+    .restart(buffer_restart),
     .read_buffer(issue_buffer),
     .read_origin(issue_origin),
     .read_data(buffer_read_data)
@@ -539,8 +714,7 @@ module txd_req
   a_skid_free: assert property (@(posedge clk) disable iff (!rst_sync_n)
     accept |-> !skid_valid);
   a_allocate_free_slot: assert property (@(posedge clk) disable iff (!rst_sync_n)
-    compare_allocate |-> !fill_pending[compare_set] && !miss_set_busy && !queue_referenced
-                         && !(issue_valid && (issue_slot == compare_set)));
+    compare_allocate |-> !fill_pending[compare_set] && !miss_set_busy);
   a_fill_of_pending_slot: assert property (@(posedge clk) disable iff (!rst_sync_n)
     fill_valid |-> fill_pending[fill_slot]);
   a_one_buffer_hit: assert property (@(posedge clk) disable iff (!rst_sync_n)

@@ -16,6 +16,7 @@ module txd_req_fill_buffer
   // LOOKUP
   input  logic [SET_BITS-1:0]       lookup_slot,
   output logic [1:0]                lookup_hit,
+  output logic [1:0]                restart,        // takes the first write of a new tile
 
   // READ
   input  logic                      read_buffer,
@@ -30,6 +31,10 @@ module txd_req_fill_buffer
   logic [7:0]                capture_clk;
   logic [QUAD_DATA_BITS-1:0] buffer_data [8];   // buffer 4b+q holds aligned quad q
   logic                      first_write;
+  logic [7:0]                pick [4];          // captured quad read by each bank position
+  logic [TEXEL_BITS-1:0]     bank_texel [4];
+  logic [TEXEL_BITS-1:0]     swapped [4];
+  logic [1:0]                parity;
 
   assign first_write = fill_valid && (fill_quad == 2'd0);
 
@@ -65,11 +70,11 @@ module txd_req_fill_buffer
   end
 
   // A buffer that takes the first write of a new tile in this cycle no longer holds its
-  // old tile in the next, when the issued read selects from it.
+  // old tile in the next, so it is neither found nor read from after this cycle.
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      lookup_hit[b] = buffer_complete[b] && (buffer_slot[b] == lookup_slot)
-                      && !(first_write && (target == 1'(b)));
+      restart[b] = first_write && (target == 1'(b));
+      lookup_hit[b] = buffer_complete[b] && (buffer_slot[b] == lookup_slot) && !restart[b];
     end
   end
 
@@ -99,20 +104,39 @@ module txd_req_fill_buffer
 
   // QUAD SELECT
   // A captured quad q holds its texel k in the bank k position, as the banks hold word
-  // 4*slot + q, so the read picks one word a bank and swizzles like the bank read path.
+  // 4*slot + q. Each bank position picks one of the eight captured quads, with one-hot
+  // selects shared by its 64 bits, and two swaps by the origin parity give quad order
+  // as on the bank read path. An even bank column reads the right-hand quads for
+  // origin x 1 and 2, an odd one for origin x 2 only, and rows likewise.
   always_comb begin
-    logic [TEXEL_BITS-1:0] bank_texel [4];
-    int x;
-    int y;
     for (int b = 0; b < 4; b++) begin
-      x = int'(read_origin[1:0]) + ((b % 2) ^ int'(read_origin[0]));
-      y = int'(read_origin[3:2]) + ((b / 2) ^ int'(read_origin[2]));
-      bank_texel[b] = buffer_data[{read_buffer, 1'(y / 2), 1'(x / 2)}][b * TEXEL_BITS +: TEXEL_BITS];
+      logic high_x;
+      logic high_y;
+      high_x = (b % 2 == 0) ? (read_origin[1] || read_origin[0]) : read_origin[1];
+      high_y = (b / 2 == 0) ? (read_origin[3] || read_origin[2]) : read_origin[3];
+      for (int i = 0; i < 8; i++) begin
+        pick[b][i] = (read_buffer == 1'(i / 4)) && (high_y == 1'((i / 2) % 2)) && (high_x == 1'(i % 2));
+      end
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      bank_texel[b] = '0;
+      for (int i = 0; i < 8; i++) begin
+        bank_texel[b] = bank_texel[b] | ({TEXEL_BITS{pick[b][i]}} & buffer_data[i][b * TEXEL_BITS +: TEXEL_BITS]);
+      end
+    end
+  end
+
+  assign parity = {read_origin[2] && !read_origin[3], read_origin[0] && !read_origin[1]};
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      swapped[k] = parity[0] ? bank_texel[k ^ 1] : bank_texel[k];
     end
     for (int k = 0; k < 4; k++) begin
-      x = int'(read_origin[1:0]) + k % 2;
-      y = int'(read_origin[3:2]) + k / 2;
-      read_data[k * TEXEL_BITS +: TEXEL_BITS] = bank_texel[2 * (y % 2) + x % 2];
+      read_data[k * TEXEL_BITS +: TEXEL_BITS] = parity[1] ? swapped[k ^ 2] : swapped[k];
     end
   end
 

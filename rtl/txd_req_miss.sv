@@ -4,21 +4,24 @@ module txd_req_miss
 (
   input  logic                      clk,
   input  logic                      rst_sync_n,
+  input  logic                      scan_en,
 
   // LOOKUP AND COMPARE
-  input  logic [KEY_BITS-1:0]       lookup_key,
+  input  logic [TAG_BITS-1:0]       lookup_tag,
+  input  logic [SET_BITS-1:0]       lookup_set,
   output logic                      lookup_match,
   input  logic [SET_BITS-1:0]       compare_set,
   output logic                      set_busy,
   input  logic                      allocate,
-  input  logic [KEY_BITS-1:0]       allocate_key,
+  input  logic [TAG_BITS-1:0]       allocate_tag,
   input  logic [SET_BITS-1:0]       allocate_set,
   output logic                      full,
   output logic                      empty,
 
   // TAG WRITE
   output logic                      tag_write_request,
-  output logic [KEY_BITS-1:0]       tag_write_key,
+  output logic [TAG_BITS-1:0]       tag_write_tag,
+  output logic [SET_BITS-1:0]       tag_write_set,
   input  logic                      tag_write_grant,
 
   // L1 MISS REQUEST
@@ -42,7 +45,7 @@ module txd_req_miss
   logic [MISS_ENTRIES-1:0] entry_sent;        // taken by the L1
   logic [MISS_ENTRIES-1:0] entry_accepted;
   logic [MISS_ENTRIES-1:0] entry_tag_written;
-  logic [KEY_BITS-1:0]     entry_key [MISS_ENTRIES];
+  logic [TAG_BITS-1:0]     entry_tag [MISS_ENTRIES];
   logic [SET_BITS-1:0]     entry_set [MISS_ENTRIES];
 
   // MISS PORT REGISTER
@@ -67,8 +70,8 @@ module txd_req_miss
   // MATCHES
   always_comb begin
     for (int e = 0; e < MISS_ENTRIES; e++) begin
-      key_hits[e] = entry_valid[e] && (entry_key[e] == lookup_key);
       set_hits[e] = entry_valid[e] && (entry_set[e] == compare_set);
+      key_hits[e] = entry_valid[e] && (entry_set[e] == lookup_set) && (entry_tag[e] == lookup_tag);
     end
   end
 
@@ -101,13 +104,14 @@ module txd_req_miss
     end
   end
 
-  assign tag_write_key = entry_key[write_index];
+  assign tag_write_tag = entry_tag[write_index];
+  assign tag_write_set = entry_set[write_index];
 
   // BLOCK RETURN
   assign blk_accept = block_transfer && entry_valid[block_id] && entry_sent[block_id]
                       && !entry_accepted[block_id];
   assign blk_slot = entry_set[block_id];
-  assign blk_tile = entry_key[block_id][FORMAT_BITS +: TILE_BITS];
+  assign blk_tile = {entry_tag[block_id][8:6], entry_set[block_id][0] ^ entry_tag[block_id][9]};
 
   // ENTRY UPDATE
   assign miss_transfer = miss_valid && l1_miss_ready;
@@ -157,13 +161,26 @@ module txd_req_miss
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < MISS_ENTRIES; e++) begin
-      if (allocate_now[e]) begin
-        entry_key[e] <= allocate_key;
-        entry_set[e] <= allocate_set;
-      end
+  for (genvar e = 0; e < MISS_ENTRIES; e++) begin : g_entry
+    logic entry_clk;
+
+    txd_clock_gate u_gate (
+      .clk(clk),
+      .enable(allocate_now[e]),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    logic [TAG_BITS-1:0] tag;
+    logic [SET_BITS-1:0] set;
+
+    always_ff @(posedge entry_clk) begin
+      tag <= allocate_tag;
+      set <= allocate_set;
     end
+
+    assign entry_tag[e] = tag;
+    assign entry_set[e] = set;
   end
 
   // L1 MISS PORT
@@ -175,11 +192,13 @@ module txd_req_miss
     end
   end
 
+  // Tag and set give back the block, so the entries keep no other copy of the key.
   always_ff @(posedge clk) begin
     if (miss_load) begin
       miss_id <= issue_index;
-      miss_block <= entry_key[issue_index][KEY_BITS-1 -: ADDR_BITS];
-      miss_format <= entry_key[issue_index][FORMAT_BITS-1:0];
+      miss_block <= {entry_tag[issue_index][TAG_BITS-1:9], entry_set[issue_index][5:3] ^ entry_tag[issue_index][8:6],
+                     entry_set[issue_index][2:1]};
+      miss_format <= entry_tag[issue_index][FORMAT_BITS-1:0];
     end
   end
 

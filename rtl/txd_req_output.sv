@@ -1,4 +1,4 @@
-// Texel output register with a two-entry skid for the reads in flight.
+// Texel output with three places that are written in turn and read in turn.
 module txd_req_output
   import txd_pkg::*;
 (
@@ -17,54 +17,56 @@ module txd_req_output
 
   localparam int DEPTH = 3;
 
-  logic [QUAD_DATA_BITS-1:0] entry_data [DEPTH];
-  logic [DEPTH-1:0]          load;
-  logic [DEPTH-2:0]          shift;
+  logic [DEPTH-1:0]          write_place;       // one-hot
+  logic [DEPTH-1:0]          read_place;        // one-hot
   logic [DEPTH-1:0]          entry_clk;
+  logic [QUAD_DATA_BITS-1:0] entry_data [DEPTH];
 
+  // READ
+  // The output is an AND-OR of the places under the one-hot read pointer. A place is
+  // written only by a push and never moves, so the late pop reaches the read pointer
+  // and the count alone.
   assign valid = count != 2'd0;
-  assign data = entry_data[0];
 
-  // Entry 0 is the output register. Every entry loads either from the entry behind it or
-  // from the incoming data, and the choice does not depend on pop, which arrives late
-  // from the filter and so only reaches the clock gate enables.
   always_comb begin
-    for (int i = 0; i < DEPTH - 1; i++) begin
-      shift[i] = i + 1 < int'(count);
-    end
+    data = '0;
     for (int i = 0; i < DEPTH; i++) begin
-      load[i] = pop ? (i + 1 < int'(count) + int'(push)) : (push && (i == int'(count)));
+      data = data | ({QUAD_DATA_BITS{read_place[i]}} & entry_data[i]);
     end
   end
 
+  // PLACES
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     txd_clock_gate u_gate (
       .clk(clk),
-      .enable(load[i]),
+      .enable(push && write_place[i]),
       .test_enable(scan_en),
       .gated_clk(entry_clk[i])
     );
 
     logic [QUAD_DATA_BITS-1:0] texels;
 
-    if (i + 1 < DEPTH) begin : g_shift
-      always_ff @(posedge entry_clk[i]) begin
-        texels <= shift[i] ? entry_data[i + 1] : push_data;
-      end
-    end else begin : g_last
-      always_ff @(posedge entry_clk[i]) begin
-        texels <= push_data;
-      end
+    always_ff @(posedge entry_clk[i]) begin
+      texels <= push_data;
     end
 
     assign entry_data[i] = texels;
   end
 
+  // POINTERS
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       count <= 2'd0;
+      write_place <= 3'b001;
+      read_place <= 3'b001;
     end else begin
       count <= count + 2'(push) - 2'(pop);
+      if (push) begin
+        write_place <= {write_place[DEPTH-2:0], write_place[DEPTH-1]};
+      end
+      if (pop) begin
+        read_place <= {read_place[DEPTH-2:0], read_place[DEPTH-1]};
+      end
     end
   end
 
@@ -73,5 +75,7 @@ module txd_req_output
     push && !pop |-> count < 2'(DEPTH));
   a_pop_valid: assert property (@(posedge clk) disable iff (!rst_sync_n)
     pop |-> valid);
+  a_places_one_hot: assert property (@(posedge clk) disable iff (!rst_sync_n)
+    $onehot(write_place) && $onehot(read_place));
 
 endmodule

@@ -76,7 +76,7 @@ module txd_req_tb;
   // memory version that the L1 returned. The low bits are a fixed marker.
   function automatic logic [TILE_BITS-1:0] used_tile(input logic [TILE_BITS-1:0] tile,
                                                      input logic [FORMAT_BITS-1:0] format);
-    if (format[5]) begin
+    if (format[5] && (format[3:0] < 4'd14)) begin
       return tile;
     end
     if (format_is_half(format)) begin
@@ -272,6 +272,67 @@ module txd_req_tb;
   int       first_response_cycle = 0;
   int       last_response_cycle = 0;
   logic     ready_stalled = 1'b0;      // flt_rsp_ready was low while a response waited
+  int       response_cycles [$];
+
+  // DUPLICATE MISSES
+  // While a request for a key waits, a second miss for that key is an error, except
+  // across an invalidate. A key is retired when no waiting request asks for it.
+  typedef struct {
+    logic [ADDR_BITS-1:0]   block;
+    logic [FORMAT_BITS-1:0] format;
+    logic [TILE_BITS-1:0]   tile;
+  } key_t;
+
+  key_t fetching [$];
+  logic invalidating = 1'b0;
+
+  function automatic logic is_fetching(input key_t key);
+    foreach (fetching[i]) begin
+      if (fetching[i] == key) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic logic waits_for(input key_t key);
+    foreach (outstanding[i]) begin
+      if ((outstanding[i].block == key.block) && (outstanding[i].format == key.format)
+          && (used_tile(outstanding[i].tile, outstanding[i].format) == key.tile)) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic take_miss(input logic [ADDR_BITS-1:0] block, input logic [FORMAT_BITS-1:0] format);
+    logic asked;
+    key_t key;
+    asked = 1'b0;
+    foreach (outstanding[i]) begin
+      if ((outstanding[i].block == block) && (outstanding[i].format == format)) begin
+        asked = 1'b1;
+        key = '{block, format, used_tile(outstanding[i].tile, format)};
+        if (!is_fetching(key)) begin
+          fetching.push_back(key);
+          return;
+        end
+      end
+    end
+    if (!asked) begin
+      fail($sformatf("miss for block %06x format %0d that no waiting request asks for", block, format));
+    end else if (!invalidating) begin
+      fail($sformatf("second miss for block %06x format %0d while a request for it waits", block, format));
+    end
+  endtask
+
+  task automatic retire_fetching();
+    for (int i = fetching.size() - 1; i >= 0; i--) begin
+      if (!waits_for(fetching[i])) begin
+        fetching.delete(i);
+      end
+    end
+  endtask
 
   task automatic check_response(input request_t request, input logic [255:0] data);
     logic [1:0] origin_x;
@@ -301,6 +362,7 @@ module txd_req_tb;
       flt_req_valid <= 1'b0;
       flt_rsp_ready <= 1'b0;
       outstanding.delete();
+      fetching.delete();
       ready_stalled <= 1'b0;
     end else begin
       if (flt_req_valid && flt_req_ready) begin
@@ -345,8 +407,13 @@ module txd_req_tb;
         if (responses == 0) begin
           first_response_cycle <= cycle;
         end
+        response_cycles.push_back(cycle);
+        retire_fetching();
         responses <= responses + 1;
         last_response_cycle <= cycle;
+      end
+      if (l1_miss_valid && l1_miss_ready) begin
+        take_miss(l1_miss_block, l1_miss_format);
       end
       flt_rsp_ready <= ($urandom % 100) < rsp_ready_percent;
     end
@@ -409,6 +476,7 @@ module txd_req_tb;
 
   task automatic invalidate();
     @(posedge clk);
+    invalidating = 1'b1;
     invalidate_request <= 1'b1;
     memory_version = memory_version + 1;
     @(posedge clk);
@@ -418,6 +486,8 @@ module txd_req_tb;
       @(posedge clk);
     end
     required_version = memory_version;
+    fetching.delete();
+    invalidating = 1'b0;
   endtask
 
   // TEST PROGRAM
@@ -477,6 +547,7 @@ module txd_req_tb;
   task automatic test_hits();
     int start;
     int count;
+    real quad_cycles;
     for (int t = 0; t < 6; t++) begin
       tile_quads(24'h000100 + 24'(t), 4'h0, FMT_BC7);
     end
@@ -488,14 +559,15 @@ module txd_req_tb;
       clocks(3);
     end
     expect_value("hit_latency", hit_latency, 5);
-    count = responses;
-    start = cycle;
+    count = response_cycles.size();
     for (int n = 0; n < 256; n++) begin
       request(24'h000100 + 24'(n % 6), 4'h0, 4'((n * 5) % 16), FMT_BC7);
     end
     drain(2000);
-    $display("FIGURE quad_cycles %0.2f", real'(last_response_cycle - start) / real'(responses - count));
-    if (real'(last_response_cycle - start) / real'(responses - count) > 1.1) begin
+    start = response_cycles[count];
+    quad_cycles = real'(response_cycles[response_cycles.size() - 1] - start + 1) / 256.0;
+    $display("FIGURE quad_cycles %0.3f", quad_cycles);
+    if (quad_cycles > 1.0) begin
       fail("hits slower than one quad a cycle");
     end
   endtask
@@ -556,6 +628,19 @@ module txd_req_tb;
     tile_quads(24'h020001, 4'h3, 6'd32 + 6'd7);
     drain(1000);
     expect_value("misses", l1_misses - misses, 3);
+    // Tile bits that the format does not use make no new key, also for the
+    // unsupported ASTC codes.
+    misses = l1_misses;
+    request(24'h020002, 4'h0, 4'h0, FMT_BC7);
+    request(24'h020002, 4'h5, 4'h2, FMT_BC7);
+    request(24'h020002, 4'ha, 4'h8, FMT_BC7);
+    request(24'h020002, 4'hf, 4'ha, FMT_BC7);
+    request(24'h020003, 4'h0, 4'h0, 6'd46);
+    request(24'h020003, 4'h1, 4'h2, 6'd46);
+    request(24'h020003, 4'h2, 4'h8, 6'd46);
+    request(24'h020003, 4'h3, 4'ha, 6'd46);
+    drain(1000);
+    expect_value("misses", l1_misses - misses, 2);
   endtask
 
   // random traffic on few sets, out of order returns and a random filter, with
@@ -693,6 +778,32 @@ module txd_req_tb;
     drain(3000);
   endtask
 
+  // Two keys on one set asked for in turn and back to back, as in the top-level stress
+  // run. Each request evicts the other key, so every one misses. The port must hold
+  // each later request for the evicted key until the older ones are answered, or the
+  // later one misses again while an older request for the key still waits.
+  task automatic test_evict();
+    int misses;
+    l1_delay_min = 1;
+    l1_delay_max = 40;
+    rsp_ready_percent = 70;
+    for (int round = 0; round < 16; round++) begin
+      misses = l1_misses;
+      request(24'h090000 + 24'(round), 4'h0, 4'($urandom % 16), FMT_BC7);
+      request(24'h091000 + 24'(round), 4'h0, 4'($urandom % 16), FMT_BC3);
+      request(24'h090000 + 24'(round), 4'h0, 4'($urandom % 16), FMT_BC7);
+      request(24'h091000 + 24'(round), 4'h0, 4'($urandom % 16), FMT_BC3);
+      drain(2000);
+      expect_value("misses", l1_misses - misses, 4);
+      misses = l1_misses;
+      tile_quads(24'h092000 + 24'(round), 4'h0, 6'd32);
+      request(24'h092000 + 24'(round), 4'h0, 4'h1, FMT_BC7);
+      request(24'h092000 + 24'(round), 4'h0, 4'hd, 6'd32);
+      drain(2000);
+      expect_value("misses", l1_misses - misses, 3);
+    end
+  endtask
+
   // The pipeline model's counterexamples, replayed as port events.
   task automatic test_model_cases();
     // A refilled slot keeps no older copy in a fill buffer: tile A, then tile B on the
@@ -744,6 +855,7 @@ module txd_req_tb;
       "reset": test_reset();
       "disable": test_disable();
       "model": test_model_cases();
+      "evict": test_evict();
       default: fail({"unknown test ", test_name});
     endcase
     clocks(30);
