@@ -1,0 +1,75 @@
+# DESIGN
+export PLATFORM = asap7
+export DESIGN_NAME = txd
+export DESIGN_NICKNAME = txd
+
+export TXD_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+
+# RTL files come from design.json, so the flow and the bench read the same list.
+TXD_RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TXD_ROOT)/design.json)
+export VERILOG_FILES ?= $(addprefix $(TXD_ROOT)/,$(TXD_RTL))
+export SYNTH_HDL_FRONTEND = slang
+
+# CONSTRAINTS
+# The flow reads the functional SDC with scan_en left free, so that shift
+# paths are repaired too. TXD_SDC lets the clock tree step read it again once
+# SDC_FILE is gone.
+export SDC_FILE = $(TXD_ROOT)/constraints/func/txd.sdc
+export TXD_SDC = $(SDC_FILE)
+export TXD_SCAN_EN_FREE = 1
+export ABC_CLOCK_PERIOD_IN_PS = 909
+
+# LIBRARIES AND CORNERS
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+
+TXD_MACROS = fakeram7_128x64 fakeram7_64x28 fakeram_256x64
+export ADDITIONAL_LEFS = $(foreach macro,$(TXD_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(TXD_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+# The SRAM views are typical only, so both corners read the same file.
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# SYNTHESIS
+# The area script maps for delay with one mapping pass. On the first full RTL
+# the stock speed script took ABC 733 s against 249 s, for 3% less cell area.
+export SYNTH_SCRIPT = $(TXD_ROOT)/flow/synth.tcl
+export ABC_AREA = 1
+
+# FLOORPLAN
+# flow/floorplan.py sets DIE_AREA and CORE_AREA from the synthesized area and
+# places the macros, keep-outs and pin regions.
+export MACRO_ROWS_HALO_X = 2.16
+export MACRO_ROWS_HALO_Y = 2.16
+export PDN_TCL = $(TXD_ROOT)/flow/pdn.tcl
+export POST_FLOORPLAN_TCL = $(TXD_ROOT)/flow/scan_swap.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_TCL = $(TXD_ROOT)/flow/scan_stitch.tcl
+export POST_RESIZE_TCL = $(TXD_ROOT)/flow/place_repair.tcl
+
+# CLOCK TREE
+# Port delays follow the built tree, so timing repair waits for the SDC to be
+# read again after the tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TXD_ROOT)/flow/post_cts.tcl
+export HOLD_SLACK_MARGIN = 15
+
+# ROUTING
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# CI VARIANT
+# CI judges constraints, floorplan, scan chains and supplies rather than
+# timing, and stops after global placement. It drops the floorplan's timing
+# repair, the timing-driven and routability-driven placement and the metrics
+# reports, which take most of the time on this size.
+ifeq ($(FLOW_VARIANT),ci)
+export REMOVE_ABC_BUFFERS = 1
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 0
+export SKIP_REPORT_METRICS = 1
+endif

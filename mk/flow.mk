@@ -1,0 +1,84 @@
+# SETTINGS
+FLOW_CONFIG := $(CURDIR)/flow/config.mk
+FLOW_WORK ?= $(CURDIR)/build/txd
+FLOW_VARIANT ?= base
+FLOW_THREADS ?= 8
+FLOW_ARGS ?=
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/txd/$(FLOW_VARIANT)
+FLOW_OBJECTS = $(FLOW_WORK)/objects/asap7/txd/$(FLOW_VARIANT)
+FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/txd/$(FLOW_VARIANT)
+FLOW_LOGS = $(FLOW_WORK)/logs/asap7/txd/$(FLOW_VARIANT)
+
+# The platform overwrites DONT_USE_CELLS in its own config, so the full list
+# goes on the command line. DFFHQx4 is added because it has no scan twin.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) \
+	FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)' $(FLOW_ARGS)
+FLOW_PYTHON = openroad -python -exit -no_splash -threads $(FLOW_THREADS)
+FLOW_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+.PHONY: flow-synth flow-floorplan flow-gp flow-place flow-clean
+.PHONY: flow-check-placed flow-check-floorplan flow-early flow-ci flow-image
+
+flow-synth: $(FLOW_RESULTS)/1_synth.odb
+flow-floorplan: $(FLOW_RESULTS)/2_floorplan.odb
+flow-gp: $(FLOW_RESULTS)/3_3_place_gp.odb
+flow-place: $(FLOW_RESULTS)/3_place.odb
+
+# SYNTHESIS
+# A new SDC only needs the database step, not Yosys again.
+$(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_RTL) design.json flow/config.mk flow/synth.tcl
+	$(ORFS) do-yosys-canonicalize do-yosys
+
+$(FLOW_RESULTS)/1_synth.odb: $(FLOW_RESULTS)/1_2_yosys.v constraints/func/txd.sdc
+	cp constraints/func/txd.sdc $(FLOW_RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth
+
+# FLOORPLAN
+$(FLOW_RESULTS)/2_1_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb flow/floorplan.py flow/scan_swap.tcl
+	$(FLOW_PYTHON) flow/floorplan.py size $(FLOW_RESULTS)/1_synth.odb $(FLOW_OBJECTS)/core_area.env
+	set -a && . $(FLOW_OBJECTS)/core_area.env && set +a && $(ORFS) do-2_1_floorplan
+
+$(FLOW_RESULTS)/2_2_floorplan_macro.odb: $(FLOW_RESULTS)/2_1_floorplan.odb
+	$(FLOW_PYTHON) flow/floorplan.py place $< $@ > $(FLOW_LOGS)/2_2_floorplan_macro.log 2>&1; \
+		status=$$?; cat $(FLOW_LOGS)/2_2_floorplan_macro.log; exit $$status
+
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/2_2_floorplan_macro.odb flow/pdn.tcl
+	$(ORFS) do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+
+# PLACEMENT
+$(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/scan_stitch.tcl
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_3_place_gp.odb flow/place_repair.tcl
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# CHECKS
+# CI builds the ci variant (flow/config.mk) to global placement and checks it.
+FLOW_CHECK_ODB ?= $(FLOW_RESULTS)/3_3_place_gp.odb
+
+flow-check-placed: $(FLOW_CHECK_ODB)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_placed.tcl RUN_LOG_NAME_STEM=check_placed \
+		CHECK_ODB=$(FLOW_CHECK_ODB)
+
+flow-check-floorplan: $(FLOW_CHECK_ODB)
+	$(FLOW_PYTHON) scripts/check_floorplan.py $(FLOW_RESULTS)/1_synth.odb $(FLOW_CHECK_ODB) flow/config.mk
+
+flow-early: $(FLOW_CHECK_ODB)
+	signoff run signoff/txd.toml -j $(FLOW_THREADS) --early $(FLOW_CHECK_ODB) --out build/signoff-early
+
+flow-ci:
+	$(MAKE) -f mk/flow.mk FLOW_VARIANT=ci flow-gp
+	$(MAKE) -f mk/flow.mk FLOW_VARIANT=ci flow-check-placed
+	$(MAKE) -f mk/flow.mk FLOW_VARIANT=ci flow-check-floorplan
+	$(MAKE) -f mk/flow.mk FLOW_VARIANT=ci flow-early
+
+# LAYOUT PICTURE
+FLOW_REPORT_ODB ?= $(FLOW_RESULTS)/3_place.odb
+
+flow-image: $(FLOW_REPORT_ODB)
+	$(FLOW_PYTHON) flow/layout_image.py $(FLOW_REPORT_ODB) $(FLOW_REPORTS)/layout.png
+
+flow-clean:
+	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/objects $(FLOW_WORK)/reports
