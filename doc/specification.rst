@@ -225,7 +225,7 @@ response queue, and an output skid buffer covers the reads in flight when
 The tag cache is direct mapped with 64 sets, and the set is the slot. The key
 of a request is {block, tile, format}, 34 bits, where the tile bits that the
 format does not use are zero: all four for ASTC, bit 0 for the 8-byte
-formats, none otherwise.
+formats, none otherwise, including the unsupported codes.
 
 .. list-table::
    :header-rows: 1
@@ -249,9 +249,15 @@ match means that the tile is already being fetched, so the request waits
 without a second miss and needs no tag read, and the tag port then takes a
 pending tag write. A stream of new tiles of four quads each so leaves three
 free tag cycles per tile. Only the compare stage allocates, and it stores its
-outcome when it stalls. A miss stalls compare while its set is pending, named
-by a miss entry, referred to by a queued request or being read by the issue
-stage, and while the miss queue or the response queue is full. A miss entry
+outcome when it stalls. A set is owned from the compare stage until the
+filter has taken the last response on it. A miss stalls compare while its set
+is pending, named by a miss entry or owned, and while the miss queue or the
+response queue is full. A request whose lookup conflicts with a request held
+in compare closes the request port until the held request allocates, so that
+no request for an evicted key can already be waiting behind it. Without that,
+requests A, B, A, B for two keys of one set let B evict A after the first A's
+bank read but before its response was taken, and the second A missed again
+while a request for A was still unanswered. A miss entry
 retires once its block has been accepted and its tag written, in either
 order, and its id stays outstanding for returns until the block is
 accepted.
@@ -274,10 +280,12 @@ issue stage holds the bank read of such a request. After a pause of
 banks at one quad a cycle and buffered service resumes, instead of each bank
 read admitting a new fill that takes the next bank cycles.
 
-The output has three places, the output register and two skid entries. A read
-from the head of the response queue issues when the places in use, counting
-the issue and data stages, are fewer than three plus the response taken in
-this cycle. The late ``flt_rsp_ready`` so reaches no queue write.
+The output has three places, the output register and two skid entries. The
+issue stage checks them: a read issues when the read stage and the output
+hold fewer than three. The late ``flt_rsp_ready`` so reaches no issue or queue
+enable. The response queue, the issued-request list, the miss queue and the
+skid, lookup and compare registers each load through a clock gate of their
+own rather than a hold multiplexer.
 
 Hazards
 -------
