@@ -45,4 +45,4 @@ include mk/measure.mk
 
 # CONTINUOUS INTEGRATION
 ci-function:
-	signoff run signoff/txd.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)
+	signoff run signoff/txd.toml --only lock,design,bench,mutants -j 8 --out $(SIGNOFF_OUT)
