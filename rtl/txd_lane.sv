@@ -76,7 +76,6 @@ module txd_lane
   logic [6:0]   tap [2][4];
   logic [3:0]   fraction_s;
   logic [3:0]   fraction_t;
-  logic [7:0]   fraction_product;
   logic [4:0]   factor [4];
 
   // Lane texel n counts in quad order over the tile, LANES texels a step.
@@ -89,8 +88,8 @@ module txd_lane
   // ASTC taps from the window of the quad: the texel's own cell is one cell on from
   // the quad origin's when it is the second texel of its column or row and the grid
   // steps between the two.
-  assign column_offset = number[0] && geometry.column_step[quad[0]];
-  assign row_offset = number[1] && geometry.row_step[quad[1]];
+  assign column_offset = number[0] && geometry.grid.column_step[quad[0]];
+  assign row_offset = number[1] && geometry.grid.row_step[quad[1]];
 
   always_comb begin
     for (int j = 0; j < 2; j++) begin
@@ -103,45 +102,83 @@ module txd_lane
   end
 
   // bilinear factors
-  assign fraction_s = geometry.column_fraction[x];
-  assign fraction_t = geometry.row_fraction[y];
-  assign fraction_product = fraction_s * fraction_t;
-  assign factor[3] = 5'((fraction_product + 8'd8) >> 4);
+  assign fraction_s = geometry.grid.column_fraction[x];
+  assign fraction_t = geometry.grid.row_fraction[y];
+  assign factor[3] = geometry.corner_factor[texel];
   assign factor[2] = 5'(fraction_t) - factor[3];
   assign factor[1] = 5'(fraction_s) - factor[3];
   assign factor[0] = 5'd16 - 5'(fraction_s) - 5'(fraction_t) + factor[3];
 
-  logic [3:0]     d09_index [2];
-  logic [1:0]     d09_partition;
-  logic           d09_subblock;
+  // The tap products are formed here, where the stage has room, and summed in the next.
+  logic [10:0] tap_product [2][4];
+
+  always_comb begin
+    for (int plane = 0; plane < 2; plane++) begin
+      for (int i = 0; i < 4; i++) begin
+        tap_product[plane][i] = 11'(tap[plane][i]) * 11'(factor[i]);
+      end
+    end
+  end
+
+  // INDEX TABLES AND ENDPOINT SLOTS
+  // Table weights and endpoint slots are resolved a stage ahead of the endpoint reads,
+  // so that those start from registers.
+  logic [3:0] plane_index [2];
+  logic [9:0] table_entry [2];
+  logic       use_pair1 [2];
+  logic [1:0] texel_pair;
+  logic       subblock;
+  logic [3:0] channel_index [CHANNELS];
+  logic [1:0] pair [CHANNELS];
+  logic [2:0] base_slot [CHANNELS];
+
+  always_comb begin
+    texel_pair = control.partitioned ? partition[2*texel +: 2] : 2'd0;
+    subblock = control.etc_flip ? y[1] : x[1];
+    for (int plane = 0; plane < 2; plane++) begin
+      plane_index[plane] = window[LANE/4].index[number[1:0]][plane];
+      table_entry[plane] = index_weight(control.plane_table[plane], plane_index[plane]);
+      use_pair1[plane] = !control.astc && table_entry[plane][9];
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      channel_index[c] = plane_index[control.channel_plane[c]];
+      pair[c] = use_pair1[control.channel_plane[c]] ? 2'd1 : texel_pair;
+      case (control.channel_op[c])
+        CHANNEL_INTERPOLATE: base_slot[c] = {pair[c], 1'b0};
+        CHANNEL_PALETTE: base_slot[c] = control.channel_subblock[c] ? {subblock, channel_index[c][1:0]} : channel_index[c][2:0];
+        default: base_slot[c] = 3'd0;
+      endcase
+    end
+  end
+
+  logic [8:0]     d09_table_weight [2];
+  logic [2:0]     d09_base_slot [CHANNELS];
+  logic [1:0]     d09_pair [CHANNELS];
+  logic [3:0]     d09_channel_index [CHANNELS];
   logic [1:0]     d09_x;
   logic [1:0]     d09_y;
-  logic [6:0]     d09_tap [2][4];
-  logic [4:0]     d09_factor [4];
+  logic [10:0]    d09_tap_product [2][4];
   logic           d09_zero;
   logic           d09_astc;
-  index_table_e [1:0]         d09_plane_table;
   logic [CHANNELS-1:0]        d09_channel_plane;
   channel_op_e [CHANNELS-1:0] d09_channel_op;
-  logic [CHANNELS-1:0]        d09_channel_subblock;
   logic [1:0]                 d09_channel_eac;
   logic                       d09_eac_signed;
 
   always_ff @(posedge d09_clk) begin
-    d09_index[0] <= window[LANE/4].index[number[1:0]][0];
-    d09_index[1] <= window[LANE/4].index[number[1:0]][1];
-    d09_partition <= control.partitioned ? partition[2*texel +: 2] : 2'd0;
-    d09_subblock <= control.etc_flip ? y[1] : x[1];
+    for (int plane = 0; plane < 2; plane++) begin
+      d09_table_weight[plane] <= table_entry[plane][8:0];
+    end
+    d09_base_slot <= base_slot;
+    d09_pair <= pair;
+    d09_channel_index <= channel_index;
     d09_x <= x;
     d09_y <= y;
-    d09_tap <= tap;
-    d09_factor <= factor;
+    d09_tap_product <= tap_product;
     d09_zero <= !in_footprint[texel];
     d09_astc <= control.astc;
-    d09_plane_table <= control.plane_table;
     d09_channel_plane <= control.channel_plane;
     d09_channel_op <= control.channel_op;
-    d09_channel_subblock <= control.channel_subblock;
     d09_channel_eac <= control.channel_eac[1:0];
     d09_eac_signed <= control.eac_signed;
   end
@@ -149,30 +186,18 @@ module txd_lane
   // WEIGHTS AND ENDPOINTS
   logic [10:0] weight_sum [2];
   logic [8:0]  plane_weight [2];
-  logic        plane_pair1 [2];
-  logic [9:0]  table_entry [2];
 
   always_comb begin
     for (int plane = 0; plane < 2; plane++) begin
       weight_sum[plane] = 11'd8;
       for (int i = 0; i < 4; i++) begin
-        weight_sum[plane] = weight_sum[plane] + 11'(d09_tap[plane][i]) * 11'(d09_factor[i]);
+        weight_sum[plane] = weight_sum[plane] + d09_tap_product[plane][i];
       end
-      table_entry[plane] = index_weight(d09_plane_table[plane], d09_index[plane]);
-      if (d09_astc) begin
-        plane_weight[plane] = {weight_sum[plane][10:4], 2'b00};
-        plane_pair1[plane] = 1'b0;
-      end else begin
-        plane_weight[plane] = table_entry[plane][8:0];
-        plane_pair1[plane] = table_entry[plane][9];
-      end
+      plane_weight[plane] = d09_astc ? {weight_sum[plane][10:4], 2'b00} : d09_table_weight[plane];
     end
   end
 
   // per channel endpoint selection
-  logic [2:0]            base_slot [CHANNELS];
-  logic [1:0]            pair [CHANNELS];
-  logic [3:0]            channel_index [CHANNELS];
   logic [VALUE_BITS-1:0] base [CHANNELS];
   logic [VALUE_BITS-1:0] other [CHANNELS];
   logic [VALUE_BITS:0]   delta [CHANNELS];
@@ -204,29 +229,20 @@ module txd_lane
 
   always_comb begin
     for (int c = 0; c < CHANNELS; c++) begin
-      channel_index[c] = d09_index[d09_channel_plane[c]];
-      pair[c] = plane_pair1[d09_channel_plane[c]] ? 2'd1 : d09_partition;
-      if (d09_channel_subblock[c]) begin
-        base_slot[c] = {d09_subblock, channel_index[c][1:0]};
-      end else begin
-        base_slot[c] = channel_index[c][2:0];
-      end
-      base[c] = endpoints[base_slot[c]][c];
-      other[c] = endpoints[{pair[c], 1'b1}][c];
+      base[c] = endpoints[d09_base_slot[c]][c];
+      other[c] = endpoints[{d09_pair[c], 1'b1}][c];
       weight[c] = 9'd0;
       delta[c] = '0;
       case (d09_channel_op[c])
         CHANNEL_INTERPOLATE: begin
-          base[c] = endpoints[{pair[c], 1'b0}][c];
           weight[c] = plane_weight[d09_channel_plane[c]];
           delta[c] = {other[c][VALUE_BITS-1], other[c]} - {base[c][VALUE_BITS-1], base[c]};
         end
         CHANNEL_DIRECT: begin
-          base[c] = VALUE_BITS'({channel_index[c], channel_index[c]});
+          base[c] = VALUE_BITS'({d09_channel_index[c], d09_channel_index[c]});
         end
         CHANNEL_PLANAR: begin
           if (c < 3) begin
-            base[c] = endpoints[0][c];
             weight[c] = 9'd64;
             delta[c] = (VALUE_BITS+1)'(signed'(planar_delta[c]));
           end
@@ -257,9 +273,12 @@ module txd_lane
     d10_zero <= d09_zero;
   end
 
-  // MULTIPLY
-  logic signed [26:0]     product [CHANNELS];
-  logic [VALUE_BITS-1:0]  converted [CHANNELS];
+  // MULTIPLY, SUM AND ROUND
+  // Weights are in 256ths (a 64ths weight w enters as 4w, which gives the same result).
+  // e0*(256-w) + e1*w is formed as 256*e0 + w*(e1-e0) in one multiply-add, so one
+  // multiplier serves a channel and the rounding sum needs no carry chain of its own.
+  logic signed [27:0]     sum [CHANNELS];
+  logic signed [19:0]     rounded [CHANNELS];
   logic                   eac_negative [2];
   logic [10:0]            eac_value [2];
   logic [19:0]            eac_scaled [2];
@@ -267,8 +286,8 @@ module txd_lane
 
   always_comb begin
     for (int c = 0; c < CHANNELS; c++) begin
-      product[c] = 27'(signed'({1'b0, d10_weight[c]})) * 27'(signed'(d10_delta[c]));
-      converted[c] = d10_base[c];
+      sum[c] = 28'(signed'({1'b0, d10_weight[c]})) * 28'(signed'(d10_delta[c])) + (28'(signed'(d10_base[c])) <<< 8) + 28'sd128;
+      rounded[c] = 20'(sum[c] >>> 8);
     end
 
     // EAC 11-bit to 8-bit on red and green: (v*255 + 1024) / 2048 unsigned, and
@@ -283,39 +302,30 @@ module txd_lane
       end
       eac_byte[c] = eac_negative[c] ? 8'(-eac_scaled[c][7:0]) : eac_scaled[c][7:0];
       if (d10_eac[c]) begin
-        converted[c] = VALUE_BITS'(signed'(eac_byte[c]));
+        rounded[c] = 20'(signed'(eac_byte[c]));
       end
     end
   end
 
-  logic signed [26:0]    d11_product [CHANNELS];
-  logic [VALUE_BITS-1:0] d11_base [CHANNELS];
+  logic signed [19:0]    d11_rounded [CHANNELS];
   logic [CHANNELS-1:0]   d11_clamp;
   logic                  d11_zero;
 
   always_ff @(posedge d11_clk) begin
-    d11_product <= product;
-    d11_base <= converted;
+    d11_rounded <= rounded;
     d11_clamp <= d10_clamp;
     d11_zero <= d10_zero;
   end
 
-  // SUM AND ROUND
-  // Weights are in 256ths (a 64ths weight w enters as 4w, which gives the same result).
-  // e0*(256-w) + e1*w is formed as 256*e0 + w*(e1-e0), so one multiplier serves a channel.
-  logic signed [27:0] sum [CHANNELS];
-  logic signed [19:0] rounded [CHANNELS];
-
+  // CLAMP
   always_comb begin
     for (int c = 0; c < CHANNELS; c++) begin
-      sum[c] = 28'(signed'(d11_base[c])) * 28'sd256 + 28'(d11_product[c]) + 28'sd128;
-      rounded[c] = 20'(sum[c] >>> 8);
-      if (d11_clamp[c] && rounded[c] < 0) begin
+      if (d11_clamp[c] && d11_rounded[c] < 0) begin
         value[c] = '0;
-      end else if (d11_clamp[c] && rounded[c] > 20'sd255) begin
+      end else if (d11_clamp[c] && d11_rounded[c] > 20'sd255) begin
         value[c] = VALUE_BITS'(255);
       end else begin
-        value[c] = VALUE_BITS'(rounded[c]);
+        value[c] = VALUE_BITS'(d11_rounded[c]);
       end
     end
   end

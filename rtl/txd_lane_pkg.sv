@@ -69,6 +69,12 @@ package txd_lane_pkg;
     logic [3:0][3:0] row_fraction;
     logic [1:0]      column_step;
     logic [1:0]      row_step;
+  } tile_grid_t;
+
+  // The lanes also get the corner factor (fs*ft + 8) >> 4 of every tile texel 4y+x.
+  typedef struct packed {
+    tile_grid_t      grid;
+    logic [15:0][4:0] corner_factor;
   } grid_geometry_t;
 
   // OUTPUT CONVERSION

@@ -60,13 +60,19 @@ module txd_unquant
   assign alpha_from_eac = fields.format == FMT_ETC2_RGBA8;
 
   // BC6H
-  logic [11:0][VALUE_BITS-1:0] bc6h_value;
+  // Six unquantizers serve the twelve components. They take the region 0 endpoints in
+  // cycle 8, into the d08 data, and the region 1 endpoints in cycle 9, straight into
+  // the endpoint set, while the field bundle still holds.
+  logic [5:0][15:0]           bc6h_component;
+  logic [5:0][VALUE_BITS-1:0] bc6h_value;
 
-  for (genvar i = 0; i < 12; i++) begin : g_bc6h
+  for (genvar i = 0; i < 6; i++) begin : g_bc6h
+    assign bc6h_component[i] = fields.valid ? fields.endpoint.half16[i] : fields.endpoint.half16[6+i];
+
     txd_unquant_bc6h u_bc6h (
       .is_signed(fields.format == FMT_BC6H_SF16),
       .precision(fields.precision),
-      .component(fields.endpoint.half16[i]),
+      .component(bc6h_component[i]),
       .value(bc6h_value[i])
     );
   end
@@ -132,7 +138,7 @@ module txd_unquant
   always_comb begin
     data = 256'(fields.endpoint);
     case (family)
-      FAM_BC6H: data = 256'(bc6h_value);
+      FAM_BC6H: data = 256'(bc6h_value);   // region 0 only
       FAM_BC7: data = 256'(bc7_value);
       FAM_ASTC: begin
         if (!fields.void_extent) begin
@@ -300,12 +306,14 @@ module txd_unquant
   logic [11:0] d05_row_scale;
   logic [3:0]  d05_tile;
   logic [3:0]  d05_grid_width;
+  logic        d05_dual_plane;
 
   always_ff @(posedge clk) begin
     d05_column_scale <= column_scale;
     d05_row_scale <= row_scale;
     d05_tile <= d02_config.tile;
     d05_grid_width <= d02_config.grid_width;
+    d05_dual_plane <= d02_config.dual_plane;
   end
 
   logic [7:0] column_position [4];
@@ -318,41 +326,58 @@ module txd_unquant
     end
   end
 
-  logic [3:0]     d06_column_cell [4];
-  logic [3:0]     d06_row_cell [4];
+  logic [3:0]     d06_column_cell [2];   // tile columns 0 and 2
+  logic [3:0]     d06_row_cell [2];
   logic [3:0]     d06_grid_width;
-  grid_geometry_t d06_grid;
+  logic           d06_dual_plane;
+  tile_grid_t     d06_grid;
 
   always_ff @(posedge clk) begin
     d06_grid_width <= d05_grid_width;
+    d06_dual_plane <= d05_dual_plane;
     for (int i = 0; i < 4; i++) begin
-      d06_column_cell[i] <= column_position[i][7:4];
-      d06_row_cell[i] <= row_position[i][7:4];
       d06_grid.column_fraction[i] <= column_position[i][3:0];
       d06_grid.row_fraction[i] <= row_position[i][3:0];
     end
     for (int h = 0; h < 2; h++) begin
+      d06_column_cell[h] <= column_position[2*h][7:4];
+      d06_row_cell[h] <= row_position[2*h][7:4];
       d06_grid.column_step[h] <= column_position[2*h+1][7:4] != column_position[2*h][7:4];
       d06_grid.row_step[h] <= row_position[2*h+1][7:4] != row_position[2*h][7:4];
     end
   end
 
-  // window rows jt*N of quad rows 0 and 1, and window columns js of quad columns 0 and 1
-  logic [1:0][5:0] quad_row_offset;
-  logic [1:0][3:0] quad_column_cell;
+  // WINDOW INDICES
+  // Window entry 3r+c of quad q reads grid weight (jt + r) * N + js + c, with jt and js
+  // the cells of the quad's origin texel. The first quad's indices are formed here, and
+  // later quads add a column move (js of quad column 1 minus js of column 0) or a row
+  // move, so that the window stage starts from registers and needs no adder.
+  logic [WINDOWS-1:0][8:0][5:0] first_index;
+  logic [5:0]                   column_move;
+  logic [5:0]                   row_move;
+  logic [5:0]                   row_cells;
+  logic [5:0]                   quad_row_move;
 
   always_comb begin
-    for (int h = 0; h < 2; h++) begin
-      quad_row_offset[h] = 6'(d06_row_cell[2*h]) * 6'(d06_grid_width);
-      quad_column_cell[h] = d06_column_cell[2*h];
+    for (int w = 0; w < WINDOWS; w++) begin
+      for (int r = 0; r < 3; r++) begin
+        for (int c = 0; c < 3; c++) begin
+          first_index[w][3*r+c] = (6'(d06_row_cell[0]) + 6'(r)) * 6'(d06_grid_width) + 6'(d06_column_cell[w]) + 6'(c);
+        end
+      end
     end
+    column_move = 6'(d06_column_cell[1]) - 6'(d06_column_cell[0]);
+    // Tile rows 0 and 2 are at most two grid cells apart, because the grid is never
+    // larger than the footprint.
+    row_cells = 6'(d06_row_cell[1] - d06_row_cell[0]);
+    row_move = (row_cells == 6'd0) ? 6'd0 : (row_cells == 6'd1) ? 6'(d06_grid_width) : 6'({d06_grid_width, 1'b0});
+    quad_row_move = (WINDOWS == 2) ? row_move : row_move - column_move;
   end
 
   logic            d07_clk;
-  logic [1:0][5:0] d07_row_offset;
-  logic [1:0][3:0] d07_column_cell;
-  logic [3:0]      d07_grid_width;
-  grid_geometry_t  d07_grid;
+  logic [5:0]      d07_column_move;
+  logic [5:0]      d07_row_move;
+  tile_grid_t      d07_grid;
 
   txd_clock_gate u_gate_d07 (
     .clk(clk),
@@ -361,10 +386,11 @@ module txd_unquant
     .gated_clk(d07_clk)
   );
 
+  // Eight lanes move each window two quads down, the others one quad along a row or
+  // back to the start of the next row.
   always_ff @(posedge d07_clk) begin
-    d07_row_offset <= quad_row_offset;
-    d07_column_cell <= quad_column_cell;
-    d07_grid_width <= d06_grid_width;
+    d07_column_move <= d06_dual_plane ? {column_move[4:0], 1'b0} : column_move;
+    d07_row_move <= d06_dual_plane ? {quad_row_move[4:0], 1'b0} : quad_row_move;
     d07_grid <= d06_grid;
   end
 
@@ -401,9 +427,21 @@ module txd_unquant
     .gated_clk(d08_clk)
   );
 
+  // bilinear corner factors of the sixteen tile texels
+  grid_geometry_t geometry_next;
+
+  always_comb begin
+    geometry_next.grid = d07_grid;
+    for (int y = 0; y < 4; y++) begin
+      for (int x = 0; x < 4; x++) begin
+        geometry_next.corner_factor[4*y+x] = 5'((8'(d07_grid.column_fraction[x]) * 8'(d07_grid.row_fraction[y]) + 8'd8) >> 4);
+      end
+    end
+  end
+
   always_ff @(posedge d08_clk) begin
     d08_data <= data;
-    d08_geometry <= d07_grid;
+    d08_geometry <= geometry_next;
     d08_family <= family;
     d08_format <= fields.format;
     d08_signed <= format_signed;
@@ -484,35 +522,40 @@ module txd_unquant
   assign geometry = d08_geometry;
 
   // ASTC WEIGHT WINDOWS
-  // Window w serves quad LANES*t/4 + w. Weights are read in pairs, which for dual plane
-  // are the two planes of one grid point.
-  logic [31:0][9:0]  weight_pair;
-  logic [1:0]        window_quad [WINDOWS];
-  logic [5:0]        window_row [WINDOWS][3];
-  logic [5:0]        window_index [WINDOWS][9];
-  logic [9:0]        window_pair [WINDOWS][9];
-  logic [4:0]        window_coded [WINDOWS][9][2];
-  quad_window_t [WINDOWS-1:0] window_next;
+  // Window w serves quad LANES*t/4 + w. Weights are read in pairs through bits 5:1 of
+  // the index, and bit 0 picks the half. Dual-plane indices are kept doubled, so that a
+  // pair holds the two planes of one grid point.
+  logic [31:0][9:0]             weight_pair;
+  logic [1:0]                   window_quad [WINDOWS];
+  logic                         window_advance;
+  logic [5:0]                   window_move;
+  logic [WINDOWS-1:0][8:0][5:0] d07_window_index;
+  logic [9:0]                   window_pair [WINDOWS][9];
+  logic [4:0]                   window_coded [WINDOWS][9][2];
+  quad_window_t [WINDOWS-1:0]   window_next;
 
   assign weight_pair = fields.weight;
+  assign window_advance = window_valid && (LANES != 2 || window_step[0]);
+  assign window_move = (WINDOWS == 2 || window_quad[0][0]) ? d07_row_move : d07_column_move;
+
+  always_ff @(posedge clk) begin
+    for (int w = 0; w < WINDOWS; w++) begin
+      for (int i = 0; i < 9; i++) begin
+        if (d06_valid) begin
+          d07_window_index[w][i] <= d06_dual_plane ? {first_index[w][i][4:0], 1'b0} : first_index[w][i];
+        end else if (window_advance) begin
+          d07_window_index[w][i] <= d07_window_index[w][i] + window_move;
+        end
+      end
+    end
+  end
 
   always_comb begin
     for (int w = 0; w < WINDOWS; w++) begin
       window_quad[w] = 2'((int'(window_step) * LANES) / 4 + w);
-      for (int r = 0; r < 3; r++) begin
-        window_row[w][r] = d07_row_offset[window_quad[w][1]] + 6'(r) * 6'(d07_grid_width);
-        for (int c = 0; c < 3; c++) begin
-          window_index[w][3*r+c] = window_row[w][r] + 6'(d07_column_cell[window_quad[w][0]]) + 6'(c);
-        end
-      end
       for (int i = 0; i < 9; i++) begin
-        if (fields.select) begin
-          window_pair[w][i] = weight_pair[window_index[w][i][4:0]];
-          window_coded[w][i][0] = window_pair[w][i][4:0];
-        end else begin
-          window_pair[w][i] = weight_pair[window_index[w][i][5:1]];
-          window_coded[w][i][0] = window_index[w][i][0] ? window_pair[w][i][9:5] : window_pair[w][i][4:0];
-        end
+        window_pair[w][i] = weight_pair[d07_window_index[w][i][5:1]];
+        window_coded[w][i][0] = d07_window_index[w][i][0] ? window_pair[w][i][9:5] : window_pair[w][i][4:0];
         window_coded[w][i][1] = window_pair[w][i][9:5];
       end
       // index planes of the quad's texels
@@ -590,13 +633,15 @@ module txd_unquant
 
   // D09 ETC2 AND EAC PALETTES
   logic [7:0][31:0] etc2_palette;
+  logic [2:0][23:0] etc2_planar;
   logic [1:0][7:0][10:0] eac_palette;
 
   txd_unquant_etc2 u_etc2 (
     .mode(d08_mode),
     .field(d08_data[87:0]),
     .opaque(d08_opaque),
-    .palette(etc2_palette)
+    .palette(etc2_palette),
+    .planar(etc2_planar)
   );
 
   for (genvar k = 0; k < 2; k++) begin : g_eac
@@ -626,13 +671,15 @@ module txd_unquant
   assign opaque_alpha = d08_signed ? VALUE_BITS'(127) : VALUE_BITS'(255);
 
   // D09 ETC2 PLANAR DIFFERENCES
+  // They are taken from the planar colours ahead of the palette select, which would
+  // otherwise start two carry chains late.
   logic [2:0][VALUE_BITS-1:0] planar_horizontal;
   logic [2:0][VALUE_BITS-1:0] planar_vertical;
 
   always_comb begin
     for (int c = 0; c < 3; c++) begin
-      planar_horizontal[c] = VALUE_BITS'(etc2_palette[1][8*c +: 8]) - VALUE_BITS'(etc2_palette[0][8*c +: 8]);
-      planar_vertical[c] = VALUE_BITS'(etc2_palette[2][8*c +: 8]) - VALUE_BITS'(etc2_palette[0][8*c +: 8]);
+      planar_horizontal[c] = VALUE_BITS'(etc2_planar[1][8*c +: 8]) - VALUE_BITS'(etc2_planar[0][8*c +: 8]);
+      planar_vertical[c] = VALUE_BITS'(etc2_planar[2][8*c +: 8]) - VALUE_BITS'(etc2_planar[0][8*c +: 8]);
     end
   end
 
@@ -667,10 +714,11 @@ module txd_unquant
       end
       FAM_BC6H: begin
         if (!d08_error) begin
-          for (int e = 0; e < 4; e++) begin
-            for (int c = 0; c < 3; c++) begin
-              set[e][c] = d08_data[VALUE_BITS*(3*e+c) +: VALUE_BITS];
-            end
+          for (int c = 0; c < 3; c++) begin
+            set[0][c] = d08_data[VALUE_BITS*c +: VALUE_BITS];
+            set[1][c] = d08_data[VALUE_BITS*(3+c) +: VALUE_BITS];
+            set[2][c] = bc6h_value[c];
+            set[3][c] = bc6h_value[3+c];
           end
         end
       end
@@ -742,9 +790,13 @@ module txd_unquant
     .gated_clk(d09_clk)
   );
 
+  endpoint_set_t d09_endpoints;
+
   always_ff @(posedge d09_clk) begin
-    endpoints <= set;
+    d09_endpoints <= set;
   end
+
+  assign endpoints = d09_endpoints;
 
   // BUNDLE TIMING
   // The partition bundle of a block loads one cycle after its field bundle.

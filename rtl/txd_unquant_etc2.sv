@@ -5,7 +5,8 @@ module txd_unquant_etc2
   input  logic [3:0]        mode,
   input  logic [10:0][7:0]  field,     // bytes 0 to 10 of the d07 endpoint bundle
   input  logic              opaque,
-  output logic [7:0][31:0]  palette    // RGBA8, R at bits 7:0
+  output logic [7:0][31:0]  palette,   // RGBA8, R at bits 7:0
+  output logic [2:0][23:0]  planar     // planar O, H and V as RGB8
 );
 
   logic [2:0][7:0] first;
@@ -17,7 +18,6 @@ module txd_unquant_etc2
   logic [3:0][2:0][7:0] paint;
   logic [2:0] distance_index;
   logic [6:0] distance;
-  logic first_not_below;
 
   // BASE COLOURS
   for (genvar c = 0; c < 3; c++) begin : g_base
@@ -75,9 +75,9 @@ module txd_unquant_etc2
   end
 
   // T AND H PAINT COLOURS
-  // The H mode distance index takes its low bit from the order of the two base colours.
-  assign first_not_below = {first[0], first[1], first[2]} >= {second[0], second[1], second[2]};
-  assign distance_index = (mode == ETC2_H) ? {field[6][2:1], first_not_below} : field[6][2:0];
+  // In H mode bit 0 of the distance index is the order of the two base colours, which
+  // the partition unit has already put there.
+  assign distance_index = field[6][2:0];
 
   always_comb begin
     case (distance_index)
@@ -127,8 +127,9 @@ module txd_unquant_etc2
   // Planar colours are 6 bits, green 7 bits.
   for (genvar i = 0; i < 8; i++) begin : g_planar
     if (i < 3) begin : g_used
-      assign planar_palette[i] = {8'hff, field[3*i+2][5:0], field[3*i+2][5:4], field[3*i+1][6:0],
-                                  field[3*i+1][6], field[3*i][5:0], field[3*i][5:4]};
+      assign planar[i] = {field[3*i+2][5:0], field[3*i+2][5:4], field[3*i+1][6:0], field[3*i+1][6],
+                          field[3*i][5:0], field[3*i][5:4]};
+      assign planar_palette[i] = {8'hff, planar[i]};
     end else begin : g_unused
       assign planar_palette[i] = 32'd0;
     end

@@ -154,7 +154,9 @@ def fill_etc2_colour(bundle, block, punchthrough):
         field[0:6] = [bits(word, 59, 4), bits(word, 56, 3) << 1 | bits(word, 52, 1),
                       bits(word, 51, 1) << 3 | bits(word, 47, 3),
                       bits(word, 43, 4), bits(word, 39, 4), bits(word, 35, 4)]
-        field[6] = bits(word, 34, 1) << 2 | bits(word, 32, 1) << 1
+        first = field[0] << 8 | field[1] << 4 | field[2]
+        second = field[3] << 8 | field[4] << 4 | field[5]
+        field[6] = bits(word, 34, 1) << 2 | bits(word, 32, 1) << 1 | int(first >= second)
     else:
         field[0:9] = [bits(word, 57, 6), bits(word, 56, 1) << 6 | bits(word, 49, 6),
                       bits(word, 48, 1) << 5 | bits(word, 43, 2) << 3 | bits(word, 39, 3),

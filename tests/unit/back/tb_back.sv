@@ -226,6 +226,7 @@ module tb_back;
         d02_config.tile <= block_fields[n].tile;
         d02_config.grid_width <= block_fields[n].grid_width;
         d02_config.grid_height <= block_fields[n].grid_height;
+        d02_config.dual_plane <= block_fields[n].family == FAM_ASTC && block_fields[n].select;
       end
       if (block_start[n] + 7 == cycle) begin
         d06_valid <= 1'b1;
