@@ -47,7 +47,7 @@ Targets
    * - throughput
      - one tile per 4 cycles on new tiles asked for by four quads each; one quad per cycle on hits
    * - size
-     - about 50,000 cells and about 9,000 flip-flops, plus six SRAMs
+     - about 160,000 cells and about 9,900 flip-flops, plus six SRAMs (planned at 50,000 cells; corrected at the first synthesis, see Size)
 
 Clocks, resets and modes
 ------------------------
@@ -196,21 +196,81 @@ groups paths by these names.
    * - d07
      - integer-sequence decode of ASTC colours and weights, ETC2 index planes, anchor indices, BC6H sign extension and delta transform, BC7 p-bit insertion
    * - d08
-     - partition of each tile texel (ASTC from the seed hash, BC6H and BC7 from the tables); BC6H and BC7 unquantization; ASTC colour unquantization
+     - partition of each tile texel (ASTC from the seed hash, BC6H and BC7 from the tables); BC7 unquantization and BC6H unquantization of region 0; ASTC colour unquantization; ASTC bilinear factors of all 16 texels (the window indices are formed in cycle 7 from the grid geometry, which is known from cycle 5)
+   * - 8+q
+     - quad q (0 to 3): ASTC weight window, the 3x3 grid weights around the quad, unquantized
    * - d09
-     - ASTC colour endpoint modes, ETC2 and EAC base colours and palettes, BC1 to BC5 endpoints
+     - ASTC colour endpoint modes, ETC2 and EAC base colours and palettes, BC1 to BC5 endpoints, BC6H unquantization of region 1, into the endpoint set ``d09_endpoints``
+   * - 9+q
+     - quad q: lane tap select, table weights, endpoint slots, tap and factor products
    * - 10+q
-     - quad q (0 to 3): weight unquantization and infill
+     - quad q: infill sum and endpoint read
    * - 11+q
-     - quad q: lane multiply
+     - quad q: one multiply-add per channel, (e0 * 256 + w * (e1 - e0) + 128)
    * - 12+q
-     - quad q: sum, round and output conversion into the fill write registers
+     - quad q: shift, clamp and output conversion into the fill write registers
    * - 13+q
      - quad q: bank write
 
 Quad q is the aligned quad with origin (2*(q mod 2), 2*(q div 2)), and it is
 written to word 4s + q of every bank. The last write of a block is in cycle
 16 for every format, which the RTL asserts.
+
+The first plan put weight unquantization and infill at 10+q, the multiply at
+11+q and the sum at 12+q. Unit-level timing of that split missed 909 ps in
+d08, d09 and the lane, so the work moved within the same 16 cycles: the
+weight window and factors are formed from cycle 7 on, and the lane keeps one
+multiply-add per channel in 11+q. The latency and the bank write cycles are
+unchanged.
+
+Size
+----
+
+The plan estimated 50,000 cells. The first synthesis of the full RTL (the
+first synthesis record in runs/) gave 158,665 cells, of which 10,513 were
+buffers, and 9,871 flip-flops:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Planned cells
+     - Synthesized cells
+   * - ``txd_req``
+     - 9,000
+     - 17,304
+   * - ``txd_ring``
+     - 1,500
+     - 2,917
+   * - ``txd_seq`` and ``txd_extract``
+     - 8,000
+     - 12,634
+   * - ``txd_part``
+     - 8,000
+     - 16,497
+   * - ``txd_unquant``
+     - 6,000
+     - 51,359
+   * - ``txd_lane`` (four)
+     - 12,000
+     - 52,117
+   * - ``txd_fill``
+     - 4,000
+     - 4,200
+   * - ``txd_bank`` and synchronizers
+     - 1,500
+     - 1,721
+
+The flip-flops are close to the plan, and the logic is three times it. Most
+of the difference is in the unquantizer and the lanes, which decode every
+format family in one pass with no cycle to spare: four ASTC colour endpoint
+decoders of about 3,650 cells each, eighteen colour unquantizers, the weight
+window with its 32-to-1 selects, and a multiply-add per channel in each lane.
+The two fill buffers alone take about 8,000 cells of the request unit. We
+take about 160,000 cells as the planned size from here on. The sign-off
+limit on the synthesized netlist is 1.5 times the locked ceiling of 100,000
+cells without buffers, and the first netlist, at about 148,000 such cells,
+is within 2% of it, so any growth must be paid for elsewhere.
 
 Hit path and ordering
 ---------------------
