@@ -61,6 +61,12 @@ component selector below them, so source 128 - weight bits - those bits.
 Mode decode has these lengths from cycle 3 on, so no program uses width 31 in
 word 0.
 
+Some fields are read before the last word has landed. The extractor reads
+the BC6H and BC7 shape tables in cycle 6, so the BC6H shape (block bits 81:77,
+kept in place by the copy) and the BC7 partition field must be written by
+word 0. It decodes the ASTC endpoint modes in cycle 5, so the ASTC mode fields
+and configuration bits must be written by word 1. The generator checks both.
+
 Field register layouts
 ----------------------
 

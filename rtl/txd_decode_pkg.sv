@@ -138,11 +138,16 @@ package txd_decode_pkg;
     logic [4:0]       weight_range;
     logic [3:0]       grid_width;
     logic [3:0]       grid_height;
-    logic [6:0]       weight_bits;     // ASTC weight data length
+    logic [6:0]       weight_bits;     // ASTC weight data length, bits 6:0
+    logic             weight_long;     // ASTC weight data length 128 or more
     logic [3:0]       config_bits;     // ASTC extra endpoint mode and component selector bits
     logic             small_block;     // ASTC footprint under 31 texels
     logic [31:0]      partition_hash;  // ASTC hash of the partition seed, complete from d06
     logic [1:0]       partition_seed;  // ASTC partition index bits 1:0
+    logic [5:0]       table_shape;     // BC6H and BC7 shape table entry, from d06 on
+    logic [1:0]       table_subsets;
+    logic [3:0]       anchor_second;
+    logic [3:0]       anchor_third;
   } config_t;
 
   // One extractor operation after decode: `width` view bits from `source`

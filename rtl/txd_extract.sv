@@ -30,9 +30,11 @@ module txd_extract
   output logic [1:0]                  d06_component
 );
 
-  // FIELD REGISTER LAYOUT OF ASTC
+  // FIELD REGISTER LAYOUT
   localparam int ASTC_CONFIG = 216;
   localparam int ASTC_MODE_FIELDS = 226;
+  localparam int BC6H_SHAPE = 77;
+  localparam int BC7_PARTITION = 240;
 
   // BLOCK COPY
   logic         block_clk;
@@ -127,8 +129,8 @@ module txd_extract
   end
 
   // ASTC ENDPOINT MODES
-  // The mode fields are written by word 0 and the bits below the weights by
-  // word 1, so both are in the field register from cycle 5 on.
+  // The mode fields and the bits below the weights are written by word 1, so
+  // both are in the field register from cycle 5 on.
   logic [9:0]       config_field;
   logic [7:0]       extra_bits;
   logic [5:0]       shared_field;
@@ -179,7 +181,7 @@ module txd_extract
   // The largest range whose sequence fits in the colour data. The lengths are
   // constants for each pair count, and they grow with the range, so the range
   // is the last one that fits.
-  logic [6:0]                       colour_bits;
+  logic [6:0]                       d03_colour_bits;
   logic [3:0]                       colour_pairs;
   logic [RANGES-1:RANGE_6][6:0]     colour_lengths;
   logic [RANGES:RANGE_6]            colour_fits;
@@ -187,7 +189,14 @@ module txd_extract
   logic [6:0]                       colour_length;
   logic                             colour_error;
 
-  assign colour_bits = astc_colour_bits(d02_config.weight_bits, d02_config.config_bits, d02_config.subsets);
+  // The colour data length is known from the block description, so it is
+  // formed in cycle 3 and kept off the range search of cycle 6.
+  always_ff @(posedge clk) begin
+    if (d02_word_valid && d02_word_index == 2'd0) begin
+      d03_colour_bits <= astc_colour_bits(d02_config.weight_bits, d02_config.config_bits, d02_config.subsets);
+    end
+  end
+
   assign colour_pairs = d05_colour_count[4:1];
 
   always_comb begin
@@ -198,7 +207,7 @@ module txd_extract
           colour_lengths[range] = 7'(ise_length(7'(2 * pairs), 5'(range)));
         end
       end
-      colour_fits[range] = colour_lengths[range] <= colour_bits;
+      colour_fits[range] = colour_lengths[range] <= d03_colour_bits;
     end
     colour_fits[RANGES] = 1'b0;
 
@@ -214,13 +223,61 @@ module txd_extract
                 && ((d05_colour_count > 6'd18) || !colour_fits[RANGE_6]);
   end
 
+  // ASTC WEIGHT LENGTH LIMITS
+  logic weight_error;
+
+  assign weight_error = (d02_config.family == FAM_ASTC) && !d02_config.void_extent
+                     && (d02_config.weight_long || (d02_config.weight_bits < 7'd24) || (d02_config.weight_bits > 7'd96));
+
+  // BC6H AND BC7 ANCHORS
+  // Every shape field is written by word 0, so the shape and its anchor texels
+  // are registered here, which keeps the table off the d07 path through the
+  // index planes. The partition unit reads the texel map from its own copy of
+  // the table.
+  logic [5:0]       table_shape;
+  logic [1:0]       table_subsets;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [15:0][1:0] table_map;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [3:0]       anchor_second;
+  logic [3:0]       anchor_third;
+
+  always_comb begin
+    table_shape = 6'd0;
+    table_subsets = 2'd0;
+    if (d02_config.family == FAM_BC6H && !d02_config.error && d02_config.mode < 4'd10) begin
+      table_shape = {1'b0, d03_raw[BC6H_SHAPE +: 5]};
+      table_subsets = 2'd1;
+    end else if (d02_config.family == FAM_BC7 && !d02_config.error) begin
+      table_shape = d03_raw[BC7_PARTITION +: 6];
+      case (d02_config.mode[2:0])
+        3'd0, 3'd2: table_subsets = 2'd2;
+        3'd1, 3'd3, 3'd7: table_subsets = 2'd1;
+        default: table_subsets = 2'd0;
+      endcase
+    end
+  end
+
+  txd_part_table u_table (
+    .shape(table_shape),
+    .subsets(table_subsets),
+    .map(table_map),
+    .anchor_second(anchor_second),
+    .anchor_third(anchor_third)
+  );
+
+  // D06 REGISTERS
   always_ff @(posedge clk) begin
     if (d02_word_valid && d02_word_index == 2'd3) begin
       d06_config <= d02_config;
-      d06_config.error <= d02_config.error || colour_error;
+      d06_config.error <= d02_config.error || weight_error || colour_error;
       // The last carry chain of the partition hash is added on the way to d06,
       // so that no stage holds more than one of its two-chain halves.
       d06_config.partition_hash <= partition_hash_third(d02_config.partition_hash);
+      d06_config.table_shape <= table_shape;
+      d06_config.table_subsets <= table_subsets;
+      d06_config.anchor_second <= anchor_second;
+      d06_config.anchor_third <= anchor_third;
       d06_cem <= d05_cem;
       d06_colour_count <= d05_colour_count[4:0];
       d06_colour_range <= colour_range;

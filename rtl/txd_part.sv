@@ -31,7 +31,6 @@ module txd_part
   localparam int BC6H_BZ = 152;
   localparam int BC7_PRIMARY = 128;
   localparam int BC7_SECONDARY = 192;
-  localparam int BC7_PARTITION = 240;
   localparam int BC7_ROTATION = 246;
   localparam int BC7_SELECTOR = 248;
   localparam int BC7_PBITS = 249;
@@ -101,37 +100,38 @@ module txd_part
   assign mode = block.mode;
 
   // PARTITION TABLES
+  // The extractor registers the shape and its anchor texels in d06. The
+  // anchors of this copy of the table are left unused.
   logic [5:0]       table_shape;
   logic [1:0]       table_subsets;
   logic [15:0][1:0] table_map;
   logic [3:0]       anchor_second;
   logic [3:0]       anchor_third;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [3:0]       table_anchor_second;
+  logic [3:0]       table_anchor_third;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [17:0]      bc6h_entry;
+  // The subset count of the BC7 entry serves the extractor only
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [17:0]      bc7_entry;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic             bc6h_two;
 
   assign bc6h_entry = bc6h_table(mode);
   assign bc7_entry = bc7_table(mode[2:0]);
   assign bc6h_two = mode < 4'd10;
-
-  always_comb begin
-    table_shape = 6'd0;
-    table_subsets = 2'd0;
-    if (block.family == FAM_BC6H && !block.error) begin
-      table_shape = bc6h_two ? {1'b0, raw[77 +: 5]} : 6'd0;
-      table_subsets = bc6h_two ? 2'd1 : 2'd0;
-    end else if (block.family == FAM_BC7 && !block.error) begin
-      table_shape = raw[BC7_PARTITION +: 6];
-      table_subsets = bc7_entry[17:16] - 2'd1;
-    end
-  end
+  assign table_shape = block.table_shape;
+  assign table_subsets = block.table_subsets;
+  assign anchor_second = block.anchor_second;
+  assign anchor_third = block.anchor_third;
 
   txd_part_table u_table (
     .shape(table_shape),
     .subsets(table_subsets),
     .map(table_map),
-    .anchor_second(anchor_second),
-    .anchor_third(anchor_third)
+    .anchor_second(table_anchor_second),
+    .anchor_third(table_anchor_third)
   );
 
   // BC6H AND BC7 INDICES
@@ -594,7 +594,6 @@ module txd_part
   logic                 d07_astc_partition;
   logic                 d07_table_partition;
   logic [1:0]           d07_subsets;
-  logic [15:0][1:0]     d07_map;
   logic [3:0][3:0][5:0] d07_row_base;
   logic [3:0][3:0][5:0] d07_column_step;
   logic [15:0]          d07_in_footprint;
@@ -606,7 +605,6 @@ module txd_part
                          && block.subsets != 2'd0;
       d07_table_partition <= (block.family == FAM_BC6H || block.family == FAM_BC7) && !block.error;
       d07_subsets <= block.subsets;
-      d07_map <= table_map;
       d07_row_base <= row_base;
       d07_column_step <= column_step;
       d07_in_footprint <= (block.family == FAM_ASTC) ? in_footprint : 16'hffff;
@@ -627,6 +625,8 @@ module txd_part
   end
 
   // D08: PARTITION PER TEXEL
+  // The table map is formed from the d06 shape registers, which hold until
+  // the next block loads them at the end of cycle 10.
   logic [15:0][1:0] texel_partition;
 
   always_comb begin
@@ -653,7 +653,7 @@ module txd_part
           texel_partition[texel] = 2'd3;
         end
       end else if (d07_table_partition) begin
-        texel_partition[texel] = d07_map[texel];
+        texel_partition[texel] = table_map[texel];
       end else begin
         texel_partition[texel] = 2'd0;
       end

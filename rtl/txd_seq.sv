@@ -32,7 +32,7 @@ module txd_seq
 
   // TO THE EXTRACTOR
   output logic                      d00_valid,
-  output logic [127:0]              d00_block,
+  output logic [127:0]              d00_block,       // d00_data after the half select
   output logic                      d01_valid,
   output logic                      d02_word_valid,
   output logic [1:0]                d02_word_index,
@@ -102,34 +102,31 @@ module txd_seq
     return (sum < 0) || (sum > 7'sd31);
   endfunction
 
-  // Weight sequence length, with the trit and quint parts from tables of the
-  // count, which are shallower than the arithmetic of ise_length.
-  function automatic logic [9:0] weight_sequence_length(input logic [6:0] count, input logic [4:0] range);
-    logic [9:0] length;
-    logic [7:0] trits;
-    logic [7:0] quints;
-    trits = 8'd0;
-    quints = 8'd0;
-    for (int value = 0; value < 128; value++) begin
-      if (count == 7'(value)) begin
-        trits = 8'((8 * value + 4) / 5);
-        quints = 8'((7 * value + 2) / 3);
+  // Trit or quint bits of the weight sequence, from a table of the grid size
+  // so that d01 does not wait for the weight count. The count wraps at 128
+  // like the count register, which only matters for blocks in error.
+  function automatic logic [7:0] weight_digit_bits(input logic [3:0] width, input logic [3:0] height,
+                                                   input logic dual_plane, input logic trit, input logic quint);
+    logic [7:0] bits;
+    bits = 8'd0;
+    for (int columns = 2; columns <= 12; columns++) begin
+      for (int rows = 2; rows <= 12; rows++) begin
+        for (int planes = 1; planes <= 2; planes++) begin
+          if (width == 4'(columns) && height == 4'(rows) && dual_plane == (planes == 2)) begin
+            if (trit) begin
+              bits = 8'((8 * ((columns * rows * planes) % 128) + 4) / 5);
+            end else if (quint) begin
+              bits = 8'((7 * ((columns * rows * planes) % 128) + 2) / 3);
+            end
+          end
+        end
       end
     end
-    length = {3'b0, count} * {6'b0, range_bits(range)};
-    if (range_trit(range)) begin
-      length = length + {2'b0, trits};
-    end
-    if (range_quint(range)) begin
-      length = length + {2'b0, quints};
-    end
-    return length;
+    return bits;
   endfunction
 
   // D00: ACCEPT AND PREDECODE
   logic                block_clk;
-  logic [63:0]         block_half;
-  logic [127:0]        block_selected;
   family_t             accept_family;
   logic [3:0]          accept_grid_width;
   logic [3:0]          accept_grid_height;
@@ -139,6 +136,8 @@ module txd_seq
   logic [1:0]          accept_a;
   logic [1:0]          accept_b;
 
+  logic [127:0]        d00_data;
+  logic                d00_half;
   logic [5:0]          d00_format;
   family_t             d00_family;
   logic [5:0]          d00_slot;
@@ -160,8 +159,6 @@ module txd_seq
     .gated_clk(block_clk)
   );
 
-  assign block_half = blk_tile[0] ? l1_blk_data[127:64] : l1_blk_data[63:0];
-  assign block_selected = format_is_half(l1_blk_format) ? {block_half, block_half} : l1_blk_data;
   assign accept_family = format_family(l1_blk_format);
 
   // ASTC block mode
@@ -227,7 +224,8 @@ module txd_seq
                              + ((l1_blk_data[9] && !(l1_blk_data[1:0] == 2'b00 && accept_b == 2'd2)) ? 5'd6 : 5'd0);
 
   always_ff @(posedge block_clk) begin
-    d00_block <= block_selected;
+    d00_data <= l1_blk_data;
+    d00_half <= format_is_half(l1_blk_format);
     d00_format <= l1_blk_format;
     d00_family <= accept_family;
     d00_slot <= blk_slot;
@@ -251,6 +249,14 @@ module txd_seq
     end
   end
 
+  // D01: HALF SELECT
+  // The 8-byte formats take their half here and not at the L1 port, because
+  // the tile bit comes late from the miss entry lookup of the request unit.
+  logic [63:0]         half_data;
+
+  assign half_data = d00_tile[0] ? d00_data[127:64] : d00_data[63:0];
+  assign d00_block = d00_half ? {half_data, half_data} : d00_data;
+
   // D01: MODE DECODE
   logic [7:0]          footprint;
   logic [1:0]          partitions;
@@ -267,20 +273,22 @@ module txd_seq
   logic [4:0]          d01_program;
   config_t             d01_config;
   logic [6:0]          d01_weight_count;
+  logic [3:0]          d01_weight_value_bits;
+  logic [7:0]          d01_weight_digit_bits;
   logic [31:0]         d01_hash;
 
   assign footprint = astc_footprint(d00_format[3:0]);
-  assign partitions = d00_block[12:11];
+  assign partitions = d00_data[12:11];
   assign grid_count = ({5'b0, d00_grid_width} * {5'b0, d00_grid_height}) << d00_dual_plane;
 
   // Void extent
-  assign void_all_ones = (d00_block[63:12] == {52{1'b1}});
+  assign void_all_ones = (d00_data[63:12] == {52{1'b1}});
   assign void_coordinates_bad = !void_all_ones
-                             && ((d00_block[24:12] >= d00_block[37:25]) || (d00_block[50:38] >= d00_block[63:51]));
+                             && ((d00_data[24:12] >= d00_data[37:25]) || (d00_data[50:38] >= d00_data[63:51]));
 
   always_comb begin
     if (d00_void_extent) begin
-      astc_error = (d00_block[11:10] != 2'b11) || d00_block[9] || void_coordinates_bad;
+      astc_error = (d00_data[11:10] != 2'b11) || d00_data[9] || void_coordinates_bad;
     end else begin
       astc_error = d00_mode_reserved
                 || (grid_count > 9'd64)
@@ -290,7 +298,7 @@ module txd_seq
     end
   end
 
-  assign extra_cem_bits = ((partitions != 2'd0) && (d00_block[24:23] != 2'b00))
+  assign extra_cem_bits = ((partitions != 2'd0) && (d00_data[24:23] != 2'b00))
                         ? (4'd3 * {2'b0, partitions} - 4'd1) : 4'd0;
 
   // ETC2 colour word: bytes 8 to 15 after the half select
@@ -379,28 +387,35 @@ module txd_seq
       d01_config.grid_width <= d00_grid_width;
       d01_config.grid_height <= d00_grid_height;
       d01_config.weight_bits <= 7'd0;
+      d01_config.weight_long <= 1'b0;
       d01_config.config_bits <= extra_cem_bits + {2'b0, d00_dual_plane, 1'b0};
       d01_config.small_block <= {4'b0, footprint[7:4]} * {4'b0, footprint[3:0]} < 8'd31;
       d01_config.partition_hash <= '0;
-      d01_config.partition_seed <= d00_block[14:13];
+      d01_config.partition_seed <= d00_data[14:13];
+      d01_config.table_shape <= 6'd0;
+      d01_config.table_subsets <= 2'd0;
+      d01_config.anchor_second <= 4'd0;
+      d01_config.anchor_third <= 4'd0;
       d01_weight_count <= grid_count[6:0];
-      d01_hash <= partition_hash_first({partitions, d00_block[22:13]});
+      d01_weight_value_bits <= range_bits(d00_weight_range);
+      d01_weight_digit_bits <= weight_digit_bits(d00_grid_width, d00_grid_height, d00_dual_plane,
+                                                 range_trit(d00_weight_range), range_quint(d00_weight_range));
+      d01_hash <= partition_hash_first({partitions, d00_data[22:13]});
     end
   end
 
   // D02: WEIGHT LENGTH AND PARTITION HASH
+  // The length limits are checked by the extractor in d06, which keeps the
+  // compare out of this stage.
   logic [9:0]          weight_length;
-  logic                weight_length_bad;
 
-  assign weight_length = weight_sequence_length(d01_weight_count, d01_config.weight_range);
-  assign weight_length_bad = (d01_config.family == FAM_ASTC) && !d01_config.void_extent
-                          && ((weight_length < 10'd24) || (weight_length > 10'd96));
+  assign weight_length = {3'b0, d01_weight_count} * {6'b0, d01_weight_value_bits} + {2'b0, d01_weight_digit_bits};
 
   always_ff @(posedge clk) begin
     if (d01_valid) begin
       d02_config <= d01_config;
-      d02_config.error <= d01_config.error || weight_length_bad;
       d02_config.weight_bits <= weight_length[6:0];
+      d02_config.weight_long <= weight_length[9:7] != 3'd0;
       d02_config.partition_hash <= partition_hash_second(d01_hash);
     end
   end

@@ -76,6 +76,7 @@ BC6H_PLACE = {
     "rw": 5, "gw": 15, "bw": 25, "rx": 35, "gx": 45, "bx": 55,
     "gy": 41, "gz": 51, "by": 61, "ry": 65, "rz": 71,
 }
+BC6H_SHAPE = 77
 BC6H_HIGH = {
     "rw": (128, 10, 6), "gw": (134, 10, 6), "bw": (140, 10, 6),
     "gy": (146, 4, 2), "gz": (148, 4, 2), "by": (150, 4, 2), "bz": (152, 0, 6),
@@ -444,11 +445,11 @@ def decode_operation(encoded, lengths):
     return source, destination, width
 
 
-def extract(image, program, block, lengths=None):
-    """The field register after the four words of `program` on `block`."""
+def extract(image, program, block, lengths=None, words=WORDS_PER_PROGRAM):
+    """The field register after the first `words` words of `program` on `block`."""
     lengths = lengths or Lengths()
     raw = 0
-    for index in range(WORDS_PER_PROGRAM):
+    for index in range(words):
         word = image[WORDS_PER_PROGRAM * program + index]
         view = view_of(block, word >> 60 & 3)
         if word >> 62 & 1:
@@ -564,12 +565,46 @@ def check_astc(image, trials):
                     raise ValueError(f"ASTC program {program}: field at {destination}")
 
 
+def check_early(image, trials):
+    """Fields that the extractor reads before the last word are written in time.
+
+    The extractor reads the BC6H shape and the BC7 partition in cycle 6, when
+    word 0 has landed, and the ASTC mode fields and configuration bits in
+    cycle 5, when words 0 and 1 have.
+    """
+    generator = random.Random(5)
+    for _ in range(trials):
+        block = generator.getrandbits(BLOCK_BITS)
+        for index in range(10):
+            raw = extract(image, BC6H_BASE + index, block, words=1)
+            if raw >> BC6H_SHAPE & 0x1F != block >> BC6H_SHAPE & 0x1F:
+                raise ValueError(f"BC6H mode {index}: shape not written by word 0")
+        for mode in range(8):
+            for source, width, destination in bc7_layout(mode):
+                if destination != BC7_PARTITION:
+                    continue
+                raw = extract(image, BC7_BASE + mode, block, words=1)
+                if raw >> destination & ((1 << width) - 1) != block >> source & ((1 << width) - 1):
+                    raise ValueError(f"BC7 mode {mode}: partition not written by word 0")
+        for program, mode_width in ((ASTC_SINGLE, 4), (ASTC_MULTI, 16)):
+            weights = generator.randint(24, 96)
+            config = generator.randint(0, 10)
+            lengths = Lengths(BLOCK_BITS - weights - config, config)
+            raw = extract(image, program, block, lengths, words=2)
+            if raw >> ASTC_MODE_FIELDS & ((1 << mode_width) - 1) != block >> 13 & ((1 << mode_width) - 1):
+                raise ValueError(f"ASTC program {program}: mode fields not written by word 1")
+            expected = block >> (BLOCK_BITS - weights - config) & ((1 << config) - 1)
+            if raw >> ASTC_CONFIG & ((1 << config) - 1) != expected:
+                raise ValueError(f"ASTC program {program}: configuration not written by word 1")
+
+
 def self_check(image, trials=64):
     check_writes(image)
     check_bc6h(image, trials)
     check_bc7(image, trials)
     check_etc2(image, trials)
     check_astc(image, trials)
+    check_early(image, trials)
 
 
 def write_hex(image, path):
