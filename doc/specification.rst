@@ -186,13 +186,13 @@ groups paths by these names.
    * - Stage
      - Work
    * - d00
-     - accept block, format and id; half select for the 8-byte formats; format predecode; slot and tile from the miss queue entry of the id
+     - accept the whole 16-byte word, format and id; format predecode; slot and tile from the miss queue entry of the id
    * - d01
-     - mode decode (BC6H and BC7 modes, ETC2 mode, ASTC block mode, partition count, dual plane); ASTC partition seed hash from block bits 22 to 11; microcode address
+     - half select for the 8-byte formats; mode decode (BC6H and BC7 modes, ETC2 mode, ASTC block mode, partition count, dual plane); ASTC partition seed hash from block bits 22 to 11; weight bit counts from the grid size; microcode address
    * - d02
      - microcode read and micro-word decode into extractor selects
    * - d03 to d06
-     - bit-field extraction, one micro-word a cycle
+     - bit-field extraction, one micro-word a cycle; ASTC colour data length (d03); BC6H and BC7 shape and anchors, ASTC weight count limits (d06)
    * - d07
      - integer-sequence decode of ASTC colours and weights, ETC2 index planes, anchor indices, BC6H sign extension and delta transform, BC7 p-bit insertion
    * - d08
@@ -216,7 +216,10 @@ Quad q is the aligned quad with origin (2*(q mod 2), 2*(q div 2)), and it is
 written to word 4s + q of every bank. The last write of a block is in cycle
 16 for every format, which the RTL asserts.
 
-The first plan put weight unquantization and infill at 10+q, the multiply at
+The first plan put the half select in d00. It moved to d01, because the
+block return's id selects the tile bit through the miss queue lookup, and
+that path left no time for a 128-bit select behind a 410 ps port budget. The
+first plan also put weight unquantization and infill at 10+q, the multiply at
 11+q and the sum at 12+q. Unit-level timing of that split missed 909 ps in
 d08, d09 and the lane, so the work moved within the same 16 cycles: the
 weight window and factors are formed from cycle 7 on, and the lane keeps one
