@@ -5,7 +5,8 @@ The request and tag stage of txd keeps texel tiles in 64 slots, fetches
 missing blocks from the L1 through an 8-entry miss queue, and returns quads
 in request order while tiles fill in any order. We checked its protocol with
 Rumur before the RTL was written, in two Murphi models under
-``model/protocol``:
+``model/protocol``, and brought them up to the request unit as it now
+stands:
 
 - ``txd_messages.m`` follows the messages between the filter, the request
   stage, the L1, the decode pipeline and the ring controls, one message per
@@ -15,18 +16,27 @@ Rumur before the RTL was written, in two Murphi models under
 
 ``make model`` builds both with ``rumur``, compiles the C verifiers with
 ``cc -O2 -mcx16`` and runs them with two threads. It runs the pipeline model
-in two sizes. It is not part of CI.
+in two sizes, and two variants of it that must fail. It is not part of CI.
 
 Both models check the same properties:
 
 - Ownership. At most one miss entry names a set, the fill-pending bit of a
   slot is set exactly while its block is outstanding or in decode, and a
   miss never allocates a slot that a queued or issued request still reads.
+  In the pipeline model the owned bit of a set is also checked against the
+  requests past compare that wait on it.
 - Data. Every response holds the texels of the key that its request asked
   for, never those of a neighbouring tile, and never data fetched before an
   invalidate that completed before the request was accepted. Both models
   check this when the data is read and, for every queued request, in every
   state.
+- No second miss. The models keep the testbench's record of keys whose L1
+  miss was taken while a request for them waited, and drop a key once no
+  accepted request for it is unanswered. A miss for a key in the record is
+  an error, and so is a miss that no waiting request asks for. The record
+  is cleared by a core reset and when an invalidate completes. The
+  testbench also lets a key miss again while an invalidate is pending, but
+  the models need no such exception and do not make it.
 - Order. Responses leave in request order. The filter in the model keeps
   its requests in a queue and compares each response with the oldest.
 - Progress. From every reachable state a state with no request outstanding
@@ -57,21 +67,32 @@ Results
    * - messages
      - 3 keys on 2 sets, 2 miss entries, response queue 3, 2 blocks in
        decode, 1 core reset, 1 invalidate or microcode reload
-     - 332,129
-     - 7
+     - 401,581
+     - 9
      - pass
    * - pipeline, first size
      - 3 keys on 2 sets, 2 miss entries, response queue 2, 2 output places,
        4 requests outstanding, 1 core reset or 1 invalidate
-     - 1,250,528
-     - 158
+     - 1,633,883
+     - 226
      - pass
    * - pipeline, second size
      - 3 keys on 3 sets, 2 miss entries, response queue 3, 3 output places,
-       6 requests outstanding, no reset or invalidate
-     - 571,367
-     - 86
+       5 requests outstanding, no reset or invalidate
+     - 2,052,290
+     - 211
      - pass
+   * - pipeline, set released at issue
+     - 2 keys on 1 set, 1 miss entry, response queue 1, 1 output place,
+       3 requests outstanding, no reset or invalidate
+     - 776
+     - 0
+     - fails as it must (second miss)
+   * - pipeline, port left open
+     - as above
+     - 738
+     - 0
+     - fails as it must (second miss)
 
 The first pipeline size is where requests collide on a set. Two output
 places instead of three let a queued hit wait while a miss on its set
@@ -81,6 +102,19 @@ issue, which needs three tiles referenced at once, so it also reaches the
 fallback bank read, a bank read refused by a fill write, the block throttle
 and a full miss queue with a free set.
 
+The two failing variants are the smallest size that reaches A, B, A: two
+keys on one set and three requests outstanding. With two requests
+outstanding neither variant reaches the error. The script fails if either
+variant passes or stops on another error.
+
+The new checks and rules cost states. At the second size with four requests
+outstanding, the models as first written reach 76,856 states. The
+issued-request list and the output check at the issue stage bring that to
+146,207, the port closing takes it down to 121,559, and the record of
+fetched keys doubles it to 252,290. With six requests outstanding the second
+size had passed 5.6 million states after 246 seconds with its queue still
+growing, so we cut it to five, which still reaches every cover of that size.
+
 What the pipeline model contains
 --------------------------------
 
@@ -89,12 +123,13 @@ request or none and takes a response or not, and the L1 offers one of the
 blocks it holds or none. The model has these stages and tables of
 ``txd_req``:
 
-- request skid, lookup (tag read, miss key compare), compare (tag compare,
-  allocation, hold with the stored outcome);
-- tag store, valid and fill-pending bits, miss entries with sent, accepted
-  and tag-written flags, the miss port register;
-- response queue with the waiter flag, issue stage, data stage and the
-  output places with the credit rule, the bypass from compare;
+- request skid, lookup (tag read, miss key compare, conflict flags),
+  compare (tag compare, allocation, hold with the stored outcome);
+- tag store, valid, fill-pending and owned bits, miss entries with sent,
+  accepted and tag-written flags, the miss port register;
+- response queue with the waiter flag, the issued-request list with the
+  keys of hits issued from compare, issue stage, data stage and the output
+  places, the bypass from compare;
 - two fill buffers with their slot and complete flags, the bank, the block
   port with its spacing and throttle, invalidate.
 
@@ -114,6 +149,10 @@ What the models leave out
   ``flt_rsp_ready`` is measured by the unit testbench (see below).
 - Quad origins, bank addresses and the swizzle. The pipeline model reads
   every quad of a tile for every request, which covers any origin.
+- Key and set bits. Keys are abstract, so the models do not see which tile
+  bits a format uses (none for the unsupported ASTC codes) or that the port
+  compares raw fields and takes a request with unused tile bits set as a new
+  key. That comparison can only close the port more often.
 - Back-pressure on the L1 miss port. In the pipeline model the L1 takes each
   miss in the cycle it is offered. The message model lets the L1 take it at
   any later step.
@@ -122,6 +161,8 @@ What the models leave out
 - A reset and an invalidate in one run of the pipeline model, and any reset
   or invalidate in its second size. The message model has both in one run.
 - More than one core reset or invalidate in one run.
+- Six requests outstanding with three tiles on their own sets, which ran
+  past five minutes.
 - The ring domain. The ring reset and the microcode crossing are not
   modelled.
 
@@ -137,9 +178,43 @@ buffer clears the complete flag of the other buffer if it names the same
 slot, so that at most one complete buffer names a slot. The model now checks
 that as an invariant, and the RTL asserts it.
 
-Every other rule below was chosen while the models were written. For each,
-a variant of a model without the rule fails, which shows that the checks
-catch it:
+The top-level testbench later found a second L1 miss for one key that the
+models as first written could not see, because they had no such check. In
+the design as it then stood, a set was free again once its last request had
+left the issue stage. The pipeline model with that rule restored and the new
+check fails at the smallest size with the port events below, for A and B
+on one set. Cycles count from the first cycle after reset, as Rumur prints
+the trace with one thread. With two threads it may print another trace of
+the same length.
+
+1. A is accepted in cycle 1 and B in cycle 2. A misses, and the L1 takes
+   its miss in cycle 5 and returns the block in cycle 6.
+2. A's read issues, and its texels are on the output from cycle 12, where
+   ``flt_rsp_ready`` stays low. B, stalled in compare, allocates in cycle 11
+   as A's read leaves the issue stage, and the port opens again.
+3. A is requested again and accepted in cycle 12, while the first A is
+   still unanswered.
+4. The L1 takes B's miss in cycle 13 and returns it in cycle 14. The filter
+   takes the first A response in cycle 17, and B's response then waits at
+   the output.
+5. Once B's read has left the issue stage, the second A allocates, and the
+   L1 takes a second miss for A in cycle 21 while the second A, accepted
+   before the first was answered, still waits.
+
+The fix has two parts, and the model fails without either of them. A set is
+now owned from compare until the filter has taken the last response on it,
+so B allocates only after cycle 17. That alone is not enough. With the
+port left open, A, B and A are accepted in cycles 1 to 3, the first A is
+answered in cycle 12, and B's miss and response follow. The second A waited
+behind B all along and misses in cycle 25. A request whose lookup conflicts
+with an older request on its set therefore closes the request port until it
+allocates, so that no request for the evicted key can already wait behind
+it.
+
+The first two rows below are that fix, and ``make model`` builds and runs
+both variants. The other rules were chosen while the models were written.
+For each rule, a variant of a model without it fails, which shows that the
+checks catch it:
 
 .. list-table::
    :header-rows: 1
@@ -147,6 +222,13 @@ catch it:
    * - Rule removed
      - Model
      - Failure
+   * - a set stays owned until its last response is taken (released at
+       issue instead)
+     - pipeline
+     - second miss for a tile while a request for it waits
+   * - a conflicting lookup closes the request port
+     - pipeline
+     - second miss for a tile while a request for it waits
    * - lookup compares with the key in compare
      - pipeline
      - second miss for one tile
@@ -169,23 +251,25 @@ catch it:
      - messages
      - block return for an id with no outstanding miss
 
-Two variants do not fail at these sizes. An issued read that still waits for
-the bank keeps its set busy, but at the model's scale the fill of a new tile
-in that set always comes after the read. In the design a read can be refused
-for as long as fills stream, so we keep the rule. A miss entry that retired
-at block acceptance before its tag write would cost a second miss for the
-tile without returning wrong data, so the model passes, and we keep the
-entry until both have happened.
+The message model keeps a set busy until the response is taken and holds
+one request at its port, so it needed neither fix. Its new check was seen to
+fail once with the record never cleared (a tile that is fetched again after
+all its requests were answered). A miss entry that retired at block
+acceptance before its tag write would cost a second miss for the tile
+without returning wrong data, so the model as first written passed. We keep
+the entry until both have happened, and have not run that variant against
+the new check.
 
 Decisions for the specification
 -------------------------------
 
 - The key is {block, tile bits that the format uses, format}: all four tile
-  bits for ASTC, bit 0 for the 8-byte formats, none otherwise. The set is
-  {block[4:2] xor tile[3:1], block[1:0], block[5] xor tile[0]} and the tag is
-  {block[23:5], tile[3:1], format}, so set and tag give back the key. The
-  two blocks of one 16-byte word and the tiles of an ASTC footprint fall in
-  different sets, and 16-byte formats use all 64 sets.
+  bits for ASTC, bit 0 for the 8-byte formats, none otherwise, including the
+  unsupported codes. The set is {block[4:2] xor tile[3:1], block[1:0],
+  block[5] xor tile[0]} and the tag is {block[23:5], tile[3:1], format}, so
+  set and tag give back the key. The two blocks of one 16-byte word and the
+  tiles of an ASTC footprint fall in different sets, and 16-byte formats use
+  all 64 sets.
 - Lookup compares the request key with every miss entry and with the request
   in compare, whatever its outcome. A match needs no tag read, and the tag
   port then takes a pending tag write. A stream of new tiles of four quads
@@ -194,9 +278,17 @@ Decisions for the specification
   the cycle before, because the stall may wait for a tag write.
 - Compare stores its outcome when it stalls. Only compare allocates, so
   nothing can give its key a slot while it waits.
-- A miss stalls compare while its set is pending, named by a miss entry,
-  referred to by a queued request, or being read by the issue stage, and
-  while the miss queue or response queue is full.
+- A set is owned from the compare of a request on it until the filter has
+  taken the last response on it, counting queued and issued requests. A
+  miss stalls compare while its set is pending, named by a miss entry or
+  owned, and while the miss queue or response queue is full.
+- A request in lookup conflicts when its set is owned or in compare and its
+  key is not that of the request in lookup or compare or of a hit issued
+  from compare, and also when the request just ahead of it is on its set
+  with another key. A conflict closes the request port from that lookup
+  until the request leaves compare. The flags are worked out in the cycle
+  the request is accepted and updated while it waits in lookup, and a
+  request that comes from the skid is taken as a conflict.
 - A miss entry retires when its block has been accepted and its tag has been
   written, in either order. Its id is outstanding for returns from the miss
   transfer until the block is accepted.
@@ -207,18 +299,18 @@ Decisions for the specification
   disable can allocate a miss while microcode is written.
 - The first write of a tile into a fill buffer drops a complete copy of the
   same slot from the other buffer. A buffer that takes the first write of a
-  new tile in a cycle is not read for its old tile in that cycle.
+  new tile in a cycle is not read for its old tile after that cycle, and a
+  buffer read that waits in the issue stage then moves to the banks.
 - Every queued request whose slot is not pending is served from a fill
   buffer that holds its slot, hit or waiter, and otherwise from the banks.
 - ``l1_blk_ready`` is held low while the oldest queued request waited for a
   fill that is done and its tile is in neither fill buffer, and while the
   issue stage holds the bank read of such a request.
-- The output has three places (output register and two skid entries). A read
-  from the queue head may issue when the places in use, counting the issue
-  and data stages, are fewer than three plus the response taken in this
-  cycle. The bypass from compare counts no response, to keep the late
-  ``flt_rsp_ready`` away from the queue write. A hit with nothing older
-  outstanding still returns in five cycles.
+- The output has three places (output register and two skid entries). The
+  issue stage completes a read only when the data stage and the output hold
+  fewer than three, and counts no response of the same cycle, so the late
+  ``flt_rsp_ready`` reaches no issue or queue enable. A hit with nothing
+  older outstanding still returns in five cycles.
 
 Stream rate and L1 latency
 --------------------------
@@ -256,7 +348,7 @@ Verilator and runs every test.
 
 1. Refilled slot (``model``). Request tile A (BC7, block 0x070000), then
    tile B (BC7, block 0x070040), which shares A's set. B waits in the
-   request stage until A's response has issued. A misses, fills and
+   request stage until A's response has been taken. A misses, fills and
    returns. B then misses, fills and must return B's texels. Requests for A
    and B again return their own texels.
 2. Tag writes behind hits, then invalidate (``invalidate_tag_write``). Fill
@@ -277,7 +369,8 @@ Verilator and runs every test.
 5. Queued hit and a miss on its set (``random``, ``soak``). A hit to
    resident tile A waits in the queue behind a waiter or a low
    ``flt_rsp_ready``, and a request for tile B on A's set follows. B must
-   not allocate before A's read has issued, and A returns A's texels.
+   not allocate before A's response has been taken, and A returns A's
+   texels.
 6. Pause during a stream (``pause``). Stream 96 new tiles of four quads,
    with the L1 answering in order after 8 cycles, and hold
    ``flt_rsp_ready`` low for 60 cycles after 120 responses. From 100 cycles
@@ -292,6 +385,11 @@ Verilator and runs every test.
    misses outstanding (``disable``), hit latency and hit rate (``hits``,
    five cycles and 1.02 cycles per quad), and random traffic with resets and
    invalidates (``soak``).
+9. Two keys on one set in turn (``evict``, and the top-level stress run).
+   Request A (BC7), B (BC3, block A + 0x1000), A and B back to back, with a
+   slow L1 and ``flt_rsp_ready`` low at times. Each request evicts the other
+   key, so exactly four L1 misses are made, every response holds its own
+   texels, and no key misses while an older request for it is unanswered.
 
 The unit testbench fails on a broken invariant. Without the fix for case 1
 it stops on the assertion that at most one fill buffer holds the slot looked

@@ -76,6 +76,9 @@ var
   resets_left: 0..RESETS;
   invalidates_left: 0..INVALIDATES;
 
+  -- keys with an L1 miss taken while a request for them waits, as the testbench keeps them
+  fetching: array [Key] of boolean;
+
 -- HELPERS
 function set_of(k: Key): Set;
 begin
@@ -152,6 +155,7 @@ begin
   for i: DecodeIndex do undefine decode[i]; endfor;
   decode_count := 0;
   invalidate_pending := false;
+  for k: Key do fetching[k] := false; endfor;
 end;
 
 procedure l1_drop();
@@ -240,6 +244,11 @@ ruleset e: Id do
   ==>
   begin
     assert !l1_holds[e] "miss id reused while the L1 holds it";
+    assert exists i: FilterIndex do i < expected_count & expected[i].key = entry[e].key endexists
+      "miss that no waiting request asks for";
+    assert !fetching[entry[e].key]
+      "second miss for a tile while a request for it waits";
+    fetching[entry[e].key] := true;
     entry[e].state := SENT;
     l1_holds[e] := true;
     l1_data[e].key := entry[e].key;
@@ -308,6 +317,11 @@ begin
   endfor;
   expected_count := expected_count - 1;
   undefine expected[expected_count];
+  for k: Key do
+    if fetching[k] & !(exists i: FilterIndex do i < expected_count & expected[i].key = k endexists) then
+      fetching[k] := false;
+    endif;
+  endfor;
 end;
 
 -- CONTROL
@@ -326,6 +340,7 @@ rule "invalidate completes"
 begin
   cover "invalidate completes with responses waiting" response_count > 0;
   for s: Set do tag_valid[s] := false; endfor;
+  for k: Key do fetching[k] := false; endfor;
   invalidate_pending := false;
 end;
 

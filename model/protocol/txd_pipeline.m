@@ -3,8 +3,11 @@
 -- or one invalidate may come. Two output places instead of the three of the design
 -- let a queued hit wait while a miss on its set reaches compare. The second size,
 -- which the make target runs as well, gives every key its own set, a response queue
--- of three, three output places and six requests in flight with no reset or
+-- of three, three output places and five requests in flight with no reset or
 -- invalidate, so that a tile can leave both fill buffers before its waiters issue.
+-- The make target also runs two keys on one set with three requests in flight, the
+-- smallest size that reaches A, B, A, with the set released at issue or the port
+-- left open, and both must fail.
 -- Covers that only the second size reaches are comments starting with --B, and those
 -- that only the first size reaches end with -- shared sets.
 const
@@ -15,7 +18,7 @@ const
   OUTPUTS: 2;                           -- output places, second size 3 as in the design
   QUADS: 2;                             -- fill writes a tile
   BUFFERS: 2;
-  IN_FLIGHT: 4;                         -- requests the filter keeps outstanding, second size 6
+  IN_FLIGHT: 4;                         -- requests the filter keeps outstanding, second size 5
   EVENTS: 1;                            -- core resets and invalidates, second size 0
 
 type
@@ -32,6 +35,8 @@ type
   OutputCount: 0..OUTPUTS;
   FlightIndex: 0..IN_FLIGHT-1;
   FlightCount: 0..IN_FLIGHT;
+  IssuedIndex: 0..OUTPUTS;              -- issue stage, data stage and output places
+  IssuedCount: 0..OUTPUTS+1;
 
   Data: record
     key: Content;
@@ -43,12 +48,22 @@ type
     key: Key;
   end;
 
+  Lookup: record
+    valid: boolean;
+    key: Key;
+    owned: boolean;                     -- set held, or about to be, by an older request
+    exempt: boolean;                    -- that request asks for the same key
+    ahead_set: boolean;                 -- the request ahead, now in compare, is on this set
+    ahead_key: boolean;                 -- and has this key
+  end;
+
   Compare: record
     valid: boolean;
     key: Key;
     matched: boolean;                   -- lookup found the key in a miss entry or in compare
     hold: boolean;                      -- stalled last cycle, outcome stored
     stored_match: boolean;
+    conflict: boolean;                  -- lookup conflicted, port stays closed
   end;
 
   Entry: record
@@ -62,6 +77,12 @@ type
   Waiting: record
     slot: Set;
     waiter: boolean;                    -- tile was pending when queued
+  end;
+
+  Issued: record
+    slot: Set;
+    known: boolean;                     -- hit issued from compare, key recorded
+    key: Key;
   end;
 
   FillBuffer: record
@@ -102,7 +123,7 @@ var
   -- request port, lookup and compare
   request_ready: boolean;
   skid: Request;
-  lookup: Request;
+  lookup: Lookup;
   compare: Compare;
 
   -- tags
@@ -111,6 +132,7 @@ var
   tag_read_data: Content;
   tag_valid: array [Set] of boolean;
   fill_pending: array [Set] of boolean;
+  set_owned: array [Set] of boolean;    -- a request past compare waits on the set
 
   -- misses and blocks
   entry: array [Id] of Entry;
@@ -131,10 +153,15 @@ var
   issue: Issue;
   read_valid: boolean;                 -- data is checked when it is read
   output_count: OutputCount;
+  issued: array [IssuedIndex] of Issued;
+  issued_count: IssuedCount;
 
   -- control
   invalidate_pending: boolean;
   events_left: 0..EVENTS;
+
+  -- keys with an L1 miss taken while a request for them waits, as the testbench keeps them
+  fetching: array [Key] of boolean;
 
 -- HELPERS
 function set_of(k: Key): Set;
@@ -205,6 +232,16 @@ begin
   undefine r.key;
 end;
 
+procedure clear_lookup();
+begin
+  lookup.valid := false;
+  undefine lookup.key;
+  undefine lookup.owned;
+  undefine lookup.exempt;
+  undefine lookup.ahead_set;
+  undefine lookup.ahead_key;
+end;
+
 procedure clear_compare();
 begin
   compare.valid := false;
@@ -212,6 +249,7 @@ begin
   undefine compare.matched;
   undefine compare.hold;
   undefine compare.stored_match;
+  undefine compare.conflict;
 end;
 
 procedure clear_entry(e: Id);
@@ -251,13 +289,14 @@ begin
   endfor;
   request_ready := false;
   clear_request(skid);
-  clear_request(lookup);
+  clear_lookup();
   clear_compare();
   tag_read_valid := false;
   undefine tag_read_data;
   for s: Set do
     tag_valid[s] := false;
     fill_pending[s] := false;
+    set_owned[s] := false;
   endfor;
   clear_request(miss_out);
   undefine miss_out_id;
@@ -274,7 +313,10 @@ begin
   clear_issue();
   read_valid := false;
   output_count := 0;
+  for j: IssuedIndex do undefine issued[j]; endfor;
+  issued_count := 0;
   invalidate_pending := false;
+  for k: Key do fetching[k] := false; endfor;
 end;
 
 startstate "power on"
@@ -307,6 +349,14 @@ rule "clock"
 ==>
 var
   s: Set;
+  request_set: Set;
+  request_owned: boolean;
+  request_exempt: boolean;
+  request_ahead_set: boolean;
+  request_ahead_key: boolean;
+  lookup_conflict: boolean;
+  lookup_same_set: boolean;
+  port_hold: boolean;
   match: boolean;
   busy: boolean;
   free_entry: boolean;
@@ -329,12 +379,15 @@ var
   candidate_waiter: boolean;
   candidate_buffer: boolean;
   candidate_index: Buffer;
+  place_free: boolean;
   issue_done: boolean;
+  issue_lost: boolean;
   issue_new: boolean;
   transfer: boolean;
+  answer_slot: Set;
+  answer_last: boolean;
   throttle: boolean;
   head_buffered: boolean;
-  in_use: 0..OUTPUTS+2;
   next_miss: boolean;
   next_miss_id: Id;
   read_data: Data;
@@ -345,6 +398,34 @@ var
 begin
   queue_full := waiting_count = QUEUE;
   miss_full := entry_count() = ENTRIES;
+
+  -- PORT FLAGS
+  -- The flags of an offered request are worked out from the registers of this cycle
+  -- and go with it into lookup.
+  undefine request_set;
+  undefine request_owned;
+  undefine request_exempt;
+  undefine request_ahead_set;
+  undefine request_ahead_key;
+  if offer != KEYS then
+    request_set := set_of(offer);
+    request_owned := set_owned[request_set]
+      | (compare.valid & set_of(compare.key) = request_set);
+    if lookup.valid then
+      request_ahead_set := set_of(lookup.key) = request_set;
+      request_ahead_key := lookup.key = offer;
+    else
+      request_ahead_set := compare.valid & set_of(compare.key) = request_set;
+      request_ahead_key := compare.valid & compare.key = offer;
+    endif;
+    request_exempt := (lookup.valid & lookup.key = offer)
+      | (compare.valid & compare.key = offer)
+      | (exists j: IssuedIndex do j < issued_count & issued[j].known & issued[j].key = offer endexists);
+  endif;
+  lookup_conflict := lookup.valid
+    & ((lookup.owned & !lookup.exempt) | (lookup.ahead_set & !lookup.ahead_key));
+  port_hold := lookup_conflict | (compare.valid & compare.conflict);
+  cover "request refused by a conflicting lookup" offer != KEYS & request_ready & port_hold;
 
   -- COMPARE
   compare_go := false;
@@ -365,8 +446,7 @@ begin
     endif;
     busy := fill_pending[s]
       | (exists e: Id do entry[e].valid & set_of(entry[e].key) = s endexists)
-      | (exists i: QueueIndex do i < waiting_count & waiting[i].slot = s endexists)
-      | (issue.valid & issue.slot = s);
+      | set_owned[s];
     for e: Id do
       if !entry[e].valid & !free_entry then
         free_entry := true;
@@ -381,6 +461,7 @@ begin
   endif;
 
   -- LOOKUP
+  lookup_same_set := lookup.valid & compare.valid & set_of(compare.key) = set_of(lookup.key);
   lookup_match := lookup.valid
     & ((exists e: Id do entry[e].valid & entry[e].key = lookup.key endexists)
        | (compare.valid & compare.key = lookup.key));
@@ -411,6 +492,8 @@ begin
   endif;
 
   -- ISSUE
+  -- The issue stage holds its read until the data stage and the output leave a place,
+  -- counting no response of this cycle.
   grant := !fill.valid;
   candidate := false;
   candidate_from_queue := false;
@@ -438,29 +521,46 @@ begin
     endfor;
     head_buffered := candidate_buffer;
   endif;
-  issue_done := issue.valid & (issue.from_buffer | grant);
+  place_free := output_count + (read_valid ? 1 : 0) < OUTPUTS;
+  issue_done := issue.valid & place_free & (issue.from_buffer | grant);
+  issue_lost := issue.valid & !issue_done & issue.from_buffer
+    & fill.valid & fill.quad = 0 & buffer_target = issue.buffer;
   transfer := output_count > 0 & take;
-  in_use := output_count + (read_valid ? 1 : 0) + (issue.valid ? 1 : 0);
-  issue_new := candidate & !fill_pending[candidate_slot]
-    & (!issue.valid | issue_done)
-    & (candidate_from_queue ? in_use - (transfer ? 1 : 0) + 1 <= OUTPUTS : in_use + 1 <= OUTPUTS);
+  issue_new := candidate & !fill_pending[candidate_slot] & (!issue.valid | issue_done);
   cover "hit issued from compare" issue_new & !candidate_from_queue;
   cover "waiter served from a fill buffer" issue_new & candidate_buffer & candidate_waiter;
 --B cover "waiter falls back to a bank read" issue_new & !candidate_buffer & candidate_waiter;
 --B cover "bank read refused by a fill write" issue.valid & !issue.from_buffer & !grant;
+  cover "read waits for an output place" issue.valid & !place_free;
   cover "output register and skid full" output_count = OUTPUTS;
   throttle := (waiting_count > 0 & waiting[0].waiter & !fill_pending[waiting[0].slot] & !head_buffered)
     | (issue.valid & !issue.from_buffer & issue.waiter);
 
   -- RESPONSE
+  undefine answer_slot;
+  answer_last := false;
   if transfer then
     assert expected_count > 0 "response with no request outstanding";
+    assert issued_count > 0 "response with no read issued";
+    answer_slot := issued[0].slot;
+    answer_last := !(exists i: QueueIndex do i < waiting_count & waiting[i].slot = answer_slot endexists)
+      & !(exists j: IssuedIndex do j > 0 & j < issued_count & issued[j].slot = answer_slot endexists);
     output_count := output_count - 1;
     for i: FlightIndex do
       if i + 1 < expected_count then expected[i] := expected[i + 1]; endif;
     endfor;
     expected_count := expected_count - 1;
     undefine expected[expected_count];
+    for j: IssuedIndex do
+      if j + 1 < issued_count then issued[j] := issued[j + 1]; endif;
+    endfor;
+    issued_count := issued_count - 1;
+    undefine issued[issued_count];
+    for k: Key do
+      if fetching[k] & !(exists i: FlightIndex do i < expected_count & expected[i].key = k endexists) then
+        fetching[k] := false;
+      endif;
+    endfor;
   endif;
   if read_valid then
     assert output_count < OUTPUTS "output skid overflow";
@@ -483,6 +583,9 @@ begin
   read_valid := issue_done;
 
   -- ISSUE STAGE
+  -- A buffer read whose buffer takes the first write of a new tile while the read
+  -- waits for a place goes to the banks instead.
+  cover "waiting buffer read moves to the banks" issue_lost;
   if issue_new then
     issue.valid := true;
     issue.slot := candidate_slot;
@@ -493,21 +596,39 @@ begin
     else
       undefine issue.buffer;
     endif;
+    issued[issued_count].slot := candidate_slot;
+    issued[issued_count].known := !candidate_from_queue;
     if candidate_from_queue then
+      undefine issued[issued_count].key;
       for i: QueueIndex do
         if i + 1 < waiting_count then waiting[i] := waiting[i + 1]; endif;
       endfor;
       waiting_count := waiting_count - 1;
       undefine waiting[waiting_count];
+    else
+      issued[issued_count].key := compare.key;
     endif;
+    issued_count := issued_count + 1;
   elsif issue_done then
     clear_issue();
+  elsif issue_lost then
+    issue.from_buffer := false;
+    undefine issue.buffer;
   endif;
   if compare_go & !(issue_new & !candidate_from_queue) then
     waiting[waiting_count].slot := set_of(compare.key);
     waiting[waiting_count].waiter := compare_waiter;
     waiting_count := waiting_count + 1;
   endif;
+
+  -- OWNED SETS
+  for x: Set do
+    if compare_go & set_of(compare.key) = x then
+      set_owned[x] := true;
+    elsif transfer & answer_last & answer_slot = x then
+      set_owned[x] := false;
+    endif;
+  endfor;
 
   -- FILL AND BANK WRITE
   old_fill := fill;
@@ -577,7 +698,14 @@ begin
   endif;
 
   -- L1 MISS PORT (the L1 takes a miss in the cycle it is offered)
+  -- A second miss for a key while a request for it waits is an error, also while an
+  -- invalidate is pending. The record is cleared when the invalidate completes.
   if miss_out.valid then
+    assert exists i: FlightIndex do i < expected_count & expected[i].key = entry[miss_out_id].key endexists
+      "miss that no waiting request asks for";
+    assert !fetching[entry[miss_out_id].key]
+      "second miss for a tile while a request for it waits";
+    fetching[entry[miss_out_id].key] := true;
     entry[miss_out_id].sent := true;
     l1_holds[miss_out_id] := true;
     l1_data[miss_out_id].key := entry[miss_out_id].key;
@@ -619,21 +747,28 @@ begin
     compare.matched := lookup_match;
     compare.hold := false;
     undefine compare.stored_match;
+    compare.conflict := lookup_conflict;
   elsif compare_go then
     clear_compare();
   elsif compare.valid then
     compare.hold := true;
     compare.stored_match := match;
   endif;
-  accept := offer != KEYS & request_ready;
+  accept := offer != KEYS & request_ready & !port_hold;
   if accept then
     expected[expected_count].key := offer;
     expected[expected_count].version := memory_version;
     expected_count := expected_count + 1;
   endif;
+  -- A request from the skid is taken as a conflict.
   if !lookup.valid | lookup_go then
     if skid.valid then
-      lookup := skid;
+      lookup.valid := true;
+      lookup.key := skid.key;
+      lookup.owned := true;
+      lookup.exempt := false;
+      lookup.ahead_set := true;
+      lookup.ahead_key := false;
       clear_request(skid);
       if accept then
         skid.valid := true;
@@ -642,13 +777,22 @@ begin
     elsif accept then
       lookup.valid := true;
       lookup.key := offer;
+      lookup.owned := request_owned;
+      lookup.exempt := request_exempt;
+      lookup.ahead_set := request_ahead_set;
+      lookup.ahead_key := request_ahead_key;
     else
-      clear_request(lookup);
+      clear_lookup();
     endif;
-  elsif accept then
-    assert !skid.valid "request accepted with a full skid";
-    skid.valid := true;
-    skid.key := offer;
+  else
+    lookup.owned := lookup.owned | (compare_go & lookup_same_set);
+    lookup.exempt := lookup.exempt & !(compare_allocate & lookup_same_set & !lookup.ahead_key);
+    lookup.ahead_set := lookup.ahead_set & !compare_go;
+    if accept then
+      assert !skid.valid "request accepted with a full skid";
+      skid.valid := true;
+      skid.key := offer;
+    endif;
   endif;
 
   -- INVALIDATE
@@ -658,6 +802,7 @@ begin
   cover "invalidate completes with responses waiting" invalidate_done & waiting_count > 0; -- shared sets
   if invalidate_done then
     for x: Set do tag_valid[x] := false; endfor;
+    for k: Key do fetching[k] := false; endfor;
     invalidate_pending := false;
   endif;
 
@@ -696,6 +841,21 @@ invariant "pending bit follows the slot owner"
       ((exists e: Id do entry[e].valid & !entry[e].accepted & set_of(entry[e].key) = x endexists)
        | (fill.valid & fill.slot = x))
   endforall;
+
+invariant "set owned while a request past compare waits on it"
+  forall x: Set do
+    set_owned[x] =
+      ((exists i: QueueIndex do i < waiting_count & waiting[i].slot = x endexists)
+       | (exists j: IssuedIndex do j < issued_count & issued[j].slot = x endexists))
+  endforall;
+
+invariant "issued list follows the responses"
+  issued_count = waiting_base()
+  & forall j: IssuedIndex do
+      j < issued_count ->
+        (issued[j].slot = set_of(expected[j].key)
+         & (issued[j].known -> issued[j].key = expected[j].key))
+    endforall;
 
 invariant "one complete fill buffer per slot"
   forall n: Buffer do forall m: Buffer do
