@@ -312,12 +312,16 @@ match means that the tile is already being fetched, so the request waits
 without a second miss and needs no tag read, and the tag port then takes a
 pending tag write. A stream of new tiles of four quads each so leaves three
 free tag cycles per tile. Only the compare stage allocates, and it stores its
-outcome when it stalls. A set is owned from the compare stage until the
-filter has taken the last response on it. A miss stalls compare while its set
-is pending, named by a miss entry or owned, and while the miss queue or the
-response queue is full. A request whose lookup conflicts with a request held
-in compare closes the request port until the held request allocates, so that
-no request for an evicted key can already be waiting behind it. Without that,
+outcome when it stalls. A set is owned from the compare of a request on it
+until the filter has taken the last response on it, counting queued and
+issued requests. A miss stalls compare while its set is pending, named by a
+miss entry or owned, and while the miss queue or the response queue is full.
+A request conflicts when its set is owned and its key is not that of the
+request in lookup or compare or of a hit issued from compare, when the
+request just ahead of it is on its set with another key, and whenever it
+comes from the skid. A conflict closes the request port from that lookup
+until the request leaves compare, so that no request for a key that it may
+evict can already be waiting behind it. Without that,
 requests A, B, A, B for two keys of one set let B evict A after the first A's
 bank read but before its response was taken, and the second A missed again
 while a request for A was still unanswered. A miss entry
@@ -353,8 +357,8 @@ own rather than a hold multiplexer.
 Hazards
 -------
 
-- A miss to a set whose tile is still referenced by an older queued request,
-  or is still being filled, stalls the request port until the set is free.
+- A miss to a set that is owned, named by a miss entry or still being
+  filled stalls the request port until the set is free.
 - A request to a tile whose fill is pending issues no second miss, also when
   it is accepted one or two cycles after the miss.
 - A full miss queue or response queue stalls the request port.
