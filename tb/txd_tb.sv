@@ -33,6 +33,8 @@ module txd_tb;
   localparam logic [7:0] PAUSE_RSP = 8'h0B;
   localparam logic [7:0] L1_HOLD = 8'h0C;
   localparam logic [7:0] STALE_WAIT = 8'h0D;
+  localparam logic [7:0] HELD_MISS = 8'h0E;
+  localparam logic [7:0] CHECK_HELD = 8'h0F;
   localparam logic [7:0] UCODE_LOAD = 8'h21;
   localparam logic [7:0] UCODE_VERIFY = 8'h22;
   localparam logic [7:0] CONTROL_WRITE = 8'h23;
@@ -237,6 +239,7 @@ module txd_tb;
   bit core_reset_armed = 1'b0;
   longint core_reset_target = 0;
   int core_reset_cycles = 0;
+  real core_reset_lead = 0.0;
   bit closing = 1'b0;
   bit hold_armed = 1'b0;
   int hold_event = 0;
@@ -292,8 +295,8 @@ module txd_tb;
 
   // RESETS
   // The reset is asserted inside a cycle and released just after a rising edge.
-  task automatic core_reset(input int cycles, input logic [7:0] flags, input logic [255:0] data);
-    #(period_ns * 0.3);
+  task automatic core_reset(input int cycles, input logic [7:0] flags, input logic [255:0] data, input real lead);
+    #(lead);
     rst_n = 1'b0;
     repeat (cycles) begin
       @(posedge clk);
@@ -342,8 +345,7 @@ module txd_tb;
       wait (core_reset_armed);
       wait (u_ring.flits_sent >= core_reset_target);
       core_reset_armed = 1'b0;
-      #2.0;
-      core_reset(core_reset_cycles, '0, '0);
+      core_reset(core_reset_cycles, '0, '0, core_reset_lead);
     end
   end
 
@@ -416,6 +418,16 @@ module txd_tb;
           u_l1.stale_pending = 1'b1;
         end
         STALE_WAIT: wait_stale();
+        HELD_MISS: u_l1.hold_next(int'(entry.arg), entry.data[7:0]);
+        CHECK_HELD: begin
+          if (u_l1.held_waiting != '0 || u_l1.held_overlap < 0) begin
+            report($sformatf("held L1 returns before record %0d were never taken", index));
+          end else if (longint'(u_l1.held_overlap) < longint'(entry.data[31:0])
+                       || longint'(u_l1.held_overlap) > longint'(entry.data[63:32])) begin
+            report($sformatf("%0d L1 misses before the first held return, before record %0d, expected %0d to %0d",
+                             u_l1.held_overlap, index, entry.data[31:0], entry.data[63:32]));
+          end
+        end
         L1_MODE: begin
           u_l1.latency_low = int'(entry.data[15:0]);
           u_l1.latency_high = int'(entry.data[31:16]);
@@ -558,9 +570,10 @@ module txd_tb;
           if ((entry.flags & NONBLOCKING) != 0) begin
             core_reset_target = u_ring.flits_sent;
             core_reset_cycles = int'(entry.arg);
+            core_reset_lead = 2.0 + period_ns * 0.3;
             core_reset_armed = 1'b1;
           end else begin
-            core_reset(int'(entry.arg), entry.flags, entry.data);
+            core_reset(int'(entry.arg), entry.flags, entry.data, period_ns * 0.3);
           end
         end
         ARM_RING_RESET: begin
@@ -570,9 +583,12 @@ module txd_tb;
           ring_reset_closes = (entry.flags & CLOSED_AFTER) != 0;
           ring_reset_armed = 1'b1;
         end
+        // the reset falls a given number of picoseconds after the ring edge that took the
+        // last counted flit, or 2 ns and a bit when none is given
         ARM_CORE_RESET: begin
           core_reset_target = u_ring.flits_sent + longint'(entry.arg);
           core_reset_cycles = int'(entry.data[15:0]);
+          core_reset_lead = entry.data[31:16] == '0 ? 2.0 + period_ns * 0.3 : real'(entry.data[31:16]) / 1000.0;
           core_reset_armed = 1'b1;
         end
         RAW_PACKET: u_ring.raw(entry.data[95:0], int'(entry.arg) + 1, (entry.flags & HEADLESS) != 0);

@@ -47,6 +47,15 @@ module txd_tb_l1 (
   int stagger = 0;
   longint last_return = 0;
 
+  // HELD RETURNS
+  // The next miss of each id in the mask is answered late, and the misses that the
+  // design sends from the hold until the first of them is answered are counted.
+  int held_latency = 0;
+  logic [7:0] held_mask = '0;
+  logic [7:0] held_waiting = '0;
+  int held_count = 0;
+  int held_overlap = -1;
+
   // STALE RETURN
   bit stale_pending = 1'b0;
   bit stale_presented = 1'b0;
@@ -109,7 +118,17 @@ module txd_tb_l1 (
     end
     valid_q <= 1'b0;
     stale_presented = 1'b0;
+    held_mask = '0;
+    held_waiting = '0;
   end
+
+  function automatic void hold_next(input int latency, input logic [7:0] mask);
+    held_latency = latency;
+    held_mask = mask;
+    held_waiting = '0;
+    held_count = 0;
+    held_overlap = -1;
+  endfunction
 
   // A return with no miss behind it, offered in the cycle this is called.
   function automatic void present_stale();
@@ -158,6 +177,12 @@ module txd_tb_l1 (
             end
           end
           busy[id_q] = 1'b0;
+          if (held_waiting[id_q]) begin
+            held_waiting[id_q] = 1'b0;
+            if (held_overlap < 0) begin
+              held_overlap = held_count;
+            end
+          end
         end
         valid_q <= 1'b0;
       end
@@ -171,9 +196,18 @@ module txd_tb_l1 (
         if (!found) begin
           report($sformatf("miss for block %h, which is not in the memory image", l1_miss_block));
         end
-        outstanding.push_back('{l1_miss_block, l1_miss_format, l1_miss_id,
-                                cycle + longint'(latency_low) + longint'(random_below(32'(latency_high - latency_low + 1))),
-                                data});
+        if (held_overlap < 0) begin
+          held_count++;
+        end
+        if (held_mask[l1_miss_id]) begin
+          outstanding.push_back('{l1_miss_block, l1_miss_format, l1_miss_id, cycle + longint'(held_latency), data});
+          held_mask[l1_miss_id] = 1'b0;
+          held_waiting[l1_miss_id] = 1'b1;
+        end else begin
+          outstanding.push_back('{l1_miss_block, l1_miss_format, l1_miss_id,
+                                  cycle + longint'(latency_low) + longint'(random_below(32'(latency_high - latency_low + 1))),
+                                  data});
+        end
         busy[l1_miss_id] = 1'b1;
       end
 

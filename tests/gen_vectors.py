@@ -7,7 +7,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parents[1]
 sys.path.insert(0, str(ROOT / "model"))
 
-from txd_model import decode, formats  # noqa: E402
+from txd_model import bc6h, decode, formats  # noqa: E402
 from txd_model.cache import HIT, MISS, Cache  # noqa: E402
 
 # RECORD LAYOUT
@@ -32,6 +32,8 @@ RSP_MODE = 0x0A
 PAUSE_RSP = 0x0B
 L1_HOLD = 0x0C
 STALE_WAIT = 0x0D
+HELD_MISS = 0x0E
+CHECK_HELD = 0x0F
 
 # CONTROL STREAM OPS
 UCODE_LOAD = 0x21
@@ -156,6 +158,19 @@ def bc6h_block(rng, mode):
     return (value & ~mask | mode).to_bytes(16, "little")
 
 
+def bc6h_same_endpoints(rng, first, delta):
+    """Mode 0x0F block, whose 16-bit endpoints pass unquantization unchanged, with
+    endpoint A at `first` and B at first + delta in every channel."""
+    fields = {"m": 0x0F}
+    for channel in "rgb":
+        fields[channel + "0"] = first & 0xFFFF
+        fields[channel + "1"] = delta & 0xF
+    value = rng.getrandbits(63) << 65
+    for position, (name, bit) in enumerate(bc6h.LAYOUTS[0x0F]):
+        value |= (fields.get(name, 0) >> bit & 1) << position
+    return value.to_bytes(16, "little")
+
+
 BC6H_MODES = [0x00, 0x01, 0x02, 0x06, 0x0A, 0x0E, 0x12, 0x16, 0x1A, 0x1E, 0x03, 0x07, 0x0B, 0x0F]
 BC6H_RESERVED = [0x13, 0x17, 0x1B, 0x1F]
 
@@ -199,6 +214,10 @@ def bc_blocks(rng, code):
         for mode in BC6H_MODES:
             blocks += [(f"mode {mode:#04x}", bc6h_block(rng, mode)) for _ in range(2)]
         blocks += [(f"reserved {mode:#04x}", bc6h_block(rng, mode)) for mode in BC6H_RESERVED]
+        if code == formats.BC6H_SF16:
+            # -1 and values between -2 and -1 scale to a magnitude of zero, which must give +0
+            blocks += [("minus zero", bc6h_same_endpoints(rng, -1, 0)),
+                       ("minus zero", bc6h_same_endpoints(rng, -2, 1))]
     elif code == formats.BC7:
         for mode in range(8):
             blocks += [(f"mode {mode}", bc7_block(rng, mode)) for _ in range(3)]
@@ -833,6 +852,38 @@ def stress(run):
         run.check()
         run.probe()
 
+    # A miss on the set of hits that still wait for the filter, in every set.
+    # The miss waits until the last of them has been taken, so they return
+    # their own tile.
+    base = 0x056000
+    firsts = [run.new_word(any_block(rng, formats.BC7), base + index) for index in range(64)]
+    for first in firsts:
+        run.request(first, 0, rng.randrange(16), formats.BC7)
+    run.check()
+    for first in firsts:
+        second = run.new_word(any_block(rng, formats.BC3), first + 0x1000)
+        run.op(PAUSE_RSP, arg=24)
+        for quad in rng.sample(range(16), 6):
+            run.request(first, 0, quad, formats.BC7)
+        run.request(second, 0, 0, formats.BC3)
+    assert run.low == 64 and run.high == 64
+    run.check()
+
+    # The L1 holds the returns of miss entries 0 to held while the others are
+    # answered at once. The free entries retire at block acceptance and tag
+    # write, so every miss of the case leaves before a held return is taken.
+    run.l1_mode(4, 4, 100)
+    block = 0x05A000
+    for held in range(7):
+        run.op(HELD_MISS, arg=400, data=(2 << held) - 1)
+        for code in rng.choices(SUPPORTED, k=held + 13):
+            run.request(run.new_word(any_block(rng, code), block), 0, rng.randrange(16), code)
+            run.op(GAP, arg=2)
+            block += 1
+        run.check()
+        run.op(CHECK_HELD, data=(held + 13) * (1 | 1 << 32))
+    run.probe()
+
 
 def stale_data(rng, identifier=0):
     """An L1 return for no outstanding miss: word, format at bit 128, id at bit 136."""
@@ -922,6 +973,19 @@ def core_reset(run):
         run.load()
         run.loaded()
         run.verify(word - 16, word + 16)
+
+    # A core reset half a nanosecond after the last flit of a write, before the
+    # core has written the word. The ring sees the reset only after the read
+    # that follows, so both wait in the FIFO, and the read returns the word
+    # once the core is out of reset.
+    value = rng.getrandbits(64)
+    run.control_op(ARM_CORE_RESET, arg=3, data=30 | 500 << 16)
+    run.control_op(UCODE_WRITE, arg=77, data=value)
+    run.control_op(UCODE_READ, arg=77, data=value)
+    run.control_op(UCODE_WRITE, flags=FROM_IMAGE, arg=77)
+    run.status_wait(STATUS_UCODE_PENDING, 0)
+    run.status_expect(STATUS_REFUSED, 0)
+    run.verify(76, 78)
 
     # the ring answers during a core reset and refuses microcode reads
     run.control_op(CORE_RESET, flags=NONBLOCKING, arg=600)
@@ -1069,6 +1133,33 @@ def ring(run):
     run.loaded()
     run.verify()
     run.control_op(NO_ACCEPT_END)
+    run.enable()
+    run.signal(CONTROL, done)
+
+    # A microcode read after a disable, while held tiles still decode. The node
+    # takes it once the core has seen the disable, and the decode of the
+    # released blocks reads the microcode SRAM until after the read is done,
+    # so the reply must hold the word as it was read.
+    begin, release, done = run.event(), run.event(), run.event()
+    fetched = pool_of(run, 7)
+    run.op(DRAIN)
+    run.l1_mode(4, 4, 100)
+    run.op(L1_HOLD, arg=release, data=5)
+    for block, code in fetched:
+        run.tile(block, 0, code)
+    run.signal(FILTER, begin)
+    run.wait(FILTER, done)
+    run.check()
+    run.cache.invalidate()
+    clean_tiles(run, fetched[:2])
+    run.probe()
+    run.wait(CONTROL, begin)
+    run.control_op(WAIT_CORE, arg=40)
+    run.control_write(0)
+    run.status_wait(STATUS_ENABLE, 0)
+    run.signal(CONTROL, release)
+    run.control_op(UCODE_READ, flags=FROM_IMAGE, arg=rng.randrange(128))
+    run.status_wait(STATUS_DISABLE_PENDING, 0)
     run.enable()
     run.signal(CONTROL, done)
 
