@@ -21,6 +21,28 @@ FLOW_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("desi
 .PHONY: flow-synth flow-floorplan flow-gp flow-place flow-clean
 .PHONY: flow-check-placed flow-check-floorplan flow-early flow-ci flow-image
 
+# CONTENT STAMPS
+# A checkout is laid anew with new dates, so each stage depends on a stamp of
+# its inputs' content, which is rewritten only when that content changes.
+FLOW_STAMPS = $(FLOW_OBJECTS)/stamps
+
+define flow_stamp
+$$(FLOW_STAMPS)/$(1).sha: FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call flow_stamp,synth,$(FLOW_RTL) design.json flow/config.mk flow/synth.tcl))
+$(eval $(call flow_stamp,sdc,constraints/func/txd.sdc))
+$(eval $(call flow_stamp,floorplan,flow/floorplan.py flow/scan_swap.tcl))
+$(eval $(call flow_stamp,pdn,flow/pdn.tcl))
+$(eval $(call flow_stamp,gp,flow/scan_stitch.tcl))
+$(eval $(call flow_stamp,place,flow/place_repair.tcl))
+
+.PHONY: FORCE
+FORCE:
+
 flow-synth: $(FLOW_RESULTS)/1_synth.odb
 flow-floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 flow-gp: $(FLOW_RESULTS)/3_3_place_gp.odb
@@ -28,15 +50,15 @@ flow-place: $(FLOW_RESULTS)/3_place.odb
 
 # SYNTHESIS
 # A new SDC only needs the database step, not Yosys again.
-$(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_RTL) design.json flow/config.mk flow/synth.tcl
+$(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_STAMPS)/synth.sha
 	$(ORFS) do-yosys-canonicalize do-yosys
 
-$(FLOW_RESULTS)/1_synth.odb: $(FLOW_RESULTS)/1_2_yosys.v constraints/func/txd.sdc
+$(FLOW_RESULTS)/1_synth.odb: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_STAMPS)/sdc.sha
 	cp constraints/func/txd.sdc $(FLOW_RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth
 
 # FLOORPLAN
-$(FLOW_RESULTS)/2_1_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb flow/floorplan.py flow/scan_swap.tcl
+$(FLOW_RESULTS)/2_1_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(FLOW_STAMPS)/floorplan.sha
 	$(FLOW_PYTHON) flow/floorplan.py size $(FLOW_RESULTS)/1_synth.odb $(FLOW_OBJECTS)/core_area.env
 	set -a && . $(FLOW_OBJECTS)/core_area.env && set +a && $(ORFS) do-2_1_floorplan
 
@@ -44,14 +66,14 @@ $(FLOW_RESULTS)/2_2_floorplan_macro.odb: $(FLOW_RESULTS)/2_1_floorplan.odb
 	$(FLOW_PYTHON) flow/floorplan.py place $< $@ > $(FLOW_LOGS)/2_2_floorplan_macro.log 2>&1; \
 		status=$$?; cat $(FLOW_LOGS)/2_2_floorplan_macro.log; exit $$status
 
-$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/2_2_floorplan_macro.odb flow/pdn.tcl
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/2_2_floorplan_macro.odb $(FLOW_STAMPS)/pdn.sha
 	$(ORFS) do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
 
 # PLACEMENT
-$(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/scan_stitch.tcl
+$(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_STAMPS)/gp.sha
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
-$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_3_place_gp.odb flow/place_repair.tcl
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_STAMPS)/place.sha
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 # CHECKS
