@@ -1,0 +1,58 @@
+Runs
+====
+
+One row for each run that decided something. Timing is at the slow corner
+(SS, 0.63 V, 100 C) with 5% OCV and 27 ps setup uncertainty, against 909 ps.
+A dash means that the stage reached does not give the figure. Area is the
+standard-cell area from synthesis without macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Cells
+   * - first synthesis
+     - 639b997
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 17,451
+     - 158,665
+   * - first global placement
+     - 639b997
+     - global placement
+     - -400 (decode stages)
+     - not recorded
+     - -
+     - not run
+     - -
+     - 17,451
+     - 158,665
+   * - CI variant
+     - 1b2758d
+     - global placement, no buffering
+     - not meaningful
+     - -
+     - -
+     - not run
+     - -
+     - not recorded
+     - not recorded
+
+Records
+-------
+
+- ``flow_01_first_synthesis.rst``: cells by unit against the plan, ABC script.
+- ``gp_01_first_placement.rst``: worst path per decode stage at global
+  placement, and the RTL changes that followed.
