@@ -71,5 +71,6 @@ ifeq ($(FLOW_VARIANT),ci)
 export REMOVE_ABC_BUFFERS = 1
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 0
+export GLOBAL_PLACEMENT_ARGS = -overflow 0.3
 export SKIP_REPORT_METRICS = 1
 endif
