@@ -104,23 +104,39 @@ module txd_seq
 
   // Trit or quint bits of the weight sequence, from a table of the grid size
   // so that d01 does not wait for the weight count. The count wraps at 128
-  // like the count register, which only matters for blocks in error.
+  // like the count register, which only matters for blocks in error. The
+  // tables are built at elaboration and indexed by {width, height, dual
+  // plane}, because a loop of compares became a 240-deep priority chain.
+  function automatic logic [511:0][7:0] digit_table(input logic quint);
+    logic [511:0][7:0] table_bits;
+    int count;
+    table_bits = '0;
+    for (int columns = 2; columns <= 12; columns++) begin
+      for (int rows = 2; rows <= 12; rows++) begin
+        for (int planes = 1; planes <= 2; planes++) begin
+          count = (columns * rows * planes) % 128;
+          if (quint) begin
+            table_bits[{4'(columns), 4'(rows), planes == 2}] = 8'((7 * count + 2) / 3);
+          end else begin
+            table_bits[{4'(columns), 4'(rows), planes == 2}] = 8'((8 * count + 4) / 5);
+          end
+        end
+      end
+    end
+    return table_bits;
+  endfunction
+
+  localparam logic [511:0][7:0] TRIT_DIGIT_BITS = digit_table(1'b0);
+  localparam logic [511:0][7:0] QUINT_DIGIT_BITS = digit_table(1'b1);
+
   function automatic logic [7:0] weight_digit_bits(input logic [3:0] width, input logic [3:0] height,
                                                    input logic dual_plane, input logic trit, input logic quint);
     logic [7:0] bits;
     bits = 8'd0;
-    for (int columns = 2; columns <= 12; columns++) begin
-      for (int rows = 2; rows <= 12; rows++) begin
-        for (int planes = 1; planes <= 2; planes++) begin
-          if (width == 4'(columns) && height == 4'(rows) && dual_plane == (planes == 2)) begin
-            if (trit) begin
-              bits = 8'((8 * ((columns * rows * planes) % 128) + 4) / 5);
-            end else if (quint) begin
-              bits = 8'((7 * ((columns * rows * planes) % 128) + 2) / 3);
-            end
-          end
-        end
-      end
+    if (trit) begin
+      bits = TRIT_DIGIT_BITS[{width, height, dual_plane}];
+    end else if (quint) begin
+      bits = QUINT_DIGIT_BITS[{width, height, dual_plane}];
     end
     return bits;
   endfunction
