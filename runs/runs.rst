@@ -39,6 +39,16 @@ standard-cell area from synthesis without macros.
      - -
      - 17,451
      - 158,665
+   * - first detailed placement
+     - 639b997
+     - detailed placement
+     - -223
+     - -230
+     - -10 ps, 74 endpoints, no tree
+     - not run
+     - -
+     - 17,451
+     - 158,665
    * - CI variant
      - 1b2758d
      - global placement, no buffering
@@ -50,9 +60,24 @@ standard-cell area from synthesis without macros.
      - not recorded
      - not recorded
 
+   * - placement after the timing changes
+     - c831233
+     - placement, setup repair in progress
+     - -651 (d01)
+     - -50.2 (1,282 endpoints)
+     - not run
+     - not run
+     - -
+     - 17,447
+     - 158,827
+
 Records
 -------
 
 - ``flow_01_first_synthesis.rst``: cells by unit against the plan, ABC script.
 - ``gp_01_first_placement.rst``: worst path per decode stage at global
   placement, and the RTL changes that followed.
+- ``place_02_timing_changes.rst``: the same table after those changes, the
+  d01 priority chain that they introduced, and its fix.
+- ``flow_02_first_detailed_placement.rst``: the same netlist after setup
+  repair and detailed placement, and the flow faults that its checks found.
