@@ -67,5 +67,5 @@ nine-input look-up. The bench (14 of 14) and the front end's unit bench
 worst paths, d08 at -135 ps and d09 at -52 ps before repair, are what the
 next placement will show.
 
-Not run: detailed placement of this netlist finished after this record was
-written; clock tree, routing, hold.
+Not part of this record: detailed placement, clock tree, routing and hold.
+The repair was still running when the figures above were taken.

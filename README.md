@@ -6,7 +6,13 @@ tiles of 64-bit texels, keeps 64 tiles in four texel banks, and returns one
 2x2 quad of texels per clock to the filter unit. It is one flat ASAP7 macro at
 1.1 GHz with six SRAMs, placed once in each of the GPU's eight texture units.
 
-LAYOUT_PICTURE
+![Global placement of txd](runs/layout_gp_02.png)
+
+Global placement of commit c831233 (die 222.5 um x 185.8 um): the microcode
+SRAM in the north-west, the four texel banks and the tag SRAM in the east.
+Colours are units: request (red), ring (olive), sequencer (green), extractor
+(blue), partition (orange), unquantizer (purple), lanes (cyan), fill
+(magenta).
 
 The specification is in `doc/`: the design and its pipeline
 (`specification.rst`), the ports and registers (`interface.rst`), the exact
@@ -16,11 +22,46 @@ table (`design_review.rst`). Runs and their records are in `runs/`.
 
 ## Status
 
-STATUS_TEXT
+Not signed off. The RTL of every unit is written at full size, passes the
+bench and its mutants, and has been placed, but timing is not closed. What
+is closed and what is open:
+
+- Closed: reference model for every format, cross-checked against
+  independent decoders; Rumur models of the request protocol; the full RTL;
+  the testbench (14 of 14 items, ten runs) with mutants at the bars; decode
+  latency of 16 cycles for every format; hit latency and throughput goals;
+  floorplan at 54% and 1.2:1 with the planned macro and pin placement;
+  constraints that pass `signoff run --early` on the placed database.
+- Open: placed timing at the slow corner misses 909 ps (worst path in d01,
+  a priority chain removed in the RTL since, then d08 and d09, see the runs
+  table); the size is about
+  160,000 cells against the planned 50,000 (the specification now carries
+  the corrected size); stage balance; scan, clock tree, routing, GDS and the
+  whole sign-off run; coverage. Two mutants survive (a response queue
+  entry's waiter flag and the request port's exemption flag); each changes
+  only the cycle in which a ready signal falls, which the specification
+  leaves free, and no test for them was found.
 
 ## Targets and results
 
-TARGET_TABLE
+| Target | Specification | Measured | Source |
+|---|---|---|---|
+| core clock | 909 ps at SS with 5% OCV | WNS -651 ps during setup repair after placement, on a d01 priority chain that the next commit removes (not yet placed) | runs table, commit c831233 |
+| decode latency | at most 16 cycles, same for every format | 16 for all 47 format codes | `make measure-latency`, commit c831233 |
+| hit latency | at most 6 cycles | 5 | bench workload run, commit c831233 |
+| tile rate | at most 4 cycles a tile | 4.000 | bench workload run |
+| hit rate | at most 1 cycle a quad | 1.000 | bench workload run |
+| utilization | 54% | 52.3% effective at floorplan | floorplan of commit 639b997 |
+| aspect | 1.2 | 1.198 | same |
+| cells | 50,000 planned, 150,000 sign-off ceiling | 158,827 with 10,500 buffers | synthesis of commit c831233 |
+| SLVT share | at most 32% | 0% at synthesis; not measured after repair | |
+| static IR drop | 3% per rail | not run | |
+| port budgets | 590 ps, 410 ps, 4 ns | constraints pass `signoff --early` | CI, commit c831233 |
+| mutants | 26 of 30 and 14 of 20 | passed, 2 survivors | CI, commit c831233 |
+| coverage | 90% lines and branches | not run (from RTL freeze on) | |
+
+Figures that rest on the SRAM models are estimates, because their Liberty
+files are typical only.
 
 ## Tools
 
