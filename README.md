@@ -37,10 +37,13 @@ is closed and what is open:
   table); the size is about
   160,000 cells against the planned 50,000 (the specification now carries
   the corrected size); stage balance; scan, clock tree, routing, GDS and the
-  whole sign-off run; coverage. Two mutants survive (a response queue
-  entry's waiter flag and the request port's exemption flag); each changes
-  only the cycle in which a ready signal falls, which the specification
-  leaves free, and no test for them was found.
+  whole sign-off run; coverage. Mutants pass their bars with survivors: a
+  response queue entry's waiter flag and the request port's exemption flag,
+  each of which only moves the cycle in which a ready signal falls (the
+  specification leaves it free, and no test for them was found), and, in a
+  run on the last commit, one bit of the first ASTC colour unquantizer's
+  range compare, which needs ASTC blocks whose first colour value uses
+  every quantization range.
 
 ## Targets and results
 
