@@ -144,12 +144,16 @@ foreach entry [lsort -integer -index 1 $pins] {
 dict set chains $ring_chain [::scan_order [dict get $domain_insts ring_clk]]
 
 # A chain must not end on a synchronizer's first stage, whose input is
-# asynchronous. Such a tail trades places with the flip-flop before it.
+# asynchronous. The last flip-flop that is no such stage moves to the end.
 dict for {chain insts} $chains {
-  set tail [lindex $insts end]
-  if {[string match *sync_stage1* [$tail getName]]} {
-    set insts [lreplace $insts end-1 end [lindex $insts end] [lindex $insts end-1]]
-    dict set chains $chain $insts
+  for {set index [expr {[llength $insts] - 1}]} {$index >= 0} {incr index -1} {
+    if {![string match *sync_stage1* [[lindex $insts $index] getName]]} {
+      break
+    }
+  }
+  if {$index >= 0} {
+    set tail [lindex $insts $index]
+    dict set chains $chain [concat [lreplace $insts $index $index] [list $tail]]
   }
 }
 

@@ -67,5 +67,12 @@ nine-input look-up. The bench (14 of 14) and the front end's unit bench
 worst paths, d08 at -135 ps and d09 at -52 ps before repair, are what the
 next placement will show.
 
+The changed RTL (commit aa5a24e) was then synthesized (157,693 cells) and placed
+to global placement with the same scripts. Worst decode-stage paths before
+repair: d00 -18, d01 +262, d02 +268, d03 -43, d05 +45, d06 +54, d07 -3,
+d08 -122, d09 -38, d10 +21, d11 -31 ps. The worst is now d08 (colour
+unquantization from the d07 bundle into u_unquant.d08_data), and the
+spread of 390 ps is still four times the 91 ps balance limit.
+
 Not part of this record: detailed placement, clock tree, routing and hold.
 The repair was still running when the figures above were taken.

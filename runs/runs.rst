@@ -71,6 +71,17 @@ standard-cell area from synthesis without macros.
      - 17,447
      - 158,827
 
+   * - global placement with the d01 table
+     - aa5a24e
+     - global placement, before repair
+     - -122 (d08)
+     - not recorded
+     - -
+     - not run
+     - -
+     - 17,343
+     - 157,693
+
 Records
 -------
 

@@ -32,9 +32,8 @@ is closed and what is open:
   latency of 16 cycles for every format; hit latency and throughput goals;
   floorplan at 54% and 1.2:1 with the planned macro and pin placement;
   constraints that pass `signoff run --early` on the placed database.
-- Open: placed timing at the slow corner misses 909 ps (worst path in d01,
-  a priority chain removed in the RTL since, then d08 and d09, see the runs
-  table); the size is about
+- Open: placed timing at the slow corner misses 909 ps (worst decode
+  stage d08 at -122 ps before repair, see the runs table); the size is about
   160,000 cells against the planned 50,000 (the specification now carries
   the corrected size); stage balance; scan, clock tree, routing, GDS and the
   whole sign-off run; coverage. Mutants pass their bars with survivors: a
@@ -49,7 +48,7 @@ is closed and what is open:
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| core clock | 909 ps at SS with 5% OCV | WNS -651 ps during setup repair after placement, on a d01 priority chain that the next commit removes (not yet placed) | runs table, commit c831233 |
+| core clock | 909 ps at SS with 5% OCV | worst decode stage -122 ps (d08) at global placement before repair; the repaired placement of the previous commit read -651 ps on a d01 chain since removed | runs table, commit aa5a24e |
 | decode latency | at most 16 cycles, same for every format | 16 for all 47 format codes | `make measure-latency`, commit c831233 |
 | hit latency | at most 6 cycles | 5 | bench workload run, commit c831233 |
 | tile rate | at most 4 cycles a tile | 4.000 | bench workload run |
