@@ -58,18 +58,11 @@ followed are in the global placement record.
 Layout
 ------
 
-``layout_placed.png`` is this placement, drawn by ``make flow-image``
-(``flow/layout_image.py``) at 4 pixels per um. Cells are coloured by unit:
-request red, ring olive, sequencer green, extractor blue, partition orange,
-unquantizer purple, lanes cyan, fill magenta and bank brown, with the
-buffers that the flow added grey. The SRAMs are dark grey inside their
-keep-outs, and pins are black ticks on the die edge.
-
 The units lie along the data flow: the sequencer and extractor behind the L1
 pins in the west, the ring under its pins in the north-west, the lanes and
 the fill west of the bank block, and the request unit around the bank channel
-and in the east strip. The unquantizer is split in two regions with lanes
-between them, which lengthens the d08 and d09 wires.
+and in the east strip. The unquantizer was split in two regions with lanes
+between them, which lengthened the d08 and d09 wires.
 
 Flow faults found
 -----------------

@@ -50,22 +50,22 @@ standard-cell area from synthesis without macros.
      - 17,451
      - 158,665
    * - CI variant
-     - 1b2758d
-     - global placement, no buffering
+     - c831233
+     - global placement, no timing-driven modes, about 19 min
      - not meaningful
      - -
      - -
      - not run
      - -
-     - not recorded
-     - not recorded
+     - 17,433
+     - 158,408
 
    * - placement after the timing changes
      - c831233
-     - placement, setup repair in progress
-     - -651 (d01)
-     - -50.2 (1,282 endpoints)
-     - not run
+     - detailed placement
+     - -619 (d01)
+     - -15.9 (773 endpoints)
+     - -10 ps, 76 endpoints, no tree
      - not run
      - -
      - 17,447
@@ -92,3 +92,8 @@ Records
   d01 priority chain that they introduced, and its fix.
 - ``flow_02_first_detailed_placement.rst``: the same netlist after setup
   repair and detailed placement, and the flow faults that its checks found.
+- ``flow_03_placement_after_rtl_fixes.rst``: the placement of
+  ``place_02_timing_changes.rst`` taken to detailed placement, the flow's
+  checks on it, and the layout picture.
+- ``flow_04_ci_variant.rst``: what the CI variant leaves out, its time
+  against the full flow, and how each of its checks was seen to fail.
