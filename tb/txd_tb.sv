@@ -35,6 +35,7 @@ module txd_tb;
   localparam logic [7:0] STALE_WAIT = 8'h0D;
   localparam logic [7:0] HELD_MISS = 8'h0E;
   localparam logic [7:0] CHECK_HELD = 8'h0F;
+  localparam logic [7:0] THROTTLE_WATCH = 8'h10;
   localparam logic [7:0] UCODE_LOAD = 8'h21;
   localparam logic [7:0] UCODE_VERIFY = 8'h22;
   localparam logic [7:0] CONTROL_WRITE = 8'h23;
@@ -186,7 +187,8 @@ module txd_tb;
     .l1_blk_ready(l1_blk_ready),
     .l1_blk_data(l1_blk_data),
     .l1_blk_format(l1_blk_format),
-    .l1_blk_id(l1_blk_id)
+    .l1_blk_id(l1_blk_id),
+    .flt_rsp_ready(flt_rsp_ready)
   );
 
   txd_tb_filter u_filter (
@@ -419,6 +421,7 @@ module txd_tb;
         end
         STALE_WAIT: wait_stale();
         HELD_MISS: u_l1.hold_next(int'(entry.arg), entry.data[7:0]);
+        THROTTLE_WATCH: u_l1.watch(entry.block);
         CHECK_HELD: begin
           if (u_l1.held_waiting != '0 || u_l1.held_overlap < 0) begin
             report($sformatf("held L1 returns before record %0d were never taken", index));

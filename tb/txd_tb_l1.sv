@@ -17,7 +17,8 @@ module txd_tb_l1 (
   input  logic         l1_blk_ready,
   output logic [127:0] l1_blk_data,
   output logic [5:0]   l1_blk_format,
-  output logic [2:0]   l1_blk_id
+  output logic [2:0]   l1_blk_id,
+  input  logic         flt_rsp_ready
 );
 
   typedef struct {
@@ -55,6 +56,15 @@ module txd_tb_l1 (
   logic [7:0] held_waiting = '0;
   int held_count = 0;
   int held_overlap = -1;
+
+  // BLOCK THROTTLE
+  // Once the watched block's fill is done and responses are still held, the
+  // oldest queued request needs a bank read of a tile that has left both fill
+  // buffers, and l1_blk_ready must stay low until responses are taken again.
+  logic [23:0] watch_block = '0;
+  bit watch_armed = 1'b0;
+  longint watch_taken = -1;
+  int watch_offered = 0;
 
   // STALE RETURN
   bit stale_pending = 1'b0;
@@ -120,6 +130,7 @@ module txd_tb_l1 (
     stale_presented = 1'b0;
     held_mask = '0;
     held_waiting = '0;
+    watch_armed = 1'b0;
   end
 
   function automatic void hold_next(input int latency, input logic [7:0] mask);
@@ -128,6 +139,13 @@ module txd_tb_l1 (
     held_waiting = '0;
     held_count = 0;
     held_overlap = -1;
+  endfunction
+
+  function automatic void watch(input logic [23:0] block);
+    watch_block = block;
+    watch_armed = 1'b1;
+    watch_taken = -1;
+    watch_offered = 0;
   endfunction
 
   // A return with no miss behind it, offered in the cycle this is called.
@@ -164,6 +182,27 @@ module txd_tb_l1 (
       miss_format_q <= l1_miss_format;
       miss_id_q <= l1_miss_id;
 
+      // The window opens two cycles after the watched block's last bank write,
+      // which leaves one cycle for a registered ready.
+      if (watch_armed && watch_taken >= 0) begin
+        if (flt_rsp_ready) begin
+          if (watch_offered == 0) begin
+            report($sformatf("no block return waited between the fill of block %h and the end of the response pause",
+                             watch_block));
+          end
+          watch_armed = 1'b0;
+        end else if (cycle >= watch_taken + 18) begin
+          if (l1_blk_ready) begin
+            report($sformatf("l1_blk_ready high %0d cycles after block %h while a bank read of an old tile waits",
+                             cycle - watch_taken, watch_block));
+            watch_armed = 1'b0;
+          end
+          if (valid_q) begin
+            watch_offered++;
+          end
+        end
+      end
+
       // block return taken
       if (valid_q && l1_blk_ready) begin
         if (stale_presented) begin
@@ -172,6 +211,9 @@ module txd_tb_l1 (
         end else begin
           foreach (outstanding[index]) begin
             if (outstanding[index].id == id_q) begin
+              if (watch_armed && watch_taken < 0 && outstanding[index].block == watch_block) begin
+                watch_taken = cycle;
+              end
               outstanding.delete(index);
               break;
             end

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import dataclasses
 import random
 import sys
 from pathlib import Path
@@ -7,7 +8,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parents[1]
 sys.path.insert(0, str(ROOT / "model"))
 
-from txd_model import bc6h, decode, formats  # noqa: E402
+from txd_model import astc as astc_model, bc6h, decode, formats  # noqa: E402
 from txd_model.cache import HIT, MISS, Cache  # noqa: E402
 
 # RECORD LAYOUT
@@ -34,6 +35,7 @@ L1_HOLD = 0x0C
 STALE_WAIT = 0x0D
 HELD_MISS = 0x0E
 CHECK_HELD = 0x0F
+THROTTLE_WATCH = 0x10
 
 # CONTROL STREAM OPS
 UCODE_LOAD = 0x21
@@ -444,6 +446,78 @@ def astc_error_block(rng, width, height, kind):
     return value.to_bytes(16, "little")
 
 
+# COLOUR VALUES AT EVERY COLOUR RANGE
+# The colour range follows from the number of colour values and the bits left
+# below the weights (Khronos Data Format Specification, ASTC, colour endpoint
+# unquantization), so a 4x4 block mode and an endpoint mode shared by every
+# partition select each range in turn.
+
+def colour_range_configs(levels, most_values=False):
+    configs = []
+    for dual in (False, True):
+        for mode, weight_bits in astc_modes(4, 4, dual):
+            for partitions in range(1, 4 if dual else 5):
+                for endpoint in LDR_ENDPOINT_MODES:
+                    values = partitions * 2 * (endpoint // 4 + 1)
+                    used = (17 if partitions == 1 else 29) + weight_bits + (2 if dual else 0)
+                    if values <= 18 and colour_levels(values, 128 - used) == levels:
+                        configs.append((mode, partitions, endpoint, values))
+    if most_values:
+        most = max(config[3] for config in configs)
+        configs = [config for config in configs if config[3] == most]
+    return configs
+
+
+def misread_colour(coded, levels):
+    """A colour value read with the range `levels` in place of its own: the binary
+    part and a 3-bit digit field above it."""
+    kind, width = ENCODING[levels]
+    field = width + (3 if kind else 0)
+    return astc_model.unquantize_colour(coded & ((1 << field) - 1), levels) & 0xFF
+
+
+def texels_with_value(decoded, index, value):
+    """Texels of a decoded 4x4 block with one colour value replaced."""
+    values = list(decoded.colour_values)
+    values[index] = value
+    endpoints = []
+    position = 0
+    for endpoint_mode in decoded.config.endpoint_modes:
+        count = 2 * (endpoint_mode // 4 + 1)
+        endpoints.append(astc_model.decode_endpoints(endpoint_mode, values[position:position + count]))
+        position += count
+    changed = dataclasses.replace(decoded, endpoints=endpoints)
+    return [astc_model.pack_rgba8(astc_model.texel(changed, x, y)) for y in range(4) for x in range(4)]
+
+
+def astc_colour_range_block(rng, levels, code, last=False):
+    """A 4x4 block at one colour range whose texels change when its first colour
+    value, or with last its last one, is read at any other range or as zero. The
+    last value is taken from a block with as many values as the range allows."""
+    configs = colour_range_configs(levels, last)
+    for _ in range(500):
+        mode, partitions, endpoint, values = rng.choice(configs)
+        value = rng.getrandbits(128) & ~0x1FFF | mode | (partitions - 1) << 11
+        if partitions == 1:
+            value = value & ~(0xF << 13) | endpoint << 13
+        else:
+            value = value & ~(0x3F << 23) | endpoint << 25
+        data = value.to_bytes(16, "little")
+        decoded = astc_model.decode_block(data, 4, 4, formats.astc_is_srgb(code))
+        config = decoded.config
+        assert not decoded.error and config.colour_levels == levels
+
+        index = values - 1 if last else 0
+        stream = astc_model.bits(value, config.colour_start, config.colour_bits)
+        coded = astc_model.ise_decode(stream, levels, values)[index]
+        texels = decode.decode_tile(data, code, 0)
+        assert texels_with_value(decoded, index, decoded.colour_values[index]) == texels
+        others = {misread_colour(coded, other) for other in COLOUR_LEVELS[4:] if other != levels} | {0}
+        if all(texels_with_value(decoded, index, other) != texels for other in others):
+            return data
+    raise ValueError(f"no block shows colour value {index} at {levels} levels")
+
+
 ASTC_KINDS = ["one partition", "two partitions", "three partitions", "four partitions",
               "dual plane", "void extent", "void extent with coordinates"]
 ASTC_ERRORS = ["reserved mode", "grid too large", "dual plane four partitions",
@@ -792,6 +866,14 @@ def astc(run):
         block = run.new_word(random_bytes(rng, 16))
         run.tile(block, rng.randrange(16), code, quads=(0, 10))
     run.check()
+
+    # at every colour range the first colour value, linear and sRGB, and the
+    # last value of a block with as many values as the range allows
+    for levels in COLOUR_LEVELS[4:]:
+        for code, last in ((formats.ASTC_BASE, False), (formats.ASTC_SRGB_BASE, False), (formats.ASTC_BASE, True)):
+            block = run.new_word(astc_colour_range_block(rng, levels, code, last))
+            run.tile(block, 0, code)
+    run.check()
     run.probe()
 
 
@@ -882,6 +964,35 @@ def stress(run):
             block += 1
         run.check()
         run.op(CHECK_HELD, data=(held + 13) * (1 | 1 << 32))
+    run.probe()
+
+    # Responses pause while four hits fill the output places and the issue
+    # stage, and the next request misses on tile T. Seven new tiles follow, so
+    # T is in neither fill buffer once the second of them has filled, and the
+    # last returns must wait until the pause ends. Each pass puts nine requests
+    # into the 32-entry response queue, so over 32 passes the waiter for T is
+    # the oldest queued request at every entry.
+    run.l1_mode(4, 4, 100, True)
+    run.op(RSP_MODE, arg=100)
+    resident = run.new_word(any_block(rng, formats.BC7), 0x05C000)
+    run.tile(resident, 0, formats.BC7)
+    run.check()
+    block = resident + 1
+    for _ in range(32):
+        tiles = []
+        while len(tiles) < 8:
+            if block & 0x3F:  # not the resident tile's set
+                code = rng.choice(SUPPORTED)
+                tiles.append((run.new_word(any_block(rng, code), block), code))
+            block += 1
+        run.op(THROTTLE_WATCH, block=tiles[2][0])
+        run.op(PAUSE_RSP, arg=80)
+        for quad in rng.sample(range(16), 4):
+            run.request(resident, 0, quad, formats.BC7)
+        for address, code in tiles + tiles[-1:]:
+            run.request(address, 0, rng.randrange(16), code)
+        assert run.low == 8 and run.high == 8
+        run.check()
     run.probe()
 
 
