@@ -87,6 +87,7 @@ module txd
   );
 
   // REQUEST TO SEQUENCER
+  logic                         blk_transfer;
   logic                         blk_accept;
   logic [SET_BITS-1:0]          blk_slot;
   logic [TILE_BITS-1:0]         blk_tile;
@@ -205,6 +206,7 @@ module txd
     .l1_blk_valid(l1_blk_valid),
     .l1_blk_ready(l1_blk_ready),
     .l1_blk_id(l1_blk_id),
+    .blk_transfer(blk_transfer),
     .blk_accept(blk_accept),
     .blk_slot(blk_slot),
     .blk_tile(blk_tile),
@@ -245,6 +247,7 @@ module txd
     .clk(clk),
     .rst_sync_n(rst_sync_n),
     .scan_en(scan_en),
+    .blk_transfer(blk_transfer),
     .blk_accept(blk_accept),
     .blk_slot(blk_slot),
     .blk_tile(blk_tile),

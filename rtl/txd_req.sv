@@ -32,6 +32,7 @@ module txd_req
   input  logic [ID_BITS-1:0]        l1_blk_id,
 
   // DECODE START
+  output logic                      blk_transfer,
   output logic                      blk_accept,
   output logic [SET_BITS-1:0]       blk_slot,
   output logic [TILE_BITS-1:0]      blk_tile,
@@ -667,6 +668,7 @@ module txd_req
                      && !candidate_from_buffer)
                     || (issue_valid && !issue_from_buffer && issue_waiter);
   assign block_transfer = l1_blk_valid && l1_blk_ready;
+  assign blk_transfer = block_transfer;
   assign l1_blk_ready = block_ready && rst_sync_n;
 
   always_comb begin

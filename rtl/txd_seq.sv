@@ -8,6 +8,7 @@ module txd_seq
   input  logic                      scan_en,
 
   // BLOCK RETURN
+  input  logic                      blk_transfer,
   input  logic                      blk_accept,
   input  logic [5:0]                blk_slot,
   input  logic [3:0]                blk_tile,
@@ -168,9 +169,13 @@ module txd_seq
   logic                d00_mode_reserved;
   logic                d00_void_extent;
 
+  // The block registers load on every transfer at the L1 port, accepted or
+  // not, because blk_accept comes through the miss entry lookup and is too late
+  // for a clock gate's enable. Transfers come at most once every four cycles,
+  // so an accepted block is held until the extractor has copied it.
   txd_clock_gate u_block_gate (
     .clk(clk),
-    .enable(blk_accept),
+    .enable(blk_transfer),
     .test_enable(scan_en),
     .gated_clk(block_clk)
   );

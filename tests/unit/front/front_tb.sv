@@ -59,6 +59,7 @@ module front_tb;
     .clk(clk),
     .rst_sync_n(rst_sync_n),
     .scan_en(scan_en),
+    .blk_transfer(blk_accept),
     .blk_accept(blk_accept),
     .blk_slot(blk_slot),
     .blk_tile(blk_tile),
