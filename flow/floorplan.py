@@ -2,7 +2,6 @@ import math
 import re
 import sys
 
-import odb
 from openroad import Design, Tech
 
 # SIZES (um)

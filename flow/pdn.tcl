@@ -21,8 +21,8 @@ add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-# Via arrays at the stock pitch break the V6 and V7 spacing of 45 nm and the V8
-# spacing, so their cut pitch is set.
+# Via arrays at the stock pitch break the V6, V7 and V8 spacing rules (45, 46
+# and 57 nm), so their cut pitch is set.
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114

@@ -27,9 +27,12 @@ foreach cell $::env(DONT_USE_CELLS) {
 
 # KEPT CELLS
 # A replica has the same inputs as the register that it copies, so Yosys would
-# merge the two. The keep attribute on the flip-flop stops that.
-setattr -set keep 1 w:*_rep* %ci1 c:* %i t:*dff* %i
-select -write $reports/synth_replicas.txt w:*_rep* %ci1 c:* %i t:*dff* %i
+# merge the two. The keep attribute on the flip-flop stops that. Slang names a
+# flip-flop after its register but may connect it to another net, so both the
+# drivers of *_rep* nets and the flip-flops named *_rep* are kept.
+select -set replicas w:*_rep* %ci1 c:*_rep* %u t:*dff* %i
+setattr -set keep 1 @replicas
+select -write $reports/synth_replicas.txt @replicas
 setattr -set keep 1 t:ICG*
 
 # UNITS
