@@ -28,6 +28,9 @@ TXD_MACROS = fakeram7_128x64 fakeram7_64x28 fakeram_256x64
 export ADDITIONAL_LEFS = $(foreach macro,$(TXD_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 export ADDITIONAL_LIBS = $(foreach macro,$(TXD_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 
+# Clock wire estimates follow the tree's layers (flow/setrc.tcl).
+export LAYER_PARASITICS_FILE = $(TXD_ROOT)/flow/setrc.tcl
+
 # The SRAM views are typical only, so both corners read the same file.
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
@@ -52,25 +55,40 @@ export POST_GLOBAL_PLACE_TCL = $(TXD_ROOT)/flow/scan_stitch.tcl
 export POST_RESIZE_TCL = $(TXD_ROOT)/flow/place_repair.tcl
 
 # CLOCK TREE
+# One buffer size keeps the levels alike, and the levels are balanced across
+# the clock gates. Before the tree, the SRAM clock pins are taken off and the
+# clock gates are cloned into groups of 32 registers (flow/pre_cts.tcl). The
+# SRAMs join the tree after it is built.
+export CTS_ARGS = -sink_clustering_enable -balance_levels -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL = $(TXD_ROOT)/flow/pre_cts.tcl
+
 # Port delays follow the built tree, so timing repair waits for the SDC to be
-# read again after the tree.
+# read again after the tree. TNS repair after the tree and after global
+# routing stops after the worst tenth of the violating endpoints: on the first
+# tree a full pass over 2,034 of them had reached 860 moves in 15 minutes.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TXD_ROOT)/flow/post_cts.tcl
 export HOLD_SLACK_MARGIN = 15
+export TNS_END_PERCENT = 10
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
+# REPORTS
+# The flow's metrics reports took about five minutes a stage at this size, so
+# they are left out. Timing by stage comes from the runs' own reports and from
+# sign-off.
+export SKIP_REPORT_METRICS = 1
+
 # CI VARIANT
 # CI judges constraints, floorplan, scan chains and supplies rather than
 # timing, and stops after global placement. It drops the floorplan's timing
-# repair, the timing-driven and routability-driven placement and the metrics
-# reports, which take most of the time on this size.
+# repair and the timing-driven and routability-driven placement, which take
+# most of the time on this size.
 ifeq ($(FLOW_VARIANT),ci)
 export REMOVE_ABC_BUFFERS = 1
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 0
 export GLOBAL_PLACEMENT_ARGS = -overflow 0.3
-export SKIP_REPORT_METRICS = 1
 endif

@@ -18,7 +18,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG)
 FLOW_PYTHON = openroad -python -exit -no_splash -threads $(FLOW_THREADS)
 FLOW_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: flow-synth flow-floorplan flow-gp flow-place flow-clean
+.PHONY: flow-synth flow-floorplan flow-gp flow-place flow-cts flow-grt flow-route flow-final flow-clean
 .PHONY: flow-check-placed flow-check-floorplan flow-early flow-ci flow-image
 
 # CONTENT STAMPS
@@ -39,6 +39,7 @@ $(eval $(call flow_stamp,floorplan,flow/floorplan.py flow/scan_swap.tcl))
 $(eval $(call flow_stamp,pdn,flow/pdn.tcl))
 $(eval $(call flow_stamp,gp,flow/scan_stitch.tcl))
 $(eval $(call flow_stamp,place,flow/place_repair.tcl))
+$(eval $(call flow_stamp,cts,flow/setrc.tcl flow/pre_cts.tcl flow/sram_clock.tcl flow/post_cts.tcl))
 
 .PHONY: FORCE
 FORCE:
@@ -47,6 +48,10 @@ flow-synth: $(FLOW_RESULTS)/1_synth.odb
 flow-floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 flow-gp: $(FLOW_RESULTS)/3_3_place_gp.odb
 flow-place: $(FLOW_RESULTS)/3_place.odb
+flow-cts: $(FLOW_RESULTS)/4_cts.odb
+flow-grt: $(FLOW_RESULTS)/5_1_grt.odb
+flow-route: $(FLOW_RESULTS)/5_route.odb
+flow-final: $(FLOW_RESULTS)/6_final.gds
 
 # SYNTHESIS
 # A new SDC only needs the database step, not Yosys again.
@@ -75,6 +80,23 @@ $(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_STAMPS)
 
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_STAMPS)/place.sha
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# CLOCK TREE
+# Clocks are ideal before the tree and M8 and M9 carry no signal, so the wire
+# settings of flow/setrc.tcl first matter here.
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_STAMPS)/cts.sha
+	$(ORFS) do-cts
+
+# ROUTING
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb
+	$(ORFS) do-5_1_grt
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# FINISHING
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb
+	$(ORFS) do-finish do-gds
 
 # CHECKS
 # CI builds the ci variant (flow/config.mk) to global placement and checks it.
