@@ -110,5 +110,58 @@ foreach inst [$block getInsts] {
   puts $dump [format "cell\t%s\t%s\t%s\t%.4f\t%.4f\t%s\t%s\t%s" \
     [$inst getName] $master_name $class $width $height $fanout $loads $inputs]
 }
+# REPLICA NETS
+# Synthesis may name a replica's flip-flop after the net it feeds, so every net
+# named as a replica is followed back through buffers and inverters to its driver.
+proc net_driver {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    if {[llength [$net getBTerms]] > 0} {
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+          return [list port [$bterm getName]]
+        }
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+        break
+      }
+    }
+    if {$driver eq ""} {
+      return [list none -]
+    }
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {[regexp $::flop_pattern [$master getName]]} {
+      return [list flop [$inst getName]]
+    }
+    if {![is_repeater $master]} {
+      return [list logic [$inst getName]]
+    }
+    set next ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set next [$iterm getNet]
+      }
+    }
+    if {$next eq ""} {
+      return [list none [$inst getName]]
+    }
+    set net $next
+  }
+  return [list none -]
+}
+
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![regexp {_rep[0-9]*($|\[|\.)} [string map {\\ {}} $name]]} {
+    continue
+  }
+  lassign [net_driver $net] kind driver
+  puts $dump "net\t$name\t$kind\t$driver"
+}
+
 puts $dump "end"
 close $dump

@@ -10,6 +10,7 @@ import measure_tools as tools
 
 LIMIT_CYCLES = 16
 TESTS = tools.ROOT / "tests" / "measure"
+CLOCK_GATE = tools.ROOT / "tests" / "models" / "ICGx1_ASAP7_75t_L.sv"
 MICROCODE = tools.ROOT / "tests" / "cases" / "ucode.hex"
 TOP_SCOPE = "latency_tb.dut"
 
@@ -33,7 +34,7 @@ def build(work, threads):
     sources, unlisted = tools.rtl_sources()
     if unlisted:
         print("read although design.json leaves them out: " + ", ".join(path.name for path in unlisted))
-    sources += [TESTS / "ICGx1_ASAP7_75t_L.sv", TESTS / "latency_trace.vlt", TESTS / "latency_tb.sv"]
+    sources += [CLOCK_GATE, TESTS / "latency_trace.vlt", TESTS / "latency_tb.sv"]
     for source in sources:
         if not source.is_file():
             raise tools.Unreadable(f"no such source: {source}")

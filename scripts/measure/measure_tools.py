@@ -77,11 +77,15 @@ def dump_cells(design, work, top="txd"):
     return read_cells(dump)
 
 
+# What drives a replica net, seen through buffers and inverters
+NET_DRIVERS = ("flop", "logic", "port", "none")
+
+
 def read_cells(path):
     path = Path(path)
     if not path.is_file():
         raise Unreadable(f"no such cell listing: {path}")
-    listing = {"input": None, "die": None, "core": None, "cells": [], "path": str(path)}
+    listing = {"input": None, "die": None, "core": None, "cells": [], "nets": [], "path": str(path)}
     ended = False
     for number, line in enumerate(path.read_text().splitlines(), 1):
         fields = line.split("\t")
@@ -107,6 +111,8 @@ def read_cells(path):
                 "loads": None if loads == "-" else int(number_field(path, number, loads)),
                 "inputs": None if inputs == "-" else inputs,
             })
+        elif kind == "net" and len(fields) == 4 and fields[2] in NET_DRIVERS:
+            listing["nets"].append({"name": fields[1], "driver_kind": fields[2], "driver": fields[3]})
         else:
             raise Unreadable(f"{path}:{number}: line not understood: {line[:80]!r}")
     if not ended:

@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-"""Utilization and aspect of the core outline."""
+"""Die and core outline, utilization and aspect of a floorplan database."""
 import argparse
 import sys
+from pathlib import Path
 
 import measure_tools as tools
 
@@ -9,8 +10,8 @@ UTILIZATION_PCT = 54.0
 ASPECT = 1.2
 
 # The floorplan snaps the core width to 0.432 um and the height to 2.16 um, so on a
-# core of about 160 um by 133 um the aspect moves by up to 0.01 and the
-# utilization by up to 0.5 points. Taps add about 0.5 points more.
+# core of about 218 um by 181 um the aspect moves by up to 0.01 and the
+# utilization by up to 0.6 points. Taps add about 0.5 points more.
 UTILIZATION_TOLERANCE = 1.0
 ASPECT_TOLERANCE = 0.02
 
@@ -19,13 +20,14 @@ LEFT_OUT = {"CORE_SPACER"}
 
 
 def measure(listing):
-    if listing["core"] is None:
-        raise tools.Unreadable(f"{listing['input']} has no core area (a netlist, not a database)")
-    x0, y0, x1, y1 = listing["core"]
-    width = x1 - x0
-    height = y1 - y0
-    if width <= 0 or height <= 0:
-        raise tools.Unreadable(f"{listing['input']} has an empty core area")
+    if listing["core"] is None or listing["die"] is None:
+        raise tools.Unreadable(f"{listing['input']} has no die or core area (a netlist, not a database)")
+    die_width = listing["die"][2] - listing["die"][0]
+    die_height = listing["die"][3] - listing["die"][1]
+    width = listing["core"][2] - listing["core"][0]
+    height = listing["core"][3] - listing["core"][1]
+    if min(width, height, die_width, die_height) <= 0:
+        raise tools.Unreadable(f"{listing['input']} has an empty die or core area")
     cell_area = 0.0
     macro_area = 0.0
     for cell in listing["cells"]:
@@ -36,13 +38,33 @@ def measure(listing):
         else:
             cell_area += cell["area"]
     return {
+        "die_width": die_width,
+        "die_height": die_height,
+        "die_area": die_width * die_height,
         "width": width,
         "height": height,
+        "core_area": width * height,
         "cells": cell_area,
         "macros": macro_area,
         "utilization": 100.0 * (cell_area + macro_area) / (width * height),
         "aspect": width / height,
+        "die_aspect": die_width / die_height,
     }
+
+
+QUANTITIES = [
+    ("die width (um)", "die_width", "{:.3f}"),
+    ("die height (um)", "die_height", "{:.3f}"),
+    ("die area (um2)", "die_area", "{:.1f}"),
+    ("core width (um)", "width", "{:.3f}"),
+    ("core height (um)", "height", "{:.3f}"),
+    ("core area (um2)", "core_area", "{:.1f}"),
+    ("standard cells (um2)", "cells", "{:.1f}"),
+    ("macros (um2)", "macros", "{:.1f}"),
+    ("utilization (%)", "utilization", "{:.2f}"),
+    ("core aspect (w/h)", "aspect", "{:.4f}"),
+    ("die aspect (w/h)", "die_aspect", "{:.4f}"),
+]
 
 
 def main(argv=None):
@@ -65,16 +87,15 @@ def main(argv=None):
     except tools.Unreadable as error:
         return tools.unreadable("outline", error)
 
-    headers = ["database", "core_w_um", "core_h_um", "cells_um2", "macros_um2", "util_pct", "aspect"]
-    rows = []
-    for label, figures, source in (("judged", judged, listing["input"]),
-                                   ("later", later, arguments.later)):
-        if figures is None:
-            continue
-        rows.append([label, f"{figures['width']:.3f}", f"{figures['height']:.3f}", f"{figures['cells']:.1f}",
-                     f"{figures['macros']:.1f}", f"{figures['utilization']:.2f}", f"{figures['aspect']:.4f}"])
-        print(f"{label}: {source}")
-    tools.table(headers, rows, ["<"] + [">"] * 6)
+    columns = [(Path(listing["input"]).name, judged, listing["input"])]
+    if later:
+        columns.append((Path(arguments.later).name, later, arguments.later))
+    print(f"judged: {listing['input']}")
+    if later:
+        print(f"later:  {arguments.later}")
+    rows = [[quantity] + [form.format(figures[key]) for label, figures, source in columns]
+            for quantity, key, form in QUANTITIES]
+    tools.table(["quantity"] + [label for label, figures, source in columns], rows, ["<"] + [">"] * len(columns))
 
     misses = []
     if abs(judged["utilization"] - UTILIZATION_PCT) > UTILIZATION_TOLERANCE:

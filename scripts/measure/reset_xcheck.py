@@ -12,6 +12,7 @@ import measure_tools as tools
 
 TESTS = tools.ROOT / "tests" / "measure"
 BENCH = TESTS / "reset_xcheck_tb.sv"
+CLOCK_GATE = tools.ROOT / "tests" / "models" / "ICGx1_ASAP7_75t_L.sv"
 DONE = re.compile(r"reset_xcheck_tb: done, (\d+) checks, (\d+) unknown")
 VIOLATION = re.compile(r"XCHECK (\d+) (\S+) (\S+)$")
 COUNT = re.compile(r"XCOUNT (\S+) (\d+)$")
@@ -76,7 +77,7 @@ def compile_rtl(work, cut):
         sources = [copy if source == top else source for source in sources]
     command = ["iverilog", "-g2012", "-gno-assertions", "-o", str(work / "rtl.vvp"), "-s", "reset_xcheck_tb",
                "-I", str(tools.ROOT / "rtl"), "-y", str(tools.ROOT / "rtl"), "-Y", ".sv"]
-    command += [str(source) for source in sources] + [str(TESTS / "ICGx1_ASAP7_75t_L.sv"), str(BENCH)]
+    command += [str(source) for source in sources] + [str(CLOCK_GATE), str(BENCH)]
     code, text = run(command, work / "rtl_compile.log")
     return (work / "rtl.vvp") if code == 0 else None, text
 

@@ -39,13 +39,15 @@ set ::clock_tree_built $clock_tree
 read_sdc $::env(MEASURE_SDC)
 
 # PARASITICS
-source $platform/setRC.tcl
+# Layer RC follows the flow's own settings, so that estimated clock wires match its timing.
+set ::env(PLATFORM_DIR) $platform
+source $::env(MEASURE_RC)
 if {[info exists ::env(MEASURE_SPEF)] && $::env(MEASURE_SPEF) ne ""} {
   read_spef $::env(MEASURE_SPEF)
   set parasitics "spef $::env(MEASURE_SPEF)"
 } else {
   estimate_parasitics -placement
-  set parasitics placement
+  set parasitics "placement, layer RC from $::env(MEASURE_RC)"
 }
 
 set report [open $report_path w]
@@ -57,9 +59,12 @@ puts $report "time_unit [sta::unit_scale_abbreviation time][sta::unit_suffix tim
 
 # STAGES
 # A register belongs to the stage whose dNN_ prefix starts its own name or any
-# level above it. Only the D pins are endpoints, because scan inputs carry shift
-# paths.
+# level above it, or else to the stage of the first alias pattern that its name
+# matches. Other registers of the decode units are reported together as
+# ungrouped. Only the D pins are endpoints, because scan inputs carry shift paths.
 set stage_pattern {(?:^|[^A-Za-z0-9])d([0-9][0-9])_}
+set stage_aliases $::env(MEASURE_STAGE_ALIASES)
+set decode_pattern "(?:^|\\.)(?:[join $::env(MEASURE_DECODE_UNITS) |])\\."
 array set stage_pins {}
 foreach pin [all_registers -edge_triggered -data_pins] {
   if {[get_property $pin lib_pin_name] ne "D"} {
@@ -68,7 +73,19 @@ foreach pin [all_registers -edge_triggered -data_pins] {
   set name [get_full_name [get_cells -of_objects $pin]]
   set stage ""
   foreach {match number} [regexp -all -inline $stage_pattern $name] {
-    set stage $number
+    set stage d$number
+  }
+  set plain [string map {\\ {}} $name]
+  if {$stage eq ""} {
+    foreach {pattern number} $stage_aliases {
+      if {[regexp $pattern $plain]} {
+        set stage d$number
+        break
+      }
+    }
+  }
+  if {$stage eq "" && [regexp $decode_pattern $plain]} {
+    set stage ungrouped
   }
   if {$stage ne ""} {
     lappend stage_pins($stage) $pin
@@ -85,11 +102,11 @@ foreach stage [lsort [array names stage_pins]] {
     }
   }
   if {$worst eq ""} {
-    puts $report "stage d$stage registers [llength $pins] unconstrained"
+    puts $report "stage $stage registers [llength $pins] unconstrained"
     continue
   }
   set arrival [get_property [lindex [get_property $worst points] end] arrival]
-  puts $report [format "stage d%s registers %d slack %.3f arrival %.3f endpoint %s startpoint %s" \
+  puts $report [format "stage %s registers %d slack %.3f arrival %.3f endpoint %s startpoint %s" \
     $stage [llength $pins] [get_property $worst slack] $arrival \
     [get_full_name [get_property $worst endpoint]] [get_full_name [get_property $worst startpoint]]]
 }

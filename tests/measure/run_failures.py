@@ -69,6 +69,10 @@ def cases(work, netlist):
          + names, MISSED)
     case("stage missing from database", script["stage_balance"] + ["--report", str(INPUTS / "stage_balanced.rpt"),
          "--rtl", str(INPUTS / "stage_names_more.txt")], MISSED)
+    case("fill registers not in d12", script["stage_balance"] + ["--report", str(INPUTS / "stage_balanced.rpt"),
+         "--rtl", str(INPUTS / "stage_names_fill.txt")], MISSED)
+    case("fill registers in d12", script["stage_balance"] + ["--report", str(INPUTS / "stage_fill.rpt"),
+         "--rtl", str(INPUTS / "stage_names_fill.txt")], PASSED)
     case("stage report cut short", script["stage_balance"] + ["--report", str(INPUTS / "stage_cut_short.rpt")]
          + names, UNREADABLE)
     case("stage report garbled", script["stage_balance"] + ["--report", str(INPUTS / "stage_garbled.rpt")] + names,
@@ -102,9 +106,14 @@ def cases(work, netlist):
          + replica_names, PASSED)
     case("replica lost in placement", script["replicas"] + before
          + ["--after-cells", str(INPUTS / "replicas_after_lost.tsv")] + replica_names, MISSED)
-    case("replica merged in synthesis", script["replicas"] + before
+    case("renamed replica lost in placement", script["replicas"] + before
+         + ["--after-cells", str(INPUTS / "replicas_after_lost_lane.tsv")] + replica_names, MISSED)
+    case("replica not synthesized", script["replicas"] + before
          + ["--after-cells", str(INPUTS / "replicas_after.tsv"), "--work", str(work),
             "--rtl", str(INPUTS / "replica_names_more.txt")], MISSED)
+    case("replica copies merged", script["replicas"]
+         + ["--before-cells", str(INPUTS / "replicas_before_merged.tsv"),
+            "--after-cells", str(INPUTS / "replicas_after_merged.tsv")] + replica_names, MISSED)
     case("no replica synthesized", script["replicas"]
          + ["--before-cells", str(INPUTS / "replicas_before_none.tsv"),
             "--after-cells", str(INPUTS / "replicas_after.tsv")] + replica_names, MISSED)

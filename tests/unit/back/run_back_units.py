@@ -135,7 +135,7 @@ BACK_RTL = [
     "txd_unquant_eac.sv", "txd_unquant_etc2.sv", "txd_unquant_grid.sv", "txd_unquant_weight.sv",
     "txd_lane.sv", "txd_fill.sv", "txd_fill_convert.sv",
 ]
-CELL_MODELS = [os.path.join(ROOT, "tests", "measure", "ICGx1_ASAP7_75t_L.sv")]
+CELL_MODELS = [os.path.join(ROOT, "tests", "models", "ICGx1_ASAP7_75t_L.sv")]
 
 TESTS = {
     "unquant_colour": ("tb_unquant_colour", ["txd_unquant_colour.sv"], colour_vectors, []),

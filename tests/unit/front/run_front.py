@@ -24,7 +24,7 @@ HERE = Path(__file__).resolve().parent
 RTL = ROOT / "rtl"
 SOURCES = [
     RTL / "txd_pkg.sv", RTL / "txd_decode_pkg.sv", RTL / "txd_clock_gate.sv",
-    HERE / "models" / "ICGx1_ASAP7_75t_L.sv", RTL / "models" / "fakeram7_128x64.sv",
+    ROOT / "tests" / "models" / "ICGx1_ASAP7_75t_L.sv", RTL / "models" / "fakeram7_128x64.sv",
     RTL / "txd_sram_ucode.sv", RTL / "txd_seq.sv", RTL / "txd_extract.sv",
     RTL / "txd_part_table.sv", RTL / "txd_part_index.sv", RTL / "txd_part_ise.sv",
     RTL / "txd_part.sv", HERE / "front_tb.sv",

@@ -9,7 +9,7 @@ cd "$root"
 verilator --binary --timing --timescale 1ns/1ps --assert -j "${UNIT_THREADS:-3}" \
   -Wno-fatal -Wno-DECLFILENAME -Wno-UNUSEDPARAM -Wno-INITIALDLY \
   --Mdir "$out/obj" --top-module txd_req_tb -o txd_req_tb \
-  rtl/txd_pkg.sv rtl/txd_clock_gate.sv tests/unit/req/ICGx1_ASAP7_75t_L.sv \
+  rtl/txd_pkg.sv rtl/txd_clock_gate.sv tests/models/ICGx1_ASAP7_75t_L.sv \
   rtl/models/fakeram7_64x28.sv rtl/models/fakeram_256x64.sv \
   rtl/txd_sram_tags.sv rtl/txd_sram_bank.sv \
   rtl/txd_req_miss.sv rtl/txd_req_queue.sv rtl/txd_req_fill_buffer.sv \

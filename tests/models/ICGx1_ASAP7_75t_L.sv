@@ -1,4 +1,4 @@
-// Behavioural stand-in for the ASAP7 clock gate cell in unit simulation.
+// Behavioural model of the ASAP7 clock gate cell for simulation.
 module ICGx1_ASAP7_75t_L (
   input  logic CLK,
   input  logic ENA,
@@ -10,10 +10,10 @@ module ICGx1_ASAP7_75t_L (
 
   always_latch begin
     if (!CLK) begin
-      enable_latched = ENA || SE;
+      enable_latched = ENA | SE;
     end
   end
 
-  assign GCLK = CLK && enable_latched;
+  assign GCLK = CLK & enable_latched;
 
 endmodule
