@@ -95,7 +95,28 @@ so no port accepts a transfer from the cycle in which its reset pin falls. In
 
 Clock gates are ICG cells behind the ``txd_clock_gate`` wrapper, with
 ``scan_en`` on the test pin. They gate the block register, the extractor, the
-lanes, the fill buffers and the output registers.
+lanes, the fill buffers and the output registers. The block register's gate
+opens on every transfer at the L1 block port, accepted or not, because the
+acceptance comes through the miss entry lookup, too late for a gate's enable
+once the clock tree is built. A transfer comes at most once every four
+cycles, so an accepted block stays in the register until the extractor has
+copied it in cycle 2.
+
+Clock tree
+----------
+
+The flow builds the tree after placement. Before the tree, the six SRAM
+clock pins are taken off the clock net, and each clock gate is cloned until
+every copy drives at most 32 registers, each copy placed in the middle of
+its registers. A gate that drives a large group otherwise sits high in the
+tree, and its enable path loses the difference between the gate's clock and
+the registers'. The tree uses BUFx12 throughout, with its levels balanced
+across the gates. After the tree each SRAM gets a buffer of its own at its
+clock pin, fed from the net that feeds the register leaf buffer nearest to
+the pin, so the SRAM is clocked with the registers around it rather than on
+a macro tree of its own. Clock wire is estimated at M5's resistance, the
+middle of the M4 to M7 layers that the clock nets are routed on, against the
+platform's default of 51 ohm/um.
 
 Units
 -----
@@ -330,7 +351,8 @@ order, and its id stays outstanding for returns until the block is
 accepted.
 
 Fill writes take the bank port first. Two fill buffers in flip-flops capture
-each tile as it is written. Every queued request whose slot is not pending,
+each tile as it is written, a new tile in the buffer that holds the older of
+the two, so that they always hold the last two tiles written. Every queued request whose slot is not pending,
 hit or waiter, is served from a fill buffer that holds its slot, and
 otherwise from the banks. The first write of a tile into a fill buffer drops
 a complete copy of the same slot from the other buffer, so a refilled slot

@@ -6,6 +6,10 @@ source $::env(TXD_ROOT)/flow/sram_clock.tcl
 set ::clock_tree_built 1
 source $::env(TXD_SDC)
 estimate_parasitics -placement
+
+# The gate copies and the SRAM clock buffers are new loads on their enable and
+# feed nets, whose slew reached 719 ps on the first tree without this.
+repair_design_helper
 repair_timing_helper
 detailed_placement
 

@@ -82,6 +82,50 @@ standard-cell area from synthesis without macros.
      - 17,343
      - 157,693
 
+   * - run A, detailed placement, replicas merged
+     - d4f3806
+     - detailed placement
+     - -47.0 (request port)
+     - -4.40
+     - -
+     - not run
+     - -
+     - 17,343
+     - 157,687
+
+   * - run B, detailed placement, replicas kept
+     - d4f3806 with f13bb2c's synthesis
+     - detailed placement
+     - -46.8 (request port)
+     - -1.95
+     - -
+     - not run
+     - -
+     - 17,413
+     - 158,195
+
+   * - run C, detailed placement
+     - 1d5f376 with b9798d4's flow
+     - detailed placement
+     - -25.3 (request port)
+     - -1.11
+     - -
+     - not run
+     - -
+     - 17,391
+     - 157,838
+
+   * - run A, clock tree
+     - d4f3806
+     - clock tree, setup and hold repair
+     - -138 (block gate enable)
+     - -26.2
+     - +12.6 ps, 10,640 hold buffers
+     - not run
+     - -
+     - 17,343
+     - 157,687
+
 Records
 -------
 
@@ -97,3 +141,6 @@ Records
   checks on it, and the layout picture.
 - ``flow_04_ci_variant.rst``: what the CI variant leaves out, its time
   against the full flow, and how each of its checks was seen to fail.
+- ``flow_05_placement_of_the_table_rtl.rst``: the d01 table RTL placed with
+  and without kept replicas, the worst path per decode stage, and the request
+  port path that binds.
