@@ -87,6 +87,11 @@ decode stage:
    d12     206  u_fill.fill_data[44]$_SDFF_PP0_/D             u_fill.d11_kind[2]$_DFF_P_/QN                        -8.6
    spread 270.7 ps between d11 (worst) and d01 (best), limit 90.9 ps
 
+The review rows R8 and R9 show in this table. With the ASTC seed hash moved
+to d01 (R8), d08 keeps the per-texel partition and lies at -6.9 ps, and the
+hash's d01 has 248 ps to spare. With the format and mode predecode moved into
+d00 (R9), d00 lies at +13.6 ps where the plan left it 330 ps of slack.
+
 In run B every decode stage lies within -29 ps, so the long paths that the
 earlier records named are gone: d01 went from -619 ps to +249 ps with the
 weight digit table, and d08 from -122 ps before repair to -15 ps. The stage
