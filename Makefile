@@ -5,7 +5,7 @@ PYTHON ?= python3
 VENV ?= build/venv
 SIGNOFF_OUT ?= build/signoff-ci
 
-.PHONY: all venv model-test vectors ucode bench mutants ci-function clean
+.PHONY: all venv model-test vectors ucode bench mutants ci-function signoff clean
 
 all: bench
 
@@ -42,6 +42,21 @@ clean:
 # FLOW AND MEASUREMENTS
 include mk/flow.mk
 include mk/measure.mk
+include mk/scan.mk
+
+# SIGN-OFF
+# Rebuilds the level from the sources to GDS, then runs every check of the
+# sign-off command and the project's own measurements. Every part runs, so
+# that all reports are written, and the target fails if any part failed.
+SIGNOFF_RUN_OUT ?= build/signoff/txd
+
+signoff: flow-final
+	@status=0; \
+	signoff run signoff/txd.toml -j $(FLOW_THREADS) --out $(SIGNOFF_RUN_OUT) || status=1; \
+	for target in measure measure-failures scan-flush scan-flush-failures; do \
+		$(MAKE) --no-print-directory $$target || status=1; \
+	done; \
+	exit $$status
 
 # CONTINUOUS INTEGRATION
 ci-function:

@@ -118,6 +118,54 @@ a macro tree of its own. Clock wire is estimated at M5's resistance, the
 middle of the M4 to M7 layers that the clock nets are routed on, against the
 platform's default of 51 ohm/um.
 
+Scan
+----
+
+Every flip-flop but the stages of the reset synchronizers is a scan
+flip-flop.
+The flow swaps them in after the floorplan (``flow/scan_swap.tcl``) and
+stitches eight chains by location after global placement
+(``flow/scan_stitch.tcl``): seven in the ``clk`` domain and one in the
+``ring_clk`` domain. No chain mixes domains, and none ends on a
+synchronizer's first stage. The clock gates take ``scan_en`` on their test
+pin, so every register shifts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Domain
+     - Flip-flops
+     - Inverted
+   * - 0 to 6
+     - ``clk``
+     - 1,370 each
+     - no
+   * - 7
+     - ``ring_clk``
+     - 410
+     - no
+
+The chain lengths are those of the first routed run. ASAP7's SDFH has only
+an inverted output, so each stage inverts, and a chain of even length
+returns its input unchanged.
+
+``make scan-flush`` checks the chains on the gate-level netlist. It traces
+each chain from ``scan_in[k]`` through SI and QN to ``scan_out[k]``, and
+takes the length, domain and inversion from that trace. It then simulates
+the netlist in Icarus with the kit's cell models in shift mode, with
+``scan_mode`` and ``scan_en`` high, both resets released, ``clk`` at 10 ns
+and ``ring_clk`` at 14 ns, and shifts into each chain a sequence of rotated
+0011 groups for twice the longest chain of its domain plus 16 cycles. A
+chain passes when its output repeats the input after exactly its length,
+with the inversion that its stages give and no unknown bit. Scan flip-flops
+on no chain, flip-flops left unswapped and clock gates whose test pin is not
+``scan_en`` fail the run. The flip-flop models get a 20 ps output delay in
+this simulation, because with a zero-delay clock tree a late leaf would
+otherwise capture its neighbour's new value. ``make scan-flush-failures``
+breaks three chains in a copy of the netlist and requires exactly those to
+fail. On the 160,000-cell netlist a flush takes about 28 minutes.
+
 Units
 -----
 
