@@ -35,6 +35,14 @@ setattr -set keep 1 @replicas
 select -write $reports/synth_replicas.txt @replicas
 setattr -set keep 1 t:ICG*
 
+# CONSTANT LANE REGISTERS
+# Bit 0 of a lane's texel column and row registers is fixed by the lane number.
+# Yosys drops a flip-flop with a constant input even when it is kept, and the
+# RTL proof pairs such a dropped register only when it holds 0. A start value
+# of 0 keeps the flip-flops that hold 1 through the optimisation passes. It is
+# taken off again before mapping.
+setattr -set init 2'b00 w:d09_x w:d09_y
+
 # UNITS
 # Each unit keeps its hierarchy until after mapping, so that its cells can be
 # counted. Slang names every instance's module after its path.
@@ -48,7 +56,11 @@ foreach module [split [string trim [read $listing]] "\n"] {
 close $listing
 
 # COARSE SYNTHESIS
-synth -top $top -flatten -run :fine
+# No flip-flop is merged into a ROM read port. Yosys would otherwise take the
+# address register of a case table (the EAC modifiers, the ASTC footprint and
+# the weight digit counts) into the port and rebuild it after the table under
+# a generated name, which the RTL proof cannot pair.
+synth -top $top -flatten -nordff -run :fine
 
 # FINE SYNTHESIS
 # Adders use the Kogge-Stone carry tree. The full-adder cell map is left out
@@ -63,6 +75,7 @@ yosys rename -wire
 # FLIP-FLOPS
 # DFFHQx4 is barred on the command line, so every flip-flop maps to DFFHQN,
 # which has the scan twin SDFH.
+setattr -unset init w:d09_x w:d09_y
 dfflibmap {*}$map_args
 opt
 
