@@ -101,6 +101,14 @@ copies were new loads after the last ``repair_design``. The clock tree step
 now runs ``repair_design`` before the timing repair; run A was routed
 without it.
 
+Run C, with the block gate fix (commit 1d5f376) and ``repair_design`` after
+the tree, started its repair after the tree at -156.7 ps on another gate's
+enable (``u_req.u_queue.g_issued[0].u_gate`` copies) with 2,009 endpoints
+failing, and had reached -57.0 ps after 2,190 moves, with the worst paths now
+in d08 and the EAC modifier table, when it was stopped to leave memory to run
+A's detailed routing (41.7 GB). Its block gate no longer appears among the
+failing paths.
+
 Routing
 -------
 
