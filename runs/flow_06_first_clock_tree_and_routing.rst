@@ -127,3 +127,12 @@ above is therefore what the router started from. It had no overflow:
    M7              679764           931            0.14%             0 /  0 /  0
    Total          5654720       1396864           24.70%             0 /  0 /  0
    Total wirelength: 1066590 um, routed nets: 176414
+
+Detailed routing on twelve threads took 58 minutes and 41 GB for its first
+pass, which ended with 33,493 violations, and its second pass was half done
+after 31 minutes with 34,514. At that rate the router would not have ended
+in this session, so it was stopped and run again with a single pass
+(``DETAILED_ROUTE_END_ITERATION = 1``) on fourteen threads, to give a routed
+layout, however dirty, for the first whole sign-off run. The router's
+violations stay in that layout and are counted by the routing and DRC
+checks.
