@@ -136,3 +136,23 @@ in this session, so it was stopped and run again with a single pass
 layout, however dirty, for the first whole sign-off run. The router's
 violations stay in that layout and are counted by the routing and DRC
 checks.
+
+The limit of one pass in fact gave two (passes 0 and 1), which took 2 hours
+13 minutes on fourteen threads at a peak of 47.5 GB (with 16 GB of swap
+added to the machine for it). The router ended with 7,365 violations:
+
+.. code-block:: text
+
+   3688 violation type: Lef58EolKeepOut
+   1494 violation type: Metal Spacing
+    830 violation type: Lef58SpacingEndOfLine
+    710 violation type: Short
+    446 violation type: Recheck
+    192 violation type: Lef58CutSpacingTable
+      5 violation type: Cut Short
+   Total wire length = 812088 um (M2 211941, M3 320303, M4 194163, M5 54477, M6 30662, M7 539)
+   Total number of vias = 1720369
+
+Fill, the final report and the GDS merge took another 12 minutes. The final
+report's own drop analysis read a worst VDD drop of 17.3 mV and a worst VSS
+rise of 19.2 mV at 0.63 V; sign-off's figures follow.

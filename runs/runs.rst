@@ -126,6 +126,17 @@ standard-cell area from synthesis without macros.
      - 17,343
      - 157,687
 
+   * - run A, routed and streamed, whole sign-off run
+     - d4f3806
+     - GDS, two detailed routing passes
+     - -144 (sign-off, SS, block gate enable)
+     - -46.1
+     - met in both modes at every corner
+     - 0 at global route
+     - 7,365 router violations, 390 shorts at LVS
+     - 17,343
+     - 157,687
+
 Records
 -------
 
@@ -144,3 +155,8 @@ Records
 - ``flow_05_placement_of_the_table_rtl.rst``: the d01 table RTL placed with
   and without kept replicas, the worst path per decode stage, and the request
   port path that binds.
+- ``flow_06_first_clock_tree_and_routing.rst``: the clock tree design, its
+  latencies, the block gate enable that it exposed, hold repair, global and
+  detailed routing of run A.
+- ``signoff_01_first_whole_run.rst``: every check of the first whole
+  sign-off run, with the class of each failure.

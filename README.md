@@ -62,13 +62,28 @@ run. What is closed and what is open:
 | cells | 50,000 planned, 150,000 sign-off ceiling without buffers | 157,720 of which 147,956 logic cells | synthesis of commit 3771009 |
 | SLVT share | at most 32% | 1.7% placed (run B), 3.9% after the tree (run A) | `make measure-vt-share` |
 | stage balance | every decode stage within 91 ps of every other | spread 270.7 ps (d01 and d02 have 250 ps to spare) | run C placement |
-| static IR drop | 3% per rail | not yet measured | |
+| static IR drop | 3% per rail | 2.11% VDD, 1.87% VSS | whole sign-off run of run A |
 | port budgets | 590 ps, 410 ps, 4 ns | constraints pass `signoff --early` | CI |
 | mutants | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 | CI dry run of commit 157d3f4 |
 | coverage | 90% lines and branches | 99.9% and 99.4% | `signoff --only coverage`, bench of commit d99129f |
 
 Figures that rest on the SRAM models are estimates, because their Liberty
 files are typical only.
+
+## First whole sign-off run
+
+Run A, an older build of the same design (block gate enable of commit
+d4f3806, synthesis before the replica and ROM fixes), was routed with two
+detailed routing passes, streamed to GDS and judged by every check in both
+modes and at the three corners (`runs/signoff_01_first_whole_run.rst`). Hold
+is met everywhere, and crossings, clocks, constraints, equivalence, gate-level
+simulation, power and IR drop pass. Failing, each with a row in
+`signoff/pending`: `rtl` (the layout is older than the RTL), `slack` (setup at
+SS -144 ps on the block gate enable, fixed in the RTL since, and -74 ps on
+`flt_rsp_data` outputs), `electrical` (slew on the clock gate copies' enable
+nets, repaired by the flow since) and `lvs` (390 shorts of the unfinished
+routing). The routing and DRC checks had not finished when the session
+ended; the router's own report had 7,365 violations.
 
 ## Tools
 
