@@ -60,4 +60,4 @@ signoff: flow-final
 
 # CONTINUOUS INTEGRATION
 ci-function:
-	signoff run signoff/txd.toml --only lock,design,bench,mutants -j 8 --out $(SIGNOFF_OUT)
+	signoff run signoff/txd.toml --only lock,design,bench,coverage,mutants -j 8 --out $(SIGNOFF_OUT)

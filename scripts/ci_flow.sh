@@ -2,4 +2,4 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-make -f mk/flow.mk flow-ci
+make -f mk/flow.mk FLOW_THREADS=6 flow-ci
