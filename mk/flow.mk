@@ -39,7 +39,8 @@ $(eval $(call flow_stamp,floorplan,flow/floorplan.py flow/scan_swap.tcl))
 $(eval $(call flow_stamp,pdn,flow/pdn.tcl))
 $(eval $(call flow_stamp,gp,flow/scan_stitch.tcl))
 $(eval $(call flow_stamp,place,flow/place_repair.tcl))
-$(eval $(call flow_stamp,cts,flow/setrc.tcl flow/pre_cts.tcl flow/sram_clock.tcl flow/post_cts.tcl))
+$(eval $(call flow_stamp,cts,flow/cts.mk flow/setrc.tcl flow/pre_cts.tcl flow/clock_gate_clone.tcl flow/sram_clock.tcl flow/post_cts.tcl))
+$(eval $(call flow_stamp,route,flow/route.mk flow/grt.tcl))
 
 .PHONY: FORCE
 FORCE:
@@ -88,7 +89,7 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_STAMPS)/cts.sha
 	$(ORFS) do-cts
 
 # ROUTING
-$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAMPS)/route.sha
 	$(ORFS) do-5_1_grt
 
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
