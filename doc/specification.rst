@@ -405,6 +405,16 @@ retires once its block has been accepted and its tag written, in either
 order, and its id stays outstanding for returns until the block is
 accepted.
 
+The conflict flags of a request taken from the port are formed in two
+halves around a register, because they lie between the quad port's 590 ps
+input budget and the same budget on ``flt_req_ready``. In the accepting
+cycle the owned bits of the three candidate sets (no, one or all tile bits
+in the set), the compares of those sets with lookup and compare, and the
+key compares with lookup and compare are registered from the raw block and
+tile bits. In lookup, the registered format picks among them. Placed with
+ideal clocks, the whole flag in the accepting cycle missed by 60 ps at SS
+on ``u_req.port_owned`` while ``flt_req_ready`` had 60 ps to spare.
+
 Fill writes take the bank port first. Two fill buffers in flip-flops capture
 each tile as it is written, a new tile in the buffer that holds the older of
 the two, so that they always hold the last two tiles written. Every queued request whose slot is not pending,

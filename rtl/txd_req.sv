@@ -131,6 +131,17 @@ module txd_req
   logic                      port_exempt;
   logic                      port_ahead_set;
   logic                      port_ahead_key;
+  logic [1:0]                port_owned_plain;      // flag parts registered at the port
+  logic [1:0]                port_owned_astc;
+  logic [2:0]                port_in_compare;
+  logic [2:0]                port_ahead;
+  logic                      port_astc;
+  logic                      port_half;
+  logic                      port_tile;
+  logic                      port_same_lookup;
+  logic                      port_same_compare;
+  logic                      port_issued;
+  logic                      port_after_lookup;
   logic                      held_owned;            // flags of a request that stays in lookup
   logic                      held_exempt;
   logic                      held_ahead_set;
@@ -177,14 +188,14 @@ module txd_req
   logic [2:0]                request_low_x;
   logic [SET_BITS-1:0]       request_sets [3];      // set if no, one or all tile bits take part
   logic [2:0]                request_in_compare;
+  logic [1:0]                request_owned_plain;   // owned bit under tile bit 0 clear and set
+  logic [1:0]                request_owned_astc;
+  logic [2:0]                request_ahead;
   logic [15:0]               owned_by_low;          // owned bits of the sets on block bits 1:0
   logic [7:0]                owned_by_high [2];
   logic                      request_same_lookup;
   logic                      request_same_compare;
-  logic                      request_ahead_set;
-  logic                      request_ahead_key;
   logic                      request_issued;
-  logic                      request_owned;
   logic [SET_BITS-1:0]       answer_slot;
   logic                      answer_last;
   logic                      compare_tag_hit;
@@ -338,34 +349,21 @@ module txd_req
   end
 
   always_comb begin
-    logic [1:0] owned_plain;
-    logic [1:0] owned_astc;
-    logic [2:0] ahead;
     for (int v = 0; v < 2; v++) begin
-      owned_plain[v] = owned_by_high[v][flt_req_block[4:2]];
-      owned_astc[v] = owned_by_high[v][request_low_x];
+      request_owned_plain[v] = owned_by_high[v][flt_req_block[4:2]];
+      request_owned_astc[v] = owned_by_high[v][request_low_x];
     end
     for (int c = 0; c < 3; c++) begin
-      ahead[c] = lookup_valid ? (lookup_set == request_sets[c])
-                              : (compare_valid && (compare_set == request_sets[c]));
+      request_ahead[c] = lookup_valid ? (lookup_set == request_sets[c])
+                                      : (compare_valid && (compare_set == request_sets[c]));
       request_in_compare[c] = compare_valid && (compare_set == request_sets[c]);
-    end
-    if (request_astc) begin
-      request_owned = owned_astc[flt_req_tile[0]] || request_in_compare[2];
-      request_ahead_set = ahead[2];
-    end else if (request_half) begin
-      request_owned = owned_plain[flt_req_tile[0]] || request_in_compare[1];
-      request_ahead_set = ahead[1];
-    end else begin
-      request_owned = owned_plain[0] || request_in_compare[0];
-      request_ahead_set = ahead[0];
     end
   end
 
-  assign request_ahead_key = lookup_valid ? request_same_lookup : request_same_compare;
-
   // The flags of a request taken from the port load their own registers with no
-  // select in front, and replace the held flags in the cycle after.
+  // select in front, and replace the held flags in the cycle after. The format
+  // select and the final OR of each flag come after the registers, because the
+  // quad port's input budget leaves no room for them.
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       lookup_from_port <= 1'b0;
@@ -375,11 +373,34 @@ module txd_req
   end
 
   always_ff @(posedge clk) begin
-    port_owned <= request_owned;
-    port_exempt <= request_same_lookup || request_same_compare || request_issued;
-    port_ahead_set <= request_ahead_set;
-    port_ahead_key <= request_ahead_key;
+    port_owned_plain <= request_owned_plain;
+    port_owned_astc <= request_owned_astc;
+    port_in_compare <= request_in_compare;
+    port_ahead <= request_ahead;
+    port_astc <= request_astc;
+    port_half <= request_half;
+    port_tile <= flt_req_tile[0];
+    port_same_lookup <= request_same_lookup;
+    port_same_compare <= request_same_compare;
+    port_issued <= request_issued;
+    port_after_lookup <= lookup_valid;
   end
+
+  always_comb begin
+    if (port_astc) begin
+      port_owned = port_owned_astc[port_tile] || port_in_compare[2];
+      port_ahead_set = port_ahead[2];
+    end else if (port_half) begin
+      port_owned = port_owned_plain[port_tile] || port_in_compare[1];
+      port_ahead_set = port_ahead[1];
+    end else begin
+      port_owned = port_owned_plain[0] || port_in_compare[0];
+      port_ahead_set = port_ahead[0];
+    end
+  end
+
+  assign port_exempt = port_same_lookup || port_same_compare || port_issued;
+  assign port_ahead_key = port_after_lookup ? port_same_lookup : port_same_compare;
 
   assign lookup_owned = lookup_from_port ? port_owned : held_owned;
   assign lookup_exempt = lookup_from_port ? port_exempt : held_exempt;
