@@ -97,7 +97,7 @@ with the packages in `model/requirements.txt` and
 ## Test command
 
 ```
-signoff run signoff/txd.toml --only lock,design,bench,mutants
+signoff run signoff/txd.toml --only lock,design,bench,coverage,mutants
 ```
 
 `.ci/run` installs what it uses, runs the model tests, checks that the
