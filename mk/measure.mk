@@ -10,19 +10,26 @@ MEASURE_NEWEST = $(if $(MEASURE_CANDIDATES),$(firstword $(shell ls -t $(MEASURE_
 MEASURE_DB ?= $(or $(MEASURE_NEWEST),$(MEASURE_RESULTS)/3_place.odb)
 MEASURE_SPEF ?= $(if $(filter %/6_final.odb,$(MEASURE_DB)),$(wildcard $(MEASURE_RESULTS)/6_final.spef))
 MEASURE_FLOORPLAN ?= $(MEASURE_RESULTS)/2_floorplan.odb
+MEASURE_PLACED ?= $(MEASURE_RESULTS)/3_place.odb
+
+# The newest database after the clock tree, for the failure runs
+MEASURE_TREE_CANDIDATES = $(wildcard $(addprefix $(MEASURE_RESULTS)/,6_final.odb 5_route.odb 4_cts.odb))
+MEASURE_TREE_NEWEST = $(if $(MEASURE_TREE_CANDIDATES),$(firstword $(shell ls -t $(MEASURE_TREE_CANDIDATES))))
+MEASURE_TREE ?= $(or $(MEASURE_TREE_NEWEST),$(MEASURE_RESULTS)/4_cts.odb)
+MEASURE_TREE_SPEF ?= $(if $(filter %/6_final.odb,$(MEASURE_TREE)),$(wildcard $(MEASURE_RESULTS)/6_final.spef))
 MEASURE_NETLISTS = $(wildcard $(MEASURE_RESULTS)/1_synth.v $(MEASURE_RESULTS)/1_2_yosys.v)
 MEASURE_SYNTH ?= $(or $(firstword $(MEASURE_NETLISTS)),$(MEASURE_RESULTS)/1_2_yosys.v)
 
 MEASURE = $(MEASURE_PYTHON) scripts/measure
 
 .PHONY: measure measure-stage-balance measure-latency measure-replicas measure-vt-share measure-outline \
-	measure-reset-xcheck measure-failures
+	measure-reset-xcheck measure-clock-tree measure-failures
 
 # Every script runs, so that all tables are printed, and the target fails if one did.
 measure:
 	@status=0; \
 	for target in measure-stage-balance measure-latency measure-replicas measure-vt-share measure-outline \
-		measure-reset-xcheck; do \
+		measure-reset-xcheck measure-clock-tree; do \
 		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || status=1; \
 	done; \
 	exit $$status
@@ -46,6 +53,11 @@ measure-outline:
 measure-reset-xcheck:
 	$(MEASURE)/reset_xcheck.py --netlist $(MEASURE_SYNTH) --work $(MEASURE_OUT)
 
+measure-clock-tree:
+	$(MEASURE)/clock_tree.py --design $(MEASURE_DB) $(if $(MEASURE_SPEF),--spef $(MEASURE_SPEF)) \
+		--work $(MEASURE_OUT)
+
 # Each script on inputs that it must fail, and one that it must pass
 measure-failures:
-	$(MEASURE_PYTHON) tests/measure/run_failures.py --work $(MEASURE_OUT)/failures --netlist $(MEASURE_SYNTH)
+	$(MEASURE_PYTHON) tests/measure/run_failures.py --work $(MEASURE_OUT)/failures --netlist $(MEASURE_SYNTH) \
+		--placed $(MEASURE_PLACED) --tree $(MEASURE_TREE) $(if $(MEASURE_TREE_SPEF),--tree-spef $(MEASURE_TREE_SPEF))

@@ -52,9 +52,9 @@ def write_vcd(path, blocks, edges, signals=("fill_valid", "fill_last", "fill_id"
     Path(path).write_text("\n".join(lines) + "\n")
 
 
-def cases(work, netlist):
+def cases(work, netlist, placed, tree, tree_spef, sdc):
     script = {name: [sys.executable, str(SCRIPTS / f"{name}.py")] for name in
-              ("stage_balance", "latency", "replicas", "vt_share", "outline", "reset_xcheck")}
+              ("stage_balance", "latency", "replicas", "vt_share", "outline", "reset_xcheck", "clock_tree")}
     names = ["--rtl", str(INPUTS / "stage_names.txt")]
     listed = []
 
@@ -140,6 +140,19 @@ def cases(work, netlist):
     if netlist:
         case("core reset cut", script["reset_xcheck"] + ["--netlist", netlist, "--cut-reset", "rst_n",
              "--work", str(work)], MISSED)
+
+    # CLOCK TREE
+    # A database that was not given fails its case as unreadable.
+    clock_tree = script["clock_tree"] + ["--sdc", sdc, "--work", str(work)]
+    if placed:
+        case("placed database without a tree", clock_tree + ["--design", placed], MISSED)
+    else:
+        case("placed database without a tree", None, MISSED)
+    if tree:
+        case("database after the tree", clock_tree + ["--design", tree]
+             + (["--spef", tree_spef] if tree_spef else []), PASSED)
+    else:
+        case("database after the tree", None, PASSED)
     return listed
 
 
@@ -147,6 +160,10 @@ def main(argv=None):
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--work", default="build/measure/failures")
     parser.add_argument("--netlist", help="synthesized netlist, to simulate a design whose core reset is cut")
+    parser.add_argument("--placed", help="placed database, on which the clock tree check must fail")
+    parser.add_argument("--tree", help="database after the clock tree, on which the clock tree check must pass")
+    parser.add_argument("--tree-spef", help="parasitics of that database, if it is routed")
+    parser.add_argument("--sdc", default="constraints/func/txd.sdc", help="constraints of both databases")
     parser.add_argument("--verbose", action="store_true", help="print each script's output")
     arguments = parser.parse_args(argv)
 
@@ -154,7 +171,12 @@ def main(argv=None):
     work.mkdir(parents=True, exist_ok=True)
     wrong = 0
     rows = []
-    for label, command, expected in cases(work, arguments.netlist):
+    for label, command, expected in cases(work, arguments.netlist, arguments.placed, arguments.tree,
+                                          arguments.tree_spef, arguments.sdc):
+        if command is None:
+            wrong += 1
+            rows.append((label, expected, UNREADABLE, "WRONG", "no database given"))
+            continue
         result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
         verdict = result.stdout.strip().splitlines()[-1] if result.stdout.strip() else result.stderr.strip()[-80:]
         correct = result.returncode == expected
