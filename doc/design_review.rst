@@ -27,7 +27,7 @@ runs (``+test=NAME``) and its directed cases.
      - Two fill buffers capture each tile, and every waiter of a tile is
        served from them after its last write. Hit latency is defined for a
        hit with no older request waiting.
-     - workload run: ``FIGURE hit_latency`` at most 6, ``FIGURE tile_cycles``
+     - workload run: ``FIGURE max_hit_latency`` at most 6, ``FIGURE tile_cycles``
        at most 4; tag pipeline model
    * - R2
      - high

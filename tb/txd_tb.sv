@@ -257,7 +257,7 @@ module txd_tb;
   endfunction
 
   function automatic void finish_run();
-    $display("FIGURE hit_latency %0d", u_filter.hit_latency);
+    $display("FIGURE max_hit_latency %0d", u_filter.hit_latency);
     if (u_filter.stream_count[0] > 0) begin
       $display("FIGURE tile_cycles %0.3f", u_filter.stream_rate(0, 4));
     end
