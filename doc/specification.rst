@@ -354,13 +354,6 @@ swizzles the four texels into quad order in cycle 4, so that they are on
 response queue, and an output skid buffer covers the reads in flight when
 ``flt_rsp_ready`` falls.
 
-The output has three places that are written and read in turn, and
-``flt_rsp_data`` is an AND-OR of them under a one-hot read pointer. The
-read pointer is kept in eight equal copies (``read_place_rep``), each of
-which selects 32 of the 256 data bits, so that a pointer bit drives 32
-select inputs rather than 256. With one copy, run A's whole sign-off run missed the 590 ps output budget by 74 ps on
-257 of 335 outputs.
-
 The tag cache is direct mapped with 64 sets, and the set is the slot. The key
 of a request is {block, tile, format}, 34 bits, where the tile bits that the
 format does not use are zero: all four for ASTC, bit 0 for the 8-byte
@@ -437,7 +430,12 @@ read admitting a new fill that takes the next bank cycles.
 The output has three places, the output register and two skid entries. The
 issue stage checks them: a read issues when the read stage and the output
 hold fewer than three. The late ``flt_rsp_ready`` so reaches no issue or queue
-enable. The response queue, the issued-request list, the miss queue and the
+enable. The places are written and read in turn, and ``flt_rsp_data``
+is an AND-OR of them under a one-hot read pointer. The pointer is kept in
+eight equal copies (``read_place_rep``), each of which selects 32 of the 256
+data bits, so that a pointer bit drives 32 select inputs rather than 256.
+With one copy, run A's whole sign-off run missed the 590 ps output budget by
+74 ps on 257 of 335 outputs. The response queue, the issued-request list, the miss queue and the
 skid, lookup and compare registers each load through a clock gate of their
 own rather than a hold multiplexer.
 
