@@ -136,6 +136,36 @@ standard-cell area from synthesis without macros.
      - 7,365 router violations, 390 shorts at LVS
      - 17,343
      - 157,687
+   * - run D, placement
+     - 8c0f401
+     - detailed placement
+     - -25.3 (own timing, ideal clocks)
+     - -2.90
+     - -
+     - not run
+     - -
+     - 17,348
+     - 158,257
+   * - run D, clock tree
+     - 8c0f401
+     - clock tree, setup and hold repair
+     - -45.0 (own timing, placement parasitics, u_req.port_issued)
+     - -9.38
+     - -24.9 ps at SS, own timing
+     - not run
+     - -
+     - 17,348
+     - 158,257
+   * - run D, routed and streamed, whole sign-off run
+     - 8c0f401
+     - GDS, two detailed routing passes, no repair after global routing
+     - -91.9 (sign-off, SS, d06 to d07)
+     - -23.7
+     - -26.6 ps at FF, 72 endpoints
+     - 0 at global route
+     - 4,857 router violations, 208 shorts at LVS
+     - 17,348
+     - 158,257
 
 Records
 -------
@@ -160,3 +190,8 @@ Records
   detailed routing of run A.
 - ``signoff_01_first_whole_run.rst``: every check of the first whole
   sign-off run, with the class of each failure.
+- ``flow_07_run_d_to_gds.rst``: the frozen RTL from synthesis to GDS (run
+  D), the two RTL changes that run A called for, the clock gate copy size,
+  clock arrival by branch, global routing layers and the router's count.
+- ``signoff_02_run_d.rst``: the whole sign-off run of run D, timing by mode
+  and corner, and the own scripts on the same layout.

@@ -6,10 +6,10 @@ tiles of 64-bit texels, keeps 64 tiles in four texel banks, and returns one
 2x2 quad of texels per clock to the filter unit. It is one flat ASAP7 macro at
 1.1 GHz with six SRAMs, placed once in each of the GPU's eight texture units.
 
-![Placement of txd after the clock tree](runs/layout_cts_a.png)
+![Routed txd, run D](runs/layout_final_d.png)
 
-Run A after the clock tree (die 222.0 um x 185.8 um): the microcode SRAM in
-the north-west, the four texel banks and the tag SRAM in the east.
+Run D routed (die 222.48 um x 185.76 um): the microcode SRAM in the
+north-west, the four texel banks and the tag SRAM in the east.
 Colours are units: request (red), ring (olive), sequencer (green), extractor
 (blue), partition (orange), unquantizer (purple), lanes (cyan), fill
 (magenta), bank (brown), and the buffers that the flow added (grey).
@@ -22,68 +22,78 @@ table (`design_review.rst`). Runs and their records are in `runs/`.
 
 ## Status
 
-Not signed off. The RTL of every unit is written at full size, passes the
-bench and its mutants, places within 5% of the period at the slow corner,
-and a first build has been routed to GDS and judged by a whole sign-off
-run. What is closed and what is open:
+Not signed off. RTL freeze is declared at commit 8c0f401: the sources under
+`rtl/` and `design.json` change from here on only as an ECO. The outline
+that 54% utilization and 1.2:1 give at freeze is fixed:
+
+| Quantity | Value |
+|---|---|
+| die | 222.48 um x 185.76 um, 41,327.9 um2 |
+| core | 218.16 um x 181.44 um, 39,583.0 um2, 2.16 um inside the die on every side |
+| utilization at floorplan | 54.55% (18,333.9 um2 of standard cells and 3,257.9 um2 of SRAM) |
+| core aspect | 1.202 |
+
+Run D, the frozen RTL, was built from synthesis to GDS and judged by a whole
+sign-off run (`runs/flow_07_run_d_to_gds.rst`,
+`runs/signoff_02_run_d.rst`). What is closed and what is open:
 
 - Closed: reference model for every format, cross-checked against
   independent decoders; Rumur models of the request protocol; the full RTL;
   the testbench (14 of 14 items, ten runs) with mutants at the bars and
-  coverage of 99.9% of lines and 99.4% of branches; decode latency of 16
-  cycles for every format; hit latency and throughput goals; floorplan at
-  54% and 1.2:1 with the planned macro and pin placement; placed timing at
-  the slow corner within 5% of the period (WNS -25.3 ps, run C); clock-domain
-  crossings listed and passing; the netlist-to-RTL proof on the synthesized
-  database; scan chains flushed on the placed netlist.
-- Open: timing after the clock tree (run A ended at -138 ps on the block
-  gate's enable, since fixed in the RTL; run C reached -57 ps in the repair
-  before it was stopped); stage balance (spread 271 ps against 91 ps);
-  10,640 hold buffers on the first tree; the failing checks of the whole
-  sign-off run, listed in `signoff/pending`; RTL freeze. The size is about
-  158,000 cells against the planned 50,000 (the specification carries the
-  corrected size). Mutant survivor in the CI dry run of commit 157d3f4: the
-  request port's exemption flag held at 0, which only moves the cycle in
-  which `flt_req_ready` falls where the specification leaves it free. An
-  earlier draw also left one bit of the ASTC colour unquantizer's range
-  compare for the 18th colour value, which no legal block reaches.
+  coverage of 99.9% of lines and 99.4% of branches, in CI since freeze;
+  decode latency of 16 cycles for every format; hit latency and throughput
+  goals; floorplan at 54% and 1.2:1; on run D: equivalence, the
+  netlist-to-RTL proof, gate-level simulation, crossings, structure, power
+  and IR drop pass, and every scan chain flushes on the routed netlist.
+- Open, each with a row in `signoff/pending`: setup at SS (-91.9 ps on run
+  D, routed without the repair after global routing), output setup on
+  `flt_rsp_data` (-11.8 ps), hold on about 70 scan inputs at FF
+  (-26.6 ps), slew on 214 pins and 8 scan ports without a buffer, 208 LVS
+  shorts and the router's 4,857 violations after two passes; stage balance
+  (spread 317.5 ps against 91 ps, which needs an RTL change). The size is
+  about 158,000 cells against the planned 50,000 (the specification
+  carries the corrected size). Mutant survivor: the request port's
+  exemption flag held at 0, which only moves the cycle in which
+  `flt_req_ready` falls where the specification leaves it free.
 
 ## Targets and results
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| core clock | 909 ps at SS with 5% OCV | placement: WNS -25.3 ps, worst decode stage d11 -22.5 ps; after the clock tree: -138 ps (run A, block gate enable, fixed since), -57 ps when run C was stopped | runs/flow_05, runs/flow_06 |
-| decode latency | at most 16 cycles, same for every format | 16 for all 47 format codes | `make measure-latency` on run B |
-| hit latency | at most 6 cycles | 5 | bench workload run, commit 1d5f376 |
+| core clock | 909 ps at SS with 5% OCV | sign-off on run D: setup -91.9 ps at SS (routed without repair after global routing), +46.8 ps at TT, +89.5 ps at FF; after the tree with placement parasitics -45.0 ps | runs/signoff_02, runs/flow_07 |
+| hold | met at every corner | -17.5 ps at SS, -19.7 ps at TT, -26.6 ps at FF, on scan inputs | runs/signoff_02 |
+| port budgets | 590 ps, 410 ps, 4 ns | output setup -11.8 ps at SS on `flt_rsp_data`; inputs met | runs/signoff_02 |
+| port registers | within 5% of the period of the mean arrival | 42.6 ps at SS against 45.5 ps | sign-off `clocks`, run D |
+| decode latency | at most 16 cycles, same for every format | 16 for all 47 format codes | `make measure-latency`, run D |
+| hit latency | at most 6 cycles | 5 | bench workload run, goal `bench_max_hit_latency` |
 | tile rate | at most 4 cycles a tile | 4.000 | bench workload run |
 | hit rate | at most 1 cycle a quad | 1.000 | bench workload run |
-| utilization | 54% | 54.5% at floorplan, 55.8% placed | `make measure-outline`, runs A and B |
-| aspect | 1.2 | 1.200 | same |
-| cells | 50,000 planned, 150,000 sign-off ceiling without buffers | 157,720 of which 147,956 logic cells | synthesis of commit 3771009 |
-| SLVT share | at most 32% | 1.7% placed (run B), 3.9% after the tree (run A) | `make measure-vt-share` |
-| stage balance | every decode stage within 91 ps of every other | spread 270.7 ps (d01 and d02 have 250 ps to spare) | run C placement |
-| static IR drop | 3% per rail | 2.11% VDD, 1.87% VSS | whole sign-off run of run A |
-| port budgets | 590 ps, 410 ps, 4 ns | constraints pass `signoff --early` | CI |
-| mutants | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 | CI dry run of commit 157d3f4 |
-| coverage | 90% lines and branches | 99.9% and 99.4% | `signoff --only coverage`, bench of commit d99129f |
+| utilization | 54% | 54.55% at floorplan, 59.1% after the tree | `make measure-outline`, run D |
+| aspect | 1.2 | 1.202 | same |
+| cells | 50,000 planned, 150,000 sign-off ceiling without buffers | 158,257 synthesized, 148,360 without buffers and ties | synthesis of commit 8c0f401, sign-off `size` |
+| SLVT share | at most 32% | 4.5% routed | `make measure-vt-share`, run D |
+| stage balance | every decode stage within 91 ps of every other | spread 317.5 ps (d07 -91.9 ps, d02 +225.5 ps) | `make measure-stage-balance`, run D |
+| clock tree | port registers near the mean | clk 339 to 421 ps, skew 81.8 ps after the tree; 90.8 ps routed | `make measure-clock-tree`, run D |
+| static IR drop | 3% per rail | 2.21% VDD, 1.72% VSS | sign-off `ir`, run D |
+| power | none set | 37.5 mW on the workload at TT | sign-off `power`, run D |
+| mutants | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 | sign-off `mutants`, run D |
+| coverage | 90% lines and branches | 99.86% and 99.44% | sign-off `coverage`, run D |
 
 Figures that rest on the SRAM models are estimates, because their Liberty
 files are typical only.
 
-## First whole sign-off run
+## Whole sign-off runs
 
-Run A, an older build of the same design (block gate enable of commit
-d4f3806, synthesis before the replica and ROM fixes), was routed with two
-detailed routing passes, streamed to GDS and judged by every check in both
-modes and at the three corners (`runs/signoff_01_first_whole_run.rst`). Hold
-is met everywhere, and crossings, clocks, constraints, equivalence, gate-level
-simulation, power and IR drop pass. Failing, each with a row in
-`signoff/pending`: `rtl` (the layout is older than the RTL), `slack` (setup at
-SS -144 ps on the block gate enable, fixed in the RTL since, and -74 ps on
-`flt_rsp_data` outputs), `electrical` (slew on the clock gate copies' enable
-nets, repaired by the flow since) and `lvs` (390 shorts of the unfinished
-routing). The routing and DRC checks had not finished when the session
-ended; the router's own report had 7,365 violations.
+Run A, an older build, had the first whole run
+(`runs/signoff_01_first_whole_run.rst`). Run D, the frozen RTL, was routed
+with two detailed routing passes, streamed to GDS and judged in both modes
+at the three corners (`runs/signoff_02_run_d.rst`). 22 checks pass,
+including rtl, equiv, gatesim, crossings, clocks, power and IR drop, and the
+figures are recorded in `runs/signoff.csv`. Failing, each with a row in
+`signoff/pending`: `slack` (setup at SS, output setup on `flt_rsp_data`,
+hold on scan inputs), `electrical` (slew, and 8 scan ports without a buffer)
+and `lvs` (208 shorts of the unfinished routing). The routing and DRC checks
+were stopped unfinished; the router's own report had 4,857 violations.
 
 ## Tools
 
@@ -101,11 +111,11 @@ signoff run signoff/txd.toml --only lock,design,bench,coverage,mutants
 ```
 
 `.ci/run` installs what it uses, runs the model tests, checks that the
-generated vectors equal their generator's output, runs the command above,
-carries the flow through global placement with its own checks, and runs
-`signoff run --early` on the placed database. A dry run on a clean clone of
-commit 157d3f4 with an empty HOME passed in 29 minutes, with a detailed
-route running beside it.
+generated vectors equal their generator's output, and runs the command
+above beside the flow to global placement with its own checks and `signoff
+run --early` on the placed database. Coverage is part of it since RTL
+freeze. A dry run on a clean clone of commit 2a303fb with an empty HOME
+passed in 19 minutes 26 seconds.
 
 `make signoff` rebuilds the level from the sources to GDS, runs the whole
 `signoff run signoff/txd.toml`, the project's own measurements with their
@@ -124,4 +134,4 @@ about half an hour on Icarus, so it stays out of CI.
 | `make -f mk/flow.mk flow-final` | on to the clock tree, routing and GDS |
 | `make signoff` | GDS, the whole sign-off run, the measurements and the scan flush |
 | `make scan-flush` | shifts a pattern through every scan chain of the final netlist |
-| `make measure` | the project's own measurements: stage balance, decode latency, replicas, SLVT share, outline, four-state reset check |
+| `make measure` | the project's own measurements: stage balance, decode latency, replicas, SLVT share, outline, four-state reset check, clock arrival by branch |
