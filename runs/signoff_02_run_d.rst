@@ -184,3 +184,10 @@ Own scripts on the same layout
    * - scan flush
      - pass
      - 8 chains of 10,055 flip-flops on the routed netlist, 26 minutes
+
+``make measure-failures`` gave the expected exit code in 34 of 34 cases,
+among them the two clock tree cases on run D's own placed database (fails,
+no tree) and routed database (passes).
+``make scan-flush-failures`` on a copy of the routed netlist with three
+chains broken gave 12 of 12 cases as expected: exactly those three chains
+fail, and a missing netlist and an unreadable line are errors.

@@ -114,8 +114,8 @@ signoff run signoff/txd.toml --only lock,design,bench,coverage,mutants
 generated vectors equal their generator's output, and runs the command
 above beside the flow to global placement with its own checks and `signoff
 run --early` on the placed database. Coverage is part of it since RTL
-freeze. A dry run on a clean clone of commit 2a303fb with an empty HOME
-passed in 19 minutes 26 seconds.
+freeze. A dry run on a clean clone of commit 464feab with an empty HOME
+passed in 17 minutes 27 seconds.
 
 `make signoff` rebuilds the level from the sources to GDS, runs the whole
 `signoff run signoff/txd.toml`, the project's own measurements with their
