@@ -1,7 +1,7 @@
 # Texture block decoder (txd), flat ASAP7 macro. Limits from the specification.
 kind = "block"
 kit = "asap7"
-cells = 100000                 # ceiling: twice the planned 50,000 cells
+cells = 320000                 # ceiling: twice the specification's corrected estimate of about 160,000 cells at four lanes
 
 [limits]
 ir_drop_pct = 3.0              # per rail, static
@@ -89,3 +89,19 @@ max = 1.0
 [[goal]]
 figure = "bench_max_hit_latency"
 max = 6.0
+
+# Outline fixed at RTL freeze: 54% utilization and 1.2:1, die 222.48 um x 185.76 um
+[[goal]]
+figure = "die_area_um2"
+min = 41326.0
+max = 41330.0
+
+[[goal]]
+figure = "die_width_um"
+min = 222.43
+max = 222.53
+
+[[goal]]
+figure = "die_height_um"
+min = 185.71
+max = 185.81
