@@ -43,6 +43,7 @@ clean:
 include mk/flow.mk
 include mk/measure.mk
 include mk/scan.mk
+include mk/handoff.mk
 
 # SIGN-OFF
 # Rebuilds the level from the sources to GDS, then runs every check of the
@@ -53,7 +54,7 @@ SIGNOFF_RUN_OUT ?= build/signoff/txd
 signoff: flow-final
 	@status=0; \
 	signoff run signoff/txd.toml -j $(FLOW_THREADS) --out $(SIGNOFF_RUN_OUT) || status=1; \
-	for target in measure measure-failures scan-flush scan-flush-failures; do \
+	for target in measure measure-failures scan-flush scan-flush-failures handoff; do \
 		$(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	exit $$status

@@ -1,0 +1,423 @@
+Integration of txd
+==================
+
+The texture block decoder is one flat ASAP7 macro, ``txd``, placed eight
+times in the GPU, once in each texture unit. Every instance is the same
+layout with the same views. The instances are joined to each other only by
+the configuration ring, which runs from the ring master through all eight
+nodes and back. Each figure below names the run it comes from. Run D is the
+frozen RTL (commit 8c0f401) routed to GDS. It is not signed off, and its
+open items are listed in the README.
+
+Outline and pins
+----------------
+
+The abstract (``lef/txd.lef``) has its origin at the lower left corner of the
+die. The outline is 222.48 um by 185.76 um (41,327.9 um2), fixed at RTL
+freeze, and the core lies 2.16 um inside the die on every side. The L1 ports
+face west and the filter's quad port east, so the block sits between the L1
+and the filter of its texture unit, with the ring and the clocks reaching it
+from the north.
+
+Signal pins are on the die edge, on the layer they are routed on in the
+block. The table is taken from the abstract of run D.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Ports
+     - Bits
+   * - west
+     - M4
+     - ``l1_miss_valid``, ``l1_miss_ready``, ``l1_miss_block[23:0]``, ``l1_miss_format[5:0]``, ``l1_miss_id[2:0]``, ``l1_blk_valid``, ``l1_blk_ready``, ``l1_blk_data[127:0]``, ``l1_blk_format[5:0]``, ``l1_blk_id[2:0]``
+     - 174
+   * - east
+     - M4
+     - ``flt_req_valid``, ``flt_req_ready``, ``flt_req_block[23:0]``, ``flt_req_tile[3:0]``, ``flt_req_quad[3:0]``, ``flt_req_format[5:0]``, ``flt_rsp_valid``, ``flt_rsp_ready``, ``flt_rsp_data[255:0]``
+     - 298
+   * - north
+     - M5
+     - ``ring_in_valid``, ``ring_in_head``, ``ring_in_data[31:0]``, ``ring_out_valid``, ``ring_out_head``, ``ring_out_data[31:0]``, ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``
+     - 72
+   * - south
+     - M5
+     - ``scan_en``, ``scan_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - 18
+
+Each occupied layer from M1 to M7 is one obstruction over the whole block,
+so the top routes no signal across the block below M8. ASAP7 has no antenna
+rules, and the abstract carries no antenna values.
+
+Supplies and IR drop
+--------------------
+
+``VDD`` and ``VSS`` are the only supplies. In the abstract each is one pin
+made of the block's vertical M9 straps and horizontal M8 straps, 1.6 um wide
+at a pitch of 10.8 um (run D: 20 and 21 M9 straps, 17 M8 straps each). The top's grid must land on the M9 straps of every instance over
+the whole block, not at its edge, because the static drop was judged with the
+block fed over all of its M9 pins.
+
+The specification allows 3% static drop per rail from the bump to the cell.
+Sign-off on run D measured the block's own share at the typical corner
+(0.70 V, 37.5 mW on the workload), which leaves the rest to the top's grid
+down to the block's M9 pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Block (run D)
+     - Left to the top
+   * - ``VDD``
+     - 2.21% (15.5 mV)
+     - 0.79% (5.5 mV)
+   * - ``VSS``
+     - 1.72% (12.0 mV)
+     - 1.28% (9.0 mV)
+
+The block's share grows with any later change to its grid or its power, so
+the top should be built to the ``VDD`` figure on both rails.
+
+Clocks and port budgets
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Ports timed against it
+   * - ``clk``
+     - 909 ps
+     - ``l1_*``, ``flt_*``, ``scan_en``, ``scan_mode``, ``scan_in[6:0]``, ``scan_out[6:0]``
+   * - ``ring_clk``
+     - 10 ns, asynchronous to ``clk``
+     - ``ring_in_*``, ``ring_out_*``, ``scan_in[7]``, ``scan_out[7]``
+
+Both clocks enter on the north edge and have no generated clock inside the
+block. In shift mode both run at 10 ns.
+
+The port budgets are counted from the mean clock arrival at the block's
+registers, not from the clock pin. A budget of 590 ps on an input means that
+the data must arrive at the pin at most 590 ps after the clock edge reaches
+the block's average register, so that 909 - 590 - 27 = 292 ps are left
+inside the block. The top therefore balances its own registers at the block's
+ports to the block's mean arrival. Sign-off measured these means on run D
+(with the SDC's BUFx4 driver on the clock pin):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` mean arrival
+     - ``ring_clk`` mean arrival
+   * - SS
+     - 355.4 ps
+     - 111.4 ps
+   * - TT
+     - 265.5 ps
+     - 83.0 ps
+   * - FF
+     - 214.7 ps
+     - 66.8 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Input budget (max, min)
+     - Output budget (max, min)
+   * - filter quad port (``flt_*``)
+     - 590 ps, 0 ps
+     - 590 ps, 0 ps
+   * - L1 ports (``l1_*``)
+     - 410 ps, 0 ps
+     - 410 ps, 0 ps
+   * - ring (``ring_in_*``, ``ring_out_*``)
+     - 4 ns, 0 ns
+     - 4 ns, 0 ns
+   * - scan pins
+     - 410 ps, 0 ps
+     - 410 ps, 0 ps
+
+The minimum budgets of 0 ps mean that the top must hold each input until
+the block's mean clock arrival. The timing models count from the clock pin
+instead, and carry the clock tree's insertion delay as
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``clk`` and
+``ring_clk`` (run D at SS, derated: ``clk`` 265 to 445 ps, ``ring_clk`` 83
+to 120 ps). A top that is timed with the models therefore checks the real
+margin at each port rather than the budgets.
+
+Resets
+------
+
+Each reset pin asserts asynchronously and is released through a two-stage
+synchronizer in its own domain. Neither pin has an input delay. The path from
+each pin to its synchronizers and to the ready outputs must settle within one
+``clk`` period (909 ps, the SDC's ``set_max_delay``). While a domain is in
+reset, its ready and valid outputs are low from the cycle in which the pin
+falls, so no transfer is accepted or offered.
+
+- ``rst_n`` is the texture unit's core reset. The L1 and the filter must be
+  reset with it and drop their outstanding transfers, because the block
+  forgets its misses and queued requests. A block return that arrives after
+  the reset for an id with no outstanding miss is accepted and dropped.
+  The microcode and the control register are kept, so decode resumes with
+  the old microcode once the reset ends.
+- ``ring_rst_n`` is shared by the ring master and all eight nodes. The master
+  sends nothing while it is low and in the two ``ring_clk`` cycles after it
+  rises, and may send a header in the third. A ring reset alone clears the
+  control register, which disables decode, and empties the microcode FIFO,
+  so a word in flight is lost. The microcode SRAM keeps its words. The
+  master must enable decode again afterwards, and repeat a reload that the
+  reset cut short.
+
+The reset rules and the first access after each reset are specified in
+"Interface of txd" (section Reset under Ring) and in the specification's
+section "Reset of one domain alone".
+
+Ring and microcode
+------------------
+
+The eight nodes form one ring of 32-bit flits on ``ring_clk`` with no flow
+control: ``ring_out_*`` of one instance connects to ``ring_in_*`` of the
+next, and the last returns to the master. A node forwards every flit one
+``ring_clk`` cycle after it arrived, and takes a packet whose hop count is
+zero or whose broadcast bit is set, so the instances need no node number. The
+master reaches the k-th instance after it, counting from 0, with hop count k,
+and never broadcasts a read. A reply comes back to the master around the
+ring. Packets, opcodes and the control and status registers are specified in
+"Interface of txd" (section Ring), and the microcode word in "Extractor
+microcode".
+
+The microcode must be loaded after power-up before decode is enabled. A
+load or reload follows this order, for each instance or by broadcast:
+
+#. Control write 0x0 to disable decode.
+#. Status reads until disable pending is 0.
+#. Microcode writes of the image (at most 128 words), at most one write
+   every three ring cycles.
+#. Status reads until microcode pending is 0. If refused is 1, clear it with
+   a control write and repeat the reload.
+#. Control write 0x3 to enable decode and invalidate the cache together.
+
+While decode is disabled the request port is closed (``flt_req_ready``
+low), so the filter's requests wait until the final control write.
+
+Scan
+----
+
+Every flip-flop but the reset synchronizer stages is on one of eight chains.
+The lengths below are traced on run D's routed netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Domain
+     - Flip-flops
+   * - 0
+     - ``clk``
+     - 1,377
+   * - 1 to 6
+     - ``clk``
+     - 1,378 each
+   * - 7
+     - ``ring_clk``
+     - 410
+
+Shift mode holds ``scan_en`` and ``scan_mode`` high and shifts both domains at
+100 MHz (10 ns), so a full load of the longest chain takes 1,378 cycles
+(13.8 us). ASAP7's scan flip-flop has only an inverted output, so every
+stage inverts, and a chain of even length returns its input unchanged.
+``scan_mode`` replaces each reset synchronizer by its reset pin, so the
+tester drives both resets directly.
+
+Views
+-----
+
+``make handoff`` writes the views from the flow's final database into
+``build/handoff/``. The GDS, netlists and SPEF are built and never
+committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Corners and modes
+     - Leaves out
+   * - layout
+     - ``gds/txd.gds``
+     - -
+     - nothing (a copy of the flow's GDS)
+   * - abstract
+     - ``lef/txd.lef``
+     - -
+     - routing detail below M8, antenna values, implant layers
+   * - timing models
+     - ``lib/txd_SS.lib``, ``lib/txd_TT.lib``, ``lib/txd_FF.lib``
+     - SS (0.63 V, 100 C), TT (0.70 V, 25 C), FF (0.77 V, 0 C), functional mode
+     - shift mode, power, minimum clock-to-output, the asynchronous paths from the reset pins to the ready outputs
+   * - netlist
+     - ``netlist/txd.v``
+     - -
+     - taps, fill and decap cells, and the supplies
+   * - physical netlist
+     - ``netlist/txd_physical.v``
+     - -
+     - nothing (every cell, with ``VDD`` and ``VSS``)
+   * - parasitics
+     - ``spef/txd_SS.spef``, ``spef/txd_TT.spef``, ``spef/txd_FF.spef``
+     - SS, TT, FF
+     - nets outside the block
+   * - constraints
+     - ``sdc/func/txd.sdc``, ``sdc/shift/txd.sdc``
+     - functional and shift mode
+     - nothing (both source the sign-off command's ``sdc.tcl`` for the mean arrival)
+   * - latency report
+     - ``latency.rst``
+     - -
+     - -
+
+The timing models are written by OpenSTA's ``write_timing_model``, one
+OpenROAD session a corner, from the sign-off parasitics of that corner and
+the functional SDC without its driving cell. A driving cell on the clock
+pin would add its delay to every arc, and on data inputs the top's driver
+would be counted twice. ``write_timing_model`` sets the SDC's derates
+aside while it works, so each session writes its delays to SDF, scales them
+by the SDC's factors (5% on cells and nets, 10% on the SRAMs, early on the
+minimum and late on the maximum) and reads them back before it writes the
+model. ASAP7 has one set of extraction rules, so the three SPEF files are the
+same, and the corners differ in their cells only.
+
+Note the following before timing a top with the models:
+
+- A clock-to-output arc holds one value, the late one. The earliest arrival
+  of an output group can be over 200 ps lower (run D at SS: ``flt_rsp_data``
+  410 ps against 636 ps), so hold at the top on the block's outputs must be
+  judged flat, or against the earliest figures that the comparison prints
+  for each port group (``flat_min_ps``). At FF, where hold binds, run D
+  gave:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Outputs
+       - Model, largest
+       - Flat, earliest
+     * - ``flt_rsp_data``
+       - 401.0 ps
+       - 244.8 ps
+     * - ``flt_rsp_valid``, ``flt_req_ready``
+       - 387.3 ps
+       - 263.9 ps
+     * - ``l1_miss_*``, ``l1_blk_ready``
+       - 464.3 ps
+       - 274.5 ps
+     * - ``ring_out_*``
+       - 218.5 ps
+       - 106.1 ps
+
+
+- The SRAM views are typical only. No port arc of run D has its worst path
+  at an SRAM pin, but every figure that rests on one is an estimate.
+- The scan pins are timed in functional mode only. Shift mode is timed by
+  the block's own sign-off at 10 ns.
+
+Model against flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff`` compares every port arc of each model with the flat timing
+of the routed block at the same corner, with the same SDC, parasitics and
+derates (``scripts/handoff/compare_liberty.py``). It takes input setup and
+hold against each clock and clock-to-output at the SDC's 5 fF load, for every
+port bit, and fails when an arc is missing on either side or differs by more
+than 5 ps. ``tests/handoff/run_failures.py`` moves one setup arc of the SS
+model by 15 ps in a copy and requires the comparison to fail on that pin,
+which is within the tolerance as built.
+
+On run D the setup arcs agree with flat timing within 1 ps at every corner,
+but the comparison fails on the clock-to-output arcs and on one hold group
+at SS. The figures are the worst difference (model less flat) of each kind
+over all port bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup
+     - Hold
+     - Clock to output
+     - Arcs over 5 ps
+   * - SS
+     - -0.2 ps
+     - -5.1 ps (``l1_blk_data``)
+     - -35.1 ps (``scan_out[6:0]``), +13.6 ps (``ring_out_data``)
+     - 301 of 780
+   * - TT
+     - -0.5 ps
+     - -4.9 ps (``l1_blk_data``)
+     - -23.6 ps (``scan_out[6:0]``), +8.9 ps (``ring_out_data``)
+     - 287 of 780
+   * - FF
+     - -1.0 ps
+     - -2.8 ps (``flt_req_block``)
+     - -17.3 ps (``scan_out[6:0]``), +6.3 ps (``ring_out_data``, ``flt_rsp_data``)
+     - 269 of 780
+
+- Most clock-to-output arcs come out 6 to 14 ps late, on ``flt_rsp_*``,
+  ``ring_out_*``, ``l1_miss_valid`` and ``l1_blk_ready``. That is pessimistic
+  for setup at the top.
+- ``scan_out[6:0]`` comes out 17 to 35 ps early and ``l1_miss_block`` up to
+  8.6 ps early (SS). The seven core ``scan_out`` ports have no buffer on run
+  D, so the port wire is driven by the last flip-flop of each chain. These
+  arcs are optimistic, and the top adds the difference above. The scan ports
+  are only timed at 100 MHz, where they have over 5 ns of slack.
+- The hold arcs are up to 5.1 ps below flat timing (optimistic), and the top
+  keeps that much margin on the block's inputs.
+- No port arc of run D has its worst path at an SRAM pin at any corner, so no
+  figure here is marked as an estimate.
+
+We have not traced the clock-to-output differences further than this. The
+setup arcs show that the derates and the clock tree are carried correctly,
+so the differences lie in how the model builds its output tables, and possibly
+in delays that the SDF does not annotate back.
+
+Latency
+-------
+
+``make handoff`` writes the latency report (``latency.rst``) from the
+decode latency driver and from the ``FIGURE`` lines of the testbench in the
+sign-off run, naming the log and command of each figure. For run D it gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run D
+     - Limit
+     - Source
+   * - decode latency, block accepted to last fill write
+     - 16 cycles for each of the 47 format codes (two of them unsupported)
+     - 16 cycles, the same for every code
+     - ``scripts/measure/latency.py`` driver, Verilator on the frozen RTL
+   * - hit latency
+     - 5 cycles
+     - 6 cycles
+     - largest ``FIGURE max_hit_latency`` of the 10 bench runs on the RTL and the 40 gate-level runs on the routed netlist
+   * - tile rate on new tiles, four quads each
+     - 4.000 cycles a tile
+     - 4 cycles
+     - ``FIGURE tile_cycles`` of the workload run, on the RTL and on the routed netlist (4 starts)
+   * - quad rate on hits
+     - 1.000 cycle a quad
+     - 1 cycle
+     - ``FIGURE quad_cycles`` of the same runs
+
+The decode latency is fixed by the pipeline and measured on the RTL, which
+also carries assertions on it. It is not measured on the routed netlist,
+where the gate-level runs of the testbench pass with the same traffic. The
+filter's FIFOs are sized to the 16-cycle decode latency.
