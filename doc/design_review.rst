@@ -4,9 +4,10 @@ Design review
 The plan was reviewed against the requirements before any design work, in
 three passes that each worked concrete cases by reading and arithmetic: one
 followed ordinary traffic, one limits, errors and mode changes, and one the
-budgets. A later reading of the plan added the cases S1 to S5. Each row gives
-the failing case, its severity, the fix that the specification now carries,
-and the test or run that must show the fix. Test names are the testbench's
+budgets. A later reading of the plan added the cases S1 to S5, and the
+review of the decode stage changes after run D the cases P1 to P7. Each row
+gives the failing case, its severity, the fix that the specification now
+carries, and the test or run that must show the fix. Test names are the testbench's
 runs (``+test=NAME``) and its directed cases.
 
 .. list-table::
@@ -176,3 +177,127 @@ runs (``+test=NAME``) and its directed cases.
      - Signed formats return two's complement snorm8, -1.0 as 0x81, with the
        rounding from 11 bits stated in the interface specification.
      - directed case: signed BC4, BC5 and EAC values of -1.0
+   * - P1
+     - high
+     - The decode stage moves after run D leave d01 (+150.8 ps, partition
+       hash) and d02 above the 90.9 ps spread, with d00 bound at about
+       +12.5 ps by the tile bit from the request unit.
+     - The moves are setup repairs, not the balance fix. The spread stands in
+       ``signoff/pending`` (``stage_balance``, 317.5 ps in run D) until area
+       and leakage recovery on d01 and d02 and the repair after global
+       routing bring it within 90.9 ps.
+     - ``make measure-stage-balance`` on the next routed run
+   * - P2
+     - high
+     - A move of the extractor width masks into d02 rested on
+       ``d02_operation[19]``, which is source bit 6 of group 0, not a width
+       bit, so it shortened no d03 path.
+     - Dropped. Each group's source and destination shift selects are kept
+       twice, each copy switching half of the shifter bits.
+     - ``make measure-replicas``, and d03's worst path with its startpoint in
+       the next placed run
+   * - P3
+     - medium
+     - With the weight range adder in d01, the +6 of the high-precision bit
+       must still be left out in the 6+A by 6+B layout, where bit 9 is a grid
+       height bit.
+     - d00 registers the high-precision bit already cleared for that layout.
+     - astc run, front unit bench
+   * - P4
+     - medium
+     - The one-hot weight and colour range selects exist beside the binary
+       ranges. A reserved range code gives a weight range above 11, and the
+       colour search can find no range.
+     - The weight select is zero above 11 and the colour select falls back to
+       range 6 as the binary range does. Assertions in d06 compare each select
+       with the one-hot form of its range.
+     - astc run, front unit bench, the assertions
+   * - P5
+     - medium
+     - A one-hot output kind would remove only the 3-bit compare from d12,
+       because the kind still drives the same loads.
+     - Dropped. Each lane's output conversion reads its own copy of the kind.
+     - bc and unsupported format cases, d12's worst path in the next placed run
+   * - P6
+     - high
+     - The RTL is frozen at commit 8c0f401, and the copies and moves change
+       it.
+     - The route (a patch in eco/ or a lifted freeze) is the lead's decision.
+       The copies are kept apart from the moves so that they can land first.
+     - the sign-off equivalence check on the next netlist
+   * - P7
+     - medium
+     - Decode latency and the unit benches were left out of the checks.
+     - ``make measure-latency``, the front and back unit benches and the
+       top-level bench run after the change, coverage and mutants at the end.
+     - latency 16 for every format code
+   * - O1
+     - high
+     - The port register changes the RTL frozen at commit 8c0f401.
+     - The route (a patch in eco/ or a lifted freeze) is the lead's decision.
+       The outline stays as it is.
+     - bench and goals on the tree that make builds, die goals unchanged
+   * - O2
+     - high
+     - The fifth issued-request entry adds a 34-bit key compare on
+       ``flt_req_block`` to ``u_req.port_issued``, which failed setup at SS by
+       53.1 ps in run D.
+     - Five entries are kept. Four entries and a slot register at the port
+       would drop the exemption of the response in the port register, and a
+       request for its key would close the port.
+     - setup at SS on ``u_req.port_issued`` in the next placed run, no worse
+       than -53.1 ps
+   * - O3
+     - high
+     - ``flt_rsp_ready`` reaches clock-gate enables, which are clocked ahead of
+       their registers, and also ``set_owned`` (-29.8 ps at SS in run D) and
+       the issued-request list.
+     - The gate enable is ``!valid || flt_rsp_ready`` alone, and the
+       specification lists every endpoint of ``flt_rsp_ready``.
+     - setup at SS from ``flt_rsp_ready`` to the gate enables, read pointer,
+       count, port valid and ``set_owned`` after the clock tree
+   * - O4
+     - high
+     - The pipeline model had no port register, although the response
+       transfer releases sets and retires issued entries a cycle later.
+     - The model has the port register and an issued list of OUTPUTS+2
+       entries, with covers for a full list and a held port register.
+     - ``make model``, results in the protocol model notes
+   * - O5
+     - medium
+     - Issued-list pointers of three bits wrap at 8, not at 5.
+     - The pointers wrap at the depth, and the RTL asserts that they stay
+       below it and covers a full list.
+     - all ten bench runs fail on ``a_issue_room`` with four entries or a
+       wrap at four
+   * - O6
+     - medium
+     - The 256 data flip-flops sit behind gate clones, whose leaves come late,
+       at the ports where skew and output hold are checked.
+     - The port gate branch is balanced to the mean arrival in the clock tree
+       step.
+     - ``port_skew/func``, ``output_setup/func/SS`` and ``output_hold/func/FF``
+       in the next sign-off run
+   * - O7
+     - medium
+     - The hit latency uses its last cycle, and documents and the request
+       unit bench still stated five.
+     - Six cycles are stated in the interface and the specification, with no
+       spare cycle on the hit path, and the unit bench expects six.
+     - workload run ``FIGURE max_hit_latency`` 6; unit bench ``hits`` fails on
+       the RTL of 8c0f401
+   * - O8
+     - medium
+     - Ready falling with one, two or three places in use, ready low every
+       other cycle and a core reset while the port register holds a response
+       were not tested.
+     - Directed cases in the workload and core reset runs, and an assertion
+       that the port register holds while valid and not taken.
+     - workload and core_reset runs; the filter's hold check fails with the
+       load forced on
+   * - O9
+     - low
+     - About 276 more scan flip-flops make the chain lengths and the size
+       figures stale.
+     - Both are taken from the next placed run.
+     - scan flush and the CI floorplan and scan script

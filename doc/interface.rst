@@ -217,6 +217,33 @@ read from the clamped origin 2.
 
 Responses return in request order, one quad per transfer.
 
+``flt_rsp_valid`` and ``flt_rsp_data`` are driven from the flip-flops of a
+port register, with valid also ANDed with the core reset, so the output
+delay inside the block is a clock-to-output delay and a buffer. We launch the
+texels from a register because the 590 ps output budget leaves about 290 ps
+inside the block, which a place select in front of the port did not meet.
+The register costs one cycle of latency. A request for a resident tile,
+accepted while no older request is unanswered and with ``flt_rsp_ready``
+high, has its texels taken on the sixth rising edge after the one that took
+the request. This hit latency of 6 cycles is the limit. With
+``flt_rsp_ready`` high the port returns one quad per cycle, and after a pause
+it delivers again from the first cycle in which ready is high.
+
+``flt_req_ready`` is low in the cycle after any of these holds:
+
+- the response queue holds 32 requests or the miss queue holds 8 misses,
+- a request waits in the skid register behind a stalled request,
+- decode is disabled or an invalidate is pending.
+
+It is also low while the core is in reset, and while a request that
+conflicts on its cache set is between its tag lookup and its compare
+(specification, "Hit path and ordering"). A request for the tile of the
+request ahead of it in lookup or compare, or of a hit already issued, is not
+a conflict, however long it waits. For example, when a new tile's miss waits for a full miss queue and a
+second request for that tile waits behind it, the port opens in the cycle
+after the stalled miss takes the miss entry that retires first, and a request
+offered then is accepted before the L1 returns that miss.
+
 L1 miss request and block return
 --------------------------------
 

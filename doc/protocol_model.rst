@@ -16,7 +16,7 @@ stands:
 
 ``make model`` builds both with ``rumur``, compiles the C verifiers with
 ``cc -O2 -mcx16`` and runs them with two threads. It runs the pipeline model
-in two sizes, and two variants of it that must fail. It is not part of CI.
+in three sizes, and two variants of it that must fail. It is not part of CI.
 
 Both models check the same properties:
 
@@ -71,28 +71,37 @@ Results
      - 9
      - pass
    * - pipeline, first size
-     - 3 keys on 2 sets, 2 miss entries, response queue 2, 2 output places,
-       4 requests outstanding, 1 core reset or 1 invalidate
-     - 1,633,883
-     - 226
+     - 3 keys on 2 sets, 2 miss entries, response queue 2, 2 output places
+       and the port register, 4 requests outstanding, 1 core reset or 1
+       invalidate
+     - 1,656,453
+     - 246
      - pass
    * - pipeline, second size
-     - 3 keys on 3 sets, 2 miss entries, response queue 3, 3 output places,
-       5 requests outstanding, no reset or invalidate
-     - 2,052,290
-     - 211
+     - 3 keys on 3 sets, 2 miss entries, response queue 3, 3 output places
+       and the port register, 5 requests outstanding, no reset or invalidate
+     - 1,109,795
+     - 148
+     - pass
+   * - pipeline, third size
+     - as the first size with 1 output place and no reset or invalidate
+     - 232,101
+     - 28
      - pass
    * - pipeline, set released at issue
-     - 2 keys on 1 set, 1 miss entry, response queue 1, 1 output place,
-       3 requests outstanding, no reset or invalidate
-     - 776
+     - 2 keys on 1 set, 1 miss entry, response queue 1, 1 output place and
+       the port register, 3 requests outstanding, no reset or invalidate
+     - 732
      - 0
      - fails as it must (second miss)
    * - pipeline, port left open
      - as above
-     - 738
+     - 946
      - 0
      - fails as it must (second miss)
+
+The times are those of a run on a shared machine. Run alone, the first two
+sizes took 75 and 51 seconds.
 
 The first pipeline size is where requests collide on a set. Two output
 places instead of three let a queued hit wait while a miss on its set
@@ -115,6 +124,13 @@ fetched keys doubles it to 252,290. With six requests outstanding the second
 size had passed 5.6 million states after 246 seconds with its queue still
 growing, so we cut it to five, which still reaches every cover of that size.
 
+The port register holds one more response, so a buffer read waits for a
+place only behind the port register and every place. With two places that
+takes five requests outstanding, and the first size at five had explored
+4.75 million states in 219 seconds and was still proving liveness after
+almost nine minutes. The third size therefore has one output place, which reaches
+that case with four requests outstanding. Its cover is marked ``--C``.
+
 What the pipeline model contains
 --------------------------------
 
@@ -128,8 +144,8 @@ blocks it holds or none. The model has these stages and tables of
 - tag store, valid, fill-pending and owned bits, miss entries with sent,
   accepted and tag-written flags, the miss port register;
 - response queue with the waiter flag, the issued-request list with the
-  keys of hits issued from compare, issue stage, data stage and the output
-  places, the bypass from compare;
+  keys of hits issued from compare, issue stage, data stage, the output
+  places and the port register, the bypass from compare;
 - two fill buffers with their slot and complete flags, the bank, the block
   port with its spacing and throttle, invalidate.
 
@@ -161,8 +177,8 @@ What the models leave out
 - A reset and an invalidate in one run of the pipeline model, and any reset
   or invalidate in its second size. The message model has both in one run.
 - More than one core reset or invalidate in one run.
-- Six requests outstanding with three tiles on their own sets, which ran
-  past five minutes.
+- Six requests outstanding with three tiles on their own sets, and five
+  with two output places and shared sets, which both ran past five minutes.
 - The ring domain. The ring reset and the microcode crossing are not
   modelled.
 
@@ -306,11 +322,14 @@ Decisions for the specification
 - ``l1_blk_ready`` is held low while the oldest queued request waited for a
   fill that is done and its tile is in neither fill buffer, and while the
   issue stage holds the bank read of such a request.
-- The output has three places (output register and two skid entries). The
-  issue stage completes a read only when the data stage and the output hold
-  fewer than three, and counts no response of the same cycle, so the late
-  ``flt_rsp_ready`` reaches no issue or queue enable. A hit with nothing
-  older outstanding still returns in five cycles.
+- The output has three places and a port register that drives
+  ``flt_rsp_data``. The issue stage completes a read only when the data stage
+  and the places hold fewer than three, and counts no response of the same
+  cycle, so the late ``flt_rsp_ready`` reaches no issue or queue enable. The
+  port register loads when it is empty or its response is taken, and a place
+  is popped into it on that load. A response is answered, and its set can be
+  released, when it leaves the port register. A hit with nothing older
+  outstanding returns in six cycles.
 
 Stream rate and L1 latency
 --------------------------
@@ -383,7 +402,7 @@ Verilator and runs every test.
    again, each returning its own texels.
 8. Invalidate with misses outstanding (``invalidate``), decode disable with
    misses outstanding (``disable``), hit latency and hit rate (``hits``,
-   five cycles and 1.02 cycles per quad), and random traffic with resets and
+   six cycles and 1.00 cycles per quad), and random traffic with resets and
    invalidates (``soak``).
 9. Two keys on one set in turn (``evict``, and the top-level stress run).
    Request A (BC7), B (BC3, block A + 0x1000), A and B back to back, with a

@@ -84,6 +84,10 @@ package txd_decode_pkg;
   // Anchor indices have their missing top bit restored as zero.
   typedef logic [63:0][4:0] weight_t;
 
+  // The BC6H and BC7 unquantizers of d08 read the precision in four copies: one for the
+  // six BC6H units and one for each pair of BC7 endpoints.
+  localparam int PRECISION_COPIES = 4;
+
   typedef struct packed {
     logic            valid;            // high in the one cycle after the bundle loads
     logic [5:0]      format;
@@ -103,6 +107,7 @@ package txd_decode_pkg;
     logic            void_extent;      // ASTC
     logic [4:0]      precision;        // BC6H endpoint bits, BC7 colour bits with p-bit
     logic [3:0]      alpha_precision;  // BC7 alpha bits with p-bit, 0 without alpha
+    logic [PRECISION_COPIES-1:0][4:0] precision_copy;  // d07 replicas of precision
     logic [3:0][3:0] cem;              // ASTC colour endpoint mode per partition
     logic [4:0]      colour_count;     // ASTC colour values
     logic [4:0]      colour_range;     // ASTC
@@ -121,6 +126,10 @@ package txd_decode_pkg;
   } partition_t;
 
   // FRONT END PIPELINE
+  // The weight sequence decode is split into groups of 16 values, each of which reads
+  // its own copy of the weight range select from d06 on.
+  localparam int WEIGHT_GROUPS = 4;
+
   // Block description from mode decode, as the sequencer hands it to the extractor
   // and partition units.
   typedef struct packed {
@@ -148,14 +157,21 @@ package txd_decode_pkg;
     logic [1:0]       table_subsets;
     logic [3:0]       anchor_second;
     logic [3:0]       anchor_third;
+    logic [6:0]       colour_bits;     // ASTC colour data length, from d02
+    logic [11:0]      weight_select;   // ASTC weight range one-hot, zero above 11
+    logic [RANGES-1:RANGE_6] colour_select;  // ASTC colour range one-hot, from d06
+    logic [WEIGHT_GROUPS-1:0][11:0] weight_select_copy;  // d06 replicas of weight_select, zero before
   } config_t;
 
   // One extractor operation after decode: `width` view bits from `source`
-  // go to the field register from `destination` up.
+  // go to the field register from `destination` up. The copies of the shift
+  // selects drive the upper half of each shifter.
   typedef struct packed {
     logic [6:0] source;
     logic [7:0] destination;
     logic [4:0] width;
+    logic [6:0] source_copy;
+    logic [7:0] destination_copy;
   } operation_t;
 
   // Integer sequence length of `count` values; the divisions by 5 and 3 are

@@ -75,29 +75,41 @@ module txd_extract
   // EXTRACTOR GROUPS
   // The source shift takes its largest step first and the destination shift
   // its smallest, so that each step is only as wide as the field can reach.
+  // The bits that a step can still reach are split in two halves, the lower
+  // one switched by the select and the upper one by its copy.
   logic [31:0]         field [OPERATIONS];
   logic [RAW_BITS-1:0] placed [OPERATIONS];
 
   always_comb begin
     for (int group = 0; group < OPERATIONS; group++) begin
       logic [127:0]        source_step;
+      logic [127:0]        source_shifted;
       logic [RAW_BITS-1:0] destination_step;
+      logic [RAW_BITS-1:0] destination_shifted;
       logic [31:0]         mask;
+      logic [127:0]        source_lower;
+      logic [127:0]        source_select;
+      logic [RAW_BITS-1:0] destination_lower;
+      logic [RAW_BITS-1:0] destination_select;
 
       source_step = view;
       for (int step = 6; step >= 0; step--) begin
-        if (d02_operation[group].source[step]) begin
-          source_step = source_step >> (1 << step);
-        end
+        source_shifted = source_step >> (1 << step);
+        source_lower = (128'(1) << ((32 + (1 << step)) / 2)) - 128'(1);
+        source_select = (source_lower & {128{d02_operation[group].source[step]}})
+                      | (~source_lower & {128{d02_operation[group].source_copy[step]}});
+        source_step = (source_shifted & source_select) | (source_step & ~source_select);
       end
       mask = ~(32'hffff_ffff << d02_operation[group].width);
       field[group] = source_step[31:0] & mask;
 
       destination_step = {224'b0, field[group]};
       for (int step = 0; step < 8; step++) begin
-        if (d02_operation[group].destination[step]) begin
-          destination_step = destination_step << (1 << step);
-        end
+        destination_shifted = destination_step << (1 << step);
+        destination_lower = (RAW_BITS'(1) << ((32 + (2 << step)) / 2)) - RAW_BITS'(1);
+        destination_select = (destination_lower & {RAW_BITS{d02_operation[group].destination[step]}})
+                           | (~destination_lower & {RAW_BITS{d02_operation[group].destination_copy[step]}});
+        destination_step = (destination_shifted & destination_select) | (destination_step & ~destination_select);
       end
       placed[group] = destination_step;
     end
@@ -180,22 +192,14 @@ module txd_extract
   // ASTC COLOUR RANGE
   // The largest range whose sequence fits in the colour data. The lengths are
   // constants for each pair count, and they grow with the range, so the range
-  // is the last one that fits.
-  logic [6:0]                       d03_colour_bits;
+  // is the last one that fits. The colour data length comes with the block
+  // description from d02.
   logic [3:0]                       colour_pairs;
   logic [RANGES-1:RANGE_6][6:0]     colour_lengths;
   logic [RANGES:RANGE_6]            colour_fits;
   logic [4:0]                       colour_range;
   logic [6:0]                       colour_length;
   logic                             colour_error;
-
-  // The colour data length is known from the block description, so it is
-  // formed in cycle 3 and kept off the range search of cycle 6.
-  always_ff @(posedge clk) begin
-    if (d02_word_valid && d02_word_index == 2'd0) begin
-      d03_colour_bits <= astc_colour_bits(d02_config.weight_bits, d02_config.config_bits, d02_config.subsets);
-    end
-  end
 
   assign colour_pairs = d05_colour_count[4:1];
 
@@ -207,7 +211,7 @@ module txd_extract
           colour_lengths[range] = 7'(ise_length(7'(2 * pairs), 5'(range)));
         end
       end
-      colour_fits[range] = colour_lengths[range] <= d03_colour_bits;
+      colour_fits[range] = colour_lengths[range] <= d02_config.colour_bits;
     end
     colour_fits[RANGES] = 1'b0;
 
@@ -223,11 +227,16 @@ module txd_extract
                 && ((d05_colour_count > 6'd18) || !colour_fits[RANGE_6]);
   end
 
-  // ASTC WEIGHT LENGTH LIMITS
-  logic weight_error;
+  // The colour sequence decode of d07 reads the range as a one-hot select, taken
+  // straight from the fit vector. Range 6 is also the default when nothing fits.
+  logic [RANGES-1:RANGE_6] colour_select;
 
-  assign weight_error = (d02_config.family == FAM_ASTC) && !d02_config.void_extent
-                     && (d02_config.weight_long || (d02_config.weight_bits < 7'd24) || (d02_config.weight_bits > 7'd96));
+  always_comb begin
+    colour_select[RANGE_6] = !colour_fits[RANGE_6 + 1];
+    for (int range = int'(RANGE_6) + 1; range < RANGES; range++) begin
+      colour_select[range] = colour_fits[range] && !colour_fits[range + 1];
+    end
+  end
 
   // BC6H AND BC7 ANCHORS
   // Every shape field is written by word 0, so the shape and its anchor texels
@@ -267,17 +276,23 @@ module txd_extract
   );
 
   // D06 REGISTERS
+  // The select copies of the description stay zero, and the copies below replace them.
+  /* verilator lint_off UNUSEDSIGNAL */
+  config_t d06_description;
+  /* verilator lint_on UNUSEDSIGNAL */
+
   always_ff @(posedge clk) begin
     if (d02_word_valid && d02_word_index == 2'd3) begin
-      d06_config <= d02_config;
-      d06_config.error <= d02_config.error || weight_error || colour_error;
+      d06_description <= d02_config;
+      d06_description.error <= d02_config.error || colour_error;
       // The last carry chain of the partition hash is added on the way to d06,
       // so that no stage holds more than one of its two-chain halves.
-      d06_config.partition_hash <= partition_hash_third(d02_config.partition_hash);
-      d06_config.table_shape <= table_shape;
-      d06_config.table_subsets <= table_subsets;
-      d06_config.anchor_second <= anchor_second;
-      d06_config.anchor_third <= anchor_third;
+      d06_description.partition_hash <= partition_hash_third(d02_config.partition_hash);
+      d06_description.table_shape <= table_shape;
+      d06_description.table_subsets <= table_subsets;
+      d06_description.anchor_second <= anchor_second;
+      d06_description.anchor_third <= anchor_third;
+      d06_description.colour_select <= colour_select;
       d06_cem <= d05_cem;
       d06_colour_count <= d05_colour_count[4:0];
       d06_colour_range <= colour_range;
@@ -292,6 +307,47 @@ module txd_extract
     end else begin
       d06_valid <= d02_word_valid && d02_word_index == 2'd3;
     end
+  end
+
+  // WEIGHT RANGE COPIES
+  // Each group of 16 weight values in the partition unit reads its own copy of
+  // the range select. One range register drove the selects of all 64 through a
+  // 93-load net (run D, d07).
+  logic [WEIGHT_GROUPS-1:0][11:0] weight_select_copies;
+
+  for (genvar group = 0; group < WEIGHT_GROUPS; group++) begin : g_weight_select
+    (* keep *) logic [11:0] d06_weight_select_rep;
+
+    always_ff @(posedge clk) begin
+      if (d02_word_valid && d02_word_index == 2'd3) begin
+        d06_weight_select_rep <= d02_config.weight_select;
+      end
+    end
+
+    assign weight_select_copies[group] = d06_weight_select_rep;
+  end
+
+  always_comb begin
+    d06_config = d06_description;
+    d06_config.weight_select_copy = weight_select_copies;
+  end
+
+  // ASSERTIONS
+  // Each select must be the one-hot form of the range that the field bundle
+  // carries, and a weight range above 11 has no select.
+  logic [11:0]             weight_select_expected;
+  logic [RANGES-1:RANGE_6] colour_select_expected;
+
+  assign weight_select_expected = (d06_description.weight_range < 5'd12)
+                                ? 12'(1) << d06_description.weight_range : 12'd0;
+  assign colour_select_expected = (RANGES - int'(RANGE_6))'(1) << (d06_colour_range - RANGE_6);
+
+  a_colour_select : assert property (@(posedge clk) disable iff (!rst_sync_n)
+    d06_valid |-> d06_description.colour_select == colour_select_expected);
+
+  for (genvar group = 0; group < WEIGHT_GROUPS; group++) begin : g_weight_select_check
+    a_weight_select_copy : assert property (@(posedge clk) disable iff (!rst_sync_n)
+      d06_valid |-> weight_select_copies[group] == weight_select_expected);
   end
 
 endmodule

@@ -50,7 +50,6 @@ module txd_fill
   logic [ID_BITS-1:0]  d11_id;
   output_kind_e        d09_kind;
   output_kind_e        d10_kind;
-  output_kind_e        d11_kind;
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
@@ -76,15 +75,22 @@ module txd_fill
     d11_id <= d10_id;
     d09_kind <= step_kind;
     d10_kind <= d09_kind;
-    d11_kind <= d10_kind;
   end
 
   // CONVERSION
+  // Each lane's conversion reads its own copy of the output kind. One register drove
+  // the kind decode of all four lanes through a 52-load buffer (run D, d12).
   logic [LANES-1:0][TEXEL_BITS-1:0] texel;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_convert
+    (* keep *) output_kind_e d11_kind_rep;
+
+    always_ff @(posedge clk) begin
+      d11_kind_rep <= d10_kind;
+    end
+
     txd_fill_convert u_convert (
-      .kind(d11_kind),
+      .kind(d11_kind_rep),
       .value(lane_value[lane]),
       .zero(lane_zero[lane]),
       .texel(texel[lane])
@@ -211,5 +217,10 @@ module txd_fill
     !($past(blk_accept, LAST_WRITE) && reset_free_cycles >= 5'(LAST_WRITE)) || (fill_valid && fill_last)
   );
   /* verilator lint_on TICKCOUNT */
+
+  for (genvar lane = 1; lane < LANES; lane++) begin : g_kind_check
+    a_kind_copy_equal: assert property (@(posedge clk) disable iff (!rst_sync_n)
+      d11_valid |-> g_convert[lane].d11_kind_rep == g_convert[0].d11_kind_rep);
+  end
 
 endmodule

@@ -336,7 +336,7 @@ module txd_part
     .RANGE_HIGH(20)
   ) u_colour_ise (
     .stream(raw[ASTC_COLOUR +: 88] & colour_mask),
-    .range(d06_colour_range),
+    .select(block.colour_select),
     .value(colour_value)
   );
 
@@ -345,10 +345,11 @@ module txd_part
     .VALUE_BITS(5),
     .STREAM_BITS(96),
     .RANGE_LOW(0),
-    .RANGE_HIGH(11)
+    .RANGE_HIGH(11),
+    .COPIES(WEIGHT_GROUPS)
   ) u_weight_ise (
     .stream(raw[95:0] & weight_mask),
-    .range(block.weight_range),
+    .select(block.weight_select_copy),
     .value(weight_value)
   );
 
@@ -619,9 +620,27 @@ module txd_part
     end
   end
 
+  // PRECISION COPIES
+  // One precision register drove every BC6H and BC7 unquantizer of d08 through a
+  // 497-load tree (run D).
+  logic [PRECISION_COPIES-1:0][4:0] precision_copies;
+
+  for (genvar copy = 0; copy < PRECISION_COPIES; copy++) begin : g_precision
+    (* keep *) logic [4:0] d07_precision_rep;
+
+    always_ff @(posedge clk) begin
+      if (d06_valid) begin
+        d07_precision_rep <= fields.precision;
+      end
+    end
+
+    assign precision_copies[copy] = d07_precision_rep;
+  end
+
   always_comb begin
     d07_fields = d07_data;
     d07_fields.valid = d07_valid;
+    d07_fields.precision_copy = precision_copies;
   end
 
   // D08: PARTITION PER TEXEL
@@ -699,5 +718,10 @@ module txd_part
 
   assert property (partition_follows_fields)
     else $error("d08 bundle missing one cycle after the d07 bundle");
+
+  for (genvar copy = 1; copy < PRECISION_COPIES; copy++) begin : g_precision_check
+    a_precision_copy_equal : assert property (@(posedge clk) disable iff (!rst_sync_n)
+      d07_valid |-> precision_copies[copy] == d07_data.precision);
+  end
 
 endmodule

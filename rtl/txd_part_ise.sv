@@ -6,10 +6,11 @@ module txd_part_ise
   parameter int VALUE_BITS = 5,
   parameter int STREAM_BITS = 96,
   parameter int RANGE_LOW = 0,
-  parameter int RANGE_HIGH = 11
+  parameter int RANGE_HIGH = 11,
+  parameter int COPIES = 1
 ) (
   input  logic [STREAM_BITS-1:0]            stream,
-  input  logic [4:0]                        range,
+  input  logic [COPIES-1:0][RANGE_HIGH:RANGE_LOW] select,  // one-hot range; copy c serves the c-th share of the values
   output logic [VALUES-1:0][VALUE_BITS-1:0] value
 );
 
@@ -101,15 +102,31 @@ module txd_part_ise
     localparam bit IS_TRIT = range_trit(5'(r));
     localparam bit IS_QUINT = range_quint(5'(r));
 
-    logic                              selected;
+    logic [COPIES-1:0]                 selected;
     logic [TRIT_GROUPS-1:0][7:0]       trit_packed;
     logic [QUINT_GROUPS-1:0][6:0]      quint_packed;
     logic [VALUES-1:0][VALUE_BITS-1:0] candidate;
+    logic [TRIT_GROUPS-1:0][7:0]       trit_picked;
+    logic [QUINT_GROUPS-1:0][6:0]      quint_picked;
+    logic [VALUES-1:0][VALUE_BITS-1:0] value_picked;
     logic [TRIT_GROUPS-1:0][7:0]       trit_chain;
     logic [QUINT_GROUPS-1:0][6:0]      quint_chain;
     logic [VALUES-1:0][VALUE_BITS-1:0] value_chain;
 
-    assign selected = int'(range) == r;
+    for (genvar c = 0; c < COPIES; c++) begin : g_copy
+      assign selected[c] = select[c][r];
+    end
+
+    // A digit group reads the copy of its first value.
+    for (genvar group = 0; group < TRIT_GROUPS; group++) begin : g_trit_pick
+      assign trit_picked[group] = selected[5 * group * COPIES / VALUES] ? trit_packed[group] : '0;
+    end
+    for (genvar group = 0; group < QUINT_GROUPS; group++) begin : g_quint_pick
+      assign quint_picked[group] = selected[3 * group * COPIES / VALUES] ? quint_packed[group] : '0;
+    end
+    for (genvar index = 0; index < VALUES; index++) begin : g_value_pick
+      assign value_picked[index] = selected[index * COPIES / VALUES] ? candidate[index] : '0;
+    end
 
     if (IS_TRIT) begin : g_trit
       localparam int GROUP_BITS = 5 * BITS + 8;
@@ -165,13 +182,13 @@ module txd_part_ise
     end
 
     if (r == RANGE_LOW) begin : g_first
-      assign trit_chain = selected ? trit_packed : '0;
-      assign quint_chain = selected ? quint_packed : '0;
-      assign value_chain = selected ? candidate : '0;
+      assign trit_chain = trit_picked;
+      assign quint_chain = quint_picked;
+      assign value_chain = value_picked;
     end else begin : g_next
-      assign trit_chain = g_range[r - 1].trit_chain | (selected ? trit_packed : '0);
-      assign quint_chain = g_range[r - 1].quint_chain | (selected ? quint_packed : '0);
-      assign value_chain = g_range[r - 1].value_chain | (selected ? candidate : '0);
+      assign trit_chain = g_range[r - 1].trit_chain | trit_picked;
+      assign quint_chain = g_range[r - 1].quint_chain | quint_picked;
+      assign value_chain = g_range[r - 1].value_chain | value_picked;
     end
   end
 

@@ -542,12 +542,13 @@ module txd_req
 
   // RESPONSE QUEUE
   // A hit that can issue as it leaves compare goes straight to the issue stage, which
-  // gives the five-cycle hit when nothing older waits.
+  // gives the six-cycle hit when nothing older waits.
   assign queue_push = compare_go && !issue_bypass;
   assign response_transfer = flt_rsp_valid && flt_rsp_ready;
 
   txd_req_queue #(
-    .DEPTH(QUEUE_DEPTH)
+    .DEPTH(QUEUE_DEPTH),
+    .ISSUED_DEPTH(OUTPUT_DEPTH + 2)
   ) u_queue (
     .clk(clk),
     .rst_sync_n(rst_sync_n),
@@ -673,7 +674,7 @@ module txd_req
     .scan_en(scan_en),
     .push(read_valid),
     .push_data(read_from_buffer ? read_data : bank_read_data),
-    .pop(response_transfer),
+    .ready(flt_rsp_ready),
     .valid(output_valid),
     .data(flt_rsp_data),
     .count(output_count)

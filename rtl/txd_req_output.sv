@@ -1,4 +1,4 @@
-// Texel output with three places that are written in turn and read in turn.
+// Texel output: three places written and read in turn, then the port register.
 module txd_req_output
   import txd_pkg::*;
 (
@@ -8,55 +8,23 @@ module txd_req_output
 
   input  logic                      push,
   input  logic [QUAD_DATA_BITS-1:0] push_data,
-  input  logic                      pop,
+  input  logic                      ready,
 
   output logic                      valid,
   output logic [QUAD_DATA_BITS-1:0] data,
-  output logic [1:0]                count
+  output logic [1:0]                count          // places in use, port register not counted
 );
 
   localparam int DEPTH = 3;
-  localparam int COPIES = 8;
-  localparam int COPY_BITS = QUAD_DATA_BITS / COPIES;
 
   logic [DEPTH-1:0]          write_place;       // one-hot
-  logic [DEPTH-1:0]          read_place;        // one-hot, copy 0 of the read pointer
+  logic [DEPTH-1:0]          read_place;        // one-hot
   logic [DEPTH-1:0]          entry_clk;
   logic [QUAD_DATA_BITS-1:0] entry_data [DEPTH];
-
-  // READ
-  // The output is an AND-OR of the places under the one-hot read pointer. A place is
-  // written only by a push and never moves, so the late pop reaches the read pointer
-  // and the count alone. The read pointer is kept in eight copies, each of which
-  // selects 32 of the 256 data bits, because one copy drove 768 AND-OR inputs through
-  // a buffer tree inside the 290 ps that the output budget leaves.
-  assign valid = count != 2'd0;
-
-  for (genvar c = 0; c < COPIES; c++) begin : g_read_copy
-    (* keep *) logic [DEPTH-1:0] read_place_rep;
-
-    always_ff @(posedge clk) begin
-      if (!rst_sync_n) begin
-        read_place_rep <= 3'b001;
-      end else if (pop) begin
-        read_place_rep <= {read_place_rep[DEPTH-2:0], read_place_rep[DEPTH-1]};
-      end
-    end
-
-    logic [COPY_BITS-1:0] copy_data;
-
-    always_comb begin
-      copy_data = '0;
-      for (int i = 0; i < DEPTH; i++) begin
-        copy_data = copy_data
-            | ({COPY_BITS{read_place_rep[i]}} & entry_data[i][c*COPY_BITS +: COPY_BITS]);
-      end
-    end
-
-    assign data[c*COPY_BITS +: COPY_BITS] = copy_data;
-  end
-
-  assign read_place = g_read_copy[0].read_place_rep;
+  logic [QUAD_DATA_BITS-1:0] selected;
+  logic                      load;
+  logic                      pop;
+  logic                      port_clk;
 
   // PLACES
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
@@ -76,15 +44,53 @@ module txd_req_output
     assign entry_data[i] = texels;
   end
 
+  always_comb begin
+    selected = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      selected = selected | ({QUAD_DATA_BITS{read_place[i]}} & entry_data[i]);
+    end
+  end
+
+  // PORT REGISTER
+  // The register loads whenever it is empty or its texels are taken, and a place is
+  // popped into it on that load. The gate enable leaves out the place count, because
+  // flt_rsp_ready is the latest input of the block and a gate is clocked ahead of its
+  // registers. A load with no place in use copies a stale place and clears valid.
+  assign load = !valid || ready;
+  assign pop = load && (count != 2'd0);
+
+  txd_clock_gate u_port_gate (
+    .clk(clk),
+    .enable(load),
+    .test_enable(scan_en),
+    .gated_clk(port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
+    data <= selected;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      valid <= 1'b0;
+    end else if (load) begin
+      valid <= count != 2'd0;
+    end
+  end
+
   // POINTERS
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       count <= 2'd0;
       write_place <= 3'b001;
+      read_place <= 3'b001;
     end else begin
       count <= count + 2'(push) - 2'(pop);
       if (push) begin
         write_place <= {write_place[DEPTH-2:0], write_place[DEPTH-1]};
+      end
+      if (pop) begin
+        read_place <= {read_place[DEPTH-2:0], read_place[DEPTH-1]};
       end
     end
   end
@@ -92,14 +98,9 @@ module txd_req_output
   // ASSERTIONS
   a_no_overflow: assert property (@(posedge clk) disable iff (!rst_sync_n)
     push && !pop |-> count < 2'(DEPTH));
-  a_pop_valid: assert property (@(posedge clk) disable iff (!rst_sync_n)
-    pop |-> valid);
   a_places_one_hot: assert property (@(posedge clk) disable iff (!rst_sync_n)
     $onehot(write_place) && $onehot(read_place));
-
-  for (genvar c = 1; c < COPIES; c++) begin : g_copy_check
-    a_read_copy_equal: assert property (@(posedge clk) disable iff (!rst_sync_n)
-      g_read_copy[c].read_place_rep == read_place);
-  end
+  a_port_held: assert property (@(posedge clk) disable iff (!rst_sync_n)
+    valid && !ready |=> valid && $stable(data));
 
 endmodule

@@ -3,7 +3,7 @@ module txd_req_queue
   import txd_pkg::*;
 #(
   parameter int DEPTH = 32,
-  parameter int ISSUED_DEPTH = 4
+  parameter int ISSUED_DEPTH = 5
 ) (
   input  logic                 clk,
   input  logic                 rst_sync_n,
@@ -56,6 +56,10 @@ module txd_req_queue
   logic [ISSUED_POINTER_BITS-1:0] issued_tail;
   logic [ISSUED_DEPTH-1:0]        issued_references;
   logic [ISSUED_DEPTH-1:0]        issued_matches;
+
+  function automatic logic [ISSUED_POINTER_BITS-1:0] next_issued(input logic [ISSUED_POINTER_BITS-1:0] pointer);
+    return (pointer == ISSUED_POINTER_BITS'(ISSUED_DEPTH - 1)) ? '0 : pointer + ISSUED_POINTER_BITS'(1);
+  endfunction
 
   assign head_valid = entry_valid[head];
   assign head_slot = entry_slot[head];
@@ -141,7 +145,8 @@ module txd_req_queue
 
   // ISSUED REQUESTS
   // An issued request stays here until its response is taken, which is at most the
-  // issue stage, the read stage and the output places.
+  // issue stage, the read stage and the output places (three together) and the port
+  // register. The pointers wrap at the depth, which need not be a power of two.
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       issued_head <= '0;
@@ -149,10 +154,10 @@ module txd_req_queue
       issued_valid <= '0;
     end else begin
       if (issue) begin
-        issued_tail <= issued_tail + ISSUED_POINTER_BITS'(1);
+        issued_tail <= next_issued(issued_tail);
       end
       if (answer) begin
-        issued_head <= issued_head + ISSUED_POINTER_BITS'(1);
+        issued_head <= next_issued(issued_head);
       end
       for (int i = 0; i < ISSUED_DEPTH; i++) begin
         if (issue && (issued_tail == ISSUED_POINTER_BITS'(i))) begin
@@ -210,6 +215,10 @@ module txd_req_queue
     issue |-> !issued_valid[issued_tail]);
   a_answer_issued: assert property (@(posedge clk) disable iff (!rst_sync_n)
     answer |-> issued_valid[issued_head]);
+  a_issued_pointers_in_range: assert property (@(posedge clk) disable iff (!rst_sync_n)
+    (int'(issued_head) < ISSUED_DEPTH) && (int'(issued_tail) < ISSUED_DEPTH));
+  c_issued_full: cover property (@(posedge clk) disable iff (!rst_sync_n)
+    &issued_valid);
   a_allocate_unreferenced: assert property (@(posedge clk) disable iff (!rst_sync_n)
     allocate |-> !any_reference(allocate_set));
 

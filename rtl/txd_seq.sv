@@ -147,7 +147,7 @@ module txd_seq
   family_t             accept_family;
   logic [3:0]          accept_grid_width;
   logic [3:0]          accept_grid_height;
-  logic [4:0]          accept_weight_range;
+  logic                accept_high_precision;
   logic                accept_mode_reserved;
   logic [2:0]          accept_range;
   logic [1:0]          accept_a;
@@ -164,7 +164,8 @@ module txd_seq
   logic [3:0]          d00_bc6h_mode;
   logic [3:0]          d00_grid_width;
   logic [3:0]          d00_grid_height;
-  logic [4:0]          d00_weight_range;
+  logic [2:0]          d00_range_code;
+  logic                d00_high_precision;
   logic                d00_dual_plane;
   logic                d00_mode_reserved;
   logic                d00_void_extent;
@@ -240,9 +241,10 @@ module txd_seq
     end
   end
 
-  // The high-precision bit is part of the grid size in the 6+A by 6+B layout
-  assign accept_weight_range = {2'b0, accept_range} - 5'd2
-                             + ((l1_blk_data[9] && !(l1_blk_data[1:0] == 2'b00 && accept_b == 2'd2)) ? 5'd6 : 5'd0);
+  // The high-precision bit is part of the grid size in the 6+A by 6+B layout.
+  // The weight range is added up from these two in d01, because the adder
+  // behind the mode layout select left d00 no time at the L1 port.
+  assign accept_high_precision = l1_blk_data[9] && !(l1_blk_data[1:0] == 2'b00 && accept_b == 2'd2);
 
   always_ff @(posedge block_clk) begin
     d00_data <= l1_blk_data;
@@ -256,7 +258,8 @@ module txd_seq
     d00_bc6h_mode <= bc6h_mode(l1_blk_data[4:0]);
     d00_grid_width <= accept_grid_width;
     d00_grid_height <= accept_grid_height;
-    d00_weight_range <= accept_weight_range;
+    d00_range_code <= accept_range;
+    d00_high_precision <= accept_high_precision;
     d00_dual_plane <= l1_blk_data[10] && !(l1_blk_data[1:0] == 2'b00 && accept_b == 2'd2);
     d00_mode_reserved <= accept_mode_reserved;
     d00_void_extent <= l1_blk_data[8:0] == 9'h1fc;
@@ -291,6 +294,9 @@ module txd_seq
   logic [3:0]          mode;
   logic                mode_error;
 
+  logic [4:0]          weight_range;
+  logic [11:0]         weight_select;
+
   logic [4:0]          d01_program;
   config_t             d01_config;
   logic [6:0]          d01_weight_count;
@@ -299,6 +305,17 @@ module txd_seq
   logic [31:0]         d01_hash;
 
   assign footprint = astc_footprint(d00_format[3:0]);
+
+  // ASTC weight range, and its one-hot select for the weight sequence decode of
+  // d07. A reserved block mode can give a range above 11, whose select is zero.
+  assign weight_range = {2'b0, d00_range_code} - 5'd2 + (d00_high_precision ? 5'd6 : 5'd0);
+
+  always_comb begin
+    for (int range = 0; range < 12; range++) begin
+      weight_select[range] = weight_range == 5'(range);
+    end
+  end
+
   assign partitions = d00_data[12:11];
   assign grid_count = ({5'b0, d00_grid_width} * {5'b0, d00_grid_height}) << d00_dual_plane;
 
@@ -404,7 +421,8 @@ module txd_seq
       d01_config.void_extent <= (d00_family == FAM_ASTC) && d00_void_extent;
       d01_config.subsets <= (d00_family == FAM_ASTC && !d00_void_extent) ? partitions : 2'd0;
       d01_config.dual_plane <= d00_dual_plane && !d00_void_extent;
-      d01_config.weight_range <= d00_weight_range;
+      d01_config.weight_range <= weight_range;
+      d01_config.weight_select <= weight_select;
       d01_config.grid_width <= d00_grid_width;
       d01_config.grid_height <= d00_grid_height;
       d01_config.weight_bits <= 7'd0;
@@ -417,27 +435,40 @@ module txd_seq
       d01_config.table_subsets <= 2'd0;
       d01_config.anchor_second <= 4'd0;
       d01_config.anchor_third <= 4'd0;
+      d01_config.colour_bits <= 7'd0;
+      d01_config.colour_select <= '0;
+      d01_config.weight_select_copy <= '0;
       d01_weight_count <= grid_count[6:0];
-      d01_weight_value_bits <= range_bits(d00_weight_range);
+      d01_weight_value_bits <= range_bits(weight_range);
       d01_weight_digit_bits <= weight_digit_bits(d00_grid_width, d00_grid_height, d00_dual_plane,
-                                                 range_trit(d00_weight_range), range_quint(d00_weight_range));
+                                                 range_trit(weight_range), range_quint(weight_range));
       d01_hash <= partition_hash_first({partitions, d00_data[22:13]});
     end
   end
 
   // D02: WEIGHT LENGTH AND PARTITION HASH
-  // The length limits are checked by the extractor in d06, which keeps the
-  // compare out of this stage.
+  // The weight length limits and the colour data length that follows from the
+  // weight length are formed here, where the stage has time to spare. A block
+  // outside the limits is marked in error, which only d06 and later read for
+  // ASTC.
   logic [9:0]          weight_length;
+  logic                weight_limit_error;
+  logic [6:0]          colour_bits;
 
   assign weight_length = {3'b0, d01_weight_count} * {6'b0, d01_weight_value_bits} + {2'b0, d01_weight_digit_bits};
+  assign weight_limit_error = (d01_config.family == FAM_ASTC) && !d01_config.void_extent
+                           && ((weight_length[9:7] != 3'd0) || (weight_length[6:0] < 7'd24)
+                               || (weight_length[6:0] > 7'd96));
+  assign colour_bits = astc_colour_bits(weight_length[6:0], d01_config.config_bits, d01_config.subsets);
 
   always_ff @(posedge clk) begin
     if (d01_valid) begin
       d02_config <= d01_config;
+      d02_config.error <= d01_config.error || weight_limit_error;
       d02_config.weight_bits <= weight_length[6:0];
       d02_config.weight_long <= weight_length[9:7] != 3'd0;
       d02_config.partition_hash <= partition_hash_second(d01_hash);
+      d02_config.colour_bits <= colour_bits;
     end
   end
 
@@ -503,6 +534,8 @@ module txd_seq
       operation[group].source = ucode_data[20 * group +: 7];
       operation[group].destination = ucode_data[20 * group + 7 +: 8];
       operation[group].width = ucode_data[20 * group + 15 +: 5];
+      operation[group].source_copy = 7'd0;
+      operation[group].destination_copy = 8'd0;
       if (operation[group].width == WIDTH_CONFIG) begin
         operation[group].source = config_source;
         operation[group].width = {1'b0, d02_config.config_bits};
@@ -510,12 +543,46 @@ module txd_seq
     end
   end
 
+  // The copy fields of this register stay zero, and the copies below replace them.
+  /* verilator lint_off UNUSEDSIGNAL */
+  operation_t [OPERATIONS-1:0] d02_word;
+  /* verilator lint_on UNUSEDSIGNAL */
+
   always_ff @(posedge clk) begin
     if (d01_read_valid) begin
-      d02_operation <= operation;
+      d02_word <= operation;
       d02_copy <= ucode_data[62];
       d02_word_index <= d01_read_word;
     end
+  end
+
+  // SHIFT SELECT REPLICAS
+  // Each group's source and destination selects are kept twice, one copy for
+  // each half of the extractor's shifters. One copy drove 128 source and 192
+  // destination multiplexers through a buffer tree (run D, d03).
+  for (genvar group = 0; group < OPERATIONS; group++) begin : g_shift_copy
+    (* keep *) logic [6:0] d02_source_rep;
+    (* keep *) logic [7:0] d02_destination_rep;
+    operation_t            merged;
+
+    always_ff @(posedge clk) begin
+      if (d01_read_valid) begin
+        d02_source_rep <= operation[group].source;
+        d02_destination_rep <= operation[group].destination;
+      end
+    end
+
+    always_comb begin
+      merged = d02_word[group];
+      merged.source_copy = d02_source_rep;
+      merged.destination_copy = d02_destination_rep;
+    end
+
+    assign d02_operation[group] = merged;
+
+    a_shift_copy_equal : assert property (@(posedge clk) disable iff (!rst_sync_n)
+      d02_word_valid |-> d02_source_rep == d02_word[group].source
+                      && d02_destination_rep == d02_word[group].destination);
   end
 
   // VIEW SELECT REPLICAS

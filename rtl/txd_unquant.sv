@@ -71,7 +71,7 @@ module txd_unquant
 
     txd_unquant_bc6h u_bc6h (
       .is_signed(fields.format == FMT_BC6H_SF16),
-      .precision(fields.precision),
+      .precision(fields.precision_copy[0]),
       .component(bc6h_component[i]),
       .value(bc6h_value[i])
     );
@@ -83,7 +83,7 @@ module txd_unquant
   always_comb begin
     for (int e = 0; e < 6; e++) begin
       for (int c = 0; c < 3; c++) begin
-        bc7_value[4*e+c] = replicate(fields.endpoint.byte8[4*e+c], fields.precision[3:0]);
+        bc7_value[4*e+c] = replicate(fields.endpoint.byte8[4*e+c], fields.precision_copy[1 + e / 2][3:0]);
       end
       if (fields.alpha_precision == 4'd0) begin
         bc7_value[4*e+3] = 8'hff;
@@ -529,8 +529,6 @@ module txd_unquant
   logic [1:0]                   window_quad [WINDOWS];
   logic                         window_advance;
   logic [5:0]                   window_move;
-  logic [WINDOWS-1:0][8:0][5:0] d07_window_index;
-  logic [9:0]                   window_pair [WINDOWS][9];
   logic [4:0]                   window_coded [WINDOWS][9][2];
   quad_window_t [WINDOWS-1:0]   window_next;
 
@@ -538,14 +536,34 @@ module txd_unquant
   assign window_advance = window_valid && (LANES != 2 || window_step[0]);
   assign window_move = (WINDOWS == 2 || window_quad[0][0]) ? d07_row_move : d07_column_move;
 
-  always_ff @(posedge clk) begin
-    for (int w = 0; w < WINDOWS; w++) begin
-      for (int i = 0; i < 9; i++) begin
-        if (d06_valid) begin
-          d07_window_index[w][i] <= d06_dual_plane ? {first_index[w][i][4:0], 1'b0} : first_index[w][i];
-        end else if (window_advance) begin
-          d07_window_index[w][i] <= d07_window_index[w][i] + window_move;
+  // WINDOW INDEX COPIES
+  // Copy b of the indices selects bits b and b+5 of each weight pair, so that each
+  // copy drives 64 select inputs. One index drove all 320 through three buffers
+  // (run D, d08).
+  logic [WINDOWS-1:0][8:0][4:0] pair_low;
+  logic [WINDOWS-1:0][8:0][4:0] pair_high;
+  logic [WINDOWS-1:0][8:0][4:0] upper_half;
+
+  for (genvar b = 0; b < 5; b++) begin : g_index
+    (* keep *) logic [WINDOWS-1:0][8:0][5:0] d07_window_index_rep;
+
+    always_ff @(posedge clk) begin
+      for (int w = 0; w < WINDOWS; w++) begin
+        for (int i = 0; i < 9; i++) begin
+          if (d06_valid) begin
+            d07_window_index_rep[w][i] <= d06_dual_plane ? {first_index[w][i][4:0], 1'b0} : first_index[w][i];
+          end else if (window_advance) begin
+            d07_window_index_rep[w][i] <= d07_window_index_rep[w][i] + window_move;
+          end
         end
+      end
+    end
+
+    for (genvar w = 0; w < WINDOWS; w++) begin : g_window
+      for (genvar i = 0; i < 9; i++) begin : g_entry
+        assign pair_low[w][i][b] = weight_pair[d07_window_index_rep[w][i][5:1]][b];
+        assign pair_high[w][i][b] = weight_pair[d07_window_index_rep[w][i][5:1]][b + 5];
+        assign upper_half[w][i][b] = d07_window_index_rep[w][i][0];
       end
     end
   end
@@ -554,9 +572,10 @@ module txd_unquant
     for (int w = 0; w < WINDOWS; w++) begin
       window_quad[w] = 2'((int'(window_step) * LANES) / 4 + w);
       for (int i = 0; i < 9; i++) begin
-        window_pair[w][i] = weight_pair[d07_window_index[w][i][5:1]];
-        window_coded[w][i][0] = d07_window_index[w][i][0] ? window_pair[w][i][9:5] : window_pair[w][i][4:0];
-        window_coded[w][i][1] = window_pair[w][i][9:5];
+        for (int b = 0; b < 5; b++) begin
+          window_coded[w][i][0][b] = upper_half[w][i][b] ? pair_high[w][i][b] : pair_low[w][i][b];
+        end
+        window_coded[w][i][1] = pair_high[w][i];
       end
       // index planes of the quad's texels
       for (int k = 0; k < 4; k++) begin
@@ -804,6 +823,12 @@ module txd_unquant
     @(posedge clk) disable iff (!rst_sync_n)
     partition.valid == d08_valid
   );
+
+  // REPLICAS
+  for (genvar b = 1; b < 5; b++) begin : g_index_check
+    a_window_index_copy_equal : assert property (@(posedge clk) disable iff (!rst_sync_n)
+      window_valid |-> g_index[b].d07_window_index_rep == g_index[0].d07_window_index_rep);
+  end
 
   // Value of `precision` bits, widened to 8 bits by repeating its top bits
   function automatic logic [7:0] replicate(input logic [7:0] value, input logic [3:0] precision);

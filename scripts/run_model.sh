@@ -17,6 +17,15 @@ sed -e 's/^  SETS: 2; /  SETS: 3; /' \
     -e '/-- shared sets$/d' \
     "$pipeline" > "$out/txd_pipeline_fill.m"
 
+# PIPELINE MODEL, ONE OUTPUT PLACE
+# A buffer read waits for a place only behind the port register and every place, so
+# with two places it needs five requests in flight, which runs past five minutes.
+sed -e 's/^  OUTPUTS: 2; /  OUTPUTS: 1; /' \
+    -e 's/^  EVENTS: 1; /  EVENTS: 0; /' \
+    -e 's/^--C //' \
+    -e '/-- shared sets$/d' \
+    "$pipeline" > "$out/txd_pipeline_one_place.m"
+
 # RULES THAT MUST FAIL
 # Two keys on one set with three requests in flight reach A, B, A. Without either
 # rule the second A misses while the first is still unanswered.
@@ -35,7 +44,7 @@ smallest | sed -e 's/^      | set_owned\[s\];$/      | (exists i: QueueIndex do 
 smallest | sed -e 's/^  port_hold := lookup_conflict | (compare.valid & compare.conflict);$/  port_hold := false;/' \
   > "$out/txd_pipeline_port_open.m"
 
-for variant in fill release_at_issue port_open; do
+for variant in fill one_place release_at_issue port_open; do
   if cmp -s "$pipeline" "$out/txd_pipeline_$variant.m"; then
     echo "variant $variant of the pipeline model was not made"
     exit 1
@@ -79,6 +88,7 @@ run() {
 run "$root/model/protocol/txd_messages.m" pass
 run "$pipeline" pass
 run "$out/txd_pipeline_fill.m" pass
+run "$out/txd_pipeline_one_place.m" pass
 run "$out/txd_pipeline_release_at_issue.m" "second miss for a tile while a request for it waits"
 run "$out/txd_pipeline_port_open.m" "second miss for a tile while a request for it waits"
 exit $status

@@ -36,6 +36,8 @@ module txd_tb;
   localparam logic [7:0] HELD_MISS = 8'h0E;
   localparam logic [7:0] CHECK_HELD = 8'h0F;
   localparam logic [7:0] THROTTLE_WATCH = 8'h10;
+  localparam logic [7:0] RETURN_MARK = 8'h11;
+  localparam logic [7:0] CHECK_RETURNS = 8'h12;
   localparam logic [7:0] UCODE_LOAD = 8'h21;
   localparam logic [7:0] UCODE_VERIFY = 8'h22;
   localparam logic [7:0] CONTROL_WRITE = 8'h23;
@@ -422,6 +424,13 @@ module txd_tb;
         STALE_WAIT: wait_stale();
         HELD_MISS: u_l1.hold_next(int'(entry.arg), entry.data[7:0]);
         THROTTLE_WATCH: u_l1.watch(entry.block);
+        RETURN_MARK: u_l1.returns_since_mark = 0;
+        CHECK_RETURNS: begin
+          if (u_l1.returns_since_mark < int'(entry.data[31:0]) || u_l1.returns_since_mark > int'(entry.data[63:32])) begin
+            report($sformatf("%0d L1 block returns taken before record %0d was accepted, expected %0d to %0d",
+                             u_l1.returns_since_mark, index - 1, entry.data[31:0], entry.data[63:32]));
+          end
+        end
         CHECK_HELD: begin
           if (u_l1.held_waiting != '0 || u_l1.held_overlap < 0) begin
             report($sformatf("held L1 returns before record %0d were never taken", index));

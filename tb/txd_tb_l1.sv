@@ -57,10 +57,13 @@ module txd_tb_l1 (
   int held_count = 0;
   int held_overlap = -1;
 
+  // block returns taken since the filter stream last marked the count
+  int returns_since_mark = 0;
+
   // BLOCK THROTTLE
-  // Once the watched block's fill is done and responses are still held, the
-  // oldest queued request needs a bank read of a tile that has left both fill
-  // buffers, and l1_blk_ready must stay low until responses are taken again.
+  // Once the watched block's first write has dropped the oldest waiter's tile
+  // from the fill buffers and responses are still held, that waiter needs a bank
+  // read, and l1_blk_ready must stay low until responses are taken again.
   logic [23:0] watch_block = '0;
   bit watch_armed = 1'b0;
   longint watch_taken = -1;
@@ -182,8 +185,9 @@ module txd_tb_l1 (
       miss_format_q <= l1_miss_format;
       miss_id_q <= l1_miss_id;
 
-      // The window opens two cycles after the watched block's last bank write,
-      // which leaves one cycle for a registered ready.
+      // The window opens two cycles after the watched block's first bank write,
+      // which restarts the fill buffer that held the oldest waiter's tile, and
+      // leaves one cycle for a registered ready.
       if (watch_armed && watch_taken >= 0) begin
         if (flt_rsp_ready) begin
           if (watch_offered == 0) begin
@@ -191,7 +195,7 @@ module txd_tb_l1 (
                              watch_block));
           end
           watch_armed = 1'b0;
-        end else if (cycle >= watch_taken + 18) begin
+        end else if (cycle >= watch_taken + 15) begin
           if (l1_blk_ready) begin
             report($sformatf("l1_blk_ready high %0d cycles after block %h while a bank read of an old tile waits",
                              cycle - watch_taken, watch_block));
@@ -219,6 +223,7 @@ module txd_tb_l1 (
             end
           end
           busy[id_q] = 1'b0;
+          returns_since_mark++;
           if (held_waiting[id_q]) begin
             held_waiting[id_q] = 1'b0;
             if (held_overlap < 0) begin

@@ -36,6 +36,8 @@ STALE_WAIT = 0x0D
 HELD_MISS = 0x0E
 CHECK_HELD = 0x0F
 THROTTLE_WATCH = 0x10
+RETURN_MARK = 0x11
+CHECK_RETURNS = 0x12
 
 # CONTROL STREAM OPS
 UCODE_LOAD = 0x21
@@ -518,6 +520,84 @@ def astc_colour_range_block(rng, levels, code, last=False):
     raise ValueError(f"no block shows colour value {index} at {levels} levels")
 
 
+# GRIDS OF MORE THAN 32 WEIGHTS
+# Only the ranges up to 6 levels fit more than 32 weights in 96 bits. Each grid
+# is decoded over its whole footprint, so that every weight reaches a texel.
+
+MANY_WEIGHTS = [
+    # footprint, grid, dual plane, levels, partitions
+    ((6, 6), (6, 6), False, 4, 1),
+    ((8, 5), (8, 5), False, 4, 2),
+    ((8, 6), (8, 6), False, 4, 1),
+    ((6, 5), (6, 4), True, 4, 1),
+    ((12, 10), (11, 4), False, 4, 1),
+    ((8, 8), (8, 8), False, 2, 2),
+    ((8, 5), (8, 4), True, 2, 1),
+    ((10, 6), (10, 6), False, 3, 1),
+    ((6, 5), (6, 5), True, 3, 1),
+    ((8, 8), (6, 6), False, 6, 1),
+    ((10, 5), (8, 5), False, 5, 1),
+    ((5, 4), (5, 4), True, 5, 1),
+]
+
+
+def grid_mode(width, height, dual, levels):
+    return next(mode for mode in range(2048) if astc_grid(mode) == (width, height, dual, levels))
+
+
+def footprint_texels(decoded):
+    return [astc_model.texel(decoded, s, t) for t in range(decoded.height) for s in range(decoded.width)]
+
+
+def texels_with_weight(decoded, raw, index, value):
+    """Footprint texels with one coded weight replaced."""
+    mode = decoded.config.mode
+    changed = list(raw)
+    changed[index] = value
+    weights = [astc_model.unquantize_weight(weight, mode.weight_levels) for weight in changed]
+    planes = [weights[0::2], weights[1::2]] if mode.dual_plane else [weights]
+    return footprint_texels(dataclasses.replace(decoded, planes=planes))
+
+
+def astc_many_weights_block(rng, code, grid, dual, levels, partitions):
+    """A block whose weights from index 32 up each change the texels when read
+    as zero, or as one where the weight is zero."""
+    width, height = formats.astc_footprint(code)
+    mode = grid_mode(*grid, dual, levels)
+    count = grid[0] * grid[1] * (2 if dual else 1)
+    kind, field = ENCODING[levels]
+    for _ in range(500):
+        endpoint = rng.choice(LDR_ENDPOINT_MODES)
+        value = rng.getrandbits(128) & ~0x1FFF | mode | (partitions - 1) << 11
+        if partitions == 1:
+            value = value & ~(0xF << 13) | endpoint << 13
+        else:
+            value = value & ~(0x3F << 23) | endpoint << 25
+
+        # Weights from index 32 up are never zero in a plain range, so that a
+        # select which drops one of them is seen. Weights fill the block from
+        # bit 127 down.
+        if kind == 0:
+            for index in range(32, count):
+                weight = rng.randrange(1, levels)
+                for bit in range(field):
+                    position = 127 - index * field - bit
+                    value = value & ~(1 << position) | (weight >> bit & 1) << position
+
+        data = value.to_bytes(16, "little")
+        decoded = astc_model.decode_block(data, width, height, formats.astc_is_srgb(code))
+        if decoded.error:
+            continue
+        assert decoded.config.mode.weight_count == count and decoded.config.mode.weight_levels == levels
+        stream = astc_model.reverse_bits(value, 128) & ((1 << decoded.config.mode.weight_bits) - 1)
+        raw = astc_model.ise_decode(stream, levels, count)
+        texels = footprint_texels(decoded)
+        if all(texels_with_weight(decoded, raw, index, 0 if raw[index] else 1) != texels
+               for index in range(32, count)):
+            return data
+    raise ValueError(f"no block shows every weight of a {grid[0]}x{grid[1]} grid at {levels} levels")
+
+
 ASTC_KINDS = ["one partition", "two partitions", "three partitions", "four partitions",
               "dual plane", "void extent", "void extent with coordinates"]
 ASTC_ERRORS = ["reserved mode", "grid too large", "dual plane four partitions",
@@ -780,6 +860,26 @@ def workload(run):
     run.check()
     run.probe()
 
+    # one-cycle response pauses after every count of hits up to eight, so that
+    # ready falls with one, two and three output places in use, then ready low in
+    # every other cycle
+    def hit():
+        index = rng.randrange(64)
+        assert run.request(first + index, 0, rng.randrange(16), codes[index % len(codes)]) == HIT
+
+    for count in range(9):
+        for _ in range(count):
+            hit()
+        run.op(PAUSE_RSP, arg=1)
+        for _ in range(6):
+            hit()
+        run.check()
+    for _ in range(48):
+        hit()
+        run.op(PAUSE_RSP, arg=1)
+    run.check()
+    run.probe()
+
     # a 40-cycle stall of the response port inside a stream of new tiles
     second = first + 0x400
     for index in range(48):
@@ -874,6 +974,15 @@ def astc(run):
             block = run.new_word(astc_colour_range_block(rng, levels, code, last))
             run.tile(block, 0, code)
     run.check()
+
+    # grids of 33 to 64 weights, every tile of the footprint
+    for number, (footprint, grid, dual, levels, partitions) in enumerate(MANY_WEIGHTS):
+        base = formats.ASTC_SRGB_BASE if number % 3 == 2 else formats.ASTC_BASE
+        code = base + formats.ASTC_FOOTPRINTS.index(footprint)
+        block = run.new_word(astc_many_weights_block(rng, code, grid, dual, levels, partitions))
+        for tile in astc_tiles(code):
+            run.tile(block, tile, code)
+    run.check()
     run.probe()
 
 
@@ -966,12 +1075,33 @@ def stress(run):
         run.op(CHECK_HELD, data=(held + 13) * (1 | 1 << 32))
     run.probe()
 
-    # Responses pause while four hits fill the output places and the issue
-    # stage, and the next request misses on tile T. Seven new tiles follow, so
-    # T is in neither fill buffer once the second of them has filled, and the
-    # last returns must wait until the pause ends. Each pass puts nine requests
-    # into the 32-entry response queue, so over 32 passes the waiter for T is
-    # the oldest queued request at every entry.
+    # Eight misses fill the miss queue, and the returns of entries 1 to 7 are
+    # held. The miss of a new tile then stalls in compare, and a second request
+    # for that tile waits behind it in lookup. That request asks for the tile of
+    # the request ahead, so it never closes the port. When entry 0 retires, the
+    # stalled miss takes it and the next request is accepted before the L1
+    # returns that miss.
+    run.l1_mode(20, 20, 100, True)
+    run.op(RETURN_MARK)
+    run.op(HELD_MISS, arg=200, data=0xFE)
+    for index in range(8):
+        run.request(run.new_word(any_block(rng, formats.BC7), 0x05B000 + index), 0, rng.randrange(16), formats.BC7)
+    stalled = run.new_word(any_block(rng, formats.BC1), 0x05B008)
+    run.request(stalled, 0, 0, formats.BC1)
+    run.op(GAP, arg=1)
+    run.request(stalled, 0, 10, formats.BC1)
+    run.op(GAP, arg=2)
+    run.request(stalled, 0, 5, formats.BC1)
+    run.op(CHECK_RETURNS, data=1 | 1 << 32)
+    assert run.low == 9 and run.high == 9
+    run.check()
+
+    # Responses pause while four hits fill the port register and the output
+    # places, and the next request misses on tile T. Seven new tiles follow, so
+    # T is in neither fill buffer once the second of them starts its fill, and
+    # the last returns must wait until the pause ends. Each pass puts nine
+    # requests into the 32-entry response queue, so over 32 passes the waiter
+    # for T comes from every entry.
     run.l1_mode(4, 4, 100, True)
     run.op(RSP_MODE, arg=100)
     resident = run.new_word(any_block(rng, formats.BC7), 0x05C000)
@@ -1034,9 +1164,11 @@ def core_reset(run):
     run.probe()
 
     # core reset in mid-traffic, with a request waiting in the first cycle after it
+    # and responses held, so that the port register is full when the reset falls
     for length in (12, 3):
         begin, done = run.event(), run.event()
         run.signal(FILTER, begin)
+        run.op(PAUSE_RSP, arg=60)
         requests = [(block, 0, rng.randrange(16), code) for block, code in rng.choices(pool, k=60)]
         run.window(requests, reset=True)
         run.wait(FILTER, done)

@@ -7,9 +7,12 @@
 -- invalidate, so that a tile can leave both fill buffers before its waiters issue.
 -- The make target also runs two keys on one set with three requests in flight, the
 -- smallest size that reaches A, B, A, with the set released at issue or the port
--- left open, and both must fail.
--- Covers that only the second size reaches are comments starting with --B, and those
--- that only the first size reaches end with -- shared sets.
+-- left open, and both must fail. A third size has one output place and no reset or
+-- invalidate, so that a buffer read can wait for a place behind the port register
+-- with four requests in flight.
+-- Covers that only the second size reaches are comments starting with --B, those
+-- that only the third size reaches start with --C, and those that only the first
+-- size reaches end with -- shared sets.
 const
   KEYS: 3;
   SETS: 2;                              -- second size 3
@@ -35,8 +38,8 @@ type
   OutputCount: 0..OUTPUTS;
   FlightIndex: 0..IN_FLIGHT-1;
   FlightCount: 0..IN_FLIGHT;
-  IssuedIndex: 0..OUTPUTS;              -- issue stage, data stage and output places
-  IssuedCount: 0..OUTPUTS+1;
+  IssuedIndex: 0..OUTPUTS+1;            -- issue stage, data stage, output places and port register
+  IssuedCount: 0..OUTPUTS+2;
 
   Data: record
     key: Content;
@@ -153,6 +156,7 @@ var
   issue: Issue;
   read_valid: boolean;                 -- data is checked when it is read
   output_count: OutputCount;
+  port_valid: boolean;                 -- port register, loaded from the places
   issued: array [IssuedIndex] of Issued;
   issued_count: IssuedCount;
 
@@ -223,7 +227,7 @@ end;
 -- expected index of the first waiting request
 function waiting_base(): FlightCount;
 begin
-  return output_count + (read_valid ? 1 : 0) + (issue.valid ? 1 : 0);
+  return (port_valid ? 1 : 0) + output_count + (read_valid ? 1 : 0) + (issue.valid ? 1 : 0);
 end;
 
 procedure clear_request(var r: Request);
@@ -313,6 +317,7 @@ begin
   clear_issue();
   read_valid := false;
   output_count := 0;
+  port_valid := false;
   for j: IssuedIndex do undefine issued[j]; endfor;
   issued_count := 0;
   invalidate_pending := false;
@@ -384,6 +389,8 @@ var
   issue_lost: boolean;
   issue_new: boolean;
   transfer: boolean;
+  load: boolean;
+  pop: boolean;
   answer_slot: Set;
   answer_last: boolean;
   throttle: boolean;
@@ -525,14 +532,18 @@ begin
   issue_done := issue.valid & place_free & (issue.from_buffer | grant);
   issue_lost := issue.valid & !issue_done & issue.from_buffer
     & fill.valid & fill.quad = 0 & buffer_target = issue.buffer;
-  transfer := output_count > 0 & take;
+  transfer := port_valid & take;
+  load := !port_valid | take;
+  pop := load & output_count > 0;
   issue_new := candidate & !fill_pending[candidate_slot] & (!issue.valid | issue_done);
   cover "hit issued from compare" issue_new & !candidate_from_queue;
   cover "waiter served from a fill buffer" issue_new & candidate_buffer & candidate_waiter;
 --B cover "waiter falls back to a bank read" issue_new & !candidate_buffer & candidate_waiter;
 --B cover "bank read refused by a fill write" issue.valid & !issue.from_buffer & !grant;
   cover "read waits for an output place" issue.valid & !place_free;
-  cover "output register and skid full" output_count = OUTPUTS;
+  cover "output places full" output_count = OUTPUTS;
+  cover "port register held while ready is low" port_valid & !take & output_count > 0;
+  cover "issued list full" issued_count = OUTPUTS + 2;
   throttle := (waiting_count > 0 & waiting[0].waiter & !fill_pending[waiting[0].slot] & !head_buffered)
     | (issue.valid & !issue.from_buffer & issue.waiter);
 
@@ -545,7 +556,6 @@ begin
     answer_slot := issued[0].slot;
     answer_last := !(exists i: QueueIndex do i < waiting_count & waiting[i].slot = answer_slot endexists)
       & !(exists j: IssuedIndex do j > 0 & j < issued_count & issued[j].slot = answer_slot endexists);
-    output_count := output_count - 1;
     for i: FlightIndex do
       if i + 1 < expected_count then expected[i] := expected[i + 1]; endif;
     endfor;
@@ -562,6 +572,12 @@ begin
       endif;
     endfor;
   endif;
+  if load then
+    port_valid := output_count > 0;
+  endif;
+  if pop then
+    output_count := output_count - 1;
+  endif;
   if read_valid then
     assert output_count < OUTPUTS "output skid overflow";
     output_count := output_count + 1;
@@ -574,10 +590,10 @@ begin
     else
       read_data := read_bank(issue.slot);
     endif;
-    assert output_count < expected_count "read with no request outstanding";
-    assert read_data.key = expected[output_count].key
+    assert output_count + (port_valid ? 1 : 0) < expected_count "read with no request outstanding";
+    assert read_data.key = expected[output_count + (port_valid ? 1 : 0)].key
       "response holds another tile";
-    assert read_data.version >= expected[output_count].version
+    assert read_data.version >= expected[output_count + (port_valid ? 1 : 0)].version
       "response holds stale data";
   endif;
   read_valid := issue_done;
@@ -585,7 +601,7 @@ begin
   -- ISSUE STAGE
   -- A buffer read whose buffer takes the first write of a new tile while the read
   -- waits for a place goes to the banks instead.
-  cover "waiting buffer read moves to the banks" issue_lost;
+--C cover "waiting buffer read moves to the banks" issue_lost;
   if issue_new then
     issue.valid := true;
     issue.slot := candidate_slot;

@@ -175,6 +175,7 @@ module tb_back;
       block_fields[blocks].opaque = opaque;
       block_fields[blocks].void_extent = void_extent;
       block_fields[blocks].precision = precision;
+      block_fields[blocks].precision_copy = {PRECISION_COPIES{precision}};
       block_fields[blocks].alpha_precision = alpha_precision;
       block_fields[blocks].cem = cem;
       block_fields[blocks].colour_count = colour_count;

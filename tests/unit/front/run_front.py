@@ -40,7 +40,7 @@ FIELDS = [
     ("valid", 1), ("format", 6), ("family", 4), ("slot", 6), ("tile", 4), ("id", 3),
     ("unsupported", 1), ("error", 1), ("mode", 4), ("subsets", 2), ("shape", 6),
     ("rotation", 2), ("select", 1), ("transformed", 1), ("opaque", 1), ("void_extent", 1),
-    ("precision", 5), ("alpha_precision", 4), ("cem", 16), ("colour_count", 5),
+    ("precision", 5), ("alpha_precision", 4), ("precision_copy", 20), ("cem", 16), ("colour_count", 5),
     ("colour_range", 5), ("weight_range", 5), ("grid_width", 4), ("grid_height", 4),
     ("endpoint", 192), ("weight", 320),
 ]

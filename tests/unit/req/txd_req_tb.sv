@@ -35,6 +35,7 @@ module txd_req_tb;
   logic                      l1_blk_ready;
   logic [BLOCK_BITS-1:0]     l1_blk_data = '0;
   logic [ID_BITS-1:0]        l1_blk_id = '0;
+  logic                      blk_transfer;
   logic                      blk_accept;
   logic [SET_BITS-1:0]       blk_slot;
   logic [TILE_BITS-1:0]      blk_tile;
@@ -558,7 +559,7 @@ module txd_req_tb;
       drain(100);
       clocks(3);
     end
-    expect_value("hit_latency", hit_latency, 5);
+    expect_value("hit_latency", hit_latency, 6);
     count = response_cycles.size();
     for (int n = 0; n < 256; n++) begin
       request(24'h000100 + 24'(n % 6), 4'h0, 4'((n * 5) % 16), FMT_BC7);

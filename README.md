@@ -22,9 +22,14 @@ table (`design_review.rst`). Runs and their records are in `runs/`.
 
 ## Status
 
-Not signed off. RTL freeze is declared at commit 8c0f401: the sources under
-`rtl/` and `design.json` change from here on only as an ECO. The outline
-that 54% utilization and 1.2:1 give at freeze is fixed:
+Not signed off. RTL freeze was declared at commit 8c0f401, and the outline
+that 54% utilization and 1.2:1 gave then is fixed (`flow/floorplan.py`
+keeps it whatever the synthesized area). The failing report of run D called
+for one re-spin of the RTL after freeze, built again from synthesis: copies
+of the decode registers with the largest fanout, logic moved forward into
+d01 and d02, and registers that drive the response port (hit latency 6
+cycles). Its plan was reviewed first (`doc/design_review.rst`, rows O and
+P).
 
 | Quantity | Value |
 |---|---|
@@ -65,7 +70,7 @@ sign-off run (`runs/flow_07_run_d_to_gds.rst`,
 | port budgets | 590 ps, 410 ps, 4 ns | output setup -11.8 ps at SS on `flt_rsp_data`; inputs met | runs/signoff_02 |
 | port registers | within 5% of the period of the mean arrival | 42.6 ps at SS against 45.5 ps | sign-off `clocks`, run D |
 | decode latency | at most 16 cycles, same for every format | 16 for all 47 format codes | `make measure-latency`, run D |
-| hit latency | at most 6 cycles | 5 | bench workload run, goal `bench_max_hit_latency` |
+| hit latency | at most 6 cycles | 6 since the response port registers (5 on run D) | bench workload run, goal `bench_max_hit_latency` |
 | tile rate | at most 4 cycles a tile | 4.000 | bench workload run |
 | hit rate | at most 1 cycle a quad | 1.000 | bench workload run |
 | utilization | 54% | 54.55% at floorplan, 59.1% after the tree | `make measure-outline`, run D |
