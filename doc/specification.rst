@@ -43,7 +43,7 @@ Targets
    * - decode latency
      - block accepted to last texels written: 16 cycles for every format
    * - hit latency
-     - quad request to texels out: at most 6 cycles (5 by design)
+     - quad request to texels out: at most 6 cycles (6 by design, no spare cycle)
    * - throughput
      - one tile per 4 cycles on new tiles asked for by four quads each; one quad per cycle on hits
    * - size
@@ -95,7 +95,8 @@ so no port accepts a transfer from the cycle in which its reset pin falls. In
 
 Clock gates are ICG cells behind the ``txd_clock_gate`` wrapper, with
 ``scan_en`` on the test pin. They gate the block register, the extractor, the
-lanes, the fill buffers and the output registers. The block register's gate
+lanes, the fill buffers, the output places and the response port register.
+The block register's gate
 opens on every transfer at the L1 block port, accepted or not, because the
 acceptance comes through the miss entry lookup, too late for a gate's enable
 once the clock tree is built. A transfer comes at most once every four
@@ -105,18 +106,92 @@ copied it in cycle 2.
 Clock tree
 ----------
 
+Every ``clk`` register must be clocked within 15 ps of the mean arrival at
+SS, a skew of at most 31 ps, as ``make measure-clock-tree`` reads it on the
+database after the tree with placement parasitics. The figure comes from the
+hold and port budgets:
+
+- Hold. At FF an SDFH switches QN 31 ps after its clock (29.7 ps with the 5%
+  early derate) and asks about 5 ps of hold, so after the 8 ps hold
+  uncertainty a flip-flop that feeds another directly has 16.7 ps against a
+  later capture clock. A BUFx2 adds about 12 ps at FF and costs about 24 ps
+  of setup at SS. Run D's repair put 10,952 BUFx2 on 6,380 endpoints, under
+  two each, and we take two buffers as the most that repair should need, so
+  the capture clock may be 40.7 ps late at FF.
+- Derates. The 5% derates take 10% of the latency that two registers do not
+  share. A gate copy and an ungated leaf part at the root, so at FF, where the
+  latency is about 225 ps, that is 22.5 ps, and 18.2 ps is left for the
+  difference in arrival. The tree's delay at FF is 0.58 of that at SS, so the
+  difference may be 31 ps at SS.
+- Ports. Port delays count from the mean arrival, so a port register clocked
+  early loses the difference on its input paths and one clocked late loses it
+  on its output paths. The quad port leaves 292 ps inside the block on each
+  side (909 ps less 590 ps and the 27 ps setup uncertainty). Sign-off accepts
+  port registers within 45.45 ps (5% of the period) of the mean, and run D's
+  output places, clocked 35 ps late, missed output setup by 11.8 ps. The
+  15 ps of the hold bound keeps every port register within a third of that
+  window.
+- Setup. A path between two leaves loses their difference in arrival, and
+  the derates take up to 38 ps more at SS where the leaves part at the root.
+  The worst register paths were placed at -25.3 ps with ideal clocks, so the
+  tree has no setup to give, and repair after the tree must win back whatever
+  the skew costs.
+
 The flow builds the tree after placement. Before the tree, the six SRAM
 clock pins are taken off the clock net, and each clock gate is cloned until
 every copy drives at most 32 registers, each copy placed in the middle of
 its registers. A gate that drives a large group otherwise sits high in the
 tree, and its enable path loses the difference between the gate's clock and
-the registers'. The tree uses BUFx12 throughout, with its levels balanced
-across the gates. After the tree each SRAM gets a buffer of its own at its
+the registers'. The tree builder works with its own sink and gate clustering
+and BUFx12 alone. After the tree each SRAM gets a buffer of its own at its
 clock pin, fed from the net that feeds the register leaf buffer nearest to
 the pin, so the SRAM is clocked with the registers around it rather than on
-a macro tree of its own. Clock wire is estimated at M5's resistance, the
-middle of the M4 to M7 layers that the clock nets are routed on, against the
-platform's default of 51 ohm/um.
+a macro tree of its own.
+
+The builder balances a gated branch against a free one by whole buffers, so
+after it the leaves lie up to 45 ps either side of the mean. Each buffer
+that drives registers is then sized toward the mean of its clock's registers
+at SS (``flow/clock_leaves.tcl``), one step a round between BUFx4 and BUFx24
+over six rounds. Leaves within 5 ps of the mean are left as they are.
+
+Clock wire is estimated at M5's resistance, the middle of the M4 to M7
+layers that the clock nets are routed on, against the platform's default of
+51 ohm/um.
+
+The tree does not meet the target yet. On run D's placement, before timing
+repair, it reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Skew
+     - Mean arrival
+     - Levels
+     - Setup failing at SS
+     - Hold failing at FF
+   * - builder alone (run D)
+     - 85.4 ps
+     - 381.2 ps
+     - 7 to 11
+     - 1,522, worst -134.0 ps
+     - 2,168, worst -75.7 ps
+   * - with the leaves sized
+     - 76.7 ps
+     - 383.2 ps
+     - 7 to 11
+     - 1,593, worst -139.8 ps
+     - 2,216, worst -66.9 ps
+
+Most of the spread lies between the copies of one gate, whose clock pins
+arrive over a range of 93 ps, and both ends of it are copies of the fill
+buffer gates in the east strip. Leaf sizing narrows the middle of the range
+but cannot reach those ends. Three other arrangements were measured on the
+same placement and are not used. Gate copies clustered within 20 um gave
+99.5 ps of skew. Copies of even size (283 in place of 324) gave 105.3 ps.
+Copies on ICGx4 that drive their registers with no tree of their own
+(``-clk_nets``) left the gated branches unbalanced, and hold at SS fell to
+-130.6 ps.
 
 Scan
 ----
@@ -128,7 +203,8 @@ stitches eight chains by location after global placement
 (``flow/scan_stitch.tcl``): seven in the ``clk`` domain and one in the
 ``ring_clk`` domain. No chain mixes domains, and none ends on a
 synchronizer's first stage. The clock gates take ``scan_en`` on their test
-pin, so every register shifts.
+pin, so every register shifts. Once the clock tree is built, the chains are
+stitched again leaf by leaf (``flow/scan_reorder.tcl``, below).
 
 .. list-table::
    :header-rows: 1
@@ -137,18 +213,76 @@ pin, so every register shifts.
      - Domain
      - Flip-flops
      - Inverted
-   * - 0 to 6
+   * - 0
      - ``clk``
-     - 1,370 each
+     - 1,377
+     - yes
+   * - 1 to 6
+     - ``clk``
+     - 1,378 each
      - no
    * - 7
      - ``ring_clk``
      - 410
      - no
 
-The chain lengths are those of the first routed run. ASAP7's SDFH has only
-an inverted output, so each stage inverts, and a chain of even length
-returns its input unchanged.
+The chain lengths are those of run D. ASAP7's SDFH has only an inverted
+output, so each stage inverts, and a chain of odd length returns its input
+inverted.
+
+The flow buffers the ports at the start of global placement, before the
+chains exist, when the ``scan_in`` ports have no load and the ``scan_out``
+ports are tied low. The stitch step therefore puts a BUFx2 at the pin of
+every ``scan_in`` and ``scan_out`` port that has no buffer, and stops if one
+is left without. ``scan_mode`` is held constant in both modes and, like the
+other inputs under case analysis, gets no buffer.
+
+Stitched by location alone, most shift hops join flip-flops on different
+clock leaves, and the difference between two leaves' arrivals can exceed the
+31 ps that an SDFH takes from clock to QN at FF. In run D the hold repair
+after the tree put 8,690 of its 10,952 buffers on shift paths and still left
+72 scan inputs failing hold at sign-off. After the tree the chains are
+therefore stitched again:
+
+- The ``clk`` flip-flops are grouped by the net on their clock pin (the
+  leaf).
+- The groups are taken from west to east and cut into columns of the
+  stitched chain lengths, so that only a group at a column edge is split
+  between two chains. The columns go to the chains in the order of their
+  ``scan_in`` pins from west to east.
+- Within a chain the groups run north through its western half and south
+  through its eastern half, and the flip-flops of one group follow nearest
+  first.
+- The ``ring_clk`` chain keeps its flip-flops and is ordered the same way.
+- Lengths, ports and the rule on synchronizer stages are kept. Buffers that
+  drive nothing after the change are removed, and every chain is traced
+  again and must match the new order.
+
+We measured both orders on a copy of run D's tree, with the FF libraries,
+placement parasitics and no buffers on the shift paths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Order
+     - Hops across leaves
+     - Worst shift hold slack
+     - Hops below 0 ps
+     - Hops below the 15 ps repair margin
+   * - by location
+     - 7,499 of 10,047
+     - -51.8 ps
+     - 1,582
+     - 5,358
+   * - by leaf
+     - 1,121 of 10,047
+     - -46.7 ps
+     - 216
+     - 851
+
+The hops left between leaves go to hold repair. The worst of them runs from
+a leaf behind a clock gate to a free leaf whose clock arrives 65 ps later.
+The scan flush below passes on a netlist written from the restitched copy.
 
 ``make scan-flush`` checks the chains on the gate-level netlist. It traces
 each chain from ``scan_in[k]`` through SI and QN to ``scan_out[k]``, and
@@ -255,13 +389,13 @@ groups paths by these names.
    * - Stage
      - Work
    * - d00
-     - accept the whole 16-byte word, format and id; format predecode; slot and tile from the miss queue entry of the id
+     - accept the whole 16-byte word, format and id; format predecode; ASTC weight range field and high-precision bit; slot and tile from the miss queue entry of the id
    * - d01
-     - half select for the 8-byte formats; mode decode (BC6H and BC7 modes, ETC2 mode, ASTC block mode, partition count, dual plane); ASTC partition seed hash from block bits 22 to 11; weight bit counts from the grid size; microcode address
+     - half select for the 8-byte formats; mode decode (BC6H and BC7 modes, ETC2 mode, ASTC block mode, partition count, dual plane); ASTC partition seed hash from block bits 22 to 11; ASTC weight range and its one-hot select; weight bit counts from the grid size; microcode address
    * - d02
-     - microcode read and micro-word decode into extractor selects
+     - microcode read and micro-word decode into extractor selects; ASTC weight data length, its limits and the colour data length that follows from it
    * - d03 to d06
-     - bit-field extraction, one micro-word a cycle; ASTC colour data length (d03); BC6H and BC7 shape and anchors, ASTC weight count limits (d06)
+     - bit-field extraction, one micro-word a cycle; BC6H and BC7 shape and anchors, ASTC colour range and its one-hot select (d06)
    * - d07
      - integer-sequence decode of ASTC colours and weights, ETC2 index planes, anchor indices, BC6H sign extension and delta transform, BC7 p-bit insertion
    * - d08
@@ -294,6 +428,85 @@ d08, d09 and the lane, so the work moved within the same 16 cycles: the
 weight window and factors are formed from cycle 7 on, and the lane keeps one
 multiply-add per channel in 11+q. The latency and the bank write cycles are
 unchanged.
+
+Registers whose fanout set the worst path of a stage in the first routed run
+(run D) are replicated by the group of logic that reads them. Each copy
+carries ``keep``, so that synthesis does not merge it with its twins, and the
+RTL asserts that every copy equals the register it copies while its value
+is in use. The copies of the sequencer, the extractor and the partition unit
+reach the next unit as fields of the extractor operations (``source_copy``,
+``destination_copy``), the block description (``weight_select_copy``) and
+the field bundle (``precision_copy``).
+
+Loads before are those of run D's routed database, counted through buffers
+and inverters to the first other cell (the scan input is one of them), for
+the worst bit. Loads after are counted per copy from the RTL structure, with
+the select trees built as run D's synthesis built them. The figures after
+layout come from the next routed run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register (stage)
+     - Copies
+     - Each copy serves
+     - Loads before
+     - Loads after, per copy (RTL)
+   * - ``d02_source_rep``, ``d02_destination_rep`` (d02), from ``d02_operation``
+     - 2 (the select and its copy)
+     - the upper half of the bits that each step of a group's source or destination shifter can reach
+     - 128 on source bit 6 (154 in group 2), 192 on destination bit 7
+     - about 64 on source bit 6, about 96 on destination bit 7
+   * - ``d06_weight_select_rep`` (d06), the one-hot weight range select
+     - 4
+     - 16 of the 64 weight values in the sequence decode
+     - 29 on a bit of ``d06_config.weight_range``, whose decoded select of one range drove 93
+     - about 24 on a select bit (a quarter of the 93), with no decode in front
+   * - ``d07_window_index_rep`` (d07), from ``d07_window_index``
+     - 5
+     - bits b and b+5 of every weight pair in the window select
+     - 324 on bit 1 of an index (164, 84, 44 and 23 on bits 2 to 5)
+     - 68 on bit 1 (36, 20, 12 and 7 on bits 2 to 5)
+   * - ``d07_precision_rep`` (d07), from ``d07_fields.precision``
+     - 4
+     - the six BC6H unquantizers, or the colour channels of two BC7 endpoints
+     - 497 on bit 0 (139 and 105 on bits 1 and 2)
+     - 6 of the 24 unquantizers that read the register before
+   * - ``d11_kind_rep`` (d11), from ``d11_kind``
+     - 4
+     - the output conversion of one lane
+     - 84 on bit 1 (54 on bit 0)
+     - one of four conversions, about 21 on bit 1
+
+After the first routed run (run D) we moved four pieces of logic across
+existing registers, again at the same latency:
+
+- The ASTC weight range adder moved from d00 to d01. d00 now registers the
+  3-bit range field and the high-precision bit, which is already cleared in
+  the 6+A by 6+B layout, where bit 9 belongs to the grid height. In run D
+  the adder set d00's worst path (+8.8 ps behind the 410 ps port budget).
+- d01 also decodes the weight range into a one-hot select for the weight
+  sequence decode, which compared the range with every index in d07 (the
+  first 180 ps of d07's worst path, -91.9 ps). A range above 11 comes only
+  from a reserved range code. Its select is zero, so its weights decode to
+  zero, as the compare gave before.
+- The extractor takes the ASTC colour range as a one-hot select straight from
+  its fit vector in d06, with range 6 also when nothing fits, as the binary
+  range does. The colour decode of d07 lost its range compare (-31.5 ps in
+  run D).
+- The weight length limits (at least 24, at most 96 bits) and the colour
+  data length moved from d06 and d03 into d02, behind the weight length,
+  because d02 had +225.5 ps in run D. A block outside the limits is marked in
+  error in d02. For ASTC the error bit is read only from d06 on, so the d06
+  error is the same as before.
+
+The RTL asserts in d06 that each select is the one-hot form of the range
+that the field bundle carries. These moves repair setup paths, and they do
+not balance the stages. In run D the spread was 317.5 ps (d02 +225.5 ps
+against d07 -91.9 ps). d01's worst path is the first part of the partition hash,
+which no forward move can lengthen without a 32-bit carry chain. The spread
+therefore also needs area and leakage recovery on d01 and d02 and the
+repair after global routing, which run D skipped, both in the flow.
 
 Size
 ----
@@ -344,14 +557,21 @@ limit on the synthesized netlist is 1.5 times the locked ceiling of 100,000
 cells without buffers, and the first netlist, at about 148,000 such cells,
 is within 2% of it, so any growth must be paid for elsewhere.
 
+Run D's netlist had 158,251 cells. The register copies and the stage moves
+made after it add about 370 flip-flops net (the five window index copies
+hold 270 bits where one index held 54), and with the adders of the window
+index copies about 1,200 cells. That figure is counted from the RTL and stands until the next
+synthesis.
+
 Hit path and ordering
 ---------------------
 
 A quad request is accepted in cycle 0, reads its tag in cycle 1, compares
-and forms the four bank addresses in cycle 2, reads the banks in cycle 3 and
-swizzles the four texels into quad order in cycle 4, so that they are on
-``flt_rsp_data`` in cycle 5. Responses return in request order through the
-response queue, and an output skid buffer covers the reads in flight when
+and forms the four bank addresses in cycle 2, reads the banks in cycle 3,
+swizzles the four texels into quad order and writes them to an output place
+in cycle 4, and moves them into the port register in cycle 5, so that they
+are on ``flt_rsp_data`` in cycle 6. Responses return in request order through
+the response queue, and the output places cover the reads in flight when
 ``flt_rsp_ready`` falls.
 
 The tag cache is direct mapped with 64 sets, and the set is the slot. The key
@@ -390,7 +610,14 @@ request in lookup or compare or of a hit issued from compare, when the
 request just ahead of it is on its set with another key, and whenever it
 comes from the skid. A conflict closes the request port from that lookup
 until the request leaves compare, so that no request for a key that it may
-evict can already be waiting behind it. Without that,
+evict can already be waiting behind it. A request that waits in lookup
+keeps the exemption for its key, and loses it only when the request in
+compare allocates its set for another key, so a request for the tile of the
+request ahead of it never closes the port, however long it waits. For
+example, when a new tile's miss waits in compare for a full miss queue and a
+second request for that tile waits behind it, the port opens in the cycle
+after the stalled miss allocates, and a request offered then is accepted
+before the L1 returns that miss. Without that,
 requests A, B, A, B for two keys of one set let B evict A after the first A's
 bank read but before its response was taken, and the second A missed again
 while a request for A was still unanswered. A miss entry
@@ -417,7 +644,7 @@ a complete copy of the same slot from the other buffer, so a refilled slot
 never returns its previous tile. Because no waiter returns before its tile's
 last write, every fill write that a hit meets comes while an older request is
 still waiting. A hit with no older request waiting and ``flt_rsp_ready`` high
-therefore returns in five cycles in every traffic mix, and hit latency is
+therefore returns in six cycles in every traffic mix, and hit latency is
 defined for such a hit.
 
 ``l1_blk_ready`` is held low while the oldest queued request waited for a
@@ -427,17 +654,44 @@ issue stage holds the bank read of such a request. After a pause of
 banks at one quad a cycle and buffered service resumes, instead of each bank
 read admitting a new fill that takes the next bank cycles.
 
-The output has three places, the output register and two skid entries. The
-issue stage checks them: a read issues when the read stage and the output
-hold fewer than three. The late ``flt_rsp_ready`` so reaches no issue or queue
-enable. The places are written and read in turn, and ``flt_rsp_data``
-is an AND-OR of them under a one-hot read pointer. The pointer is kept in
-eight equal copies (``read_place_rep``), each of which selects 32 of the 256
-data bits, so that a pointer bit drives 32 select inputs rather than 256.
-With one copy, run A's whole sign-off run missed the 590 ps output budget by
-74 ps on 257 of 335 outputs. The response queue, the issued-request list, the miss queue and the
-skid, lookup and compare registers each load through a clock gate of their
-own rather than a hold multiplexer.
+The output has three places and a port register. ``flt_rsp_valid`` and
+``flt_rsp_data`` come straight from the port register's flip-flops, with
+valid ANDed with the reset synchronizer output. The issue stage checks the
+places only: a read issues when the read stage and the places hold fewer
+than three. The places are written and read in turn, and an AND-OR of them
+under a one-hot read pointer feeds the port register. The port register
+loads whenever it is empty or its texels are taken, and a place, if one is in
+use, is popped into it on that load. With ``flt_rsp_ready`` high the place
+written in one cycle is popped in the next, so the read stage and the places
+hold two and a read issues every cycle. After a pause the port delivers from
+the first cycle in which ready is high again.
+
+We added the port register because the output budget of 590 ps leaves about
+290 ps inside the block. With the AND-OR in front of the port, run D missed
+output setup at SS by 11.8 ps on 35 of 335 outputs, behind read pointer
+copies that the tree clocked 26 to 35 ps after the mean arrival. The AND-OR
+now ends at the port register, a full-cycle path, so one read pointer drives
+all 768 select inputs and the eight copies are gone. The cost is one cycle of
+hit latency, which leaves the hit path with no spare cycle against the
+6-cycle limit.
+
+``flt_rsp_ready`` is the latest input of the block. It reaches the enable of
+the port register's clock gate, the port valid flip-flop, the read pointer
+and the place count, and through the response transfer the 64 owned bits
+and the issued-request list's head pointer and valid bits. It reaches no
+issue or queue enable. The gate enable is only ``!valid || flt_rsp_ready``,
+because a gate is clocked ahead of its registers. A load with no place in
+use copies a stale place and clears valid.
+
+The issued-request list keeps a request from issue until its response is
+taken: the issue stage, the read stage and the places (at most three
+together) and the port register, so five entries. Its pointers wrap at
+five. Each entry adds a 34-bit key compare on the quad port's input path to
+``u_req.port_issued``, which failed setup at SS by 53.1 ps in run D, so the
+fifth entry must be checked on the next placed timing. The response queue,
+the issued-request list, the miss queue and the skid, lookup and compare
+registers each load through a clock gate of their own rather than a hold
+multiplexer.
 
 Hazards
 -------
@@ -479,6 +733,13 @@ Throughput and latency
 
 Decode latency is fixed by the stage table: accept in cycle 0, last bank
 write in cycle 16.
+
+Hit latency is six cycles for a hit with no older request waiting and
+``flt_rsp_ready`` high, from the stages in "Hit path and ordering". That is
+the limit, so a further cycle anywhere on the hit path breaks it. The port
+register adds no gap to the rate: with ``flt_rsp_ready`` high a read issues
+every cycle, and after a pause the places refill the port register in the
+cycle it is taken.
 
 A stream of new tiles, each asked for by four quads, runs at one tile per four
 cycles. Blocks are accepted every four cycles, and the four fill writes of a
