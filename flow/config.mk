@@ -10,6 +10,10 @@ TXD_RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(s
 export VERILOG_FILES ?= $(addprefix $(TXD_ROOT)/,$(TXD_RTL))
 export SYNTH_HDL_FRONTEND = slang
 
+# THREADS
+# mk/flow.mk gives every stage its NUM_CORES, so no stage takes the count of
+# the machine that runs it.
+
 # CONSTRAINTS
 # The flow reads the functional SDC with scan_en left free, so that shift
 # paths are repaired too. TXD_SDC lets the clock tree step read it again once
@@ -50,9 +54,9 @@ export PDN_TCL = $(TXD_ROOT)/flow/pdn.tcl
 export POST_FLOORPLAN_TCL = $(TXD_ROOT)/flow/scan_swap.tcl
 
 # PLACEMENT
-export PLACE_DENSITY = 0.62
-export POST_GLOBAL_PLACE_TCL = $(TXD_ROOT)/flow/scan_stitch.tcl
-export POST_RESIZE_TCL = $(TXD_ROOT)/flow/place_repair.tcl
+# Placement settings stand in a file of their own, so that a change there
+# places again and does not synthesize again.
+include $(TXD_ROOT)/flow/place.mk
 
 # ROUTING LAYERS
 export MIN_ROUTING_LAYER = M2

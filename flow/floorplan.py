@@ -11,6 +11,10 @@ MARGIN = 2.16                 # die edge to core edge
 GRID_X = 0.432                # 8 sites of 0.054, 9 M5 tracks of 0.048
 GRID_Y = 2.16                 # 8 rows of 0.27, 45 M4 tracks of 0.048
 HALO = 2.16                   # keep-out around every SRAM
+
+# The outline was fixed at RTL freeze (commit 8c0f401) from the sizing below,
+# so later RTL changes keep it and move the utilization instead.
+FROZEN_CORE = (218.16, 181.44)
 EAST_STRIP = 20.0             # quad port registers, tags, miss keys, output registers
 BANK_CHANNEL = 14.0           # between the two bank columns, facing all bank pins
 BANK_ROW_GAP = 2.16
@@ -67,16 +71,19 @@ def size(synth_odb, env_file):
             flop_growth += area_um2(twin, dbu) - area_um2(master, dbu)
 
     core_area = (cell_area + flop_growth + macro_area) / UTILIZATION
-    width = snap_near(math.sqrt(core_area * ASPECT), GRID_X)
-    height = snap_near(width / ASPECT, GRID_Y)
+    sized_width = snap_near(math.sqrt(core_area * ASPECT), GRID_X)
+    sized_height = snap_near(sized_width / ASPECT, GRID_Y)
+    width, height = FROZEN_CORE
 
     rows = [
         ("synthesized cells", cell_area),
         ("scan flip-flop growth", flop_growth),
         ("macros", macro_area),
         ("core at 54%", core_area),
-        ("core width", width),
-        ("core height", height),
+        ("core width at 54%", sized_width),
+        ("core height at 54%", sized_height),
+        ("frozen core width", width),
+        ("frozen core height", height),
         ("utilization", 100.0 * (cell_area + flop_growth + macro_area) / (width * height)),
         ("aspect", width / height),
     ]

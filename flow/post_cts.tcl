@@ -1,4 +1,10 @@
 source $::env(TXD_ROOT)/flow/sram_clock.tcl
+source $::env(TXD_ROOT)/flow/scan_reorder.tcl
+
+# The reorder edits the database directly, so parasitics are estimated again
+# before any resizer command, which would stop with EST-0104.
+estimate_parasitics -placement
+source $::env(TXD_ROOT)/flow/clock_leaves.tcl
 
 # PORT DELAYS AFTER THE TREE
 # The port delays count from the mean clock arrival, which exists only now,

@@ -168,6 +168,61 @@ dict for {chain insts} $chains {
   utl::info FLW 912 "Scan chain $chain: [llength $insts] flip-flops, last [[lindex $insts end] getName]."
 }
 
+# PORT BUFFERS
+# buffer_ports ran at the start of global placement, when the scan_in ports
+# had no load and the scan_out ports were tied low, so the scan ports that it
+# left out are buffered here, at their pins. The stitching above edited the
+# database directly, so parasitics are estimated again first, or insert_buffer
+# stops with EST-0104.
+estimate_parasitics -placement
+proc ::scan_port_buffered {bterm} {
+  set net [$bterm getNet]
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1 || [llength [$net getBTerms]] != 1} {
+    return 0
+  }
+  set iterm [lindex $iterms 0]
+  if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+    return 0
+  }
+  if {[$bterm getIoType] eq "INPUT"} {
+    return [$iterm isInputSignal]
+  }
+  return [$iterm isOutputSignal]
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set buffered 0
+for {set chain 0} {$chain <= $ring_chain} {incr chain} {
+  foreach name [list "scan_in\[$chain\]" "scan_out\[$chain\]"] {
+    set bterm [$block findBTerm $name]
+    if {[::scan_port_buffered $bterm]} {
+      continue
+    }
+    set box [$bterm getBBox]
+    set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    set buffer_name "scan_port_buffer_[string map {\[ _ \] {}} $name]_"
+    if {[$bterm getIoType] eq "INPUT"} {
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets [[$bterm getNet] getName]] \
+        -location $location -buffer_name $buffer_name
+    } else {
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_ports $name] \
+        -location $location -buffer_name $buffer_name
+    }
+    incr buffered
+  }
+}
+set unbuffered {}
+foreach bterm [$block getBTerms] {
+  if {[regexp {^scan_(in|out)\[} [$bterm getName]] && ![::scan_port_buffered $bterm]} {
+    lappend unbuffered [$bterm getName]
+  }
+}
+utl::info FLW 913 "Scan port buffers: $buffered inserted, [llength $unbuffered] scan ports without one."
+if {[llength $unbuffered] > 0} {
+  utl::error FLW 914 "Scan ports without a buffer: $unbuffered"
+}
+
 # SUPPLY PINS
 # Buffers that timing-driven placement added have no supply nets yet.
 global_connect
