@@ -61,3 +61,13 @@ measure-clock-tree:
 measure-failures:
 	$(MEASURE_PYTHON) tests/measure/run_failures.py --work $(MEASURE_OUT)/failures --netlist $(MEASURE_SYNTH) \
 		--placed $(MEASURE_PLACED) --tree $(MEASURE_TREE) $(if $(MEASURE_TREE_SPEF),--tree-spef $(MEASURE_TREE_SPEF))
+
+# Pin and cell density and the router's markers by bin, as pictures and a table.
+# It judges nothing: the maps show where detailed routing has to work hardest.
+MEASURE_MARKERS ?= $(wildcard $(subst /results/,/reports/,$(MEASURE_RESULTS))/5_route_drc.rpt)
+
+.PHONY: measure-density
+measure-density:
+	mkdir -p $(MEASURE_OUT)
+	openroad -python -exit -no_splash -threads 1 scripts/measure/density_map.py $(MEASURE_DB) \
+		$(if $(MEASURE_MARKERS),--markers $(MEASURE_MARKERS)) --out $(MEASURE_OUT)/density

@@ -153,6 +153,22 @@ def cases(work, netlist, placed, tree, tree_spef, sdc):
              + (["--spef", tree_spef] if tree_spef else []), PASSED)
     else:
         case("database after the tree", None, PASSED)
+
+    # DENSITY MAP
+    density = ["openroad", "-python", "-exit", "-no_splash", "-threads", "1", str(SCRIPTS / "density_map.py")]
+    marker = "violation type: Short\n\tsrcs: net:a net:b\n\tbbox = (10.0, 20.0) - (10.1, 20.1) on Layer M2\n"
+    (work / "markers.rpt").write_text(marker)
+    (work / "markers_garbled.rpt").write_text(marker + "violation type: Short\n\tbbox = (10.0, 20.0) on M2\n")
+    if placed:
+        case("density map with one marker", density + [placed, "--markers", str(work / "markers.rpt"),
+             "--out", str(work / "density")], PASSED)
+        case("density map, marker line garbled", density + [placed, "--markers", str(work / "markers_garbled.rpt"),
+             "--out", str(work / "density")], UNREADABLE)
+    else:
+        case("density map with one marker", None, PASSED)
+        case("density map, marker line garbled", None, UNREADABLE)
+    case("density map, no database", density + [str(work / "no_such.odb"), "--out", str(work / "density")],
+         UNREADABLE)
     return listed
 
 
