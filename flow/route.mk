@@ -1,3 +1,35 @@
 # ROUTING
 # Per-layer capacity for global routing (flow/grt.tcl).
 export PRE_GLOBAL_ROUTE_TCL = $(TXD_ROOT)/flow/grt.tcl
+
+# REPAIR AFTER GLOBAL ROUTING
+# Run D skipped this repair and signed off at -91.9 ps of setup on 1,276
+# endpoints at SS, with 214 pins over the slew limit and -26.6 ps of hold at
+# FF on the scan inputs. The repair runs on the global routing parasitics at
+# both corners (CORNERS), with the tree's hold margin of 15 ps and its limit
+# of the worst tenth of the setup endpoints (flow/cts.mk). No setup margin is
+# added, because on ASAP7 setup is usually 20 to 45 ps better after detailed
+# routing than at global routing.
+export SKIP_INCREMENTAL_REPAIR = 0
+
+# AREA AND LEAKAGE RECOVERY
+# The placed stage table of run E left d01 at +165 ps and d02 at +124 ps
+# while the other decode stages sat between -8 and +62 ps, a spread of 173 ps
+# against 91 ps. Recovery after the repair downsizes cells and trades SLVT for
+# LVT on paths that keep positive slack, which slows the stages with room to
+# spare and leaves the failing paths alone.
+export RECOVER_POWER = 100
+
+# DETAILED ROUTING
+# The router stops at its own iteration limit. Run D was cut after two passes
+# with 4,857 violations left.
+#
+# Detailed routing and the ECO run on 12 threads (FLOW_ROUTE_THREADS in
+# mk/flow.mk). The router's memory is set by the routed design and hardly by
+# its threads: at 10, 20 and 30% of the first pass, 6 threads stood at 14.0,
+# 25.1 and 29.9 GB against 15.8, 26.4 and 31.3 GB on 14, and took 2.1 to 2.4
+# times as long (runs/route_01_density_and_router_memory.rst). Run D peaked at
+# 47.8 GB on 14 threads in its second pass, so no thread count keeps the
+# router inside the machine's 48 GB with room to spare, and no other large
+# job may run beside it. Twelve threads keep most of the speed of fourteen
+# and leave three cores to the rest of the machine.

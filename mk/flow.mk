@@ -2,12 +2,18 @@
 FLOW_CONFIG := $(CURDIR)/flow/config.mk
 FLOW_WORK ?= $(CURDIR)/build/txd
 FLOW_VARIANT ?= base
-FLOW_THREADS ?= 8
 FLOW_ARGS ?=
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/txd/$(FLOW_VARIANT)
 FLOW_OBJECTS = $(FLOW_WORK)/objects/asap7/txd/$(FLOW_VARIANT)
 FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/txd/$(FLOW_VARIANT)
 FLOW_LOGS = $(FLOW_WORK)/logs/asap7/txd/$(FLOW_VARIANT)
+
+# THREADS
+# Every stage runs on a fixed count, whatever the machine, so that a run
+# repeats exactly. Detailed routing and the ECO, which routes again, have a
+# count of their own (flow/route.mk).
+FLOW_THREADS = 8
+FLOW_ROUTE_THREADS = 12
 
 # The platform overwrites DONT_USE_CELLS in its own config, so the full list
 # goes on the command line. DFFHQx4 is added because it has no scan twin.
@@ -18,8 +24,11 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG)
 FLOW_PYTHON = openroad -python -exit -no_splash -threads $(FLOW_THREADS)
 FLOW_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: flow-synth flow-floorplan flow-gp flow-place flow-cts flow-grt flow-route flow-final flow-clean
-.PHONY: flow-check-placed flow-check-floorplan flow-early flow-ci flow-image
+# Steps outside the stock ones get the stock time line at the end of their log.
+FLOW_TIMED = env time -a -f 'Elapsed time: %E[h:]min:sec. CPU time: user %U sys %S (%P). Peak memory: %MKB.' -o
+
+.PHONY: flow-synth flow-floorplan flow-gp flow-place flow-cts flow-grt flow-route flow-eco flow-final flow-clean
+.PHONY: flow-check-placed flow-check-floorplan flow-early flow-ci flow-image flow-times
 
 # CONTENT STAMPS
 # A checkout is laid anew with new dates, so each stage depends on a stamp of
@@ -37,10 +46,11 @@ $(eval $(call flow_stamp,synth,$(FLOW_RTL) design.json flow/config.mk flow/synth
 $(eval $(call flow_stamp,sdc,constraints/func/txd.sdc))
 $(eval $(call flow_stamp,floorplan,flow/floorplan.py flow/scan_swap.tcl))
 $(eval $(call flow_stamp,pdn,flow/pdn.tcl))
-$(eval $(call flow_stamp,gp,flow/scan_stitch.tcl))
+$(eval $(call flow_stamp,gp,flow/place.mk flow/scan_stitch.tcl))
 $(eval $(call flow_stamp,place,flow/place_repair.tcl))
-$(eval $(call flow_stamp,cts,flow/cts.mk flow/setrc.tcl flow/pre_cts.tcl flow/clock_gate_clone.tcl flow/sram_clock.tcl flow/post_cts.tcl))
+$(eval $(call flow_stamp,cts,flow/cts.mk flow/setrc.tcl flow/pre_cts.tcl flow/clock_gate_clone.tcl flow/sram_clock.tcl flow/scan_reorder.tcl flow/clock_leaves.tcl flow/post_cts.tcl))
 $(eval $(call flow_stamp,route,flow/route.mk flow/grt.tcl))
+$(eval $(call flow_stamp,eco,flow/eco.tcl flow/extract.tcl))
 
 .PHONY: FORCE
 FORCE:
@@ -52,6 +62,7 @@ flow-place: $(FLOW_RESULTS)/3_place.odb
 flow-cts: $(FLOW_RESULTS)/4_cts.odb
 flow-grt: $(FLOW_RESULTS)/5_1_grt.odb
 flow-route: $(FLOW_RESULTS)/5_route.odb
+flow-eco: $(FLOW_RESULTS)/5_2_route_eco.odb
 flow-final: $(FLOW_RESULTS)/6_final.gds
 
 # SYNTHESIS
@@ -69,7 +80,8 @@ $(FLOW_RESULTS)/2_1_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(FLOW_STAMPS)/fl
 	set -a && . $(FLOW_OBJECTS)/core_area.env && set +a && $(ORFS) do-2_1_floorplan
 
 $(FLOW_RESULTS)/2_2_floorplan_macro.odb: $(FLOW_RESULTS)/2_1_floorplan.odb
-	$(FLOW_PYTHON) flow/floorplan.py place $< $@ > $(FLOW_LOGS)/2_2_floorplan_macro.log 2>&1; \
+	$(FLOW_TIMED) $(FLOW_LOGS)/2_2_floorplan_macro.log \
+		$(FLOW_PYTHON) flow/floorplan.py place $< $@ > $(FLOW_LOGS)/2_2_floorplan_macro.log 2>&1; \
 		status=$$?; cat $(FLOW_LOGS)/2_2_floorplan_macro.log; exit $$status
 
 $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/2_2_floorplan_macro.odb $(FLOW_STAMPS)/pdn.sha
@@ -92,8 +104,23 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_STAMPS)/cts.sha
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAMPS)/route.sha
 	$(ORFS) do-5_1_grt
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
+	$(ORFS) NUM_CORES=$(FLOW_ROUTE_THREADS) do-5_2_route
+
+# ECO
+$(FLOW_RESULTS)/5_2_route.spef: $(FLOW_RESULTS)/5_2_route.odb $(FLOW_STAMPS)/eco.sha
+	@mkdir -p $(FLOW_LOGS)
+	$(FLOW_TIMED) $(FLOW_LOGS)/5_2_route_rc.log \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_2_route_rc
+
+# The ECO places the fill cells itself and writes 5_3_fillcell.odb, because
+# the stock fill step reads only 5_2_route.odb.
+$(FLOW_RESULTS)/5_2_route_eco.odb: $(FLOW_RESULTS)/5_2_route.spef
+	$(FLOW_TIMED) $(FLOW_LOGS)/5_2_route_eco.log \
+		$(ORFS) NUM_CORES=$(FLOW_ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_2_route_eco.odb
+	$(ORFS) do-5_route do-5_route.sdc
 
 # FINISHING
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb
@@ -118,6 +145,11 @@ flow-ci:
 	$(MAKE) -f mk/flow.mk FLOW_VARIANT=ci flow-check-placed
 	$(MAKE) -f mk/flow.mk FLOW_VARIANT=ci flow-check-floorplan
 	$(MAKE) -f mk/flow.mk FLOW_VARIANT=ci flow-early
+
+# STAGE TIMES
+# Run time, peak memory and threads of every stage from the logs of a run.
+flow-times:
+	python3 scripts/flow_times.py $(FLOW_LOGS)
 
 # LAYOUT PICTURE
 FLOW_REPORT_ODB ?= $(FLOW_RESULTS)/3_place.odb

@@ -1,0 +1,187 @@
+# The stage table (scripts/flow_times.py) reads the thread count from this line.
+puts "Using [ord::thread_count] thread(s)"
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_2_route.odb 5_1_grt.sdc
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+
+proc report_eco_figures { label } {
+  foreach corner {slow fast} {
+    puts [format "ECO %s %s setup %.1f ps tns %.1f ps hold %.1f ps tns %.1f ps" $label $corner \
+      [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
+      [sta::worst_slack -corner $corner -min] [sta::total_negative_slack -corner $corner -min]]
+  }
+  puts [format "ECO %s slew %d capacitance %d" $label [sta::max_slew_violation_count] \
+    [sta::max_capacitance_violation_count]]
+}
+
+proc cell_layout { master } {
+  set shapes [list [$master getWidth] [$master getHeight]]
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        set layer [$box getTechLayer]
+        if { $layer != "NULL" } {
+          lappend shapes [$mterm getName] [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        }
+      }
+    }
+  }
+  foreach box [$master getObstructions] {
+    set layer [$box getTechLayer]
+    if { $layer != "NULL" && [$layer getType] in {ROUTING CUT} } {
+      lappend shapes [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
+  }
+  return $shapes
+}
+
+proc net_pins { block } {
+  set pins [dict create]
+  foreach net [$block getNets] {
+    if { [$net isSpecial] } {
+      continue
+    }
+    set names {}
+    foreach iterm [$net getITerms] {
+      lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend names [$bterm getName]
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+
+# ROUTED PARASITICS
+# Both corners read the one set of extraction rules that the kit has.
+log_cmd read_spef $::env(RESULTS_DIR)/5_2_route.spef
+report_eco_figures routed
+
+# NETLIST BEFORE REPAIR
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+set pins_before [net_pins $block]
+
+# REPAIR
+# The nets that the repair creates have no parasitics until the extraction at
+# the end (EST-0027), so the repaired figures are optimistic on them.
+log_cmd global_route -start_incremental
+repair_design_helper
+repair_timing_helper -setup
+repair_timing_helper -hold
+report_eco_figures repaired
+
+# LEGALIZE NEW AND RESIZED CELLS
+# Every other cell is locked, so that the routed wires around it stay valid.
+# A cell swapped to another threshold voltage keeps its layout and its wires,
+# so it is held too.
+set held {}
+set changed {}
+set layouts [dict create]
+set swapped 0
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] != "PLACED" } {
+    continue
+  }
+  set name [$inst getName]
+  set master [$inst getMaster]
+  if { ![dict exists $masters $name] } {
+    lappend changed $inst
+    continue
+  }
+  set old_master [dict get $masters $name]
+  if { $old_master != [$master getName] } {
+    set pair [list $old_master [$master getName]]
+    if { ![dict exists $layouts $pair] } {
+      set old_layout [cell_layout [[ord::get_db] findMaster $old_master]]
+      dict set layouts $pair [expr { $old_layout == [cell_layout $master] }]
+    }
+    if { ![dict get $layouts $pair] } {
+      lappend changed $inst
+      continue
+    }
+    incr swapped
+  }
+  $inst setPlacementStatus LOCKED
+  lappend held $inst
+}
+puts "ECO cells new or resized [llength $changed], held [llength $held] (threshold swaps $swapped)"
+
+if { [env_var_exists_and_non_empty CELL_PAD_IN_SITES_DETAIL_PLACEMENT] } {
+  set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+}
+log_cmd detailed_placement
+check_placement -verbose
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+global_connect
+
+# NETS TO ROUTE AGAIN
+# A net is rerouted when its pins changed or one of its cells is new, resized
+# or moved. Its old wire is destroyed, so the router lays it anew from the
+# guides instead of keeping a wire that no longer reaches the pins.
+set pins_after [net_pins $block]
+set reroute [dict create]
+dict for {name pins} $pins_after {
+  if { ![dict exists $pins_before $name] || [dict get $pins_before $name] != $pins } {
+    dict set reroute $name 1
+  }
+}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net != "NULL" && ![$net isSpecial] } {
+      dict set reroute [$net getName] 1
+    }
+  }
+}
+set destroyed 0
+foreach name [dict keys $reroute] {
+  set wire [[$block findNet $name] getWire]
+  if { $wire != "NULL" } {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "ECO nets rerouted [dict size $reroute], wires destroyed $destroyed"
+
+log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# DETAILED ROUTING
+# However few nets changed, the router repeats pin access and track
+# assignment over the whole block. On run D's database that took 44 minutes
+# on 3 threads, and the first pass then grew past 15.9 GB within three
+# minutes, so this step needs the memory of a full route.
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_2_route_eco_drc.rpt -verbose 1]
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+log_cmd detailed_route {*}$route_args
+
+check_antennas -report_file $::env(REPORTS_DIR)/5_2_route_eco_antennas.log
+if { ![design_is_routed] } {
+  error "ECO left unrouted nets."
+}
+orfs_write_db $::env(RESULTS_DIR)/5_2_route_eco.odb
+
+# FILL
+log_cmd filler_placement $::env(FILL_CELLS)
+check_placement
+orfs_write_db $::env(RESULTS_DIR)/5_3_fillcell.odb
+
+# FIGURES AFTER THE ECO
+# Extraction comes last because it drops the router's patches.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(OBJECTS_DIR)/5_2_route_eco.spef
+read_spef $::env(OBJECTS_DIR)/5_2_route_eco.spef
+report_eco_figures final

@@ -1,0 +1,115 @@
+#!/usr/bin/env python3
+"""Print run time, peak memory and threads of each flow stage from a run's logs."""
+
+import argparse
+import pathlib
+import re
+import sys
+
+# STAGES IN FLOW ORDER
+STAGES = [
+    "1_1_yosys_canonicalize",
+    "1_2_yosys",
+    "1_synth",
+    "2_1_floorplan",
+    "2_2_floorplan_macro",
+    "2_3_floorplan_tapcell",
+    "2_4_floorplan_pdn",
+    "3_1_place_gp_skip_io",
+    "3_2_place_iop",
+    "3_3_place_gp",
+    "3_4_place_resized",
+    "3_5_place_dp",
+    "4_1_cts",
+    "5_1_grt",
+    "5_2_route",
+    "5_2_route_rc",
+    "5_2_route_eco",
+    "6_1_fill",
+    "6_report",
+    "6_1_merge",
+]
+
+TIME_LINE = re.compile(
+    r"^Elapsed time: (?:(\d+):)?(\d+):(\d+(?:\.\d+)?)\[h:\]min:sec\. .*Peak memory: (\d+)KB\.$"
+)
+THREAD_LINE = re.compile(r"Using (\d+) thread\(s\)")
+
+
+def read_log(path):
+    elapsed = None
+    peak_kb = None
+    threads = None
+    for line in path.read_text(errors="replace").splitlines():
+        if line.startswith(("Command exited with non-zero status", "Command terminated by signal")):
+            raise ValueError(f"stage failed: {line.strip()}")
+        if line.startswith("Elapsed time:"):
+            match = TIME_LINE.match(line.strip())
+            if not match:
+                raise ValueError(f"unparsed time line: {line.strip()}")
+            hours, minutes, seconds, memory = match.groups()
+            elapsed = int(hours or 0) * 3600 + int(minutes) * 60 + float(seconds)
+            peak_kb = int(memory)
+        elif threads is None:
+            match = THREAD_LINE.search(line)
+            if match:
+                threads = int(match.group(1))
+    if elapsed is None:
+        raise ValueError("no time line")
+    return elapsed, peak_kb, threads
+
+
+def clock(seconds):
+    seconds = round(seconds)
+    return f"{seconds // 3600}:{seconds // 60 % 60:02d}:{seconds % 60:02d}"
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("logs", type=pathlib.Path, help="log folder of one run")
+    parser.add_argument("--first", choices=STAGES, help="first stage to list (default: the first)")
+    parser.add_argument("--last", choices=STAGES, help="last stage to list (default: the last one logged)")
+    args = parser.parse_args()
+
+    if not args.logs.is_dir():
+        sys.exit(f"error: no log folder {args.logs}")
+
+    # A run that stopped early is listed up to its last logged stage.
+    if args.last:
+        last = STAGES.index(args.last)
+    else:
+        logged = [index for index, stage in enumerate(STAGES) if (args.logs / f"{stage}.log").exists()]
+        if not logged:
+            sys.exit(f"error: no stage log in {args.logs}")
+        last = max(logged)
+    first = STAGES.index(args.first) if args.first else 0
+    if first > last:
+        sys.exit(f"error: {STAGES[first]} comes after {STAGES[last]}")
+
+    rows = []
+    errors = []
+    for stage in STAGES[first : last + 1]:
+        path = args.logs / f"{stage}.log"
+        if not path.exists():
+            errors.append(f"{stage}: no log")
+            continue
+        try:
+            rows.append((stage, *read_log(path)))
+        except ValueError as error:
+            errors.append(f"{stage}: {error}")
+
+    print(f"{'stage':<24} {'elapsed':>9} {'peak MB':>8} {'threads':>7}")
+    for stage, elapsed, peak_kb, threads in rows:
+        thread_text = str(threads) if threads is not None else "-"
+        print(f"{stage:<24} {clock(elapsed):>9} {peak_kb // 1024:>8} {thread_text:>7}")
+    if rows:
+        total = sum(row[1] for row in rows)
+        peak = max(row[2] for row in rows)
+        print(f"{'total':<24} {clock(total):>9} {peak // 1024:>8}")
+    for error in errors:
+        print(f"error: {error}", file=sys.stderr)
+    return 1 if errors else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
