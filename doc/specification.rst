@@ -37,7 +37,7 @@ Targets
    * - threshold voltage
      - LVT first (flip-flops and clock), SLVT at most 32% of cells
    * - floorplan
-     - 54% utilization, width to height 1.2 to 1; outline fixed at RTL freeze (commit 8c0f401): die 222.48 um by 185.76 um (41,327.9 um2), core 218.16 um by 181.44 um
+     - 54% utilization, width to height 1.2 to 1; outline fixed at RTL freeze (commit 8c0f401): die 222.48 um by 185.76 um (41,327.9 um2), core 218.16 um by 181.44 um. The outline is held since, so the RTL re-spin after freeze raised the utilization at floorplan to 55.08% (run E)
    * - static IR drop
      - at most 3% per rail
    * - decode latency

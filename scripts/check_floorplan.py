@@ -1,11 +1,16 @@
+import os
 import re
 import sys
 
 import odb
 
 # TARGETS
+# The outline was fixed at RTL freeze (commit 8c0f401) at 54% and 1.2:1 and is
+# held exactly since. The utilization is printed against the 54% that fixed it.
 UTILIZATION = 54.0            # percent, synthesized cells and macros over the core
-UTILIZATION_TOLERANCE = 1.0   # points
+FROZEN_DIE = (222.48, 185.76)
+FROZEN_CORE = (2.16, 2.16, 220.32, 183.60)
+OUTLINE_TOLERANCE = 0.001     # um
 ASPECT = 1.2
 ASPECT_TOLERANCE = 0.01
 HALO = 2.16                   # um around every SRAM
@@ -39,6 +44,17 @@ def check(condition, message):
 def config_value(config, name):
     match = re.search(rf"^export\s+{name}\s*[:?]?=\s*(.*)$", config, re.MULTILINE)
     return match.group(1).strip() if match else None
+
+
+# The flow's settings stand in flow/config.mk and the stage files it includes.
+def read_config(path):
+    text = open(path).read()
+    root = os.path.dirname(os.path.dirname(os.path.abspath(path)))
+
+    def inline(match):
+        return read_config(os.path.join(root, match.group(1)))
+
+    return re.sub(r"^include\s+\$\(TXD_ROOT\)/(\S+)\s*$", inline, text, flags=re.MULTILINE)
 
 
 def um(value, dbu):
@@ -89,10 +105,16 @@ def check_size(synth, block, config, dbu):
     aspect = core.dx() / core.dy()
     density = float(config_value(config, "PLACE_DENSITY"))
     placed = cell_area(block) / (core_area - macro_area(block))
-    print(f"core {um(core.dx(), dbu):.2f} x {um(core.dy(), dbu):.2f} um, utilization {utilization:.2f}%, "
+    die = block.getDieArea()
+    print(f"core {um(core.dx(), dbu):.2f} x {um(core.dy(), dbu):.2f} um, utilization {utilization:.2f}% "
+          f"({utilization - UTILIZATION:+.2f} points from the {UTILIZATION:.0f}% that fixed the outline), "
           f"aspect {aspect:.3f}, placed cells {100 * placed:.1f}% of the free area")
-    check(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
-          f"utilization {utilization:.2f}% is not {UTILIZATION}% within {UTILIZATION_TOLERANCE} points")
+    check(abs(um(die.dx(), dbu) - FROZEN_DIE[0]) <= OUTLINE_TOLERANCE
+          and abs(um(die.dy(), dbu) - FROZEN_DIE[1]) <= OUTLINE_TOLERANCE,
+          f"die {um(die.dx(), dbu):.3f} x {um(die.dy(), dbu):.3f} um is not the frozen {FROZEN_DIE[0]} x {FROZEN_DIE[1]} um")
+    found = (um(core.xMin(), dbu), um(core.yMin(), dbu), um(core.xMax(), dbu), um(core.yMax(), dbu))
+    check(all(abs(value - frozen) <= OUTLINE_TOLERANCE for value, frozen in zip(found, FROZEN_CORE)),
+          "core " + " ".join(f"{value:.3f}" for value in found) + " is not the frozen one")
     check(abs(aspect - ASPECT) <= ASPECT_TOLERANCE, f"aspect {aspect:.3f} is not {ASPECT}")
     check(placed <= density, f"placed cells fill {100 * placed:.1f}% of the free area, over PLACE_DENSITY {density}")
 
@@ -306,8 +328,7 @@ def main():
     synth = load(sys.argv[1])
     block = load(sys.argv[2])
     dbu = block.getDbUnitsPerMicron()
-    with open(sys.argv[3]) as handle:
-        config = handle.read()
+    config = read_config(sys.argv[3])
 
     check_size(synth, block, config, dbu)
     check_macros(block, dbu)

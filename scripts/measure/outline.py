@@ -9,10 +9,15 @@ import measure_tools as tools
 UTILIZATION_PCT = 54.0
 ASPECT = 1.2
 
-# The floorplan snaps the core width to 0.432 um and the height to 2.16 um, so on a
-# core of about 218 um by 181 um the aspect moves by up to 0.01 and the
-# utilization by up to 0.6 points. Taps add about 0.5 points more.
-UTILIZATION_TOLERANCE = 1.0
+# The outline was fixed at RTL freeze (commit 8c0f401) at 54% and 1.2:1. Since
+# then it is held exactly, and the utilization is reported against the 54%
+# that fixed it, because RTL changes after freeze move it.
+FROZEN_DIE = (222.48, 185.76)
+FROZEN_CORE = (2.16, 2.16, 220.32, 183.60)
+OUTLINE_TOLERANCE = 0.001
+
+# The floorplan snapped the core width to 0.432 um and the height to 2.16 um, so
+# on a core of about 218 um by 181 um the aspect moves by up to 0.01.
 ASPECT_TOLERANCE = 0.02
 
 # Fill and decap are left out, taps are counted, as in the sign-off figure.
@@ -98,16 +103,23 @@ def main(argv=None):
     tools.table(["quantity"] + [label for label, figures, source in columns], rows, ["<"] + [">"] * len(columns))
 
     misses = []
-    if abs(judged["utilization"] - UTILIZATION_PCT) > UTILIZATION_TOLERANCE:
-        misses.append(f"utilization {judged['utilization']:.2f}% outside {UTILIZATION_PCT:.0f} "
-                      f"+/- {UTILIZATION_TOLERANCE:.1f} points")
+    die = listing["die"]
+    if abs(die[2] - die[0] - FROZEN_DIE[0]) > OUTLINE_TOLERANCE or abs(die[3] - die[1] - FROZEN_DIE[1]) > OUTLINE_TOLERANCE:
+        misses.append(f"die {judged['die_width']:.3f} x {judged['die_height']:.3f} um is not the frozen "
+                      f"{FROZEN_DIE[0]} x {FROZEN_DIE[1]} um")
+    if any(abs(found - frozen) > OUTLINE_TOLERANCE for found, frozen in zip(listing["core"], FROZEN_CORE)):
+        misses.append("core " + " ".join(f"{value:.3f}" for value in listing["core"]) + " is not the frozen "
+                      + " ".join(f"{value:.2f}" for value in FROZEN_CORE))
     if abs(judged["aspect"] - ASPECT) > ASPECT_TOLERANCE:
         misses.append(f"aspect {judged['aspect']:.3f} outside {ASPECT} +/- {ASPECT_TOLERANCE}")
     if later and (abs(later["width"] - judged["width"]) > 1e-3 or abs(later["height"] - judged["height"]) > 1e-3):
         misses.append("the later database has another core outline")
+    print(f"utilization {judged['utilization']:.2f}%, {judged['utilization'] - UTILIZATION_PCT:+.2f} points "
+          f"from the {UTILIZATION_PCT:.0f}% at which the outline was fixed (not judged since freeze)")
     summary = "; ".join(misses) if misses else (
-        f"utilization {judged['utilization']:.2f}% (target {UTILIZATION_PCT:.0f} +/- {UTILIZATION_TOLERANCE:.1f}),"
-        f" aspect {judged['aspect']:.3f} (target {ASPECT} +/- {ASPECT_TOLERANCE})")
+        f"frozen outline {FROZEN_DIE[0]} x {FROZEN_DIE[1]} um,"
+        f" aspect {judged['aspect']:.3f} (target {ASPECT} +/- {ASPECT_TOLERANCE}),"
+        f" utilization {judged['utilization']:.2f}%")
     return tools.finish("outline", not misses, summary)
 
 

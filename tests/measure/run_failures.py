@@ -125,8 +125,11 @@ def cases(work, netlist, placed, tree, tree_spef, sdc):
     case("cell listing cut short", script["vt_share"] + ["--cells", str(INPUTS / "vt_cut_short.tsv")], UNREADABLE)
 
     # OUTLINE
-    case("outline on target", script["outline"] + ["--cells", str(INPUTS / "outline_on_target.tsv")], PASSED)
-    case("utilization 56%", script["outline"] + ["--cells", str(INPUTS / "outline_utilization.tsv")], MISSED)
+    case("frozen outline", script["outline"] + ["--cells", str(INPUTS / "outline_frozen.tsv")], PASSED)
+    case("outline before freeze", script["outline"] + ["--cells", str(INPUTS / "outline_on_target.tsv")], MISSED)
+    case("outline before freeze, utilization 56%", script["outline"]
+         + ["--cells", str(INPUTS / "outline_utilization.tsv")], MISSED)
+    case("die one grid wider", script["outline"] + ["--cells", str(INPUTS / "outline_die_moved.tsv")], MISSED)
     case("aspect 1.0", script["outline"] + ["--cells", str(INPUTS / "outline_aspect.tsv")], MISSED)
     case("no core area", script["outline"] + ["--cells", str(INPUTS / "outline_no_core.tsv")], UNREADABLE)
 
