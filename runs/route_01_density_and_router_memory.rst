@@ -142,3 +142,29 @@ What was not run
 - Padding or a density limit on ``u_part`` and the unquantizer cells alone.
 - The router's memory with fewer violations to repair (a placement with less
   congestion), which is the one lever on memory that the figures leave open.
+
+Sign-off's routing and drc checks on run D
+------------------------------------------
+
+Both checks had been stopped unfinished in every whole run so far. Here they
+ran to the end on run D's routed database and GDS, side by side with ``-j 6``
+and the configuration's patience of 4, while other work shared the machine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Time
+     - Result
+   * - routing
+     - 3,390 s (56.5 min)
+     - 4 of 29 items pass: no open among 176,725 signal nets, nothing outside the die or above M7; 4,323 markers from the checker's own run in 25 rule items (Lef58EolKeepOut M2 1,968, Metal_Spacing M3 685, Lef58SpacingEndOfLine M2 413, Short M2 205, EolKeepOut M4 209 and M3 171, cut spacing V3 111), and 360 shorts traced
+   * - drc
+     - 3,076 s (51.3 min)
+     - 3 of 8 items pass (the GDS holds every wire, via and cell of the database, and the deck ran 258 rules); on 88 of the die's 437 windows, 81 markers in 5 rules that stock blocks never break (M4.S.2 36, M4.AUX.3 26, M4.S.1 14, V4.S.1-2-3 4, M2.S.6 1), and 59,242 in 16 rules that stock blocks break too, which are not judged
+
+The routing check's classes are the router's own, so a routed database with
+a clean router report is what it needs. The drc check finds far fewer
+markers than the router, mostly on M4, where the router's patches and bends
+meet the deck's rules. A whole sign-off run should plan about an hour for
+these two checks on six jobs.
