@@ -293,6 +293,25 @@ minimum and late on the maximum) and reads them back before it writes the
 model. ASAP7 has one set of extraction rules, so the three SPEF files are the
 same, and the corners differ in their cells only.
 
+Two more steps keep the model's arcs on flat timing:
+
+- The SDF of each corner gives every unconditional cell delay the smallest
+  minimum and the largest maximum of the conditional delays between the same
+  pins, and every hold check its minimum value at both ends.
+  Read back as written, the minimum paths took the unconditional delay of the
+  AO and OA cells and the hold checks took their late-slew value, where flat
+  timing takes the fastest condition and the early slews. On run D at SS
+  that put an ``AO32x1`` on the hold path of ``l1_blk_data[7]`` at 32.1 ps
+  against 21.5 ps flat.
+- ``write_timing_model`` builds each output table as the annotated arrival
+  plus the driver cell's own delay from the output pin's capacitance (the
+  block's net, written as the pin's ``capacitance``) upward. A timer adds
+  that capacitance to the top's load. The annotated arrival already holds the
+  SDC's 5 fF, so the raw tables counted the top's load twice.
+  ``scripts/handoff/anchor_outputs.py`` moves each output table back by the
+  driver's delay over the SDC's load, so that the model gives the flat
+  arrival at 5 fF beyond the pin's capacitance.
+
 Note the following before timing a top with the models:
 
 - A clock-to-output arc holds one value, the late one. The earliest arrival
@@ -309,19 +328,35 @@ Note the following before timing a top with the models:
        - Model, largest
        - Flat, earliest
      * - ``flt_rsp_data``
-       - 401.0 ps
+       - 395.3 ps
        - 244.8 ps
      * - ``flt_rsp_valid``, ``flt_req_ready``
-       - 387.3 ps
+       - 387.4 ps
        - 263.9 ps
      * - ``l1_miss_*``, ``l1_blk_ready``
-       - 464.3 ps
+       - 458.5 ps
        - 274.5 ps
      * - ``ring_out_*``
-       - 218.5 ps
+       - 212.3 ps
        - 106.1 ps
 
-
+- The output tables count the top's load beyond each output pin's own
+  capacitance, which the top's timer must add to the net, as OpenSTA does.
+  On a small top with the SS model and 5 fF on each output, OpenSTA read
+  16.6 fF on ``scan_out[0]`` (11.6 fF of it the pin) and gave 498.0 ps,
+  against 497.4 ps flat. For ``flt_rsp_data[216]`` both gave 636.3 ps.
+- At 5 fF beyond the pin's capacitance the model gives the flat arrival. For
+  another load the table follows the driver cell alone, without the port
+  wire and the 5% derate. A model written without the output load and read
+  at 5 fF beyond the pin showed what this leaves out at SS: ``scan_out[7]``
+  12.4 ps short of flat timing, ``scan_out[6:0]`` 6.4 ps, ``l1_miss_block``
+  5.8 ps and every other output 3.1 ps at most. These ports have long wires
+  to the pin, and the seven core ``scan_out`` ports have no buffer on run D.
+  A top that loads them beyond 5 fF adds about 2.5 ps per fF on
+  ``scan_out[7]`` and 1.3 ps per fF on the other two groups.
+- The top's clocks must be propagated. With an ideal clock, OpenSTA takes
+  the block's ``max_clock_tree_path`` off every clock-to-output arc
+  (``scan_out[0]`` at SS: 98.3 ps instead of 498.0 ps).
 - The SRAM views are typical only. No port arc of run D has its worst path
   at an SRAM pin, but every figure that rests on one is an estimate.
 - The scan pins are timed in functional mode only. Shift mode is timed by
@@ -333,16 +368,15 @@ Model against flat timing
 ``make handoff`` compares every port arc of each model with the flat timing
 of the routed block at the same corner, with the same SDC, parasitics and
 derates (``scripts/handoff/compare_liberty.py``). It takes input setup and
-hold against each clock and clock-to-output at the SDC's 5 fF load, for every
-port bit, and fails when an arc is missing on either side or differs by more
-than 5 ps. ``tests/handoff/run_failures.py`` moves one setup arc of the SS
-model by 15 ps in a copy and requires the comparison to fail on that pin,
-which is within the tolerance as built.
+hold against each clock, and clock-to-output at the SDC's 5 fF beyond each
+output pin's capacitance, for every port bit. It fails when an arc is missing
+on either side or differs by more than 5 ps. ``tests/handoff/run_failures.py``
+runs it on copies of the SS model with one fault each, which it must catch:
+one setup arc moved by 15 ps, and the largest output pin capacitance
+(``l1_miss_block[0]`` on run D) set to zero.
 
-On run D the setup arcs agree with flat timing within 1 ps at every corner,
-but the comparison fails on the clock-to-output arcs and on one hold group
-at SS. The figures are the worst difference (model less flat) of each kind
-over all port bits:
+The figures are the worst difference (model less flat) of each kind over all
+port bits of run D:
 
 .. list-table::
    :header-rows: 1
@@ -353,38 +387,35 @@ over all port bits:
      - Clock to output
      - Arcs over 5 ps
    * - SS
-     - -0.2 ps
-     - -5.1 ps (``l1_blk_data``)
-     - -35.1 ps (``scan_out[6:0]``), +13.6 ps (``ring_out_data``)
-     - 301 of 780
+     - 0.0 ps
+     - +1.4 ps (``l1_blk_data``)
+     - +0.7 ps (``scan_out[6:0]``)
+     - 0 of 780
    * - TT
-     - -0.5 ps
-     - -4.9 ps (``l1_blk_data``)
-     - -23.6 ps (``scan_out[6:0]``), +8.9 ps (``ring_out_data``)
-     - 287 of 780
+     - +0.1 ps
+     - +1.7 ps (``l1_blk_data``)
+     - +1.1 ps (``scan_out[6:0]``)
+     - 0 of 780
    * - FF
-     - -1.0 ps
-     - -2.8 ps (``flt_req_block``)
-     - -17.3 ps (``scan_out[6:0]``), +6.3 ps (``ring_out_data``, ``flt_rsp_data``)
-     - 269 of 780
+     - 0.0 ps
+     - +1.7 ps (``l1_blk_data``)
+     - +1.1 ps (``scan_out[6:0]``)
+     - 0 of 780
 
-- Most clock-to-output arcs come out 6 to 14 ps late, on ``flt_rsp_*``,
-  ``ring_out_*``, ``l1_miss_valid`` and ``l1_blk_ready``. That is pessimistic
-  for setup at the top.
-- ``scan_out[6:0]`` comes out 17 to 35 ps early and ``l1_miss_block`` up to
-  8.6 ps early (SS). The seven core ``scan_out`` ports have no buffer on run
-  D, so the port wire is driven by the last flip-flop of each chain. These
-  arcs are optimistic, and the top adds the difference above. The scan ports
-  are only timed at 100 MHz, where they have over 5 ns of slack.
-- The hold arcs are up to 5.1 ps below flat timing (optimistic), and the top
-  keeps that much margin on the block's inputs.
-- No port arc of run D has its worst path at an SRAM pin at any corner, so no
-  figure here is marked as an estimate.
+The remaining differences are all pessimistic and under 2 ps. They probably
+come from cell conditions that flat timing drops under the SDC's case
+analysis and the widened SDF delays keep, but we have not traced them.
 
-We have not traced the clock-to-output differences further than this. The
-setup arcs show that the derates and the clock tree are carried correctly,
-so the differences lie in how the model builds its output tables, and possibly
-in delays that the SDF does not annotate back.
+Before the two steps above the same comparison, read at 5 fF without the pin
+capacitance, failed 301, 287 and 269 of the 780 arcs at SS, TT and FF. Most
+clock-to-output arcs were 6 to 14 ps late, ``scan_out[6:0]`` was up to
+35.1 ps early and the hold arcs up to 5.1 ps low. Read as a timer reads it,
+with the pin capacitance added, the old SS model was late on every output
+group, by 26.5 ps at most (``scan_out[6]``). The setup arcs agreed within
+1 ps before and after.
+
+No port arc of run D has its worst path at an SRAM pin at any corner, so no
+figure here is marked as an estimate.
 
 Latency
 -------

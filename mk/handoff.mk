@@ -104,7 +104,7 @@ $(HANDOFF_OUT)/spef/txd_%.spef: $(HANDOFF_STAMP)
 # One session a corner, because with several corners loaded the fast view
 # took the slow corner's clock-to-output.
 $(HANDOFF_OUT)/lib/txd_%.lib: $(HANDOFF_OUT)/spef/txd_%.spef $(HANDOFF_WORK)/views_func.sdc \
-		$(HANDOFF_SCRIPTS)/timing_view.tcl $(HANDOFF_SCRIPTS)/derate_sdf.py
+		$(HANDOFF_SCRIPTS)/timing_view.tcl $(HANDOFF_SCRIPTS)/derate_sdf.py $(HANDOFF_SCRIPTS)/anchor_outputs.py
 	@mkdir -p $(@D)
 	HANDOFF_LIBERTY="$(call handoff_liberty,$*)" HANDOFF_DB=$(HANDOFF_DB) HANDOFF_SPEF=$< \
 		HANDOFF_SDC=$(abspath $(HANDOFF_WORK)/views_func.sdc) HANDOFF_CORNER=$* HANDOFF_MODEL=$@ \

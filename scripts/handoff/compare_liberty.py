@@ -169,13 +169,21 @@ def model_arcs(path, load_ff):
         elif group.kind == "bus":
             pins.extend(group.find("pin"))
     for pin in pins:
+        # A timer adds the pin's own capacitance, which is the block's wire
+        # and pins on that net, to the top's load, and the output tables
+        # count both.
+        load = load_ff
+        if pin.attributes.get("direction") == "output":
+            if "capacitance" not in pin.attributes:
+                raise Unreadable(f"{pin.names[0]}: output pin has no capacitance")
+            load += float(pin.attributes["capacitance"]) * to_ff
         for timing in pin.find("timing"):
             related = timing.attributes.get("related_pin")
             timing_type = timing.attributes.get("timing_type", "combinational")
             for kind, (wanted_type, tables) in KINDS.items():
                 if timing_type != wanted_type:
                     continue
-                values = [table_value(table, templates, load_ff, to_ff) * to_ps
+                values = [table_value(table, templates, load, to_ff) * to_ps
                           for name in tables for table in timing.find(name)]
                 if not values:
                     raise Unreadable(f"{pin.names[0]}: {timing_type} arc from {related} has no table")
@@ -216,7 +224,8 @@ def main(argv=None):
     parser.add_argument("--liberty", required=True)
     parser.add_argument("--flat", required=True)
     parser.add_argument("--corner", required=True)
-    parser.add_argument("--load-ff", type=float, default=5.0, help="output load of the flat timing")
+    parser.add_argument("--load-ff", type=float, default=5.0,
+                        help="load on each output port in the flat timing, beyond the model pin's own capacitance")
     parser.add_argument("--tolerance-ps", type=float, required=True)
     arguments = parser.parse_args(argv)
 
@@ -249,7 +258,7 @@ def main(argv=None):
             misses.append(f"{port} {kind} from {clock}: model {model[key]:.1f} ps, flat {flat[key]:.1f} ps")
 
     print(f"corner {arguments.corner}: {len(model)} model arcs, {len(flat)} flat arcs, "
-          f"tolerance {arguments.tolerance_ps:g} ps, outputs at {arguments.load_ff:g} fF")
+          f"tolerance {arguments.tolerance_ps:g} ps, outputs at {arguments.load_ff:g} fF beyond their pin capacitance")
     # flat_min_ps is the earliest clock-to-output of the group, which the model does not hold
     print(f"{'group':<16} {'kind':<16} {'clock':<9} {'bits':>4} {'model_ps':>9} {'flat_ps':>9} "
           f"{'diff_ps':>8} {'flat_min_ps':>11}  worst bit")

@@ -2,6 +2,7 @@
 """Scales the delays of an SDF file by the set_timing_derate factors of an SDC, early on the minimum and late on the maximum."""
 import argparse
 import fnmatch
+import itertools
 import re
 import sys
 
@@ -9,6 +10,7 @@ DERATE = re.compile(r"^\s*set_timing_derate\s+-(early|late)\s+([\d.]+)\s+-(cell_
                     r"(?:\s+\[get_lib_cells\s+\{([^}]*)\}\])?\s*$")
 TRIPLE = re.compile(r"\(\s*(-?[\d.eE+-]+)?\s*:\s*(-?[\d.eE+-]+)?\s*:\s*(-?[\d.eE+-]+)?\s*\)")
 CELLTYPE = re.compile(r'^\s*\(CELLTYPE\s+"([^"]+)"\)')
+IOPATH = re.compile(r"\(IOPATH\s+(\S+)\s+(\S+)\s")
 
 
 class Unreadable(Exception):
@@ -48,6 +50,62 @@ def scale(text, early, late):
     return TRIPLE.sub(replace, text)
 
 
+# OpenSTA takes the unconditional IOPATH on paths where flat timing takes the
+# fastest or slowest condition of the cell, so that entry is given both.
+def widen(lines):
+    """Gives each unconditional IOPATH the smallest minimum and largest maximum of the conditional ones on its pins."""
+    lows, highs = {}, {}
+    plain = []
+    conditional = False
+    for position, line in enumerate(lines):
+        if "(COND" in line:
+            conditional = True
+        match = IOPATH.search(line)
+        if not match:
+            continue
+        if conditional:
+            for edge, (low, typical, high) in enumerate(TRIPLE.findall(line)):
+                key = (match.groups(), edge)
+                if low:
+                    lows[key] = min(float(low), lows.get(key, float(low)))
+                if high:
+                    highs[key] = max(float(high), highs.get(key, float(high)))
+        else:
+            plain.append((position, match.groups()))
+        conditional = False
+
+    widened = 0
+    for position, pins in plain:
+        edges = itertools.count()
+
+        def replace(match):
+            edge = next(edges)
+            low, typical, high = match.groups()
+            if low and (pins, edge) in lows:
+                low = f"{min(float(low), lows[(pins, edge)]):.6g}"
+            if high and (pins, edge) in highs:
+                high = f"{max(float(high), highs[(pins, edge)]):.6g}"
+            return f"({low or ''}:{typical or ''}:{high or ''})"
+        widened_line = TRIPLE.sub(replace, lines[position])
+        if widened_line != lines[position]:
+            lines[position] = widened_line
+            widened += 1
+    return widened
+
+
+def cells(source, counts):
+    """The lines of the SDF, with the delays of each cell widened before they are given out."""
+    block = []
+    for line in source:
+        if line.lstrip().startswith("(CELL") and not line.lstrip().startswith("(CELLTYPE"):
+            counts["widened"] += widen(block)
+            yield from block
+            block = []
+        block.append(line)
+    counts["widened"] += widen(block)
+    yield from block
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--sdc", required=True)
@@ -61,12 +119,12 @@ def main(argv=None):
         print(f"derate_sdf: FAIL, {error}")
         return 1
 
-    counts = {"net": 0, "cell": 0, "special": 0, "check": 0}
+    counts = {"net": 0, "cell": 0, "special": 0, "check": 0, "widened": 0, "hold": 0}
     section = None
     cell_factors = (factors[("early", "cell_delay")], factors[("late", "cell_delay")])
     special = False
     with open(arguments.sdf) as source, open(arguments.out, "w") as target:
-        for line in source:
+        for line in cells(source, counts):
             stripped = line.lstrip()
             if stripped.startswith("(CELLTYPE"):
                 cell = CELLTYPE.match(line).group(1)
@@ -88,6 +146,13 @@ def main(argv=None):
                 line = scale(line, *cell_factors)
                 counts["special" if special else "cell"] += 1
             elif section == "check" and TRIPLE.search(line):
+                # OpenSTA reads a hold check from the triple's maximum, where
+                # flat timing takes the minimum (the early slews), so the
+                # minimum is given for both.
+                if stripped.startswith("(HOLD"):
+                    line = TRIPLE.sub(lambda match: f"({match.group(1)}:{match.group(2) or ''}:{match.group(1)})"
+                                      if match.group(1) else match.group(0), line)
+                    counts["hold"] += 1
                 counts["check"] += 1
             target.write(line)
 
@@ -98,7 +163,8 @@ def main(argv=None):
         print(f"derate_sdf: FAIL, no cell of {', '.join(pattern for pattern, side, value in by_cell)} in {arguments.sdf}")
         return 1
     print(f"derate_sdf: {counts['net']} interconnect, {counts['cell']} cell and {counts['special']} SRAM delays "
-          f"scaled, {counts['check']} checks kept")
+          f"scaled, {counts['widened']} unconditional delays widened, {counts['check']} checks kept, "
+          f"{counts['hold']} of them hold checks set to their minimum")
     return 0
 
 

@@ -29,5 +29,14 @@ puts [exec python3 $::env(HANDOFF_SCRIPTS)/derate_sdf.py --sdc $::env(HANDOFF_SD
 read_sdf $derated_sdf
 
 # TIMING MODEL
-write_timing_model -library_name txd_$::env(HANDOFF_CORNER) -cell_name txd $::env(HANDOFF_MODEL)
+set raw_model $::env(HANDOFF_WORK)/txd_$::env(HANDOFF_CORNER)_raw.lib
+write_timing_model -library_name txd_$::env(HANDOFF_CORNER) -cell_name txd $raw_model
 file delete $plain_sdf $derated_sdf
+
+# OUTPUT LOAD
+# The annotated arrivals already hold the SDC's output load, and a timer adds
+# each output pin's capacitance (the block's own net) to the top's load, so the
+# raw tables counted the top's load twice. Each table is moved back by the
+# driver's delay over the SDC's load, so that it gives the flat arrival there.
+puts [exec python3 $::env(HANDOFF_SCRIPTS)/anchor_outputs.py --sdc $::env(HANDOFF_SDC) --liberty $raw_model --out $::env(HANDOFF_MODEL)]
+file delete $raw_model

@@ -11,6 +11,7 @@ COMPARE = ROOT / "scripts" / "handoff" / "compare_liberty.py"
 CHECK_LEF = ROOT / "scripts" / "handoff" / "check_lef.py"
 LATENCY = ROOT / "scripts" / "handoff" / "latency_report.py"
 DERATE = ROOT / "scripts" / "handoff" / "derate_sdf.py"
+ANCHOR = ROOT / "scripts" / "handoff" / "anchor_outputs.py"
 
 
 def run(command):
@@ -29,6 +30,16 @@ def shift_first_setup(text, shift_ps):
             start, end = match.span(1)
             return text[:start] + f"{value:.5f}" + text[end:], pin.group(1)
     raise SystemExit("no setup arc found in the model")
+
+
+def zero_largest_output_capacitance(text):
+    """Sets the largest output pin capacitance of the model to zero and returns the new text and the pin's name."""
+    found = re.finditer(r'pin\("([^"]+)"\)\s*\{\s*direction : output;\s*capacitance : ([\d.]+);', text)
+    largest = max(found, key=lambda match: float(match.group(2)), default=None)
+    if largest is None:
+        raise SystemExit("no output pin with a capacitance found in the model")
+    start, end = largest.span(2)
+    return text[:start] + "0.00000" + text[end:], largest.group(1)
 
 
 def move_supply_pin(text):
@@ -71,6 +82,20 @@ def main(argv=None):
     results.append((f"model with the setup arc of {pin} moved by {3 * arguments.tolerance_ps:g} ps fails on it",
                     caught, output))
 
+    # The output tables start from the pin's own capacitance, so a model
+    # that loses it reads its clock-to-output at too small a load.
+    text, pin = zero_largest_output_capacitance(Path(arguments.liberty).read_text())
+    miss = re.compile(rf"^\s+{re.escape(pin)} clock_to_output from ", re.M)
+    status, output = run(compare + ["--liberty", arguments.liberty])
+    clean = "compare_liberty SS:" in output and miss.search(output) is None
+    results.append((f"model as built keeps the clock-to-output arc of {pin} within tolerance", clean, output))
+
+    zeroed = work / "txd_SS_no_pin_capacitance.lib"
+    zeroed.write_text(text)
+    status, output = run(compare + ["--liberty", zeroed])
+    caught = status != 0 and miss.search(output) is not None
+    results.append((f"model with no capacitance on {pin} fails on its clock-to-output arc", caught, output))
+
     # A flat table that can't be read is a failure, not a pass
     broken = work / "flat_SS_no_sram_column.tsv"
     broken.write_text("\n".join(line.rsplit("\t", 1)[0] for line in Path(arguments.flat).read_text().splitlines()))
@@ -100,6 +125,13 @@ def main(argv=None):
     sdc.write_text("set_timing_derate -late 1.05 -cell_delay [get_cells u_bank*]\n")
     status, output = run([DERATE, "--sdc", sdc, "--sdf", "/dev/null", "--out", work / "odd.sdf"])
     results.append(("derate scaler on an unread derate form fails", status != 0 and "not read" in output, output))
+
+    # Output tables are moved by the SDC's load, so an SDC without one stops the move
+    sdc = work / "no_load.sdc"
+    sdc.write_text("set_load 5 [get_ports flt_rsp_data*]\n")
+    status, output = run([ANCHOR, "--sdc", sdc, "--liberty", arguments.liberty, "--out", work / "anchored.lib"])
+    results.append(("output table move on an SDC without a load on all outputs fails",
+                    status != 0 and "not read" in output, output))
 
     for name, passed, output in results:
         print(f"{'ok  ' if passed else 'MISS'} {name}")
