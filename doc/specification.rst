@@ -150,9 +150,12 @@ a macro tree of its own.
 
 The builder balances a gated branch against a free one by whole buffers, so
 after it the leaves lie up to 45 ps either side of the mean. Each buffer
-that drives registers is then sized toward the mean of its clock's registers
-at SS (``flow/clock_leaves.tcl``), one step a round between BUFx4 and BUFx24
-over six rounds. Leaves within 5 ps of the mean are left as they are.
+that drives registers and no other buffer or gate is then sized toward the
+mean of its clock's registers at SS (``flow/clock_leaves.tcl``), one step a
+round between BUFx4 and BUFx24, for up to six rounds. Leaves within 5 ps of
+the mean are left as they are. Wire parasitics are estimated again before
+each round, and a round that widens the spread of leaf arrivals is undone
+and ends the sizing.
 
 Clock wire is estimated at M5's resistance, the middle of the M4 to M7
 layers that the clock nets are routed on, against the platform's default of
@@ -192,6 +195,137 @@ same placement and are not used. Gate copies clustered within 20 um gave
 Copies on ICGx4 that drive their registers with no tree of their own
 (``-clk_nets``) left the gated branches unbalanced, and hold at SS fell to
 -130.6 ps.
+
+On run E's placement the spread is wider. Before timing repair it reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree (run E's placement)
+     - Skew
+     - Earliest
+     - Latest
+     - Mean arrival
+   * - builder alone
+     - 95.5 ps
+     - 336.1 ps
+     - 431.6 ps
+     - 392.6 ps
+   * - leaves sized as in run E
+     - 106.7 ps
+     - 340.7 ps
+     - 447.4 ps
+     - 395.4 ps
+   * - leaves sized as now
+     - 90.8 ps
+     - 334.3 ps
+     - 425.1 ps
+     - 390.6 ps
+
+Run E itself read 103.6 ps after timing repair. There are two causes:
+
+- The gate copies are sinks of the builder's tree for macros and gates, and
+  their clock pins arrive from 261 to 347 ps. Below each copy the builder
+  puts three levels of buffers, which add 66 to 116 ps. The earliest
+  registers belong to the request queue entries 1, 8 to 13 and 20, one copy
+  each, whose gates are clocked at 264 to 267 ps and their registers at 341
+  to 365 ps.
+- The leaf sizing made the latest registers. ``clkbuf_5_25_0_clk_regs``
+  drives one register and three leaf buffers. It was stepped down to BUFx4
+  for its early register and the leaves below it to BUFx5, which put 40
+  registers of the request unit's read and output side (``read_valid``,
+  ``output_valid``, the output places) at 444 to 447 ps. The rounds also ran
+  on stale wire estimates and did not settle (174 leaves still resized in
+  the sixth round). With fresh estimates the spread still grows from the
+  second round on, because a larger late leaf loads its parent and delays
+  its siblings, so the sizing now keeps only the first round there.
+
+The figures for the sized trees were taken without the port register moves
+below, and with no timing repair.
+
+Port registers
+~~~~~~~~~~~~~~
+
+Sign-off holds every register on a port path within 45.45 ps (5% of the
+period) of the mean arrival, at every corner. These are the registers that
+capture a path from a data input or launch a path to an output, 693 of them
+on run E. After run E's tree they lay from -40.9 to +48.7 ps of the mean at
+SS, and six were outside the window (``output_valid``, ``output_count`` and
+the read places, all below the resized leaves). ``flow/port_clocks.tcl``
+runs after the leaf sizing and before the SDC is read again:
+
+- A port register more than 20 ps from the mean at SS is moved to a leaf net
+  of its own branch (the ungated tree, or any copy of its own gate) within
+  40 um whose registers arrive within 10 ps of the mean. An early register
+  with no such leaf gets a BUFx2 of its own on its clock pin.
+- A capture register whose input paths miss setup is clocked later, to at
+  most 25 ps after the mean, as far as the paths that it launches keep
+  10 ps of slack. It moves to a later leaf nearby, or shares a BUFx2 with
+  the other such registers of its leaf. The request port's capture flags
+  (``port_owned_astc``, ``port_owned_plain``, ``port_issued``,
+  ``port_ahead``) need it, because their tag compare follows the 590 ps
+  input budget and missed setup by 30 to 48 ps on run E.
+- A gate copy whose enable comes from an input and misses setup has its
+  clock pin moved to a later net of the gate tree, as far as its latest
+  register stays within 25 ps of the mean and the paths that its registers
+  launch keep 10 ps. The response port gate (``u_req.u_output.u_port_gate``)
+  needs it, because its copies are clocked 66 to 116 ps before their
+  registers and the enable from ``flt_rsp_ready`` missed setup by 31 ps.
+  Gate copies get no buffer, because a BUFx2 at one copy's clock pin moved
+  its registers 22 to 30 ps, more than the buffer's own delay.
+
+Hold at FF on the moved registers is left to the hold repair that follows.
+Applied to run E's database after the tree, with placement parasitics and
+no repair after it, the script gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run E after the tree
+     - With ``flow/port_clocks.tcl``
+   * - Port registers at SS, earliest
+     - -40.9 ps
+     - -19.7 ps
+   * - Port registers at SS, latest
+     - +48.7 ps
+     - +36.9 ps
+   * - Port registers outside 45.45 ps at SS
+     - 6
+     - 0
+   * - Port registers at FF, earliest and latest
+     - -14.7 and +21.1 ps
+     - -11.1 and +21.6 ps
+   * - ``clk`` skew at SS
+     - 103.6 ps
+     - 99.9 ps
+   * - Setup at SS, worst and total
+     - -48.1 ps, -10.18 ns
+     - -51.4 ps, -9.80 ns
+   * - Endpoints below 0 at SS
+     - 809
+     - 770
+   * - ``port_owned_astc``, ``port_owned_plain``
+     - -48.1, -38.4 ps
+     - -51.4, -38.5 ps
+   * - ``port_issued``, ``port_ahead``
+     - -42.8, -30.0 ps
+     - -28.4, -14.3 ps
+   * - Response port gate enable, worst copy
+     - -30.6 ps
+     - -30.8 ps
+   * - Hold at FF, endpoints below 0
+     - 0
+     - 92, worst -23.2 ps
+
+The window now holds with 8.5 ps to spare at SS. The latest port registers
+are ``set_owned`` registers that share one BUFx2 for useful skew, which
+added up to 36 ps against the 20 ps the script assumes, and the lookup
+registers of a gate copy that was moved later. The useful skew helped
+``port_issued`` and ``port_ahead`` but not ``port_owned_astc[1]``, which
+kept its leaf, and the response port gate's uncloned copy was not moved, so
+its enable still misses by 30.8 ps. Repair, routing and sign-off have not
+been run with the script.
 
 Scan
 ----

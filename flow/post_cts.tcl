@@ -5,6 +5,7 @@ source $::env(TXD_ROOT)/flow/scan_reorder.tcl
 # before any resizer command, which would stop with EST-0104.
 estimate_parasitics -placement
 source $::env(TXD_ROOT)/flow/clock_leaves.tcl
+source $::env(TXD_ROOT)/flow/port_clocks.tcl
 
 # PORT DELAYS AFTER THE TREE
 # The port delays count from the mean clock arrival, which exists only now,

@@ -17,8 +17,11 @@ export SKIP_INCREMENTAL_REPAIR = 0
 # while the other decode stages sat between -8 and +62 ps, a spread of 173 ps
 # against 91 ps. Recovery after the repair downsizes cells and trades SLVT for
 # LVT on paths that keep positive slack, which slows the stages with room to
-# spare and leaves the failing paths alone.
-export RECOVER_POWER = 100
+# spare and leaves the failing paths alone. It runs in flow/grt_recover.tcl,
+# because the stock step (RECOVER_POWER) stopped run E's global routing after
+# 69 minutes of repair on report_power with two corners (STA-0103).
+export RECOVER_POWER = 0
+export POST_GLOBAL_ROUTE_TCL = $(TXD_ROOT)/flow/grt_recover.tcl
 
 # DETAILED ROUTING
 # The router stops at its own iteration limit. Run D was cut after two passes
