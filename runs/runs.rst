@@ -166,6 +166,36 @@ standard-cell area from synthesis without macros.
      - 4,857 router violations, 208 shorts at LVS
      - 17,348
      - 158,257
+   * - run E, placement
+     - bb6c4e7
+     - detailed placement
+     - -7.8 (own timing, ideal clocks, d11); flow's repair -2.7
+     - -
+     - -
+     - not run
+     - -
+     - 17,768
+     - 160,824
+   * - run E, clock tree
+     - bb6c4e7, flow dfd9c20
+     - clock tree, setup and hold repair
+     - -47.4 (own timing, placement parasitics, u_req.port_owned_astc[1])
+     - -10.1
+     - +20.3 ps at SS, own timing; repair reached its 15 ps margin
+     - not run
+     - -
+     - 17,768
+     - 160,824
+   * - run E, global routing
+     - bb6c4e7, flow dfd9c20
+     - global routing with repair; stopped in the stock recovery step (STA-0103), run again with flow/grt_recover.tcl
+     - -53.4 after the repair (global routing parasitics, u_req.port_owned_astc[1]), 1,165 endpoints
+     - -15.9
+     - repair reached its 15 ps margin (108 buffers)
+     - 0
+     - -
+     - 17,768
+     - 160,824
 
 Records
 -------
@@ -195,3 +225,9 @@ Records
   clock arrival by branch, global routing layers and the router's count.
 - ``signoff_02_run_d.rst``: the whole sign-off run of run D, timing by mode
   and corner, and the own scripts on the same layout.
+- ``route_01_density_and_router_memory.rst``: pin, cell and routing usage
+  maps of run D against the router's markers, one-site padding, two global
+  placement settings, the router's memory by thread count, and sign-off's
+  routing and drc checks run to the end on run D.
+- ``flow_08_run_e.rst``: the RTL re-spin after freeze through placement, the
+  tree and global routing, with the stage table at placement.

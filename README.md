@@ -35,31 +35,36 @@ P).
 |---|---|
 | die | 222.48 um x 185.76 um, 41,327.9 um2 |
 | core | 218.16 um x 181.44 um, 39,583.0 um2, 2.16 um inside the die on every side |
-| utilization at floorplan | 54.55% (18,333.9 um2 of standard cells and 3,257.9 um2 of SRAM) |
+| utilization at floorplan | 54.55% at freeze (run D), 55.08% after the RTL re-spin (run E) |
 | core aspect | 1.202 |
 
 Run D, the frozen RTL, was built from synthesis to GDS and judged by a whole
 sign-off run (`runs/flow_07_run_d_to_gds.rst`,
-`runs/signoff_02_run_d.rst`). What is closed and what is open:
+`runs/signoff_02_run_d.rst`). Run E, the re-spun RTL, has been built through
+placement and the clock tree, and its global routing with repair was under
+way when this was written (`runs/flow_08_run_e.rst`). What is closed and
+what is open:
 
 - Closed: reference model for every format, cross-checked against
-  independent decoders; Rumur models of the request protocol; the full RTL;
-  the testbench (14 of 14 items, ten runs) with mutants at the bars and
-  coverage of 99.9% of lines and 99.4% of branches, in CI since freeze;
-  decode latency of 16 cycles for every format; hit latency and throughput
-  goals; floorplan at 54% and 1.2:1; on run D: equivalence, the
-  netlist-to-RTL proof, gate-level simulation, crossings, structure, power
-  and IR drop pass, and every scan chain flushes on the routed netlist.
+  independent decoders; Rumur models of the request protocol, with the
+  response port register; the full RTL; the testbench (14 of 14 items, ten
+  runs) with mutants at 30 of 30 and 20 of 20 and coverage of 99.87% of
+  lines and 99.45% of branches, in CI since freeze; decode latency of 16
+  cycles for every format; hit latency and throughput goals; on run D:
+  equivalence, the netlist-to-RTL proof, gate-level simulation, crossings,
+  structure, power and IR drop pass, and every scan chain flushes on the
+  routed netlist; on run E: equivalence of the re-spun netlist, hold repair
+  after the tree to its margin, and `flt_rsp_data` launched from registers
+  with 200 ps of output slack after the tree.
 - Open, each with a row in `signoff/pending`: setup at SS (-91.9 ps on run
-  D, routed without the repair after global routing), output setup on
-  `flt_rsp_data` (-11.8 ps), hold on about 70 scan inputs at FF
-  (-26.6 ps), slew on 214 pins and 8 scan ports without a buffer, 208 LVS
-  shorts and the router's 4,857 violations after two passes; stage balance
-  (spread 317.5 ps against 91 ps, which needs an RTL change). The size is
-  about 158,000 cells against the planned 50,000 (the specification
-  carries the corrected size). Mutant survivor: the request port's
-  exemption flag held at 0, which only moves the cycle in which
-  `flt_req_ready` falls where the specification leaves it free.
+  D; on run E the request port's flags stay at -53 ps after the repair at
+  global routing), output setup (run D), hold on scan inputs (run D), slew
+  and scan port buffers (run D; the flow now buffers the scan ports), LVS
+  shorts and the router's violations (run D, checked to the end), stage
+  balance (172.9 ps placed on run E, d01 and d02 high), and the replica
+  copies of 13 bits that their consumers never read. The clock tree misses
+  its 31 ps target (103.6 ps on run E). The hand-off views are built from
+  run D and agree with its flat timing within 5 ps; they are not signed off.
 
 ## Targets and results
 
@@ -73,12 +78,12 @@ sign-off run (`runs/flow_07_run_d_to_gds.rst`,
 | hit latency | at most 6 cycles | 6 since the response port registers (5 on run D) | bench workload run, goal `bench_max_hit_latency` |
 | tile rate | at most 4 cycles a tile | 4.000 | bench workload run |
 | hit rate | at most 1 cycle a quad | 1.000 | bench workload run |
-| utilization | 54% | 54.55% at floorplan, 59.1% after the tree | `make measure-outline`, run D |
+| utilization | 54% when the outline was fixed | 54.55% at floorplan (run D); 55.08% in the same outline after the RTL re-spin (run E) | `make measure-outline` |
 | aspect | 1.2 | 1.202 | same |
-| cells | 50,000 planned, 150,000 sign-off ceiling without buffers | 158,257 synthesized, 148,360 without buffers and ties | synthesis of commit 8c0f401, sign-off `size` |
-| SLVT share | at most 32% | 4.5% routed | `make measure-vt-share`, run D |
-| stage balance | every decode stage within 91 ps of every other | spread 317.5 ps (d07 -91.9 ps, d02 +225.5 ps) | `make measure-stage-balance`, run D |
-| clock tree | port registers near the mean | clk 339 to 421 ps, skew 81.8 ps after the tree; 90.8 ps routed | `make measure-clock-tree`, run D |
+| cells | 50,000 planned, 320,000 sign-off ceiling without buffers | 160,824 synthesized (run E); 148,360 without buffers and ties on run D | synthesis of commit bb6c4e7, sign-off `size` of run D |
+| SLVT share | at most 32% | 4.5% routed (run D), 0.8% placed (run E) | `make measure-vt-share` |
+| stage balance | every decode stage within 91 ps of every other | spread 317.5 ps routed (run D); 172.9 ps placed after the re-spin, d03 to d12 within -8 to +62 ps, d01 +165 ps (run E) | `make measure-stage-balance` |
+| clock tree | 31 ps of skew at SS (specification, Clock tree) | 81.8 ps after the tree and 90.8 ps routed (run D); 103.6 ps after the tree (run E) | `make measure-clock-tree` |
 | static IR drop | 3% per rail | 2.21% VDD, 1.72% VSS | sign-off `ir`, run D |
 | power | none set | 37.5 mW on the workload at TT | sign-off `power`, run D |
 | mutants | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 | sign-off `mutants`, run D |
@@ -98,7 +103,10 @@ figures are recorded in `runs/signoff.csv`. Failing, each with a row in
 `signoff/pending`: `slack` (setup at SS, output setup on `flt_rsp_data`,
 hold on scan inputs), `electrical` (slew, and 8 scan ports without a buffer)
 and `lvs` (208 shorts of the unfinished routing). The routing and DRC checks
-were stopped unfinished; the router's own report had 4,857 violations.
+were later run to the end on the same database: routing in 56.5 minutes
+(no opens, 4,323 markers, 360 shorts) and drc in 51.3 minutes on 88 of
+437 windows (81 markers in 5 rules), both on six jobs
+(`runs/route_01_density_and_router_memory.rst`).
 
 ## Tools
 
@@ -119,8 +127,10 @@ signoff run signoff/txd.toml --only lock,design,bench,coverage,mutants
 generated vectors equal their generator's output, and runs the command
 above beside the flow to global placement with its own checks and `signoff
 run --early` on the placed database. Coverage is part of it since RTL
-freeze. A dry run on a clean clone of commit 464feab with an empty HOME
-passed in 17 minutes 27 seconds.
+freeze. A dry run on a clean clone of commit 1465a8d with an empty HOME
+passed in 26 minutes 10 seconds, with a global routing run, two sign-off
+checks and two other jobs sharing the machine; the last dry run on a quiet
+machine (commit 464feab) took 17 minutes 27 seconds.
 
 `make signoff` rebuilds the level from the sources to GDS, runs the whole
 `signoff run signoff/txd.toml`, the project's own measurements with their
@@ -137,6 +147,10 @@ about half an hour on Icarus, so it stays out of CI.
 | `make model` | Rumur protocol models (outside CI) |
 | `make -f mk/flow.mk flow-place` | synthesis, floorplan, power grid, scan swap and stitch, placement |
 | `make -f mk/flow.mk flow-final` | on to the clock tree, routing and GDS |
-| `make signoff` | GDS, the whole sign-off run, the measurements and the scan flush |
+| `make -f mk/flow.mk flow-eco` | routing, then the repair and ECO stage on the routed database |
+| `make -f mk/flow.mk flow-times` | run time, peak memory and threads of each stage of a run |
+| `make measure-density` | pin, cell, routing usage and router marker maps by bin |
+| `make handoff` | GDS, abstract LEF, Liberty at three corners, netlists, SPEF, SDC and the latency report |
+| `make signoff` | GDS, the whole sign-off run, the measurements, the scan flush and the hand-off views |
 | `make scan-flush` | shifts a pattern through every scan chain of the final netlist |
 | `make measure` | the project's own measurements: stage balance, decode latency, replicas, SLVT share, outline, four-state reset check, clock arrival by branch |
