@@ -137,5 +137,11 @@ Not run or not yet known
 
 - Detailed routing of run E, the ECO stage, and the figures after them:
   stage balance with recovery, replicas, clock tree after routing.
-- Sign-off of run E. Equivalence of run E's synthesized netlist with the RTL
-  passed (``signoff run --only equiv``, 6 of 6, 105 s).
+- Sign-off of run E beyond two checks on its synthesized netlist and
+  placement: equivalence with the RTL passed (6 of 6, 105 s), and the
+  netlist-to-RTL check passed (7 of 7, 1,211 s; 441 of 33,520 compare
+  points rest on 20,000 random cycles, the rest are proved).
+- The recovery command alone on run E's tree database, with both corners
+  loaded and two threads, had not finished after 25 minutes (17,700
+  iterations) when its test was stopped; its run time at global routing is
+  not known.

@@ -127,10 +127,10 @@ signoff run signoff/txd.toml --only lock,design,bench,coverage,mutants
 generated vectors equal their generator's output, and runs the command
 above beside the flow to global placement with its own checks and `signoff
 run --early` on the placed database. Coverage is part of it since RTL
-freeze. A dry run on a clean clone of commit 1465a8d with an empty HOME
-passed in 26 minutes 10 seconds, with a global routing run, two sign-off
-checks and two other jobs sharing the machine; the last dry run on a quiet
-machine (commit 464feab) took 17 minutes 27 seconds.
+freeze. A dry run on a clean clone of commit 653cd9c with an empty HOME
+passed in 21 minutes, with a global routing run and two other jobs sharing
+the machine; the last dry run on a quiet machine (commit 464feab) took 17
+minutes 27 seconds.
 
 `make signoff` rebuilds the level from the sources to GDS, runs the whole
 `signoff run signoff/txd.toml`, the project's own measurements with their
