@@ -566,11 +566,31 @@ unchanged.
 Registers whose fanout set the worst path of a stage in the first routed run
 (run D) are replicated by the group of logic that reads them. Each copy
 carries ``keep``, so that synthesis does not merge it with its twins, and the
-RTL asserts that every copy equals the register it copies while its value
-is in use. The copies of the sequencer, the extractor and the partition unit
-reach the next unit as fields of the extractor operations (``source_copy``,
-``destination_copy``), the block description (``weight_select_copy``) and
-the field bundle (``precision_copy``).
+RTL asserts that every copy equals the bits it keeps of the register it
+copies while its value is in use. The copies of the sequencer, the extractor
+and the partition unit reach the next unit as fields of the extractor
+operations (``source_copy``, ``destination_copy``), the block description
+(``weight_select_copy``) and the field bundle (``precision_copy``), where the
+bits that a copy does not keep read as zero.
+
+A copy keeps only the bits that its group reads:
+
+- Weight group g decodes values 16g to 16g+15. A range reaches value 16g only
+  if 16g+1 of its values fit the 96 weight bits. Ranges 0 to 4 reach value 32
+  (33 values of range 4 take 86 bits and of range 5 take 99), and ranges 0
+  and 1 reach value 48 (49 values of range 1 take 79 bits and of range 2 take
+  98). Groups 2 and 3 therefore keep select bits 4 to 0 and 1 to 0.
+- The three BC7 copies of the precision keep bits 3 to 0, because the BC7
+  unquantizer reads four bits and a BC7 colour precision with its p-bit is 5
+  to 8.
+
+With one range selected, a value that lies past the weight bits is zero with
+or without its select bit, so the decode is unchanged. Run E still carried
+all 20 of these bits. Its floorplan removed 13 of them as dead logic (bit 4
+of the BC7 precision copies, bits 5, 8 and 11 of weight group 2 and bits 2,
+3, 5, 6, 8, 9 and 11 of weight group 3). The other seven kept their loads,
+because the trit and quint fields are shared between ranges, although they
+never change a value.
 
 Loads before are those of run D's routed database, counted through buffers
 and inverters to the first other cell (the scan input is one of them), for
@@ -584,31 +604,37 @@ layout come from the next routed run.
    * - Register (stage)
      - Copies
      - Each copy serves
+     - Bits kept
      - Loads before
      - Loads after, per copy (RTL)
    * - ``d02_source_rep``, ``d02_destination_rep`` (d02), from ``d02_operation``
      - 2 (the select and its copy)
      - the upper half of the bits that each step of a group's source or destination shifter can reach
+     - all 7 and 8
      - 128 on source bit 6 (154 in group 2), 192 on destination bit 7
      - about 64 on source bit 6, about 96 on destination bit 7
    * - ``d06_weight_select_rep`` (d06), the one-hot weight range select
      - 4
      - 16 of the 64 weight values in the sequence decode
+     - 12 in groups 0 and 1, 5 in group 2, 2 in group 3
      - 29 on a bit of ``d06_config.weight_range``, whose decoded select of one range drove 93
      - about 24 on a select bit (a quarter of the 93), with no decode in front
    * - ``d07_window_index_rep`` (d07), from ``d07_window_index``
      - 5
      - bits b and b+5 of every weight pair in the window select
+     - all 54
      - 324 on bit 1 of an index (164, 84, 44 and 23 on bits 2 to 5)
      - 68 on bit 1 (36, 20, 12 and 7 on bits 2 to 5)
    * - ``d07_precision_rep`` (d07), from ``d07_fields.precision``
      - 4
      - the six BC6H unquantizers, or the colour channels of two BC7 endpoints
+     - 5 in the BC6H copy, 4 in each BC7 copy
      - 497 on bit 0 (139 and 105 on bits 1 and 2)
      - 6 of the 24 unquantizers that read the register before
    * - ``d11_kind_rep`` (d11), from ``d11_kind``
      - 4
      - the output conversion of one lane
+     - all 3
      - 84 on bit 1 (54 on bit 0)
      - one of four conversions, about 21 on bit 1
 

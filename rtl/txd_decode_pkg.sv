@@ -85,8 +85,10 @@ package txd_decode_pkg;
   typedef logic [63:0][4:0] weight_t;
 
   // The BC6H and BC7 unquantizers of d08 read the precision in four copies: one for the
-  // six BC6H units and one for each pair of BC7 endpoints.
+  // six BC6H units and one for each pair of BC7 endpoints. The BC7 copies hold bits 3:0
+  // alone, because a BC7 colour precision with its p-bit is 5 to 8.
   localparam int PRECISION_COPIES = 4;
+  localparam int PRECISION_COPY_BITS [PRECISION_COPIES] = '{5, 4, 4, 4};
 
   typedef struct packed {
     logic            valid;            // high in the one cycle after the bundle loads
@@ -107,7 +109,7 @@ package txd_decode_pkg;
     logic            void_extent;      // ASTC
     logic [4:0]      precision;        // BC6H endpoint bits, BC7 colour bits with p-bit
     logic [3:0]      alpha_precision;  // BC7 alpha bits with p-bit, 0 without alpha
-    logic [PRECISION_COPIES-1:0][4:0] precision_copy;  // d07 replicas of precision
+    logic [PRECISION_COPIES-1:0][4:0] precision_copy;  // d07 replicas of precision, bit 4 zero in copies 1 to 3
     logic [3:0][3:0] cem;              // ASTC colour endpoint mode per partition
     logic [4:0]      colour_count;     // ASTC colour values
     logic [4:0]      colour_range;     // ASTC
@@ -129,6 +131,11 @@ package txd_decode_pkg;
   // The weight sequence decode is split into groups of 16 values, each of which reads
   // its own copy of the weight range select from d06 on.
   localparam int WEIGHT_GROUPS = 4;
+
+  // Ranges that each weight group can decode. Group g holds values 16g and up, which a
+  // range reaches only if 16g+1 of its values fit the 96 weight bits. A copy keeps the
+  // select bits of these ranges alone.
+  localparam int WEIGHT_GROUP_RANGES [WEIGHT_GROUPS] = '{12, 12, 5, 2};
 
   // Block description from mode decode, as the sequencer hands it to the extractor
   // and partition units.
@@ -160,7 +167,7 @@ package txd_decode_pkg;
     logic [6:0]       colour_bits;     // ASTC colour data length, from d02
     logic [11:0]      weight_select;   // ASTC weight range one-hot, zero above 11
     logic [RANGES-1:RANGE_6] colour_select;  // ASTC colour range one-hot, from d06
-    logic [WEIGHT_GROUPS-1:0][11:0] weight_select_copy;  // d06 replicas of weight_select, zero before
+    logic [WEIGHT_GROUPS-1:0][11:0] weight_select_copy;  // d06 replicas of weight_select, zero before and above the group's ranges
   } config_t;
 
   // One extractor operation after decode: `width` view bits from `source`

@@ -316,15 +316,17 @@ module txd_extract
   logic [WEIGHT_GROUPS-1:0][11:0] weight_select_copies;
 
   for (genvar group = 0; group < WEIGHT_GROUPS; group++) begin : g_weight_select
-    (* keep *) logic [11:0] d06_weight_select_rep;
+    localparam int WIDTH = WEIGHT_GROUP_RANGES[group];
+
+    (* keep *) logic [WIDTH-1:0] d06_weight_select_rep;
 
     always_ff @(posedge clk) begin
       if (d02_word_valid && d02_word_index == 2'd3) begin
-        d06_weight_select_rep <= d02_config.weight_select;
+        d06_weight_select_rep <= d02_config.weight_select[WIDTH-1:0];
       end
     end
 
-    assign weight_select_copies[group] = d06_weight_select_rep;
+    assign weight_select_copies[group] = 12'(d06_weight_select_rep);
   end
 
   always_comb begin
@@ -334,7 +336,8 @@ module txd_extract
 
   // ASSERTIONS
   // Each select must be the one-hot form of the range that the field bundle
-  // carries, and a weight range above 11 has no select.
+  // carries, and a weight range above 11 has no select. A copy is compared on
+  // the ranges that its group decodes.
   logic [11:0]             weight_select_expected;
   logic [RANGES-1:RANGE_6] colour_select_expected;
 
@@ -346,8 +349,10 @@ module txd_extract
     d06_valid |-> d06_description.colour_select == colour_select_expected);
 
   for (genvar group = 0; group < WEIGHT_GROUPS; group++) begin : g_weight_select_check
+    localparam int WIDTH = WEIGHT_GROUP_RANGES[group];
+
     a_weight_select_copy : assert property (@(posedge clk) disable iff (!rst_sync_n)
-      d06_valid |-> weight_select_copies[group] == weight_select_expected);
+      d06_valid |-> g_weight_select[group].d06_weight_select_rep == weight_select_expected[WIDTH-1:0]);
   end
 
 endmodule

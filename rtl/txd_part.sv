@@ -626,15 +626,17 @@ module txd_part
   logic [PRECISION_COPIES-1:0][4:0] precision_copies;
 
   for (genvar copy = 0; copy < PRECISION_COPIES; copy++) begin : g_precision
-    (* keep *) logic [4:0] d07_precision_rep;
+    localparam int WIDTH = PRECISION_COPY_BITS[copy];
+
+    (* keep *) logic [WIDTH-1:0] d07_precision_rep;
 
     always_ff @(posedge clk) begin
       if (d06_valid) begin
-        d07_precision_rep <= fields.precision;
+        d07_precision_rep <= fields.precision[WIDTH-1:0];
       end
     end
 
-    assign precision_copies[copy] = d07_precision_rep;
+    assign precision_copies[copy] = 5'(d07_precision_rep);
   end
 
   always_comb begin
@@ -719,9 +721,11 @@ module txd_part
   assert property (partition_follows_fields)
     else $error("d08 bundle missing one cycle after the d07 bundle");
 
-  for (genvar copy = 1; copy < PRECISION_COPIES; copy++) begin : g_precision_check
+  for (genvar copy = 0; copy < PRECISION_COPIES; copy++) begin : g_precision_check
+    localparam int WIDTH = PRECISION_COPY_BITS[copy];
+
     a_precision_copy_equal : assert property (@(posedge clk) disable iff (!rst_sync_n)
-      d07_valid |-> precision_copies[copy] == d07_data.precision);
+      d07_valid |-> g_precision[copy].d07_precision_rep == d07_data.precision[WIDTH-1:0]);
   end
 
 endmodule

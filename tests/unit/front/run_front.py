@@ -331,11 +331,43 @@ def compare(expected, fields, partition):
 
 # STIMULUS
 
+# Weight ranges that each group of 16 weight values decodes in the RTL
+WEIGHT_GROUP_RANGES = (12, 12, 5, 2)
+
+
+def astc_weight_group_blocks(rng, code, per_range=2):
+    """Blocks whose weights reach the first value of a weight group, at every range
+    that the group decodes, with the most weights that the footprint allows."""
+    width, height = formats.astc_footprint(code)
+    grids = {}
+    for mode, _ in gen_vectors.astc_modes(width, height, False) + gen_vectors.astc_modes(width, height, True):
+        grid_width, grid_height, dual, levels = gen_vectors.astc_grid(mode)
+        count = grid_width * grid_height * (2 if dual else 1)
+        if count > grids.get(levels, (0, 0))[0]:
+            grids[levels] = (count, mode)
+    blocks = []
+    for group, ranges in enumerate(WEIGHT_GROUP_RANGES):
+        for weight_range in range(ranges):
+            count, mode = grids.get(LEVELS[weight_range], (0, 0))
+            if count <= 16 * group:
+                raise ValueError(f"astc{width}x{height} has no grid of {16 * group + 1} weights at range {weight_range}")
+            found = 0
+            while found < per_range:
+                value = rng.getrandbits(128) & ~0x1FFFF | mode | rng.choice(gen_vectors.LDR_ENDPOINT_MODES[:4]) << 13
+                block = value.to_bytes(16, "little")
+                if not astc.decode_config(value, width, height).error:
+                    blocks.append(block)
+                    found += 1
+    return blocks
+
+
 def blocks_for(rng, code, count):
     """Directed blocks from the bench generators, then random ones."""
     blocks = []
     if formats.is_astc(code):
         width, height = formats.astc_footprint(code)
+        if (width, height) == (12, 12):
+            blocks += astc_weight_group_blocks(rng, code)
         for kind in gen_vectors.ASTC_KINDS + gen_vectors.ASTC_ERRORS:
             try:
                 blocks.append(gen_vectors.astc_kind_block(rng, width, height, kind))
