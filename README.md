@@ -62,7 +62,8 @@ what is open:
   and scan port buffers (run D; the flow now buffers the scan ports), LVS
   shorts and the router's violations (run D, checked to the end), stage
   balance (172.9 ps placed on run E, d01 and d02 high), and the replica
-  copies of 13 bits that their consumers never read. The clock tree misses
+  check on run E (13 copied bits that their consumers never read, removed
+  from the RTL after run E and not yet measured after placement). The clock tree misses
   its 31 ps target (103.6 ps on run E). The hand-off views are built from
   run D and agree with its flat timing within 5 ps; they are not signed off.
 
