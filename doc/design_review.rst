@@ -222,8 +222,9 @@ runs (``+test=NAME``) and its directed cases.
      - high
      - The RTL is frozen at commit 8c0f401, and the copies and moves change
        it.
-     - The route (a patch in eco/ or a lifted freeze) is the lead's decision.
-       The copies are kept apart from the moves so that they can land first.
+     - The RTL is changed in place as one re-spin after freeze and built
+       again from synthesis, with the outline kept as fixed. The copies are
+       kept apart from the moves so that they can land first.
      - the sign-off equivalence check on the next netlist
    * - P7
      - medium
@@ -234,8 +235,8 @@ runs (``+test=NAME``) and its directed cases.
    * - O1
      - high
      - The port register changes the RTL frozen at commit 8c0f401.
-     - The route (a patch in eco/ or a lifted freeze) is the lead's decision.
-       The outline stays as it is.
+     - The RTL is changed in place as one re-spin after freeze and built
+       again from synthesis. The outline stays as it is.
      - bench and goals on the tree that make builds, die goals unchanged
    * - O2
      - high
