@@ -13,15 +13,15 @@ export PRE_GLOBAL_ROUTE_TCL = $(TXD_ROOT)/flow/grt.tcl
 export SKIP_INCREMENTAL_REPAIR = 0
 
 # AREA AND LEAKAGE RECOVERY
-# The placed stage table of run E left d01 at +165 ps and d02 at +124 ps
-# while the other decode stages sat between -8 and +62 ps, a spread of 173 ps
-# against 91 ps. Recovery after the repair downsizes cells and trades SLVT for
-# LVT on paths that keep positive slack, which slows the stages with room to
-# spare and leaves the failing paths alone. It runs in flow/grt_recover.tcl,
-# because the stock step (RECOVER_POWER) stopped run E's global routing after
-# 69 minutes of repair on report_power with two corners (STA-0103).
+# Recovery is off. The stock step (RECOVER_POWER) stopped run E's global
+# routing on report_power with two corners loaded (STA-0103). On run E's tree,
+# repair_timing -recover_power 10 took 145 s for 2,000 paths and resized 198
+# cells, and left worst slack, total negative slack and every row of the stage
+# table as they were (spread 160.6 ps before and after), because the cells on
+# the paths with room to spare are already the smallest allowed and in LVT.
+# At the full percentage it would cost about half an hour of every run for no
+# gain.
 export RECOVER_POWER = 0
-export POST_GLOBAL_ROUTE_TCL = $(TXD_ROOT)/flow/grt_recover.tcl
 
 # DETAILED ROUTING
 # The router stops at its own iteration limit. Run D was cut after two passes
