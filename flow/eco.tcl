@@ -57,8 +57,12 @@ proc net_pins { block } {
 }
 
 # ROUTED PARASITICS
-# Both corners read the one set of extraction rules that the kit has.
-log_cmd read_spef $::env(RESULTS_DIR)/5_2_route.spef
+# Both corners take the one set of extraction rules that the kit has. Each
+# corner reads it by name, because a single read_spef with two corners loaded
+# can leave the fast corner's hold off by a few picoseconds.
+foreach corner {slow fast} {
+  log_cmd read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route.spef
+}
 report_eco_figures routed
 
 # NETLIST BEFORE REPAIR
@@ -183,5 +187,7 @@ orfs_write_db $::env(RESULTS_DIR)/5_3_fillcell.odb
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(OBJECTS_DIR)/5_2_route_eco.spef
-read_spef $::env(OBJECTS_DIR)/5_2_route_eco.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(OBJECTS_DIR)/5_2_route_eco.spef
+}
 report_eco_figures final

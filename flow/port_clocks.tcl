@@ -11,6 +11,7 @@ source /opt/signoff/sdc.tcl
 set port_clock clk
 set port_window 20.0             ;# ps at SS, against sign-off's 45.45
 set port_useful 25.0             ;# ps, the latest that a useful skew move may reach
+set port_limit 40.0              ;# ps, the furthest from the mean that a port register may end
 set ::port_reach 40.0            ;# um from a register to the leaf buffer it moves to
 set ::port_buffer BUFx2_ASAP7_75t_L
 set port_buffer_delay 20.0       ;# ps at SS, about what that buffer adds
@@ -187,6 +188,10 @@ foreach name [dict keys $port_registers] {
     set late [expr {max($late, $offset)}]
   }
 }
+set port_original_nets [dict create]
+foreach name $port_pins {
+  dict set port_original_nets $name [[sta::sta_to_db_pin [get_pins $name]] getNet]
+}
 puts [format "Port registers on %s: %d, from %+.1f to %+.1f ps of the mean arrival %.1f ps." \
   $port_clock [llength $port_pins] $early $late $mean]
 
@@ -353,6 +358,44 @@ dict for {net names} $groups {
   lappend skewed {*}$names
 }
 estimate_parasitics -placement
+
+# BACK WHERE A MOVE OVERSHOT
+# A move changes the load of the leaf that it joins, and a port clock buffer
+# also slows the edge, so a register can end later than planned (on run F one
+# group ended 50.3 ps after the mean, past sign-off's 45.45 ps). A register
+# that ends more than port_limit from the mean goes back to the net that it
+# had before this script, and a buffer left without loads is removed. Two
+# rounds, because a return changes the loads again.
+set returned 0
+for {set round 0} {$round < 2} {incr round} {
+  lassign [port_latencies $port_clock] mean latencies
+  foreach name $port_pins {
+    set offset [expr {[dict get $latencies $name] - $mean}]
+    set iterm [sta::sta_to_db_pin [get_pins $name]]
+    set original [dict get $port_original_nets $name]
+    if {abs($offset) <= $port_limit || [$iterm getNet] eq $original} {
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $original
+    incr returned
+  }
+  foreach inst [$block getInsts] {
+    if {![string match port_clock_buffer_* [$inst getName]]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {[llength [$output getITerms]] > 1} {
+      continue
+    }
+    [$inst findITerm A] disconnect
+    [$inst findITerm Y] disconnect
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+  }
+  estimate_parasitics -placement
+}
+puts "Port registers returned to their own clock net: $returned."
 
 lassign [port_latencies $port_clock] mean latencies
 set early 0.0
