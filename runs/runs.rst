@@ -196,6 +196,26 @@ standard-cell area from synthesis without macros.
      - -
      - 17,768
      - 160,824
+   * - run F, placement
+     - f4d8190, flow 4aed65a
+     - detailed placement
+     - -2.7 (own timing, ideal clocks, d09); flow's repair -7.16
+     - -
+     - -
+     - not run
+     - -
+     - 17,692
+     - 161,008
+   * - run F, clock tree
+     - f4d8190, flow 4aed65a
+     - clock tree, setup and hold repair (6,531 hold buffers)
+     - -43.5 (own timing, placement parasitics, u_req.port_owned_plain[1])
+     - -7.24
+     - repair ran to its margin; not read after it
+     - not run
+     - -
+     - 17,692
+     - 161,008
 
 Records
 -------
@@ -231,3 +251,6 @@ Records
   routing and drc checks run to the end on run D.
 - ``flow_08_run_e.rst``: the RTL re-spin after freeze through placement, the
   tree and global routing, with the stage table at placement.
+- ``flow_09_run_f.rst``: the narrowed replicas through placement and the
+  tree, the port step's overshoot, the ECO stage timed on run D, and area
+  and leakage recovery measured on run E's tree.
