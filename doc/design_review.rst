@@ -5,7 +5,8 @@ The plan was reviewed against the requirements before any design work, in
 three passes that each worked concrete cases by reading and arithmetic: one
 followed ordinary traffic, one limits, errors and mode changes, and one the
 budgets. A later reading of the plan added the cases S1 to S5, and the
-review of the decode stage changes after run D the cases P1 to P7. Each row
+review of the decode stage changes after run D the cases P1 to P7, and the
+review of the request port change after run F the cases Q1 to Q14. Each row
 gives the failing case, its severity, the fix that the specification now
 carries, and the test or run that must show the fix. Test names are the testbench's
 runs (``+test=NAME``) and its directed cases.
@@ -302,3 +303,132 @@ runs (``+test=NAME``) and its directed cases.
        figures stale.
      - Both are taken from the next placed run.
      - scan flush and the CI floorplan and scan script
+   * - Q1
+     - high
+     - After the tree of run F every failing setup class is at the quad port.
+       The conflict flags formed as a request is accepted missed by up to
+       43.5 ps (``port_owned_plain[1]``), the issued-list compare by 22.7 ps
+       and the lookup key by 24.6 ps. Clocking the capture registers later
+       did not help, because they launch the lookup paths.
+     - ``flt_req_ready`` comes from a register. The conflict flags are formed
+       in lookup from registered state, and the skid and lookup registers
+       hold the raw block, format and quad with the tile already masked, so
+       that lookup forms set and tag with one XOR level.
+     - setup at SS from ``flt_req_*`` and on ``request_ready`` in the next
+       placed run
+   * - Q2
+     - high
+     - With a registered ready, requests A, B, A offered back to back admit
+       the second A behind B while A's miss is outstanding. It misses again
+       after B, which the benches' and models' record of fetched keys calls a
+       second miss.
+     - A per-set rule replaces that record: a request misses when its key is
+       not that of the last allocation on its set, and a miss allocates only
+       once every older request on its set is answered. The same accepted
+       requests make the same misses as before.
+     - stress A, B, A, B and A, B, A, A; unit ``evict``; allocation checked at
+       compare in the unit bench and the pipeline model
+   * - Q3
+     - high
+     - ``flt_rsp_ready`` reached the 64 owned bits (-22.9 ps), the issued list,
+       the place count and the read pointer.
+     - It reaches the port register's gate copies, the port valid flip-flop
+       and one flip-flop that samples it. The release, the issued-list pop,
+       the count and the pointer act on the sampled transfer a cycle later.
+     - setup at SS from ``flt_rsp_ready`` after the tree; unit ``pause`` and
+       ``hits``
+   * - Q4
+     - high
+     - The new flip-flops that remember the last transfer (``was_valid``,
+       ``had_place``) had no reset in the plan, and a core reset during a
+       transfer could hold a phantom place through the reset.
+     - Both are reset, and an assertion ties a seen pop to a counted place.
+     - unit ``reset`` with a reset during a transfer; four-state reset check
+   * - Q5
+     - medium
+     - Flags formed from the current state alone lose the exemption of a
+       request for the key of the request that left compare in its
+       acceptance cycle, so gapped quads of one tile would close the port.
+     - Lookup also compares its key with the compare registers, which hold
+       the last request through compare, while a reset-cleared bit says they
+       are loaded.
+     - unit and stress cases with a one-cycle gap, ready high and
+       ``tile_cycles`` 4.00
+   * - Q6
+     - medium
+     - ``held_exempt`` stuck at 0 survived the mutants of run D, and the kept
+       exemption that replaces it, and the deletion of its clear clause, would
+       survive the planned tests.
+     - Directed cases with a cycle-exact ready check for the bit stuck at 0
+       and at 1 and for the clear clause.
+     - mutants; unit ``exempt``; stress runs
+   * - Q7
+     - medium
+     - The plan reopened the port three cycles after the owner's last
+       response in every case, but a request accepted behind a conflicting
+       request that conflicts too keeps the port closed until it leaves
+       compare.
+     - The interface states both cases.
+     - unit ``port`` and the stress cases A, B, A and its other-set variant
+   * - Q8
+     - medium
+     - No test made a request pass compare on a set in the cycle in which the
+       set is released. Clearing before setting would let another key refill
+       the slot before the request's read.
+     - A cover for that cycle and a directed case followed by another key on
+       the set.
+     - unit ``port``; pipeline model cover
+   * - Q9
+     - medium
+     - Under the per-set rule no data or miss check sees the port closing.
+     - Cycle-exact port cases run in the stress runs, where the mutants are
+       drawn, as well as in the unit bench, and the pipeline model has a
+       direct invariant for the closing: at most one request waits behind a
+       conflicting request in compare. With the closing removed, every other
+       check of the models still passes, so the specification gives the
+       closing only that purpose.
+     - mutants; ``make model`` with the variant "port left open"
+   * - Q10
+     - medium
+     - The format decode before the set formed in lookup reaches the tag SRAM
+       address, the owned-bit select and the miss-entry compares with their
+       fanout.
+     - The format class decode and tile mask are done at the port, before the
+       registers.
+     - setup at SS on the tag SRAM address, the compare gate enable and
+       ``request_ready`` in the next placed run
+   * - Q11
+     - low
+     - An issued entry taken from the queue holds an unrelated tag, so a probe
+       without ``issued_known`` could exempt a request by a false key.
+     - The probe keeps ``issued_known``.
+     - unit case with that false key on an owned set
+   * - Q12
+     - low
+     - The response gate enable keeps ``flt_rsp_ready`` with gate copies
+       clocked ahead of their registers, and the new sampling flip-flop
+       takes the port with no logic in front.
+     - The enable's loads drop to the gate copies, the valid flip-flop and
+       the sampling flip-flop. The row is not closed before placed
+       timing shows it.
+     - setup at SS on the gate copies and hold at FF on the sampling
+       flip-flop after the tree
+   * - Q13
+     - medium
+     - The first mutant run of the change left one survivor: the exemption by
+       the last request to enter compare reduced to its tag compare, so that a
+       key of another set with the same tag was exempt.
+     - A stress case in which such a key meets its set held by another key,
+       with a cycle-exact ready check. The design is unchanged.
+     - mutants; the stress case fails on that mutant in a scratch copy
+   * - Q14
+     - medium
+     - The first interface text kept the port low until a conflicting request
+       left compare. A request that conflicts in lookup stops conflicting two
+       cycles after its set's last older response is taken, and the port then
+       opens while it is still in lookup.
+     - The interface counts the closing from the last cycle in which the
+       request conflicts, and the pipeline model's invariant states what the
+       closing guarantees.
+     - ``make model``; no bench case yet runs a request that stops
+       conflicting while it waits in lookup

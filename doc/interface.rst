@@ -233,16 +233,52 @@ it delivers again from the first cycle in which ready is high.
 
 - the response queue holds 32 requests or the miss queue holds 8 misses,
 - a request waits in the skid register behind a stalled request,
-- decode is disabled or an invalidate is pending.
+- decode is disabled or an invalidate is pending,
+- the request in tag lookup conflicts on its cache set,
+- the compare stage holds a conflicting request that does not leave it in
+  that cycle.
 
-It is also low while the core is in reset, and while a request that
-conflicts on its cache set is between its tag lookup and its compare
-(specification, "Hit path and ordering"). A request for the tile of the
-request ahead of it in lookup or compare, or of a hit already issued, is not
-a conflict, however long it waits. For example, when a new tile's miss waits for a full miss queue and a
-second request for that tile waits behind it, the port opens in the cycle
-after the stalled miss takes the miss entry that retires first, and a request
-offered then is accepted before the L1 returns that miss.
+It is also low while the core is in reset. ``flt_req_ready`` is driven from a
+register ANDed with the core reset, so it never depends on an input of the
+same cycle. The conflict is defined in the specification ("Hit path and
+ordering"). In short, a request in lookup conflicts when compare holds a
+request for another key on its set, or when its set is owned by older
+requests and its key is not exempt. A key is exempt when it is that of the
+last request that entered compare, whether or not that request has left, or
+that of a hit issued straight from compare whose response was taken no
+earlier than the cycle before. A request that waits in lookup keeps an
+exemption until the request in compare allocates its set for another key.
+
+Because the port closes one cycle after the conflict is seen, one request
+offered in the cycle after a conflicting request B is accepted can still be
+accepted. Say B is accepted in cycle a and enters lookup in a+1. The port is
+low from a+2 until the cycle after the last cycle in which B conflicts. B
+conflicts in lookup while its set is held, and in compare from a conflicting
+entry until it leaves. If B waited in the skid instead, the port has been low
+since a+1. If the filter takes, in cycle r, the last response on B's set
+among the requests accepted before B, the set is released at the end of r+1.
+From r+2 on, B no longer conflicts in lookup, and B in compare allocates and
+leaves, so the port is high in r+3. This holds when the miss and response
+queues have room in r+2, no miss entry or pending fill still names the set,
+and the request accepted behind B, if there is one, does not conflict. If
+that request conflicts as well, the port stays low until it leaves compare in
+turn, by the same rule. A response transfer therefore acts on the owned set
+one cycle after it happens.
+
+For example, when a new tile's miss waits for a full miss queue and a second
+request for that tile waits behind it, the port opens in the cycle after the
+stalled miss takes the miss entry that retires first, and a request offered
+then is accepted before the L1 returns that miss.
+
+Misses follow two rules. A request misses exactly when its key is not the key
+of the last miss allocated on its set, counted in request order, or when a
+core reset or a completed invalidate has cleared the tags since that miss. A
+miss is allocated only when every request accepted before it on its set has
+been answered. So no miss for a key is issued while a request for that key,
+accepted before the request that misses, is unanswered. A request accepted
+behind a request for another key of its set misses again after that request,
+even when an older request for its own key is still waiting. For requests A,
+B, A on one set, offered back to back, that gives three misses.
 
 L1 miss request and block return
 --------------------------------

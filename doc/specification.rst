@@ -261,10 +261,11 @@ runs after the leaf sizing and before the SDC is read again:
 - A capture register whose input paths miss setup is clocked later, to at
   most 25 ps after the mean, as far as the paths that it launches keep
   10 ps of slack. It moves to a later leaf nearby, or shares a BUFx2 with
-  the other such registers of its leaf. The request port's capture flags
-  (``port_owned_astc``, ``port_owned_plain``, ``port_issued``,
-  ``port_ahead``) need it, because their tag compare follows the 590 ps
-  input budget and missed setup by 30 to 48 ps on run E.
+  the other such registers of its leaf. On run E the request port's capture
+  flags (``port_owned_astc``, ``port_owned_plain``, ``port_issued``,
+  ``port_ahead``) needed it, because their tag compare followed the 590 ps
+  input budget and missed setup by 30 to 48 ps. These flags have since been
+  replaced by flags formed in lookup ("Hit path and ordering").
 - A gate copy whose enable comes from an input and misses setup has its
   clock pin moved to a later net of the gate tree, as far as its latest
   register stays within 25 ps of the mean and the paths that its registers
@@ -760,40 +761,64 @@ request in the compare stage, whatever its outcome, ahead of the tag SRAM. A
 match means that the tile is already being fetched, so the request waits
 without a second miss and needs no tag read, and the tag port then takes a
 pending tag write. A stream of new tiles of four quads each so leaves three
-free tag cycles per tile. Only the compare stage allocates, and it stores its
-outcome when it stalls. A set is owned from the compare of a request on it
-until the filter has taken the last response on it, counting queued and
-issued requests. A miss stalls compare while its set is pending, named by a
-miss entry or owned, and while the miss queue or the response queue is full.
-A request conflicts when its set is owned and its key is not that of the
-request in lookup or compare or of a hit issued from compare, when the
-request just ahead of it is on its set with another key, and whenever it
-comes from the skid. A conflict closes the request port from that lookup
-until the request leaves compare, so that no request for a key that it may
-evict can already be waiting behind it. A request that waits in lookup
-keeps the exemption for its key, and loses it only when the request in
-compare allocates its set for another key, so a request for the tile of the
-request ahead of it never closes the port, however long it waits. For
-example, when a new tile's miss waits in compare for a full miss queue and a
-second request for that tile waits behind it, the port opens in the cycle
-after the stalled miss allocates, and a request offered then is accepted
-before the L1 returns that miss. Without that,
-requests A, B, A, B for two keys of one set let B evict A after the first A's
-bank read but before its response was taken, and the second A missed again
-while a request for A was still unanswered. A miss entry
-retires once its block has been accepted and its tag written, in either
-order, and its id stays outstanding for returns until the block is
-accepted.
+free tag cycles per tile. A miss entry retires once its block has been
+accepted and its tag written, in either order, and its id stays outstanding
+for returns until the block is accepted.
 
-The conflict flags of a request taken from the port are formed in two
-halves around a register, because they lie between the quad port's 590 ps
-input budget and the same budget on ``flt_req_ready``. In the accepting
-cycle the owned bits of the three candidate sets (no, one or all tile bits
-in the set), the compares of those sets with lookup and compare, and the
-key compares with lookup and compare are registered from the raw block and
-tile bits. In lookup, the registered format picks among them. Placed with
-ideal clocks, the whole flag in the accepting cycle missed by 60 ps at SS
-on ``u_req.port_owned`` while ``flt_req_ready`` had 60 ps to spare.
+The skid and lookup registers hold the block, format and quad as they came
+from the port, and the tile with the bits that the format does not use
+already cleared. A port input then passes the format decode, the tile mask
+and a 2:1 select at most before a flip-flop, and set and tag are formed in
+lookup with one level of XOR. Keys are compared in this masked form.
+
+Only the compare stage allocates, in request order, and it stores its
+outcome when it stalls. A set is owned from the compare of a request on it
+until the end of the cycle after the filter has taken the last response on
+it, counting queued and issued requests. A compare on the set in that last
+cycle keeps it owned. A miss stalls compare while its set is pending, named
+by a miss entry or owned, and while the miss queue or the response queue is
+full. Misses therefore follow two rules, which the testbenches and the
+pipeline model check:
+
+- A request misses exactly when its key is not the key of the last miss
+  allocated on its set, counted in request order, or when a core reset or a
+  completed invalidate has cleared the tags since that miss.
+- A miss allocates only when every request accepted before it on its set has
+  been answered.
+
+So no miss for a key is issued while a request for that key, accepted before
+the request that misses, is still unanswered. Requests for one key merge into
+one miss as long as no request for another key of the set comes between them
+in request order. For requests A, B, A on one set, the second A misses again
+after B, also when it was accepted before the first A was answered.
+
+A request in lookup conflicts when compare holds a request on its set with
+another key, or when compare holds no request on its set, the set is owned
+and the request is not exempt. It is exempt when its key is that of the last
+request that entered compare, whether or not that request has left, or that
+of a hit issued straight from compare that is still in the issued-request
+list. The list keeps such a hit until the cycle after its response is taken.
+A request that waits in lookup also keeps, from one cycle to the next, an
+exemption that it had, and loses it when the request in compare allocates
+its set for another key. Every request that waits on an owned set asks for
+the tile that the set holds or will hold, so an exempt request asks for that
+tile too. The flags are worked out in lookup in every cycle from registered
+state, for requests from the port and from the skid alike. Hits issued from
+the response queue have no tag in the list and exempt nothing.
+
+``flt_req_ready`` is a register, loaded low when the request in lookup
+conflicts or when compare holds a conflicting request that does not leave in
+that cycle, next to the queue, skid, disable and invalidate terms. The port
+therefore closes one cycle after a conflict, and one request offered in the
+cycle after a conflicting request is accepted can still be accepted. That
+request is checked in lookup like any other. We keep the closing so that at
+most one request waits behind a conflicting one, and so that the port
+behaves cycle by cycle as the interface states. The miss rules above rest on
+the in-order compare and the owned bits, not on the closing. For example,
+when a new tile's miss waits in compare for a full miss queue and a second
+request for that tile waits behind it, the port opens in the cycle after the
+stalled miss allocates, and a request offered then is accepted before the L1
+returns that miss.
 
 Fill writes take the bank port first. Two fill buffers in flip-flops capture
 each tile as it is written, a new tile in the buffer that holds the older of
@@ -835,31 +860,41 @@ all 768 select inputs and the eight copies are gone. The cost is one cycle of
 hit latency, which leaves the hit path with no spare cycle against the
 6-cycle limit.
 
-``flt_rsp_ready`` is the latest input of the block. It reaches the enable of
-the port register's clock gate, the port valid flip-flop, the read pointer
-and the place count, and through the response transfer the 64 owned bits
-and the issued-request list's head pointer and valid bits. It reaches no
-issue or queue enable. The gate enable is only ``!valid || flt_rsp_ready``,
-because a gate is clocked ahead of its registers. A load with no place in
-use copies a stale place and clears valid.
+``flt_rsp_ready`` is the latest input of the block. It reaches only the
+enable of the port register's clock gate, the port valid flip-flop and a
+flip-flop that samples it. The gate enable is only ``!valid ||
+flt_rsp_ready``, because a gate is clocked ahead of its registers. A load
+with no place in use copies a stale place and clears valid. Everything else
+acts on the transfer one cycle later, from the sampled ready, the port valid
+of the cycle before and a flag that a place was in use then. The place count
+and the read pointer take the pop of a cycle one cycle late, and the output
+works from the effective count and pointer, which equal an immediate update
+in every cycle. The issue stage checks the read stage and these effective
+places. The issued-request list pops, and the set is released, in the cycle
+after the transfer. A core reset clears the port valid and place flags, so
+that no pop is seen after it.
 
-The issued-request list keeps a request from issue until its response is
-taken: the issue stage, the read stage and the places (at most three
-together) and the port register, so five entries. Its pointers wrap at
-five. Each entry adds a 34-bit key compare on the quad port's input path to
-``u_req.port_issued``, which failed setup at SS by 53.1 ps in run D, so the
-fifth entry must be checked on the next placed timing. The response queue,
-the issued-request list, the miss queue and the skid, lookup and compare
+The issued-request list keeps a request from issue until the cycle after its
+response is taken. In that cycle the read stage and the places hold at most
+two further requests, so five entries suffice, provided that an issue may
+write the entry that is popped in the same cycle, which the list allows. Its
+pointers wrap at five. Each entry compares its tag and slot with the set and
+tag formed in lookup, an internal path. The response queue, the
+issued-request list, the miss queue and the skid, lookup and compare
 registers each load through a clock gate of their own rather than a hold
-multiplexer.
+multiplexer. The skid gate opens in every cycle in which the skid is empty
+and the lookup gate in every cycle in which lookup is free, so that no port
+input reaches a gate enable.
 
 Hazards
 -------
 
 - A miss to a set that is owned, named by a miss entry or still being
   filled stalls the request port until the set is free.
-- A request to a tile whose fill is pending issues no second miss, also when
-  it is accepted one or two cycles after the miss.
+- A request to a tile whose fill is pending issues no second miss, unless a
+  request for another key of its set was accepted between the two. It then
+  misses again after that request, as the miss rules in "Hit path and
+  ordering" state.
 - A full miss queue or response queue stalls the request port.
 - ``rst_n`` is the texture unit's core reset, shared with the L1 and the
   filter, which drop their outstanding transfers with it. A block return whose
@@ -936,6 +971,11 @@ unit's own testbench measured the rate against a fixed L1 latency:
      - 4.34
      - 4.57
      - 5.03
+
+The rates were the same after ``flt_req_ready`` moved to a register. A stream
+with one idle request cycle after the first quad of each tile runs at 4.99
+cycles per tile with an L1 latency of 2 to 16, which is the rate at which it
+is offered, so its port never closes.
 
 The protocol of the request and tag stage was model-checked with Rumur before
 its RTL was written. The models, their sizes, what they leave out and what

@@ -82,13 +82,6 @@ module txd_req
     return {block[ADDR_BITS-1:5], tile[3:1], format, block[4:2] ^ tile[3:1], block[1:0], block[5] ^ tile[0]};
   endfunction
 
-  // Tag and set give back the key, with the tile bits that the format does not use
-  // at zero.
-  function automatic logic [KEY_BITS-1:0] key_of(input logic [TAG_BITS-1:0] tag,
-                                                 input logic [SET_BITS-1:0] set);
-    return {tag[TAG_BITS-1:9], set[5:3] ^ tag[8:6], set[2:1], tag[8:6], set[0] ^ tag[9], tag[5:0]};
-  endfunction
-
   function automatic logic [QUAD_BITS-1:0] clamp_origin(input logic [QUAD_BITS-1:0] quad);
     logic [QUAD_BITS-1:0] origin;
     origin[1:0] = (quad[1:0] == 2'd3) ? 2'd2 : quad[1:0];
@@ -112,41 +105,25 @@ module txd_req
   // STATE
   logic                      request_ready;
   logic                      skid_valid;
-  logic [TAG_BITS-1:0]       skid_tag;
-  logic [SET_BITS-1:0]       skid_set;
-  logic [QUAD_BITS-1:0]      skid_origin;
+  logic [ADDR_BITS-1:0]      skid_block;
+  logic [TILE_BITS-1:0]      skid_tile;             // unused tile bits cleared
+  logic [FORMAT_BITS-1:0]    skid_format;
+  logic [QUAD_BITS-1:0]      skid_quad;
   logic                      lookup_valid;
-  logic [TAG_BITS-1:0]       lookup_tag;
-  logic [SET_BITS-1:0]       lookup_set;
-  logic [QUAD_BITS-1:0]      lookup_origin;
+  logic [ADDR_BITS-1:0]      lookup_block;
+  logic [TILE_BITS-1:0]      lookup_tile;
+  logic [FORMAT_BITS-1:0]    lookup_format;
+  logic [QUAD_BITS-1:0]      lookup_quad;
   logic                      compare_valid;
+  logic                      compare_loaded;        // compare_tag and compare_set hold a request
   logic [TAG_BITS-1:0]       compare_tag;
   logic [SET_BITS-1:0]       compare_set;
   logic [QUAD_BITS-1:0]      compare_origin;
   logic                      compare_matched;       // key found in a miss entry or in compare
   logic                      compare_hold;          // stalled before, outcome stored
   logic                      compare_stored_match;
-  logic                      lookup_from_port;      // lookup loaded from the port in the cycle before
-  logic                      port_owned;            // flags of the request taken from the port
-  logic                      port_exempt;
-  logic                      port_ahead_set;
-  logic                      port_ahead_key;
-  logic [1:0]                port_owned_plain;      // flag parts registered at the port
-  logic [1:0]                port_owned_astc;
-  logic [2:0]                port_in_compare;
-  logic [2:0]                port_ahead;
-  logic                      port_astc;
-  logic                      port_half;
-  logic                      port_tile;
-  logic                      port_same_lookup;
-  logic                      port_same_compare;
-  logic                      port_issued;
-  logic                      port_after_lookup;
-  logic                      held_owned;            // flags of a request that stays in lookup
-  logic                      held_exempt;
-  logic                      held_ahead_set;
-  logic                      held_ahead_key;
   logic                      compare_conflict;      // set held by an older request for another key
+  logic                      kept_exempt;           // exemption kept while waiting in lookup
   logic [SETS-1:0]           tag_valid;
   logic [SETS-1:0]           fill_pending;
   logic [SETS-1:0]           set_owned;             // a request past compare waits on the set
@@ -166,36 +143,25 @@ module txd_req
 
   // UNIT SIGNALS
   logic                      accept;
+  logic                      request_astc;          // all tile bits take part in the key
+  logic                      request_half;          // tile bit 0 takes part
   logic [TILE_BITS-1:0]      request_tile;
-  logic [TAG_BITS-1:0]       request_tag;
-  logic [SET_BITS-1:0]       request_set;
-  logic [QUAD_BITS-1:0]      request_origin;
-  logic                      port_hold;
+  logic [TAG_BITS-1:0]       lookup_tag;
+  logic [SET_BITS-1:0]       lookup_set;
+  logic [QUAD_BITS-1:0]      lookup_origin;
   logic                      lookup_same_set;
+  logic                      lookup_same_key;
+  logic                      lookup_after_key;      // key of the last request to enter compare
   logic                      lookup_match;
   logic                      lookup_read;
   logic                      lookup_go;
   logic                      lookup_free;
   logic                      lookup_conflict;
-  logic                      lookup_owned;          // set held, or about to be, by an older request
-  logic                      lookup_exempt;         // that request asks for the same key
-  logic                      lookup_ahead_set;      // the request ahead, now in compare, is on this set
-  logic                      lookup_ahead_key;      // and has this key
+  logic                      lookup_owned;
+  logic                      lookup_issued;         // key of a hit issued from compare
+  logic                      exempt_now;
+  logic                      lookup_exempt;
   logic                      skid_next_valid;
-  logic [KEY_BITS-1:0]       request_key;
-  logic                      request_astc;          // all tile bits take part in the key
-  logic                      request_half;          // tile bit 0 takes part
-  logic [2:0]                request_low_x;
-  logic [SET_BITS-1:0]       request_sets [3];      // set if no, one or all tile bits take part
-  logic [2:0]                request_in_compare;
-  logic [1:0]                request_owned_plain;   // owned bit under tile bit 0 clear and set
-  logic [1:0]                request_owned_astc;
-  logic [2:0]                request_ahead;
-  logic [15:0]               owned_by_low;          // owned bits of the sets on block bits 1:0
-  logic [7:0]                owned_by_high [2];
-  logic                      request_same_lookup;
-  logic                      request_same_compare;
-  logic                      request_issued;
   logic [SET_BITS-1:0]       answer_slot;
   logic                      answer_last;
   logic                      compare_tag_hit;
@@ -232,7 +198,7 @@ module txd_req
   logic                      issue_new;
   logic                      issue_from_queue;
   logic                      issue_bypass;
-  logic                      response_transfer;
+  logic                      taken_seen;            // response taken in the cycle before
   logic                      throttle;
   logic                      block_transfer;
   logic [1:0]                block_spacing_next;
@@ -242,25 +208,21 @@ module txd_req
   logic                      skid_clk;
   logic                      lookup_clk;
   logic                      compare_clk;
-  logic [1:0]                output_count;
   logic                      output_valid;
 
   // REQUEST PORT
-  // A request on a set that an older unanswered request holds for another key closes
-  // the port from its lookup until it allocates, so that no later request for the
-  // evicted tile is accepted before the older requests for that tile are answered.
-  // The port sees only flags that were worked out as the request was accepted.
-  assign port_hold = lookup_conflict || (compare_valid && compare_conflict);
-  assign flt_req_ready = request_ready && !port_hold && rst_sync_n;
+  // Ready comes from a register, because the conflict flags do not fit in the quad
+  // port's input budget. A conflict therefore closes the port one cycle after it is
+  // seen, and one more request can be accepted behind a conflicting one.
+  assign flt_req_ready = request_ready && rst_sync_n;
   assign accept = flt_req_valid && flt_req_ready;
   assign lookup_free = !lookup_valid || lookup_go;
   assign skid_next_valid = (skid_valid || accept) && !lookup_free;
 
+  // tile mask ahead of the skid and lookup registers
   assign request_astc = flt_req_format[5] && (flt_req_format[3:0] < 4'(ASTC_FOOTPRINTS));
   assign request_half = format_is_half(flt_req_format);
   assign request_tile = {flt_req_tile[3:1] & {3{request_astc}}, flt_req_tile[0] && (request_astc || request_half)};
-  assign {request_tag, request_set} = tag_and_set(flt_req_block, request_tile, flt_req_format);
-  assign request_origin = clamp_origin(flt_req_quad);
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
@@ -274,37 +236,41 @@ module txd_req
     end
   end
 
-  // The skid and lookup registers each have a clock gate, which costs less than a
-  // hold multiplexer on every bit.
+  // The skid and lookup gates open on internal state alone, so the skid loads the
+  // port in every cycle while empty and lookup in every cycle while free. This keeps
+  // flt_req_valid off the gate enables at the cost of idle clocking.
   txd_clock_gate u_skid_gate (
     .clk(clk),
-    .enable(accept && !skid_valid && !lookup_free),
+    .enable(!skid_valid),
     .test_enable(scan_en),
     .gated_clk(skid_clk)
   );
 
   always_ff @(posedge skid_clk) begin
-    skid_tag <= request_tag;
-    skid_set <= request_set;
-    skid_origin <= request_origin;
+    skid_block <= flt_req_block;
+    skid_tile <= request_tile;
+    skid_format <= flt_req_format;
+    skid_quad <= flt_req_quad;
   end
 
   txd_clock_gate u_lookup_gate (
     .clk(clk),
-    .enable(lookup_free && (skid_valid || accept)),
+    .enable(lookup_free),
     .test_enable(scan_en),
     .gated_clk(lookup_clk)
   );
 
   always_ff @(posedge lookup_clk) begin
     if (skid_valid) begin
-      lookup_tag <= skid_tag;
-      lookup_set <= skid_set;
-      lookup_origin <= skid_origin;
+      lookup_block <= skid_block;
+      lookup_tile <= skid_tile;
+      lookup_format <= skid_format;
+      lookup_quad <= skid_quad;
     end else begin
-      lookup_tag <= request_tag;
-      lookup_set <= request_set;
-      lookup_origin <= request_origin;
+      lookup_block <= flt_req_block;
+      lookup_tile <= request_tile;
+      lookup_format <= flt_req_format;
+      lookup_quad <= flt_req_quad;
     end
   end
 
@@ -312,117 +278,41 @@ module txd_req
   // A request whose key is in a miss entry or in compare needs no tag read, which
   // leaves the port to the tag writes. While compare holds a stalled request the
   // lookup does not read either, because that stall may wait for a tag write.
+  assign {lookup_tag, lookup_set} = tag_and_set(lookup_block, lookup_tile, lookup_format);
+  assign lookup_origin = clamp_origin(lookup_quad);
+
   assign lookup_same_set = compare_valid && (compare_set == lookup_set);
-  assign lookup_match = miss_lookup_match || (lookup_same_set && (compare_tag == lookup_tag));
+  assign lookup_same_key = lookup_same_set && (compare_tag == lookup_tag);
+  assign lookup_match = miss_lookup_match || lookup_same_key;
   assign lookup_read = lookup_valid && !lookup_match && !compare_hold;
   assign lookup_go = lookup_valid && (lookup_match || lookup_read) && (!compare_valid || compare_go);
 
   // SET CONFLICTS
-  // Every request that waits on a set past compare asks for the tile that the set
-  // holds, because a miss allocates only once no such request is left. A request with
-  // the key of the request ahead, of compare or of an issued hit asks for that tile
-  // too, and any other request on an owned set is a conflict. The flags are worked out
-  // at acceptance and kept up to date while the request waits in lookup. A request
-  // from the skid is taken as a conflict, which costs a cycle or two.
-  //
-  // The flags are on the quad port's input path, so the format decode only picks among
-  // results worked out from the raw block and tile bits. Keys are compared as raw
-  // fields, so a request with unused tile bits set is taken as a new key.
-  assign request_key = {flt_req_block, flt_req_tile, flt_req_format};
-  assign request_same_lookup = lookup_valid && (request_key == key_of(lookup_tag, lookup_set));
-  assign request_same_compare = compare_valid && (request_key == key_of(compare_tag, compare_set));
+  // Every request that waits on an owned set asks for the tile that the set holds or
+  // will hold, so a request with the key of the last request to enter compare or of
+  // a hit issued from compare asks for it too. The compare registers keep the last
+  // request after it leaves, and no request has passed compare since. Any other
+  // request on an owned set, or on the set of compare with another key, conflicts.
+  assign lookup_after_key = compare_loaded && (compare_set == lookup_set) && (compare_tag == lookup_tag);
+  assign lookup_owned = set_owned[lookup_set];
+  assign exempt_now = lookup_after_key || lookup_issued;
+  assign lookup_exempt = exempt_now || kept_exempt;
+  assign lookup_conflict = lookup_valid && (lookup_same_set ? !lookup_same_key
+                                                            : (lookup_owned && !lookup_exempt));
 
-  assign request_low_x = flt_req_block[4:2] ^ flt_req_tile[3:1];
-  assign request_sets[0] = {flt_req_block[4:2], flt_req_block[1:0], flt_req_block[5]};
-  assign request_sets[1] = {flt_req_block[4:2], flt_req_block[1:0], flt_req_block[5] ^ flt_req_tile[0]};
-  assign request_sets[2] = {request_low_x, flt_req_block[1:0], flt_req_block[5] ^ flt_req_tile[0]};
-
-  // owned bits picked by the raw block bits first
-  always_comb begin
-    for (int i = 0; i < 16; i++) begin
-      owned_by_low[i] = set_owned[{3'(i / 2), flt_req_block[1:0], 1'(i % 2)}];
-    end
-    for (int i = 0; i < 8; i++) begin
-      owned_by_high[0][i] = owned_by_low[2 * i + int'(flt_req_block[5])];
-      owned_by_high[1][i] = owned_by_low[2 * i + int'(!flt_req_block[5])];
-    end
-  end
-
-  always_comb begin
-    for (int v = 0; v < 2; v++) begin
-      request_owned_plain[v] = owned_by_high[v][flt_req_block[4:2]];
-      request_owned_astc[v] = owned_by_high[v][request_low_x];
-    end
-    for (int c = 0; c < 3; c++) begin
-      request_ahead[c] = lookup_valid ? (lookup_set == request_sets[c])
-                                      : (compare_valid && (compare_set == request_sets[c]));
-      request_in_compare[c] = compare_valid && (compare_set == request_sets[c]);
-    end
-  end
-
-  // The flags of a request taken from the port load their own registers with no
-  // select in front, and replace the held flags in the cycle after. The format
-  // select and the final OR of each flag come after the registers, because the
-  // quad port's input budget leaves no room for them.
+  // A waiting request keeps its exemption when the issued hit that gave it is
+  // answered, because another request for its key may still hold the set. It loses it
+  // when compare allocates the set for another key, as only compare allocates and
+  // the request there is the one just ahead.
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
-      lookup_from_port <= 1'b0;
+      kept_exempt <= 1'b0;
+    end else if (lookup_free) begin
+      kept_exempt <= 1'b0;
     end else begin
-      lookup_from_port <= lookup_free && !skid_valid && accept;
+      kept_exempt <= lookup_exempt && !(compare_allocate && lookup_same_set && !lookup_same_key);
     end
   end
-
-  always_ff @(posedge clk) begin
-    port_owned_plain <= request_owned_plain;
-    port_owned_astc <= request_owned_astc;
-    port_in_compare <= request_in_compare;
-    port_ahead <= request_ahead;
-    port_astc <= request_astc;
-    port_half <= request_half;
-    port_tile <= flt_req_tile[0];
-    port_same_lookup <= request_same_lookup;
-    port_same_compare <= request_same_compare;
-    port_issued <= request_issued;
-    port_after_lookup <= lookup_valid;
-  end
-
-  always_comb begin
-    if (port_astc) begin
-      port_owned = port_owned_astc[port_tile] || port_in_compare[2];
-      port_ahead_set = port_ahead[2];
-    end else if (port_half) begin
-      port_owned = port_owned_plain[port_tile] || port_in_compare[1];
-      port_ahead_set = port_ahead[1];
-    end else begin
-      port_owned = port_owned_plain[0] || port_in_compare[0];
-      port_ahead_set = port_ahead[0];
-    end
-  end
-
-  assign port_exempt = port_same_lookup || port_same_compare || port_issued;
-  assign port_ahead_key = port_after_lookup ? port_same_lookup : port_same_compare;
-
-  assign lookup_owned = lookup_from_port ? port_owned : held_owned;
-  assign lookup_exempt = lookup_from_port ? port_exempt : held_exempt;
-  assign lookup_ahead_set = lookup_from_port ? port_ahead_set : held_ahead_set;
-  assign lookup_ahead_key = lookup_from_port ? port_ahead_key : held_ahead_key;
-
-  always_ff @(posedge clk) begin
-    if (lookup_free) begin
-      held_owned <= 1'b1;
-      held_exempt <= 1'b0;
-      held_ahead_set <= 1'b1;
-      held_ahead_key <= 1'b0;
-    end else begin
-      held_owned <= lookup_owned || (compare_go && lookup_same_set);
-      held_exempt <= lookup_exempt && !(compare_allocate && lookup_same_set && !lookup_ahead_key);
-      held_ahead_set <= lookup_ahead_set && !compare_go;
-      held_ahead_key <= lookup_ahead_key;
-    end
-  end
-
-  assign lookup_conflict = lookup_valid && ((lookup_owned && !lookup_exempt)
-                                            || (lookup_ahead_set && !lookup_ahead_key));
 
   // TAG PORT
   assign tag_write_grant = tag_write_request && !lookup_read;
@@ -443,9 +333,11 @@ module txd_req
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       compare_valid <= 1'b0;
+      compare_loaded <= 1'b0;
       compare_hold <= 1'b0;
     end else if (lookup_go) begin
       compare_valid <= 1'b1;
+      compare_loaded <= 1'b1;
       compare_hold <= 1'b0;
     end else if (compare_go) begin
       compare_valid <= 1'b0;
@@ -477,8 +369,8 @@ module txd_req
   end
 
   // VALID, FILL PENDING AND OWNED BITS
-  // A set is owned from the compare of a request on it until the filter has taken the
-  // texels of the last such request.
+  // A set is owned from the compare of a request on it until the cycle after the
+  // filter has taken the texels of the last such request. The set wins over the clear.
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       tag_valid <= '0;
@@ -488,7 +380,7 @@ module txd_req
       for (int s = 0; s < SETS; s++) begin
         if (compare_go && (compare_set == SET_BITS'(s))) begin
           set_owned[s] <= 1'b1;
-        end else if (response_transfer && answer_last && (answer_slot == SET_BITS'(s))) begin
+        end else if (taken_seen && answer_last && (answer_slot == SET_BITS'(s))) begin
           set_owned[s] <= 1'b0;
         end
         if (invalidate_done) begin
@@ -544,7 +436,6 @@ module txd_req
   // A hit that can issue as it leaves compare goes straight to the issue stage, which
   // gives the six-cycle hit when nothing older waits.
   assign queue_push = compare_go && !issue_bypass;
-  assign response_transfer = flt_rsp_valid && flt_rsp_ready;
 
   txd_req_queue #(
     .DEPTH(QUEUE_DEPTH),
@@ -567,9 +458,10 @@ module txd_req
     .issue_slot(candidate_slot),
     .issue_tag(compare_tag),
     .issue_tag_known(issue_bypass),
-    .answer(response_transfer),
-    .probe_key(request_key),
-    .probe_issued(request_issued),
+    .answer(taken_seen),
+    .probe_tag(lookup_tag),
+    .probe_set(lookup_set),
+    .probe_issued(lookup_issued),
     .answer_slot(answer_slot),
     .answer_last(answer_last),
     .allocate(compare_allocate),
@@ -588,7 +480,6 @@ module txd_req
   assign candidate_pending = fill_pending[candidate_slot];
   assign candidate_from_buffer = |buffer_hit;
 
-  assign place_free = (3'(read_valid) + 3'(output_count)) < 3'(OUTPUT_DEPTH);
   assign issue_done = issue_valid && place_free && (issue_from_buffer || bank_read_grant);
   assign issue_lost = issue_valid && !issue_done && issue_from_buffer && buffer_restart[issue_buffer];
   assign issue_free = !issue_valid || issue_done;
@@ -677,7 +568,9 @@ module txd_req
     .ready(flt_rsp_ready),
     .valid(output_valid),
     .data(flt_rsp_data),
-    .count(output_count)
+    .read_valid(read_valid),
+    .place_free(place_free),
+    .taken_seen(taken_seen)
   );
 
   assign flt_rsp_valid = output_valid && rst_sync_n;
@@ -725,7 +618,8 @@ module txd_req
     end else begin
       invalidate_waiting <= invalidate_request || (invalidate_waiting && !invalidate_done);
       request_ready <= !skid_next_valid && !queue_full && !miss_full && decode_enable
-                       && !invalidate_request && !(invalidate_waiting && !invalidate_done);
+                       && !invalidate_request && !(invalidate_waiting && !invalidate_done)
+                       && !lookup_conflict && !(compare_valid && compare_conflict && !compare_go);
       idle_status <= miss_empty && !(|fill_pending) && !skid_valid && !lookup_valid
                      && !compare_valid;
     end
@@ -755,5 +649,19 @@ module txd_req
   // verilator lint_on TICKCOUNT
   a_invalidate_clean: assert property (@(posedge clk) disable iff (!rst_sync_n)
     invalidate_done |-> !tag_write_grant && !compare_allocate);
+  a_ready_after_lookup_conflict: assert property (@(posedge clk) disable iff (!rst_sync_n)
+    $past(lookup_conflict) |-> !flt_req_ready);
+  a_ready_after_compare_conflict: assert property (@(posedge clk) disable iff (!rst_sync_n)
+    $past(compare_valid && compare_conflict && !compare_go) |-> !flt_req_ready);
+  c_accept_behind_conflict: cover property (@(posedge clk) disable iff (!rst_sync_n)
+    lookup_conflict && accept);
+  c_kept_exemption: cover property (@(posedge clk) disable iff (!rst_sync_n)
+    lookup_valid && kept_exempt && !exempt_now && lookup_owned);
+  c_kept_exemption_cleared: cover property (@(posedge clk) disable iff (!rst_sync_n)
+    compare_allocate && lookup_same_set && !lookup_same_key && kept_exempt);
+  c_owned_in_release_cycle: cover property (@(posedge clk) disable iff (!rst_sync_n)
+    compare_go && taken_seen && answer_last && (compare_set == answer_slot));
+  c_exempt_after_compare: cover property (@(posedge clk) disable iff (!rst_sync_n)
+    lookup_valid && !compare_valid && lookup_owned && lookup_after_key && !lookup_issued && !kept_exempt);
 
 endmodule

@@ -12,18 +12,27 @@ module txd_req_output
 
   output logic                      valid,
   output logic [QUAD_DATA_BITS-1:0] data,
-  output logic [1:0]                count          // places in use, port register not counted
+
+  input  logic                      read_valid,
+  output logic                      place_free,    // read stage and places hold fewer than three
+  output logic                      taken_seen     // response taken in the cycle before
 );
 
   localparam int DEPTH = 3;
 
   logic [DEPTH-1:0]          write_place;       // one-hot
-  logic [DEPTH-1:0]          read_place;        // one-hot
+  logic [DEPTH-1:0]          read_place;        // one-hot, pop of the cycle before not applied
+  logic [1:0]                count;             // places in use, pop of the cycle before not applied
+  logic                      ready_seen;
+  logic                      was_valid;
+  logic                      had_place;
+  logic                      popped_seen;
+  logic [1:0]                count_effective;
+  logic [DEPTH-1:0]          read_effective;
   logic [DEPTH-1:0]          entry_clk;
   logic [QUAD_DATA_BITS-1:0] entry_data [DEPTH];
   logic [QUAD_DATA_BITS-1:0] selected;
   logic                      load;
-  logic                      pop;
   logic                      port_clk;
 
   // PLACES
@@ -47,9 +56,37 @@ module txd_req_output
   always_comb begin
     selected = '0;
     for (int i = 0; i < DEPTH; i++) begin
-      selected = selected | ({QUAD_DATA_BITS{read_place[i]}} & entry_data[i]);
+      selected = selected | ({QUAD_DATA_BITS{read_effective[i]}} & entry_data[i]);
     end
   end
+
+  // SAMPLED TRANSFER
+  // The pop and the transfer of a cycle are applied one cycle late from registered
+  // copies, so that ready reaches only the port gate, valid and ready_seen. The
+  // effective count and pointer equal an immediate update in every cycle. The valid
+  // and place copies are reset, or a pop seen in reset would wrap the count.
+  always_ff @(posedge clk) begin
+    ready_seen <= ready;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      was_valid <= 1'b0;
+      had_place <= 1'b0;
+    end else begin
+      was_valid <= valid;
+      had_place <= count_effective != 2'd0;
+    end
+  end
+
+  assign popped_seen = (!was_valid || ready_seen) && had_place;
+  assign taken_seen = was_valid && ready_seen;
+  assign count_effective = count - 2'(popped_seen);
+  assign read_effective = popped_seen ? {read_place[DEPTH-2:0], read_place[DEPTH-1]} : read_place;
+
+  // issue check from flip-flops only
+  assign place_free = !(count[1] && (count[0] || read_valid))
+                      || (had_place && (!was_valid || ready_seen) && !(count[0] && read_valid));
 
   // PORT REGISTER
   // The register loads whenever it is empty or its texels are taken, and a place is
@@ -57,7 +94,6 @@ module txd_req_output
   // flt_rsp_ready is the latest input of the block and a gate is clocked ahead of its
   // registers. A load with no place in use copies a stale place and clears valid.
   assign load = !valid || ready;
-  assign pop = load && (count != 2'd0);
 
   txd_clock_gate u_port_gate (
     .clk(clk),
@@ -74,7 +110,7 @@ module txd_req_output
     if (!rst_sync_n) begin
       valid <= 1'b0;
     end else if (load) begin
-      valid <= count != 2'd0;
+      valid <= count_effective != 2'd0;
     end
   end
 
@@ -85,21 +121,23 @@ module txd_req_output
       write_place <= 3'b001;
       read_place <= 3'b001;
     end else begin
-      count <= count + 2'(push) - 2'(pop);
+      count <= count_effective + 2'(push);
+      read_place <= read_effective;
       if (push) begin
         write_place <= {write_place[DEPTH-2:0], write_place[DEPTH-1]};
-      end
-      if (pop) begin
-        read_place <= {read_place[DEPTH-2:0], read_place[DEPTH-1]};
       end
     end
   end
 
   // ASSERTIONS
   a_no_overflow: assert property (@(posedge clk) disable iff (!rst_sync_n)
-    push && !pop |-> count < 2'(DEPTH));
+    push |-> count_effective < 2'(DEPTH));
   a_places_one_hot: assert property (@(posedge clk) disable iff (!rst_sync_n)
-    $onehot(write_place) && $onehot(read_place));
+    $onehot(write_place) && $onehot(read_effective));
+  a_pop_seen_of_place: assert property (@(posedge clk) disable iff (!rst_sync_n)
+    popped_seen |-> count != 2'd0);
+  a_place_free: assert property (@(posedge clk) disable iff (!rst_sync_n)
+    place_free == ((3'(read_valid) + 3'(count_effective)) < 3'(DEPTH)));
   a_port_held: assert property (@(posedge clk) disable iff (!rst_sync_n)
     valid && !ready |=> valid && $stable(data));
 

@@ -26,11 +26,12 @@ module txd_req_queue
   input  logic [SET_BITS-1:0]  issue_slot,
   input  logic [TAG_BITS-1:0]  issue_tag,
   input  logic                 issue_tag_known,
-  input  logic                 answer,
+  input  logic                 answer,             // response taken in the cycle before
 
   // SET REFERENCES
-  input  logic [KEY_BITS-1:0]  probe_key,
-  output logic                 probe_issued,       // an issued hit has this key
+  input  logic [TAG_BITS-1:0]  probe_tag,
+  input  logic [SET_BITS-1:0]  probe_set,
+  output logic                 probe_issued,       // an issued hit has this tag and set
   output logic [SET_BITS-1:0]  answer_slot,
   output logic                 answer_last,        // no other request waits on the answer's slot
   input  logic                 allocate,
@@ -67,14 +68,11 @@ module txd_req_queue
   assign head_waiter = entry_waiter[head];
   assign full = entry_valid[tail];
 
-  function automatic logic [KEY_BITS-1:0] key_of(input logic [TAG_BITS-1:0] tag,
-                                                 input logic [SET_BITS-1:0] set);
-    return {tag[TAG_BITS-1:9], set[5:3] ^ tag[8:6], set[2:1], tag[8:6], set[0] ^ tag[9], tag[5:0]};
-  endfunction
-
   // SLOT REFERENCES
   // The slot of the oldest issued request is compared with every other request that
-  // waits, so that its answer can free the slot. A queued request has no tag here.
+  // waits, so that its answer can free the slot. A queued request has no tag here,
+  // and its entry holds whatever tag compare had at its issue, so the probe must
+  // keep the known bit.
   assign answer_slot = issued_slot[issued_head];
 
   always_comb begin
@@ -85,7 +83,7 @@ module txd_req_queue
       issued_references[i] = issued_valid[i] && (issued_slot[i] == answer_slot)
                              && (issued_head != ISSUED_POINTER_BITS'(i));
       issued_matches[i] = issued_valid[i] && issued_known[i]
-                          && (probe_key == key_of(issued_tag[i], issued_slot[i]));
+                          && (issued_slot[i] == probe_set) && (issued_tag[i] == probe_tag);
     end
   end
 
@@ -144,9 +142,10 @@ module txd_req_queue
   end
 
   // ISSUED REQUESTS
-  // An issued request stays here until its response is taken, which is at most the
-  // issue stage, the read stage and the output places (three together) and the port
-  // register. The pointers wrap at the depth, which need not be a power of two.
+  // An issued request stays here until the cycle after its response is taken. Then
+  // the read stage and the output places hold at most two more, so an issue may meet
+  // a full list and write the entry popped in the same cycle, which the valid bit's
+  // set allows. The pointers wrap at the depth, which need not be a power of two.
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       issued_head <= '0;
@@ -212,7 +211,9 @@ module txd_req_queue
   a_pop_entry: assert property (@(posedge clk) disable iff (!rst_sync_n)
     pop |-> head_valid);
   a_issue_room: assert property (@(posedge clk) disable iff (!rst_sync_n)
-    issue |-> !issued_valid[issued_tail]);
+    issue |-> !issued_valid[issued_tail] || (answer && (issued_head == issued_tail)));
+  c_issue_into_popped: cover property (@(posedge clk) disable iff (!rst_sync_n)
+    issue && issued_valid[issued_tail] && answer && (issued_head == issued_tail));
   a_answer_issued: assert property (@(posedge clk) disable iff (!rst_sync_n)
     answer |-> issued_valid[issued_head]);
   a_issued_pointers_in_range: assert property (@(posedge clk) disable iff (!rst_sync_n)

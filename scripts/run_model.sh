@@ -7,6 +7,15 @@ threads=${MODEL_THREADS:-2}
 pipeline=$root/model/protocol/txd_pipeline.m
 mkdir -p "$out"
 
+# PIPELINE MODEL, FIRST SIZE
+# A run has one core reset or one invalidate, so it splits into one model for each
+# with the same states, which keeps each model within five minutes.
+sed -e '/^rule "invalidate request"$/,/^==>$/s/^  events_left > 0$/  false/' \
+    -e '/cover "invalidate completes with responses waiting"/d' \
+    "$pipeline" > "$out/txd_pipeline_reset.m"
+sed -e '/^rule "core reset"$/,/^==>$/s/^  events_left > 0$/  false/' \
+    "$pipeline" > "$out/txd_pipeline_invalidate.m"
+
 # PIPELINE MODEL, SECOND SIZE
 sed -e 's/^  SETS: 2; /  SETS: 3; /' \
     -e 's/^  QUEUE: 2; /  QUEUE: 3; /' \
@@ -27,8 +36,9 @@ sed -e 's/^  OUTPUTS: 2; /  OUTPUTS: 1; /' \
     "$pipeline" > "$out/txd_pipeline_one_place.m"
 
 # RULES THAT MUST FAIL
-# Two keys on one set with three requests in flight reach A, B, A. Without either
-# rule the second A misses while the first is still unanswered.
+# Two keys on one set with three requests in flight reach A, B, A. A set released at
+# issue lets B allocate while the first A is unanswered. With the port left open, a
+# second request waits behind a conflicting request in compare.
 smallest() {
   sed -e 's/^  KEYS: 3;/  KEYS: 2;/' \
       -e 's/^  SETS: 2; /  SETS: 1; /' \
@@ -41,17 +51,19 @@ smallest() {
 }
 smallest | sed -e 's/^      | set_owned\[s\];$/      | (exists i: QueueIndex do i < waiting_count \& waiting[i].slot = s endexists) | (issue.valid \& issue.slot = s);/' \
   > "$out/txd_pipeline_release_at_issue.m"
-smallest | sed -e 's/^  port_hold := lookup_conflict | (compare.valid & compare.conflict);$/  port_hold := false;/' \
+smallest | sed -e 's/^  port_closing := lookup_conflict | compare_closes;$/  port_closing := false;/' \
   > "$out/txd_pipeline_port_open.m"
 
-for variant in fill one_place release_at_issue port_open; do
+for variant in reset invalidate fill one_place release_at_issue port_open; do
   if cmp -s "$pipeline" "$out/txd_pipeline_$variant.m"; then
     echo "variant $variant of the pipeline model was not made"
     exit 1
   fi
 done
-if ! grep -q '^  port_hold := false;$' "$out/txd_pipeline_port_open.m" \
-   || ! grep -q 'issue.valid & issue.slot = s);$' "$out/txd_pipeline_release_at_issue.m"; then
+if ! grep -q '^  port_closing := false;$' "$out/txd_pipeline_port_open.m" \
+   || ! grep -q 'issue.valid & issue.slot = s);$' "$out/txd_pipeline_release_at_issue.m" \
+   || [ "$(grep -c '^  false$' "$out/txd_pipeline_reset.m")" != 1 ] \
+   || [ "$(grep -c '^  false$' "$out/txd_pipeline_invalidate.m")" != 1 ]; then
   echo "a rule to remove was not found in the pipeline model"
   exit 1
 fi
@@ -59,7 +71,7 @@ fi
 status=0
 run() {
   local model=$1 expect=$2
-  local name result seconds states
+  local name result seconds states found
   name=$(basename "$model" .m)
   rumur --threads "$threads" --output "$out/$name.c" "$model"
   cc -O2 -mcx16 -o "$out/$name" "$out/$name.c" -lpthread
@@ -75,9 +87,14 @@ run() {
   if [ "$expect" = pass ] && [ "$result" != pass ]; then
     status=1
   fi
-  if [ "$expect" != pass ] && ! grep -q "Assertion failed: .*: $expect\$" "$out/$name.log"; then
-    echo "$name: expected to fail with \"$expect\""
-    status=1
+  # The error must be the expected check, an assertion by its message.
+  if [ "$expect" != pass ]; then
+    found=$(grep -A2 '^The following is the error trace for the error:' "$out/$name.log" \
+      | sed -n -e 's/^\tAssertion failed: [^ ]*: //p' -e 's/^\t\(invariant .*\)/\1/p')
+    if [ "$found" != "$expect" ]; then
+      echo "$name: expected to fail with \"$expect\", found \"${found:-no error trace}\""
+      status=1
+    fi
   fi
   if [ "$seconds" -gt 300 ]; then
     echo "$name: over the five-minute limit"
@@ -86,9 +103,11 @@ run() {
 }
 
 run "$root/model/protocol/txd_messages.m" pass
-run "$pipeline" pass
+run "$out/txd_pipeline_reset.m" pass
+run "$out/txd_pipeline_invalidate.m" pass
 run "$out/txd_pipeline_fill.m" pass
 run "$out/txd_pipeline_one_place.m" pass
-run "$out/txd_pipeline_release_at_issue.m" "second miss for a tile while a request for it waits"
-run "$out/txd_pipeline_port_open.m" "second miss for a tile while a request for it waits"
+run "$out/txd_pipeline_release_at_issue.m" "miss allocates while an older request on its set is unanswered"
+run "$out/txd_pipeline_port_open.m" \
+  'invariant "one request at most behind a conflicting request" failed'
 exit $status

@@ -38,6 +38,7 @@ module txd_tb;
   localparam logic [7:0] THROTTLE_WATCH = 8'h10;
   localparam logic [7:0] RETURN_MARK = 8'h11;
   localparam logic [7:0] CHECK_RETURNS = 8'h12;
+  localparam logic [7:0] RSP_TAKE = 8'h13;
   localparam logic [7:0] UCODE_LOAD = 8'h21;
   localparam logic [7:0] UCODE_VERIFY = 8'h22;
   localparam logic [7:0] CONTROL_WRITE = 8'h23;
@@ -68,6 +69,8 @@ module txd_tb;
   localparam logic [7:0] FOLLOWED = 8'h10;    // the next record's packet leaves directly after the reply
   localparam logic [7:0] INVALIDATES = 8'h04;
   localparam logic [7:0] HEADLESS = 8'h20;    // data flits with no head flit before them
+  localparam logic [31:0] STATUS_ENABLE = 32'h1;
+  localparam logic [31:0] STATUS_INVALIDATE_PENDING = 32'h2;
 
   typedef struct packed {
     logic [7:0]   stream;
@@ -233,6 +236,7 @@ module txd_tb;
   bit started = 1'b0;
   bit filter_done = 1'b0;
   bit control_done = 1'b0;
+  bit decode_off = 1'b1;            // a status read has shown decode disabled since the last enabling write
 
   // armed resets and the held L1, each served by its own process below
   bit ring_reset_armed = 1'b0;
@@ -266,8 +270,9 @@ module txd_tb;
     if (u_filter.stream_count[1] > 0) begin
       $display("FIGURE quad_cycles %0.3f", u_filter.stream_rate(1, 1));
     end
-    $display("requests %0d responses %0d misses %0d ring flits %0d, %0d errors", u_filter.accepted_count,
-             u_filter.response_count, u_filter.miss_count, u_ring.flits_sent, total_errors());
+    $display("requests %0d responses %0d misses %0d ring flits %0d ready checks %0d, %0d errors",
+             u_filter.accepted_count, u_filter.response_count, u_filter.miss_count, u_ring.flits_sent,
+             u_filter.ready_check_count, total_errors());
     if (total_errors() == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -390,7 +395,8 @@ module txd_tb;
         break;
       end
       if (entry.op == REQUEST) begin
-        u_filter.add_request(index, entry.block, entry.tile, entry.quad, entry.format[5:0], entry.data, entry.flags);
+        u_filter.add_request(index, entry.block, entry.tile, entry.quad, entry.format[5:0], entry.data, entry.flags,
+                             entry.arg);
         continue;
       end
       if (entry.op == GAP) begin
@@ -399,6 +405,10 @@ module txd_tb;
       end
       if (entry.op == PAUSE_RSP) begin
         u_filter.add_step(u_filter.STALL, int'(entry.arg));
+        continue;
+      end
+      if (entry.op == RSP_TAKE) begin
+        u_filter.add_step(u_filter.TAKE, int'(entry.arg));
         continue;
       end
       u_filter.flush();
@@ -446,7 +456,10 @@ module txd_tb;
           u_l1.ready_percent = int'(entry.data[39:32]);
           u_l1.in_order = entry.data[40];
         end
-        RSP_MODE: u_filter.ready_percent = int'(entry.arg);
+        RSP_MODE: begin
+          u_filter.ready_percent = int'(entry.arg);
+          u_filter.holding = 1'b0;
+        end
         L1_HOLD: begin
           u_l1.holding = 1'b1;
           hold_event = int'(entry.arg[7:0]);
@@ -559,10 +572,13 @@ module txd_tb;
         UCODE_VERIFY: u_ring.verify(int'(entry.arg[6:0]), int'(entry.arg[14:8]),
                                     (entry.flags & EITHER_IMAGE) != 0 ? 2 : (entry.flags & COMPLEMENT) != 0 ? 1 : 0);
         CONTROL_WRITE: begin
-          // Between an invalidate and the status read that shows it done, a tile can
-          // miss again while an older request for it still waits.
+          // An invalidate written while decode is enabled may clear the valid bits between any
+          // two acceptances until a status read shows it done. A ring reset may cut the write.
           if ((entry.flags & INVALIDATES) != 0) begin
-            u_filter.invalidating = 1'b1;
+            u_filter.start_invalidate(decode_off && !ring_reset_armed && ring_rst_n);
+          end
+          if (entry.arg[0]) begin
+            decode_off = 1'b0;
           end
           u_ring.control_write(entry.arg, (entry.flags & BROADCAST) != 0);
           if ((entry.flags & SIGNAL_AT_END) != 0) begin
@@ -572,9 +588,12 @@ module txd_tb;
         STATUS_EXPECT: status_check(entry.data[31:0], entry.data[63:32]);
         STATUS_WAIT: begin
           status_wait(entry.data[31:0], entry.data[63:32], int'(entry.data[95:64]));
-          if (u_filter.invalidating) begin
-            u_filter.fetching.delete();
-            u_filter.invalidating = 1'b0;
+          if (u_filter.invalidating && (entry.data[31:0] & STATUS_INVALIDATE_PENDING) != 0
+              && (entry.data[63:32] & STATUS_INVALIDATE_PENDING) == 0) begin
+            u_filter.end_invalidate();
+          end
+          if ((entry.data[31:0] & STATUS_ENABLE) != 0 && (entry.data[63:32] & STATUS_ENABLE) == 0) begin
+            decode_off = 1'b1;
           end
         end
         // a reset that does not block is armed to fire after no more flits

@@ -30,6 +30,12 @@ module txd_tb_filter (
   localparam int STREAMS = 3;
   localparam logic [7:0] STREAM_FLAGS [STREAMS] = '{TILE_STREAM, HIT_STREAM, PAUSE_STREAM};
 
+  typedef enum int {
+    HIT,
+    MISS,
+    EITHER
+  } outcome_t;
+
   typedef struct {
     int           index;        // record number in the vector file
     logic [23:0]  block;
@@ -38,9 +44,13 @@ module txd_tb_filter (
     logic [5:0]   format;
     logic [255:0] expected;
     logic [7:0]   flags;
+    logic [31:0]  ready_pattern;  // flt_req_ready after the request transfer, then after the response transfer
     longint       accepted;
     bit           alone;        // no older request waiting when it was accepted
     longint       stalls;       // response stall count when it was accepted
+    int           set;
+    outcome_t     outcome;
+    bit           missed;       // an L1 miss has been taken for it
   } request_t;
 
   typedef struct {
@@ -49,11 +59,28 @@ module txd_tb_filter (
     logic [3:0]  tile;
   } key_t;
 
-  // What the driver does next: offer a request, idle a number of cycles, or stall responses.
+  // Key of the last allocation on a set, in request order.
+  typedef struct {
+    bit   valid;
+    bit   certain;              // not written since an invalidate that may have cleared it
+    int   epoch;                // invalidates started before it was written
+    key_t key;
+  } set_entry_t;
+
+  // Two bits for each of the 8 cycles after a transfer: whether flt_req_ready is checked, then its value.
+  typedef struct {
+    int          index;
+    longint      reference;
+    logic [15:0] pattern;
+  } ready_check_t;
+
+  // What the driver does next: offer a request, idle a number of cycles, stall responses,
+  // or take a number of responses and then hold flt_rsp_ready low.
   typedef enum int {
     OFFER,
     IDLE,
-    STALL
+    STALL,
+    TAKE
   } step_kind_t;
 
   typedef struct {
@@ -70,16 +97,22 @@ module txd_tb_filter (
   step_t plan [$];
   bit offering = 1'b0;
   int idle_left = 0;
-  key_t fetching [$];           // keys with a miss issued while a request for them waits
+  set_entry_t sets [64];
+  key_t spare_misses [$];       // misses taken by a request that may have hit
+  ready_check_t ready_checks [$];
+  int epoch = 0;
   longint accepted_count = 0;
   longint response_count = 0;
   longint miss_count = 0;
   longint misses_since_check = 0;
   longint stall_count = 0;
   bit closed = 1'b0;            // request port must be closed
-  bit invalidating = 1'b0;      // a tile may miss again while an older request for it waits
+  bit invalidating = 1'b0;      // valid bits may be cleared between any two acceptances
   int ready_percent = 100;
   int pause = 0;
+  bit holding = 1'b0;
+  int take_left = 0;
+  longint ready_check_count = 0;
 
   // FIGURES
   int hit_latency = -1;
@@ -141,54 +174,138 @@ module txd_tb_filter (
                      request.tile, request.quad, request.format);
   endfunction
 
-  function automatic bit waits_for(input key_t key);
-    foreach (waiting[index]) begin
-      if (waiting[index].block == key.block && waiting[index].format == key.format
-          && key_tile(waiting[index].format, waiting[index].tile) == key.tile) begin
-        return 1'b1;
-      end
-    end
-    return 1'b0;
+  // Set of a key: {block[4:2] xor tile[3:1], block[1:0], block[5] xor tile[0]}.
+  function automatic int set_of(input key_t key);
+    return int'({key.block[4:2] ^ key.tile[3:1], key.block[1:0], key.block[5] ^ key.tile[0]});
   endfunction
 
-  function automatic bit is_fetching(input key_t key);
-    foreach (fetching[index]) begin
-      if (fetching[index] == key) begin
-        return 1'b1;
-      end
-    end
-    return 1'b0;
+  function automatic key_t key_of(input request_t request);
+    return '{request.block, request.format, key_tile(request.format, request.tile)};
   endfunction
 
-  // A miss must name a tile that a waiting request asks for and that has no miss yet.
-  function automatic void take_miss(input logic [23:0] block, input logic [5:0] format);
+  // A request misses when its key is not that of the last allocation on its set. While an
+  // invalidate may clear the set between two acceptances, a key that would hit may also miss.
+  function automatic void predict(inout request_t request);
     key_t key;
+    key = key_of(request);
+    request.set = set_of(key);
+    request.missed = 1'b0;
+    if (!sets[request.set].valid || sets[request.set].key != key) begin
+      request.outcome = MISS;
+    end else if (sets[request.set].certain && !invalidating) begin
+      request.outcome = HIT;
+    end else begin
+      request.outcome = EITHER;
+    end
+    sets[request.set] = '{1'b1, !invalidating, epoch, key};
+  endfunction
+
+  // With decode disabled the port stays closed until the valid bits are cleared, so the
+  // clear falls between the acceptances before the write and those after it.
+  function automatic void start_invalidate(input bit decode_off);
+    epoch++;
+    if (decode_off) begin
+      foreach (sets[set]) begin
+        sets[set].valid = 1'b0;
+      end
+    end else begin
+      invalidating = 1'b1;
+    end
+  endfunction
+
+  // Sets written before the invalidate started are cleared, and those written since may be.
+  function automatic void end_invalidate();
+    foreach (sets[set]) begin
+      if (sets[set].epoch < epoch) begin
+        sets[set].valid = 1'b0;
+      end
+      sets[set].certain = 1'b0;
+    end
+    invalidating = 1'b0;
+  endfunction
+
+  function automatic bit older_on_set(input int position);
+    for (int index = 0; index < position; index++) begin
+      if (waiting[index].set == waiting[position].set) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // A miss is taken for the oldest waiting request that is predicted to miss, has none yet,
+  // and has no older request on its set still unanswered. Misses leave in any order, and
+  // the miss names no tile bits, so the oldest such request is the one that can wait least.
+  function automatic void take_miss(input logic [23:0] block, input logic [5:0] format);
+    int blocked;
     bit asked;
+    blocked = -1;
     asked = 1'b0;
     foreach (waiting[index]) begin
       if (waiting[index].block == block && waiting[index].format == format) begin
         asked = 1'b1;
-        key = '{block, format, key_tile(format, waiting[index].tile)};
-        if (!is_fetching(key)) begin
-          fetching.push_back(key);
-          return;
+        if (waiting[index].outcome != HIT && !waiting[index].missed) begin
+          if (!older_on_set(index)) begin
+            waiting[index].missed = 1'b1;
+            return;
+          end
+          if (blocked < 0) begin
+            blocked = index;
+          end
         end
       end
     end
-    if (asked && invalidating) begin
-      return;
-    end
-    if (asked) begin
-      report($sformatf("second miss for block %h format %0d while its tile is still awaited", block, format));
+    if (blocked >= 0) begin
+      report($sformatf("miss for %s while an older request on set %0d is unanswered", describe(waiting[blocked]),
+                       waiting[blocked].set));
+    end else if (asked) begin
+      report($sformatf("second miss for block %h format %0d, which every waiting request for it hits", block, format));
     end else begin
       report($sformatf("miss for block %h format %0d, which no waiting request asks for", block, format));
     end
   endfunction
 
-  function automatic void retire_fetching();
-    for (int index = fetching.size() - 1; index >= 0; index--) begin
-      if (!waits_for(fetching[index])) begin
-        fetching.delete(index);
+  // A request that may have hit can take the miss of a younger request for the same word.
+  function automatic void check_answered(input request_t request);
+    if (request.outcome == EITHER && request.missed) begin
+      spare_misses.push_back('{request.block, request.format, '0});
+    end
+    if (request.outcome != MISS || request.missed) begin
+      return;
+    end
+    foreach (spare_misses[index]) begin
+      if (spare_misses[index].block == request.block && spare_misses[index].format == request.format) begin
+        spare_misses.delete(index);
+        return;
+      end
+    end
+    report($sformatf("%s answered with no L1 miss, but its set held another key", describe(request)));
+  endfunction
+
+  // READY CHECKS
+  function automatic void arm_ready_check(input int index, input longint reference, input logic [15:0] pattern);
+    if (pattern != '0) begin
+      ready_checks.push_back('{index, reference, pattern});
+    end
+  endfunction
+
+  function automatic void check_ready();
+    longint offset;
+    logic [1:0] expected;
+    for (int index = ready_checks.size() - 1; index >= 0; index--) begin
+      offset = cycle - ready_checks[index].reference;
+      if (offset >= 1 && offset <= 8) begin
+        expected = ready_checks[index].pattern[2 * offset - 2 +: 2];
+        if (expected[1]) begin
+          ready_check_count++;
+          if (flt_req_ready !== expected[0]) begin
+            report($sformatf("flt_req_ready %b in cycle %0d after the reference of request %0d, expected %b",
+                             flt_req_ready, offset, ready_checks[index].index, expected[0]));
+          end
+        end
+      end
+      if (offset >= 8) begin
+        ready_checks.delete(index);
       end
     end
   endfunction
@@ -196,7 +313,11 @@ module txd_tb_filter (
   // The core reset is shared with the filter, which drops every outstanding transfer.
   always @(negedge rst_n) begin
     waiting.delete();
-    fetching.delete();
+    foreach (sets[set]) begin
+      sets[set].valid = 1'b0;
+    end
+    spare_misses.delete();
+    ready_checks.delete();
     offering = 1'b0;
   end
 
@@ -219,6 +340,10 @@ module txd_tb_filter (
         OFFER: offer(step.request);
         IDLE: idle_left = step.cycles;
         STALL: pause = step.cycles;
+        TAKE: begin
+          take_left = holding ? take_left + step.cycles : step.cycles;
+          holding = 1'b1;
+        end
         default: ;
       endcase
     end
@@ -250,6 +375,7 @@ module txd_tb_filter (
       end
       pending_q <= flt_rsp_valid && !flt_rsp_ready;
       data_q <= flt_rsp_data;
+      check_ready();
 
       // response
       if (flt_rsp_valid && flt_rsp_ready) begin
@@ -258,6 +384,10 @@ module txd_tb_filter (
         end else begin
           request = waiting.pop_front();
           response_count++;
+          if (holding && take_left > 0) begin
+            take_left--;
+          end
+          arm_ready_check(request.index, cycle, request.ready_pattern[31:16]);
           if (flt_rsp_data !== request.expected) begin
             report($sformatf("%s: expected %h seen %h", describe(request), request.expected, flt_rsp_data));
           end
@@ -280,7 +410,7 @@ module txd_tb_filter (
           if ((request.flags & PAUSE_STREAM) != 0) begin
             pause_cycles.push_back(cycle);
           end
-          retire_fetching();
+          check_answered(request);
         end
       end
       if (!flt_rsp_ready) begin
@@ -296,6 +426,8 @@ module txd_tb_filter (
         request.accepted = cycle;
         request.alone = waiting.size() == 0;
         request.stalls = stall_count;
+        predict(request);
+        arm_ready_check(request.index, cycle, request.ready_pattern[15:0]);
         waiting.push_back(request);
         accepted_count++;
         offering = 1'b0;
@@ -316,7 +448,9 @@ module txd_tb_filter (
       end
 
       // response ready: a lone probe is always taken at once
-      if (pause > 0) begin
+      if (holding) begin
+        ready_q <= take_left > 0;
+      end else if (pause > 0) begin
         ready_q <= 1'b0;
         pause--;
       end else if (waiting.size() > 0 && (waiting[0].flags & LATENCY_PROBE) != 0) begin
@@ -331,16 +465,18 @@ module txd_tb_filter (
   // STREAM SIDE
   // The stream adds steps at falling edges, so the driver above never races it.
   task automatic add_request(input int index, input logic [23:0] block, input logic [3:0] tile, input logic [3:0] quad,
-                             input logic [5:0] format, input logic [255:0] expected, input logic [7:0] flags);
+                             input logic [5:0] format, input logic [255:0] expected, input logic [7:0] flags,
+                             input logic [31:0] ready_pattern);
     while (plan.size() >= 4) begin
       @(negedge clk);
     end
-    plan.push_back('{OFFER, 0, '{index, block, tile, quad, format, expected, flags, 0, 1'b0, 0}});
+    plan.push_back('{OFFER, 0, '{index, block, tile, quad, format, expected, flags, ready_pattern, 0, 1'b0, 0, 0, HIT,
+                                 1'b0}});
   endtask
 
   task automatic add_step(input step_kind_t kind, input int cycles);
     request_t none;
-    none = '{0, '0, '0, '0, '0, '0, '0, 0, 1'b0, 0};
+    none = '{0, '0, '0, '0, '0, '0, '0, '0, 0, 1'b0, 0, 0, HIT, 1'b0};
     plan.push_back('{kind, cycles, none});
   endtask
 

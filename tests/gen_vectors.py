@@ -20,7 +20,7 @@ MEMORY = 2
 
 # FILTER STREAM OPS
 END = 0x00
-REQUEST = 0x01
+REQUEST = 0x01       # arg: flt_req_ready checks after the request transfer, then after the response
 GAP = 0x02
 DRAIN = 0x03
 CHECK_MISSES = 0x04
@@ -38,6 +38,7 @@ CHECK_HELD = 0x0F
 THROTTLE_WATCH = 0x10
 RETURN_MARK = 0x11
 CHECK_RETURNS = 0x12
+RSP_TAKE = 0x13       # take a number of responses, then hold flt_rsp_ready low until RSP_MODE
 
 # CONTROL STREAM OPS
 UCODE_LOAD = 0x21
@@ -701,7 +702,7 @@ class Run:
     def op(self, op, **fields):
         self.filter.append(record(FILTER, op, **fields))
 
-    def request(self, block, tile, quad, code, flags=0, outcome=None):
+    def request(self, block, tile, quad, code, flags=0, outcome=None, ready=0):
         if outcome is None:
             outcome = self.cache.request(block, tile, code, quad)
         if outcome == MISS:
@@ -711,7 +712,7 @@ class Run:
         else:
             flags |= CERTAIN_HIT
         self.keys.append((block, tile, code))
-        self.op(REQUEST, flags=flags, code=code, quad=quad, tile=tile, block=block,
+        self.op(REQUEST, flags=flags, arg=ready, code=code, quad=quad, tile=tile, block=block,
                 data=self.expected(block, tile, quad, code))
         return outcome
 
@@ -1041,6 +1042,15 @@ def stress(run):
             run.request(block, 0, rng.randrange(16), code)
         assert run.low == 4 and run.high == 4
         run.check()
+
+        # The second A may be accepted behind B before the first A is answered.
+        # It misses again after B, and the third A merges with it.
+        first = run.new_word(any_block(rng, formats.BC7))
+        second = run.new_word(any_block(rng, formats.BC3), first + 0x1000)
+        for block, code in ((first, formats.BC7), (second, formats.BC3), (first, formats.BC7), (first, formats.BC7)):
+            run.request(block, 0, rng.randrange(16), code)
+        assert run.low == 3 and run.high == 3
+        run.check()
         run.probe()
 
     # A miss on the set of hits that still wait for the filter, in every set.
@@ -1124,6 +1134,182 @@ def stress(run):
         assert run.low == 8 and run.high == 8
         run.check()
     run.probe()
+
+    port_cases(run)
+
+
+def ready_pattern(high=(), low=()):
+    """flt_req_ready expected in the 8 cycles after a transfer: a checked bit and a value bit for each."""
+    pattern = 0
+    for offset in high:
+        pattern |= 3 << 2 * (offset - 1)
+    for offset in low:
+        pattern |= 2 << 2 * (offset - 1)
+    return pattern
+
+
+def after_request(high=(), low=()):
+    return ready_pattern(high, low)
+
+
+def after_response(high=(), low=()):
+    return ready_pattern(high, low) << 16
+
+
+def port_cases(run):
+    """Cycle-exact cases of flt_req_ready on BC7 tiles, each set chosen by the block's low six bits."""
+    rng = run.rng
+    code = formats.BC7
+    run.l1_mode(4, 4, 100, True)
+    run.op(RSP_MODE, arg=100)
+    sets = iter(range(64))
+
+    def tile():
+        return run.new_word(any_block(rng, code), 0x05D000 + next(sets))
+
+    def rival(block, index=1):
+        return run.new_word(any_block(rng, code), block + 0x100 * index)
+
+    def ask(block, ready=0):
+        run.request(block, 0, rng.randrange(16), code, ready=ready)
+
+    def resident(*blocks):
+        for block in blocks:
+            ask(block)
+        run.check()
+
+    def hold():
+        run.op(RSP_TAKE, arg=0)
+
+    def release(take=0, cycles=0):
+        if take:
+            run.op(RSP_TAKE, arg=take)
+        if cycles:
+            run.op(GAP, arg=cycles)
+        run.op(RSP_MODE, arg=100)
+        run.check()
+
+    # A hit one idle cycle behind a queued hit for its key. Compare has emptied
+    # by its lookup, and the key of the request that left compare exempts it.
+    # Five hits on other sets fill the port register, the places and the issue
+    # stage first, so that the first hit for the key is queued and leaves no
+    # issued entry.
+    key = tile()
+    fillers = [tile() for _ in range(5)]
+    resident(key, *fillers)
+    hold()
+    for block in fillers:
+        ask(block)
+    run.op(GAP, arg=8)
+    ask(key)
+    run.op(GAP, arg=1)
+    ask(key, after_request(high=range(1, 5)))
+    release()
+
+    # The quads of a new tile with one idle cycle after the first
+    block = tile()
+    run.request(block, 0, 0, code)
+    run.op(GAP, arg=1)
+    run.request(block, 0, 10, code, ready=after_request(high=range(1, 5)))
+    run.request(block, 0, 2, code)
+    run.request(block, 0, 8, code)
+    run.check()
+
+    # A, B, A on one set, where A is resident. B conflicts behind A and is
+    # accepted in a, and the second A is accepted in a+1 and conflicts too, so
+    # the port stays low after A is answered in r until the second A leaves
+    # compare, three cycles after B is answered.
+    first = tile()
+    resident(first)
+    second = rival(first)
+    hold()
+    ask(first, after_response(low=range(1, 9)))
+    ask(second, after_request(high=[1], low=range(2, 9)) | after_response(low=[1, 2], high=[3]))
+    run.op(RSP_TAKE, arg=1)
+    ask(first)
+    run.op(GAP, arg=60)
+    release(take=1, cycles=30)
+
+    # The same with a request on another set behind B: the port opens in r+3
+    first, other = tile(), tile()
+    resident(first, other)
+    second = rival(first)
+    hold()
+    ask(first, after_response(low=[1, 2], high=[3]))
+    ask(second, after_request(high=[1], low=[2, 3, 4]))
+    run.op(RSP_TAKE, arg=1)
+    ask(other)
+    release(cycles=40)
+
+    # Kept exemption. K1 is issued from compare, four hits fill the output and
+    # the issue stage, and P1 and K2 are queued. Z, a key of P's set that is
+    # not resident, conflicts, and X for K is accepted behind it. K1 is
+    # answered in that cycle, so X is exempt by K1's issued entry in its first
+    # lookup cycle and by the kept exemption after it. When P1 is answered in
+    # r, Z leaves compare in r+2 and X, which must not conflict, lets the port
+    # open in r+3.
+    key, place = tile(), tile()
+    fillers = [tile() for _ in range(4)]
+    resident(key, place, *fillers)
+    stranger = rival(place)
+    hold()
+    ask(key)
+    for block in fillers:
+        ask(block)
+    ask(place, after_response(low=[1, 2], high=[3, 4]))
+    ask(key)
+    ask(stranger, after_request(high=[1], low=range(2, 7)))
+    run.op(RSP_TAKE, arg=6)
+    ask(key)
+    release(cycles=40)
+
+    # The kept exemption ends when the request ahead allocates the set for
+    # another key. J conflicts behind K2 and allocates two cycles after K2
+    # is answered in r. X for K then conflicts in r+3, and the port stays low
+    # while X waits in compare.
+    key = tile()
+    fillers = [tile() for _ in range(4)]
+    resident(key, *fillers)
+    evictor = rival(key)
+    hold()
+    ask(key)
+    for block in fillers:
+        ask(block)
+    ask(key, after_response(low=range(1, 9)))
+    ask(evictor, after_request(high=[1], low=range(2, 9)))
+    run.op(RSP_TAKE, arg=6)
+    ask(key)
+    release(cycles=60)
+
+    # K3 passes compare in the cycle after K2's response is taken, the cycle
+    # in which K2 releases the set, so the set stays owned. K3 is queued, and
+    # J on the set, accepted in r, must wait until K3 is answered. Otherwise
+    # J's fill would reach K3 before its bank read.
+    key = tile()
+    fillers = [tile() for _ in range(4)]
+    resident(key, *fillers)
+    evictor = rival(key)
+    hold()
+    ask(key)
+    for block in fillers:
+        ask(block)
+    run.op(GAP, arg=8)
+    ask(key)
+    run.op(RSP_TAKE, arg=1)
+    ask(evictor, after_request(high=[1], low=range(2, 9)))
+    release(cycles=80)
+
+    # A key with the tag of the last request to enter compare but on another
+    # set, which an older request holds for another key. Only a key of both
+    # the same set and tag is exempt, so it conflicts.
+    near, far = tile(), tile()
+    holder = rival(far)
+    resident(near, holder)
+    hold()
+    ask(holder)
+    ask(near)
+    ask(far, after_request(high=[1], low=range(2, 9)))
+    release(cycles=60)
 
 
 def stale_data(rng, identifier=0):

@@ -36,6 +36,7 @@ type
   Expected: record
     key: Key;
     version: Version;                   -- oldest version allowed
+    miss: boolean;                      -- predicted by the miss rule, until the tag stage
   end;
 
   Fill: record
@@ -76,8 +77,8 @@ var
   resets_left: 0..RESETS;
   invalidates_left: 0..INVALIDATES;
 
-  -- keys with an L1 miss taken while a request for them waits, as the testbench keeps them
-  fetching: array [Key] of boolean;
+  -- key of the last allocation on each set, in request order, undefined after a clear
+  allocated: array [Set] of Key;
 
 -- HELPERS
 function set_of(k: Key): Set;
@@ -155,7 +156,7 @@ begin
   for i: DecodeIndex do undefine decode[i]; endfor;
   decode_count := 0;
   invalidate_pending := false;
-  for k: Key do fetching[k] := false; endfor;
+  undefine allocated;
 end;
 
 procedure l1_drop();
@@ -189,6 +190,8 @@ ruleset k: Key do
     port_key := k;
     expected[expected_count].key := k;
     expected[expected_count].version := memory_version;
+    expected[expected_count].miss := isundefined(allocated[set_of(k)]) | allocated[set_of(k)] != k;
+    allocated[set_of(k)] := k;
     expected_count := expected_count + 1;
   end;
 end;
@@ -200,6 +203,8 @@ rule "request matches a miss entry or a resident tile"
      | (tag_valid[set_of(port_key)] & tag[set_of(port_key)] = port_key))
 ==>
 begin
+  assert !expected[response_count].miss "hit that the miss rule predicts as a miss";
+  undefine expected[response_count].miss;
   push_response(set_of(port_key));
   port_valid := false;
   undefine port_key;
@@ -217,6 +222,10 @@ ruleset e: Id do
   begin
     s := set_of(port_key);
     cover "set reused after its tile was referenced" tag_valid[s] | !isundefined(bank[s].key);
+    assert expected[response_count].miss "miss that the miss rule predicts as a hit";
+    assert !(exists i: FilterIndex do i < response_count & set_of(expected[i].key) = s endexists)
+      "miss allocates while an older request on its set is unanswered";
+    undefine expected[response_count].miss;
     entry[e].state := ALLOCATED;
     entry[e].key := port_key;
     entry[e].tag_written := false;
@@ -246,9 +255,6 @@ ruleset e: Id do
     assert !l1_holds[e] "miss id reused while the L1 holds it";
     assert exists i: FilterIndex do i < expected_count & expected[i].key = entry[e].key endexists
       "miss that no waiting request asks for";
-    assert !fetching[entry[e].key]
-      "second miss for a tile while a request for it waits";
-    fetching[entry[e].key] := true;
     entry[e].state := SENT;
     l1_holds[e] := true;
     l1_data[e].key := entry[e].key;
@@ -317,11 +323,6 @@ begin
   endfor;
   expected_count := expected_count - 1;
   undefine expected[expected_count];
-  for k: Key do
-    if fetching[k] & !(exists i: FilterIndex do i < expected_count & expected[i].key = k endexists) then
-      fetching[k] := false;
-    endif;
-  endfor;
 end;
 
 -- CONTROL
@@ -340,7 +341,7 @@ rule "invalidate completes"
 begin
   cover "invalidate completes with responses waiting" response_count > 0;
   for s: Set do tag_valid[s] := false; endfor;
-  for k: Key do fetching[k] := false; endfor;
+  undefine allocated;
   invalidate_pending := false;
 end;
 

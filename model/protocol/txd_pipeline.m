@@ -1,15 +1,17 @@
 -- SIZES
 -- As written, three keys share two sets so that requests collide, and one core reset
--- or one invalidate may come. Two output places instead of the three of the design
--- let a queued hit wait while a miss on its set reaches compare. The second size,
--- which the make target runs as well, gives every key its own set, a response queue
--- of three, three output places and five requests in flight with no reset or
--- invalidate, so that a tile can leave both fill buffers before its waiters issue.
--- The make target also runs two keys on one set with three requests in flight, the
--- smallest size that reaches A, B, A, with the set released at issue or the port
--- left open, and both must fail. A third size has one output place and no reset or
+-- or one invalidate may come. The make target runs this size as two models, one that
+-- has the reset and one that has the invalidate. Two output places instead of the three
+-- of the design let a queued hit wait while a miss on its set reaches compare. The
+-- second size, which the make target runs as well, gives every key its own set, a
+-- response queue of three, three output places and five requests in flight with no
+-- reset or invalidate, so that a tile can leave both fill buffers before its waiters
+-- issue. The make target also runs two keys on one set with three requests in flight,
+-- the smallest size that reaches A, B, A, once with the set released at issue, which
+-- must fail the allocation check, and once with the port left open, which must fail
+-- the port closing invariant. A third size has one output place and no reset or
 -- invalidate, so that a buffer read can wait for a place behind the port register
--- with four requests in flight.
+-- with four requests in flight, and a full issued list can take a read as its head pops.
 -- Covers that only the second size reaches are comments starting with --B, those
 -- that only the third size reaches start with --C, and those that only the first
 -- size reaches end with -- shared sets.
@@ -54,10 +56,7 @@ type
   Lookup: record
     valid: boolean;
     key: Key;
-    owned: boolean;                     -- set held, or about to be, by an older request
-    exempt: boolean;                    -- that request asks for the same key
-    ahead_set: boolean;                 -- the request ahead, now in compare, is on this set
-    ahead_key: boolean;                 -- and has this key
+    kept: boolean;                      -- kept_exempt
   end;
 
   Compare: record
@@ -112,6 +111,7 @@ type
   Expected: record
     key: Key;
     version: Version;
+    miss: boolean;                      -- predicted by the miss rule, until compare
   end;
 
 -- STATE
@@ -128,6 +128,7 @@ var
   skid: Request;
   lookup: Lookup;
   compare: Compare;
+  compare_loaded: boolean;              -- compare.key holds the last request to enter compare
 
   -- tags
   tag: array [Set] of Content;          -- KEYS where never written
@@ -155,8 +156,10 @@ var
   waiting_count: QueueCount;
   issue: Issue;
   read_valid: boolean;                 -- data is checked when it is read
-  output_count: OutputCount;
+  output_count: OutputCount;           -- count, with the pop of the last cycle still in it
   port_valid: boolean;                 -- port register, loaded from the places
+  taken_seen: boolean;                 -- response taken in the last cycle
+  popped_seen: boolean;                -- place popped in the last cycle
   issued: array [IssuedIndex] of Issued;
   issued_count: IssuedCount;
 
@@ -164,8 +167,8 @@ var
   invalidate_pending: boolean;
   events_left: 0..EVENTS;
 
-  -- keys with an L1 miss taken while a request for them waits, as the testbench keeps them
-  fetching: array [Key] of boolean;
+  -- key of the last allocation on each set, in request order, KEYS after a clear
+  allocated: array [Set] of Content;
 
 -- HELPERS
 function set_of(k: Key): Set;
@@ -224,10 +227,16 @@ begin
     & !(fill.valid & fill.quad = 0 & buffer_target = n);
 end;
 
+-- places in use, count_effective of the next cycle
+function places_used(): OutputCount;
+begin
+  return output_count - (popped_seen ? 1 : 0);
+end;
+
 -- expected index of the first waiting request
 function waiting_base(): FlightCount;
 begin
-  return (port_valid ? 1 : 0) + output_count + (read_valid ? 1 : 0) + (issue.valid ? 1 : 0);
+  return (port_valid ? 1 : 0) + places_used() + (read_valid ? 1 : 0) + (issue.valid ? 1 : 0);
 end;
 
 procedure clear_request(var r: Request);
@@ -240,16 +249,13 @@ procedure clear_lookup();
 begin
   lookup.valid := false;
   undefine lookup.key;
-  undefine lookup.owned;
-  undefine lookup.exempt;
-  undefine lookup.ahead_set;
-  undefine lookup.ahead_key;
+  undefine lookup.kept;
 end;
 
+-- The key stays, because a request in lookup is exempt by it while compare is empty.
 procedure clear_compare();
 begin
   compare.valid := false;
-  undefine compare.key;
   undefine compare.matched;
   undefine compare.hold;
   undefine compare.stored_match;
@@ -295,6 +301,8 @@ begin
   clear_request(skid);
   clear_lookup();
   clear_compare();
+  undefine compare.key;
+  compare_loaded := false;
   tag_read_valid := false;
   undefine tag_read_data;
   for s: Set do
@@ -318,10 +326,12 @@ begin
   read_valid := false;
   output_count := 0;
   port_valid := false;
+  taken_seen := false;
+  popped_seen := false;
   for j: IssuedIndex do undefine issued[j]; endfor;
   issued_count := 0;
   invalidate_pending := false;
-  for k: Key do fetching[k] := false; endfor;
+  for x: Set do allocated[x] := KEYS; endfor;
 end;
 
 startstate "power on"
@@ -345,7 +355,7 @@ begin
 end;
 
 -- CLOCK CYCLE
--- The filter offers key `offer` (KEYS for none), takes a response when
+-- The filter offers key `offer` (KEYS for none), drives flt_rsp_ready with
 -- `take`, and the L1 offers the block for `block_id` (ENTRIES for none).
 ruleset offer: 0..KEYS; take: boolean; block_id: 0..ENTRIES do
 rule "clock"
@@ -354,14 +364,17 @@ rule "clock"
 ==>
 var
   s: Set;
-  request_set: Set;
-  request_owned: boolean;
-  request_exempt: boolean;
-  request_ahead_set: boolean;
-  request_ahead_key: boolean;
-  lookup_conflict: boolean;
+  compare_index: FlightCount;
   lookup_same_set: boolean;
-  port_hold: boolean;
+  lookup_same_key: boolean;
+  lookup_after_key: boolean;
+  lookup_issued: boolean;
+  lookup_owned: boolean;
+  exempt_now: boolean;
+  lookup_exempt: boolean;
+  lookup_conflict: boolean;
+  compare_closes: boolean;
+  port_closing: boolean;
   match: boolean;
   busy: boolean;
   free_entry: boolean;
@@ -390,7 +403,9 @@ var
   issue_new: boolean;
   transfer: boolean;
   load: boolean;
-  pop: boolean;
+  count_effective: OutputCount;
+  answer: boolean;
+  issued_full: boolean;
   answer_slot: Set;
   answer_last: boolean;
   throttle: boolean;
@@ -405,34 +420,10 @@ var
 begin
   queue_full := waiting_count = QUEUE;
   miss_full := entry_count() = ENTRIES;
-
-  -- PORT FLAGS
-  -- The flags of an offered request are worked out from the registers of this cycle
-  -- and go with it into lookup.
-  undefine request_set;
-  undefine request_owned;
-  undefine request_exempt;
-  undefine request_ahead_set;
-  undefine request_ahead_key;
-  if offer != KEYS then
-    request_set := set_of(offer);
-    request_owned := set_owned[request_set]
-      | (compare.valid & set_of(compare.key) = request_set);
-    if lookup.valid then
-      request_ahead_set := set_of(lookup.key) = request_set;
-      request_ahead_key := lookup.key = offer;
-    else
-      request_ahead_set := compare.valid & set_of(compare.key) = request_set;
-      request_ahead_key := compare.valid & compare.key = offer;
-    endif;
-    request_exempt := (lookup.valid & lookup.key = offer)
-      | (compare.valid & compare.key = offer)
-      | (exists j: IssuedIndex do j < issued_count & issued[j].known & issued[j].key = offer endexists);
-  endif;
-  lookup_conflict := lookup.valid
-    & ((lookup.owned & !lookup.exempt) | (lookup.ahead_set & !lookup.ahead_key));
-  port_hold := lookup_conflict | (compare.valid & compare.conflict);
-  cover "request refused by a conflicting lookup" offer != KEYS & request_ready & port_hold;
+  count_effective := places_used();
+  answer := taken_seen;
+  cover "request refused while a conflicting request waits in compare"
+    offer != KEYS & !request_ready & compare.valid & compare.conflict;
 
   -- COMPARE
   compare_go := false;
@@ -465,10 +456,37 @@ begin
 --B cover "miss waits for a free entry" !match & !busy & !free_entry;
     compare_allocate := compare_go & !match;
     compare_waiter := fill_pending[s] | compare_allocate;
+
+    -- MISS RULE
+    if compare_go then
+      compare_index := waiting_base() + waiting_count;
+      assert compare_index < expected_count "request in compare with none outstanding";
+      assert compare_allocate = expected[compare_index].miss "allocation differs from the miss rule";
+      assert !compare_allocate
+        | !(exists i: FlightIndex do i < compare_index & set_of(expected[i].key) = s endexists)
+        "miss allocates while an older request on its set is unanswered";
+      undefine expected[compare_index].miss;
+    endif;
   endif;
+  compare_closes := compare.valid & compare.conflict & !compare_go;
 
   -- LOOKUP
+  -- The last key to enter compare exempts a request for it also once compare is empty,
+  -- because no request has passed compare on that set since.
   lookup_same_set := lookup.valid & compare.valid & set_of(compare.key) = set_of(lookup.key);
+  lookup_same_key := lookup_same_set & compare.key = lookup.key;
+  lookup_after_key := lookup.valid & compare_loaded & compare.key = lookup.key;
+  lookup_issued := lookup.valid
+    & (exists j: IssuedIndex do j < issued_count & issued[j].known & issued[j].key = lookup.key endexists);
+  lookup_owned := lookup.valid & set_owned[set_of(lookup.key)];
+  exempt_now := lookup_after_key | lookup_issued;
+  lookup_exempt := exempt_now | (lookup.valid & lookup.kept);
+  lookup_conflict := lookup.valid
+    & (lookup_same_set ? !lookup_same_key : (lookup_owned & !lookup_exempt));
+  cover "request exempt by the key that left compare"
+    lookup_owned & !compare.valid & lookup_after_key & !lookup_issued & !lookup.kept;
+  cover "kept exemption used" lookup_owned & lookup.kept & !exempt_now; -- shared sets
+  cover "kept exemption cleared" compare_allocate & lookup_same_set & !lookup_same_key & lookup.kept; -- shared sets
   lookup_match := lookup.valid
     & ((exists e: Id do entry[e].valid & entry[e].key = lookup.key endexists)
        | (compare.valid & compare.key = lookup.key));
@@ -528,60 +546,60 @@ begin
     endfor;
     head_buffered := candidate_buffer;
   endif;
-  place_free := output_count + (read_valid ? 1 : 0) < OUTPUTS;
+  place_free := count_effective + (read_valid ? 1 : 0) < OUTPUTS;
   issue_done := issue.valid & place_free & (issue.from_buffer | grant);
   issue_lost := issue.valid & !issue_done & issue.from_buffer
     & fill.valid & fill.quad = 0 & buffer_target = issue.buffer;
-  transfer := port_valid & take;
-  load := !port_valid | take;
-  pop := load & output_count > 0;
   issue_new := candidate & !fill_pending[candidate_slot] & (!issue.valid | issue_done);
   cover "hit issued from compare" issue_new & !candidate_from_queue;
   cover "waiter served from a fill buffer" issue_new & candidate_buffer & candidate_waiter;
 --B cover "waiter falls back to a bank read" issue_new & !candidate_buffer & candidate_waiter;
 --B cover "bank read refused by a fill write" issue.valid & !issue.from_buffer & !grant;
   cover "read waits for an output place" issue.valid & !place_free;
-  cover "output places full" output_count = OUTPUTS;
-  cover "port register held while ready is low" port_valid & !take & output_count > 0;
+  cover "output places full" count_effective = OUTPUTS;
+  cover "port register held while ready is low" port_valid & !take & count_effective > 0;
   cover "issued list full" issued_count = OUTPUTS + 2;
   throttle := (waiting_count > 0 & waiting[0].waiter & !fill_pending[waiting[0].slot] & !head_buffered)
     | (issue.valid & !issue.from_buffer & issue.waiter);
 
   -- RESPONSE
-  undefine answer_slot;
-  answer_last := false;
+  transfer := port_valid & take;
+  load := !port_valid | take;
   if transfer then
     assert expected_count > 0 "response with no request outstanding";
-    assert issued_count > 0 "response with no read issued";
-    answer_slot := issued[0].slot;
-    answer_last := !(exists i: QueueIndex do i < waiting_count & waiting[i].slot = answer_slot endexists)
-      & !(exists j: IssuedIndex do j > 0 & j < issued_count & issued[j].slot = answer_slot endexists);
     for i: FlightIndex do
       if i + 1 < expected_count then expected[i] := expected[i + 1]; endif;
     endfor;
     expected_count := expected_count - 1;
     undefine expected[expected_count];
+  endif;
+
+  -- SAMPLED TRANSFER
+  -- The issued list pops and the set is released in the cycle after the transfer.
+  undefine answer_slot;
+  answer_last := false;
+  issued_full := issued_count = OUTPUTS + 2;
+--C cover "full issued list written as its head pops" issued_full & answer & issue_new;
+  if answer then
+    assert issued_count > 0 "response with no read issued";
+    answer_slot := issued[0].slot;
+    answer_last := !(exists i: QueueIndex do i < waiting_count & waiting[i].slot = answer_slot endexists)
+      & !(exists j: IssuedIndex do j > 0 & j < issued_count & issued[j].slot = answer_slot endexists);
     for j: IssuedIndex do
       if j + 1 < issued_count then issued[j] := issued[j + 1]; endif;
     endfor;
     issued_count := issued_count - 1;
     undefine issued[issued_count];
-    for k: Key do
-      if fetching[k] & !(exists i: FlightIndex do i < expected_count & expected[i].key = k endexists) then
-        fetching[k] := false;
-      endif;
-    endfor;
   endif;
   if load then
-    port_valid := output_count > 0;
+    port_valid := count_effective > 0;
   endif;
-  if pop then
-    output_count := output_count - 1;
-  endif;
+  taken_seen := transfer;
+  popped_seen := load & count_effective > 0;
   if read_valid then
-    assert output_count < OUTPUTS "output skid overflow";
-    output_count := output_count + 1;
+    assert count_effective < OUTPUTS "output skid overflow";
   endif;
+  output_count := count_effective + (read_valid ? 1 : 0);
 
   -- DATA STAGE
   if issue_done then
@@ -590,10 +608,10 @@ begin
     else
       read_data := read_bank(issue.slot);
     endif;
-    assert output_count + (port_valid ? 1 : 0) < expected_count "read with no request outstanding";
-    assert read_data.key = expected[output_count + (port_valid ? 1 : 0)].key
+    assert places_used() + (port_valid ? 1 : 0) < expected_count "read with no request outstanding";
+    assert read_data.key = expected[places_used() + (port_valid ? 1 : 0)].key
       "response holds another tile";
-    assert read_data.version >= expected[output_count + (port_valid ? 1 : 0)].version
+    assert read_data.version >= expected[places_used() + (port_valid ? 1 : 0)].version
       "response holds stale data";
   endif;
   read_valid := issue_done;
@@ -603,6 +621,7 @@ begin
   -- waits for a place goes to the banks instead.
 --C cover "waiting buffer read moves to the banks" issue_lost;
   if issue_new then
+    assert issued_count < OUTPUTS + 2 "issued list overflow";
     issue.valid := true;
     issue.slot := candidate_slot;
     issue.waiter := candidate_waiter;
@@ -638,10 +657,12 @@ begin
   endif;
 
   -- OWNED SETS
+  cover "set owned again in its release cycle"
+    compare_go & answer & answer_last & set_of(compare.key) = answer_slot;
   for x: Set do
     if compare_go & set_of(compare.key) = x then
       set_owned[x] := true;
-    elsif transfer & answer_last & answer_slot = x then
+    elsif answer & answer_last & answer_slot = x then
       set_owned[x] := false;
     endif;
   endfor;
@@ -714,14 +735,9 @@ begin
   endif;
 
   -- L1 MISS PORT (the L1 takes a miss in the cycle it is offered)
-  -- A second miss for a key while a request for it waits is an error, also while an
-  -- invalidate is pending. The record is cleared when the invalidate completes.
   if miss_out.valid then
     assert exists i: FlightIndex do i < expected_count & expected[i].key = entry[miss_out_id].key endexists
       "miss that no waiting request asks for";
-    assert !fetching[entry[miss_out_id].key]
-      "second miss for a tile while a request for it waits";
-    fetching[entry[miss_out_id].key] := true;
     entry[miss_out_id].sent := true;
     l1_holds[miss_out_id] := true;
     l1_data[miss_out_id].key := entry[miss_out_id].key;
@@ -764,27 +780,27 @@ begin
     compare.hold := false;
     undefine compare.stored_match;
     compare.conflict := lookup_conflict;
+    compare_loaded := true;
   elsif compare_go then
     clear_compare();
   elsif compare.valid then
     compare.hold := true;
     compare.stored_match := match;
   endif;
-  accept := offer != KEYS & request_ready & !port_hold;
+  accept := offer != KEYS & request_ready;
+  cover "request accepted behind a conflicting request" accept & lookup_conflict;
   if accept then
     expected[expected_count].key := offer;
     expected[expected_count].version := memory_version;
+    expected[expected_count].miss := allocated[set_of(offer)] != offer;
+    allocated[set_of(offer)] := offer;
     expected_count := expected_count + 1;
   endif;
-  -- A request from the skid is taken as a conflict.
   if !lookup.valid | lookup_go then
     if skid.valid then
       lookup.valid := true;
       lookup.key := skid.key;
-      lookup.owned := true;
-      lookup.exempt := false;
-      lookup.ahead_set := true;
-      lookup.ahead_key := false;
+      lookup.kept := false;
       clear_request(skid);
       if accept then
         skid.valid := true;
@@ -793,17 +809,12 @@ begin
     elsif accept then
       lookup.valid := true;
       lookup.key := offer;
-      lookup.owned := request_owned;
-      lookup.exempt := request_exempt;
-      lookup.ahead_set := request_ahead_set;
-      lookup.ahead_key := request_ahead_key;
+      lookup.kept := false;
     else
       clear_lookup();
     endif;
   else
-    lookup.owned := lookup.owned | (compare_go & lookup_same_set);
-    lookup.exempt := lookup.exempt & !(compare_allocate & lookup_same_set & !lookup.ahead_key);
-    lookup.ahead_set := lookup.ahead_set & !compare_go;
+    lookup.kept := lookup_exempt & !(compare_allocate & lookup_same_set & !lookup_same_key);
     if accept then
       assert !skid.valid "request accepted with a full skid";
       skid.valid := true;
@@ -818,11 +829,13 @@ begin
   cover "invalidate completes with responses waiting" invalidate_done & waiting_count > 0; -- shared sets
   if invalidate_done then
     for x: Set do tag_valid[x] := false; endfor;
-    for k: Key do fetching[k] := false; endfor;
+    for x: Set do allocated[x] := KEYS; endfor;
     invalidate_pending := false;
   endif;
 
-  request_ready := !skid.valid & !queue_full & !miss_full & !invalidate_pending;
+  -- REQUEST READY
+  port_closing := lookup_conflict | compare_closes;
+  request_ready := !skid.valid & !queue_full & !miss_full & !invalidate_pending & !port_closing;
 end;
 end;
 
@@ -843,6 +856,16 @@ begin
   core_reset();
   events_left := events_left - 1;
 end;
+
+-- OUTPUT
+invariant "place popped with no place counted"
+  popped_seen -> output_count > 0;
+
+-- PORT CLOSING
+-- A conflicting request in compare has at most one request behind it. With the port
+-- left open, a second one waits in the skid.
+invariant "one request at most behind a conflicting request"
+  (compare.valid & compare.conflict) -> !skid.valid;
 
 -- OWNERSHIP
 invariant "one fill per slot"
@@ -865,12 +888,13 @@ invariant "set owned while a request past compare waits on it"
        | (exists j: IssuedIndex do j < issued_count & issued[j].slot = x endexists))
   endforall;
 
+-- The head of the issued list stays for one cycle after its response is taken.
 invariant "issued list follows the responses"
-  issued_count = waiting_base()
+  issued_count = waiting_base() + (taken_seen ? 1 : 0)
   & forall j: IssuedIndex do
-      j < issued_count ->
-        (issued[j].slot = set_of(expected[j].key)
-         & (issued[j].known -> issued[j].key = expected[j].key))
+      (j < issued_count & !(taken_seen & j = 0)) ->
+        (issued[j].slot = set_of(expected[j - (taken_seen ? 1 : 0)].key)
+         & (issued[j].known -> issued[j].key = expected[j - (taken_seen ? 1 : 0)].key))
     endforall;
 
 invariant "one complete fill buffer per slot"

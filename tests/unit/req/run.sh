@@ -5,6 +5,7 @@ root=$(cd "$(dirname "$0")/../../.." && pwd)
 out=${UNIT_OUT:-$root/build/unit/req}
 mkdir -p "$out"
 cd "$root"
+rm -f "$out/obj/txd_req_tb"
 
 verilator --binary --timing --timescale 1ns/1ps --assert -j "${UNIT_THREADS:-3}" \
   -Wno-fatal -Wno-DECLFILENAME -Wno-UNUSEDPARAM -Wno-INITIALDLY \
@@ -22,7 +23,7 @@ fi
 
 passed=0
 failed=0
-for test in hits merge model evict stream pause random soak invalidate invalidate_tag_write reset disable; do
+for test in hits merge model evict port exempt stream stream_gapped pause random soak invalidate invalidate_tag_write reset reset_output disable; do
   timeout 120 "$out/obj/txd_req_tb" "+test=$test" > "$out/$test.log" 2>&1
   if tail -n 20 "$out/$test.log" | grep -q "^UNIT PASS $test$" && ! grep -q -e "UNIT FAIL" -e "%Error" "$out/$test.log"; then
     passed=$((passed + 1))

@@ -260,14 +260,26 @@ module txd_req_tb;
     logic [TILE_BITS-1:0]   tile;
     logic [QUAD_BITS-1:0]   quad;
     logic [FORMAT_BITS-1:0] format;
+    int                     delay;     // idle cycles before it is offered
+    int                     serial;    // order of acceptance
     int                     accepted;
     int                     version;
     logic                   alone;     // nothing older outstanding when accepted
+    logic [SET_BITS-1:0]    set;
+    logic                   predicted; // a miss by the per-set rule
+    logic                   allocated;
+    logic                   missed;
   } request_t;
 
   request_t to_send [$];
   request_t outstanding [$];
   int       rsp_ready_percent = 100;
+  int       rsp_budget = -1;           // responses still to take, or no limit
+  int       accepted_count = 0;
+  int       accept_cycle [int];
+  int       answer_cycle [int];
+  int       allocate_cycle [int];
+  logic     ready_at [int];
   int       responses = 0;
   int       hit_latency = 0;
   int       first_response_cycle = 0;
@@ -275,64 +287,85 @@ module txd_req_tb;
   logic     ready_stalled = 1'b0;      // flt_rsp_ready was low while a response waited
   int       response_cycles [$];
 
-  // DUPLICATE MISSES
-  // While a request for a key waits, a second miss for that key is an error, except
-  // across an invalidate. A key is retired when no waiting request asks for it.
+  // MISS RULE
+  // A request misses exactly when its key is not the last key allocated on its set,
+  // in request order, since the last core reset or completed invalidate. A miss
+  // allocates only once every older request on its set has been answered, which is
+  // checked at the allocation itself.
   typedef struct {
     logic [ADDR_BITS-1:0]   block;
     logic [FORMAT_BITS-1:0] format;
     logic [TILE_BITS-1:0]   tile;
   } key_t;
 
-  key_t fetching [$];
-  logic invalidating = 1'b0;
+  logic set_loaded [SETS];
+  key_t set_key [SETS];
 
-  function automatic logic is_fetching(input key_t key);
-    foreach (fetching[i]) begin
-      if (fetching[i] == key) begin
-        return 1'b1;
-      end
-    end
-    return 1'b0;
+  function automatic logic [SET_BITS-1:0] set_of(input logic [ADDR_BITS-1:0] block,
+                                                 input logic [TILE_BITS-1:0] tile);
+    return {block[4:2] ^ tile[3:1], block[1:0], block[5] ^ tile[0]};
   endfunction
 
-  function automatic logic waits_for(input key_t key);
-    foreach (outstanding[i]) begin
-      if ((outstanding[i].block == key.block) && (outstanding[i].format == key.format)
-          && (used_tile(outstanding[i].tile, outstanding[i].format) == key.tile)) begin
-        return 1'b1;
-      end
-    end
-    return 1'b0;
+  function automatic logic [TAG_BITS-1:0] tag_of(input logic [ADDR_BITS-1:0] block,
+                                                 input logic [TILE_BITS-1:0] tile,
+                                                 input logic [FORMAT_BITS-1:0] format);
+    return {block[ADDR_BITS-1:5], tile[3:1], format};
   endfunction
 
-  task automatic take_miss(input logic [ADDR_BITS-1:0] block, input logic [FORMAT_BITS-1:0] format);
-    logic asked;
-    key_t key;
-    asked = 1'b0;
-    foreach (outstanding[i]) begin
-      if ((outstanding[i].block == block) && (outstanding[i].format == format)) begin
-        asked = 1'b1;
-        key = '{block, format, used_tile(outstanding[i].tile, format)};
-        if (!is_fetching(key)) begin
-          fetching.push_back(key);
-          return;
-        end
-      end
-    end
-    if (!asked) begin
-      fail($sformatf("miss for block %06x format %0d that no waiting request asks for", block, format));
-    end else if (!invalidating) begin
-      fail($sformatf("second miss for block %06x format %0d while a request for it waits", block, format));
+  task automatic clear_sets();
+    for (int i = 0; i < SETS; i++) begin
+      set_loaded[i] = 1'b0;
     end
   endtask
 
-  task automatic retire_fetching();
-    for (int i = fetching.size() - 1; i >= 0; i--) begin
-      if (!waits_for(fetching[i])) begin
-        fetching.delete(i);
+  initial begin
+    clear_sets();
+  end
+
+  task automatic predict(inout request_t request);
+    key_t key;
+    key = '{request.block, request.format, used_tile(request.tile, request.format)};
+    request.set = set_of(request.block, key.tile);
+    request.predicted = !(set_loaded[request.set] && (set_key[request.set] == key));
+    request.allocated = 1'b0;
+    request.missed = 1'b0;
+    set_loaded[request.set] = 1'b1;
+    set_key[request.set] = key;
+  endtask
+
+  task automatic take_allocation(input logic [SET_BITS-1:0] set, input logic [TAG_BITS-1:0] tag);
+    foreach (outstanding[i]) begin
+      if (outstanding[i].predicted && !outstanding[i].allocated) begin
+        request_t request;
+        request = outstanding[i];
+        if ((request.set != set)
+            || (tag_of(request.block, used_tile(request.tile, request.format), request.format) != tag)) begin
+          fail($sformatf("allocation on set %0d, want the predicted miss of block %06x on set %0d",
+                         set, request.block, request.set));
+        end
+        for (int j = 0; j < i; j++) begin
+          if (outstanding[j].set == set) begin
+            fail($sformatf("allocation on set %0d while older request %0d on it is unanswered",
+                           set, outstanding[j].serial));
+          end
+        end
+        outstanding[i].allocated = 1'b1;
+        allocate_cycle[request.serial] = cycle;
+        return;
       end
     end
+    fail($sformatf("allocation on set %0d that no predicted miss accounts for", set));
+  endtask
+
+  task automatic take_miss(input logic [ADDR_BITS-1:0] block, input logic [FORMAT_BITS-1:0] format);
+    foreach (outstanding[i]) begin
+      if (outstanding[i].allocated && !outstanding[i].missed && (outstanding[i].block == block)
+          && (outstanding[i].format == format)) begin
+        outstanding[i].missed = 1'b1;
+        return;
+      end
+    end
+    fail($sformatf("miss for block %06x format %0d that no predicted miss accounts for", block, format));
   endtask
 
   task automatic check_response(input request_t request, input logic [255:0] data);
@@ -359,25 +392,39 @@ module txd_req_tb;
   endtask
 
   always @(posedge clk) begin
+    ready_at[cycle] = flt_req_ready;
     if (!rst_sync_n) begin
       flt_req_valid <= 1'b0;
       flt_rsp_ready <= 1'b0;
       outstanding.delete();
-      fetching.delete();
+      clear_sets();
       ready_stalled <= 1'b0;
     end else begin
+      if (dut.invalidate_done) begin
+        clear_sets();
+      end
+      if (dut.compare_allocate) begin
+        take_allocation(dut.compare_set, dut.compare_tag);
+      end
       if (flt_req_valid && flt_req_ready) begin
         request_t sent;
         sent.block = flt_req_block;
         sent.tile = flt_req_tile;
         sent.quad = flt_req_quad;
         sent.format = flt_req_format;
+        sent.serial = accepted_count;
         sent.accepted = cycle;
         sent.version = required_version;
         sent.alone = outstanding.size() == 0;
+        predict(sent);
+        accept_cycle[accepted_count] = cycle;
+        accepted_count++;
         outstanding.push_back(sent);
       end
-      if ((!flt_req_valid || flt_req_ready) && (to_send.size() > 0)) begin
+      if ((!flt_req_valid || flt_req_ready) && (to_send.size() > 0) && (to_send[0].delay > 0)) begin
+        to_send[0].delay--;
+        flt_req_valid <= 1'b0;
+      end else if ((!flt_req_valid || flt_req_ready) && (to_send.size() > 0)) begin
         request_t next;
         next = to_send.pop_front();
         flt_req_valid <= 1'b1;
@@ -398,6 +445,10 @@ module txd_req_tb;
           request_t done;
           done = outstanding.pop_front();
           check_response(done, flt_rsp_data);
+          answer_cycle[done.serial] = cycle;
+          if (done.predicted && !(done.allocated && done.missed)) begin
+            fail($sformatf("request %0d answered without its predicted miss", done.serial));
+          end
           if (done.alone && !ready_stalled && (cycle - done.accepted > hit_latency)) begin
             hit_latency = cycle - done.accepted;
           end
@@ -409,14 +460,20 @@ module txd_req_tb;
           first_response_cycle <= cycle;
         end
         response_cycles.push_back(cycle);
-        retire_fetching();
         responses <= responses + 1;
+        if (rsp_budget > 0) begin
+          rsp_budget--;
+        end
         last_response_cycle <= cycle;
       end
       if (l1_miss_valid && l1_miss_ready) begin
         take_miss(l1_miss_block, l1_miss_format);
       end
-      flt_rsp_ready <= ($urandom % 100) < rsp_ready_percent;
+      if (rsp_budget >= 0) begin
+        flt_rsp_ready <= rsp_budget > 0;
+      end else begin
+        flt_rsp_ready <= ($urandom % 100) < rsp_ready_percent;
+      end
     end
   end
 
@@ -470,6 +527,40 @@ module txd_req_tb;
     end
   end
 
+  // COVERS
+  // The bench counts the RTL covers of the request port itself, so that each test
+  // can show that it reached its case.
+  int covers [string];
+
+  always @(posedge clk) begin
+    if (rst_sync_n) begin
+      if (dut.lookup_conflict && dut.accept) begin
+        covers["accept_behind_conflict"]++;
+      end
+      if (dut.lookup_valid && dut.kept_exempt && !dut.exempt_now && dut.lookup_owned) begin
+        covers["kept_exemption"]++;
+      end
+      if (dut.compare_allocate && dut.lookup_same_set && !dut.lookup_same_key && dut.kept_exempt) begin
+        covers["kept_exemption_cleared"]++;
+      end
+      if (dut.compare_go && dut.taken_seen && dut.answer_last && (dut.compare_set == dut.answer_slot)) begin
+        covers["owned_in_release_cycle"]++;
+      end
+      if (dut.lookup_valid && !dut.compare_valid && dut.lookup_owned && dut.lookup_after_key
+          && !dut.lookup_issued && !dut.kept_exempt) begin
+        covers["exempt_after_compare"]++;
+      end
+      if (dut.u_queue.issue && dut.u_queue.issued_valid[dut.u_queue.issued_tail] && dut.u_queue.answer
+          && (dut.u_queue.issued_head == dut.u_queue.issued_tail)) begin
+        covers["issue_into_popped"]++;
+      end
+    end
+  end
+
+  function automatic int cover_count(input string name);
+    return covers.exists(name) ? covers[name] : 0;
+  endfunction
+
   // INVALIDATE
   // Memory changes when the invalidate is asked for, and requests accepted after it
   // completes must see the new version.
@@ -477,7 +568,6 @@ module txd_req_tb;
 
   task automatic invalidate();
     @(posedge clk);
-    invalidating = 1'b1;
     invalidate_request <= 1'b1;
     memory_version = memory_version + 1;
     @(posedge clk);
@@ -487,8 +577,6 @@ module txd_req_tb;
       @(posedge clk);
     end
     required_version = memory_version;
-    fetching.delete();
-    invalidating = 1'b0;
   endtask
 
   // TEST PROGRAM
@@ -503,10 +591,57 @@ module txd_req_tb;
     next.tile = tile;
     next.quad = quad;
     next.format = format;
+    next.delay = 0;
     next.accepted = 0;
     next.version = 0;
     next.alone = 1'b0;
     to_send.push_back(next);
+  endtask
+
+  task automatic request_after(input int delay, input logic [ADDR_BITS-1:0] block,
+                               input logic [QUAD_BITS-1:0] quad, input logic [FORMAT_BITS-1:0] format);
+    request(block, 4'h0, quad, format);
+    to_send[to_send.size() - 1].delay = delay;
+  endtask
+
+  task automatic wait_accepted(input int serial);
+    while (!accept_cycle.exists(serial)) begin
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic wait_answered(input int serial);
+    while (!answer_cycle.exists(serial)) begin
+      @(posedge clk);
+    end
+  endtask
+
+  // flt_req_ready in every cycle from first to last
+  task automatic expect_ready(input string name, input int first, input int last, input logic value);
+    for (int c = first; c <= last; c++) begin
+      if (!ready_at.exists(c)) begin
+        fail($sformatf("%s: cycle %0d not yet seen", name, c));
+        return;
+      end
+      if (ready_at[c] != value) begin
+        fail($sformatf("%s: flt_req_ready is %0d in cycle %0d, want %0d from %0d to %0d",
+                       name, ready_at[c], c, value, first, last));
+        return;
+      end
+    end
+    $display("check %s: flt_req_ready %0d from %0d to %0d", name, value, first, last);
+  endtask
+
+  task automatic expect_cover(input string name, input int seen);
+    if (cover_count(name) <= seen) begin
+      fail($sformatf("cover %s not reached", name));
+    end
+  endtask
+
+  task automatic show_covers();
+    foreach (covers[name]) begin
+      $display("cover %s %0d", name, covers[name]);
+    end
   endtask
 
   task automatic tile_quads(input logic [ADDR_BITS-1:0] block, input logic [TILE_BITS-1:0] tile,
@@ -573,8 +708,9 @@ module txd_req_tb;
     end
   endtask
 
-  // new tiles of four quads each, optionally with a pause of flt_rsp_ready
-  task automatic test_stream(input int pause_at, input int pause_length);
+  // new tiles of four quads each, optionally with a pause of flt_rsp_ready or with idle
+  // cycles after the first quad of each tile
+  task automatic test_stream(input int pause_at, input int pause_length, input int gap);
     int start;
     int count;
     int after;
@@ -588,6 +724,7 @@ module txd_req_tb;
     tiles = 96;
     for (int t = 0; t < tiles; t++) begin
       tile_quads(24'h010000 + 24'(7 * t), 4'h0, FMT_BC3);
+      to_send[to_send.size() - 3].delay = gap;
     end
     start = cycle;
     after = 0;
@@ -611,6 +748,10 @@ module txd_req_tb;
     if (pause_length > 0) begin
       tile_cycles = 4.0 * real'(last_response_cycle - after) / real'(responses - count);
       $display("FIGURE tile_cycles_after_pause %0.2f", tile_cycles);
+    end else if (gap > 0) begin
+      tile_cycles = 4.0 * real'(last_response_cycle - first_response_cycle) / real'(responses - 1);
+      $display("FIGURE tile_cycles_gapped %0.2f", tile_cycles);
+      tile_cycles = tile_cycles - real'(gap);
     end else begin
       tile_cycles = 4.0 * real'(last_response_cycle - first_response_cycle) / real'(responses - 1);
       $display("FIGURE tile_cycles %0.2f", tile_cycles);
@@ -780,11 +921,12 @@ module txd_req_tb;
   endtask
 
   // Two keys on one set asked for in turn and back to back, as in the top-level stress
-  // run. Each request evicts the other key, so every one misses. The port must hold
-  // each later request for the evicted key until the older ones are answered, or the
-  // later one misses again while an older request for the key still waits.
+  // run. In A, B, A, B each request evicts the other key, so every one misses. In
+  // A, B, A, A the second A misses again after B and the third merges with it.
   task automatic test_evict();
     int misses;
+    int base;
+    int early;                         // third request accepted before the first is answered
     l1_delay_min = 1;
     l1_delay_max = 40;
     rsp_ready_percent = 70;
@@ -796,12 +938,27 @@ module txd_req_tb;
       request(24'h091000 + 24'(round), 4'h0, 4'($urandom % 16), FMT_BC3);
       drain(2000);
       expect_value("misses", l1_misses - misses, 4);
+      base = accepted_count;
+      misses = l1_misses;
+      request(24'h090000 + 24'(round), 4'h0, 4'($urandom % 16), FMT_BC7);
+      request(24'h091000 + 24'(round), 4'h0, 4'($urandom % 16), FMT_BC3);
+      request(24'h090000 + 24'(round), 4'h0, 4'($urandom % 16), FMT_BC7);
+      request(24'h090000 + 24'(round), 4'h0, 4'($urandom % 16), FMT_BC7);
+      drain(2000);
+      expect_value("misses", l1_misses - misses, 3);
+      if (accept_cycle[base + 2] < answer_cycle[base]) begin
+        early++;
+      end
       misses = l1_misses;
       tile_quads(24'h092000 + 24'(round), 4'h0, 6'd32);
       request(24'h092000 + 24'(round), 4'h0, 4'h1, FMT_BC7);
       request(24'h092000 + 24'(round), 4'h0, 4'hd, 6'd32);
       drain(2000);
       expect_value("misses", l1_misses - misses, 3);
+    end
+    $display("A, B, A, A with the second A accepted before the first was answered: %0d of 16", early);
+    if (early == 0) begin
+      fail("the second A was never accepted before the first A was answered");
     end
   endtask
 
@@ -832,6 +989,318 @@ module txd_req_tb;
     drain(1000);
   endtask
 
+  // Cycle-exact closing of the request port, one case for each cause. Set 0 takes
+  // blocks H and J, set 2 block K and set 4 block L, all BC7.
+  task automatic test_port();
+    localparam logic [ADDR_BITS-1:0] H = 24'h0a0000;
+    localparam logic [ADDR_BITS-1:0] J = 24'h0a0040;
+    localparam logic [ADDR_BITS-1:0] K = 24'h0a0001;
+    localparam logic [ADDR_BITS-1:0] K_OTHER = 24'h0a0041;
+    localparam logic [ADDR_BITS-1:0] L = 24'h0a0002;
+    localparam logic [ADDR_BITS-1:0] N = 24'h0a0003;
+    localparam logic [ADDR_BITS-1:0] X = 24'h0a0104;
+    localparam logic [ADDR_BITS-1:0] Z = 24'h0a0105;
+    localparam logic [ADDR_BITS-1:0] M = 24'h0a0145;
+    int base;
+    int a;
+    int r;
+    int misses;
+    int seen;
+    logic found;
+    l1_delay_min = 10;
+    l1_delay_max = 10;
+    request(H, 4'h0, 4'h0, FMT_BC7);
+    request(K, 4'h0, 4'h0, FMT_BC7);
+    request(L, 4'h0, 4'h0, FMT_BC7);
+    request(X, 4'h0, 4'h0, FMT_BC7);
+    request(M, 4'h0, 4'h0, FMT_BC7);
+    drain(1000);
+    clocks(4);
+
+    // J behind a resident hit on its set, and K accepted in the cycle after J
+    base = accepted_count;
+    seen = cover_count("accept_behind_conflict");
+    request(H, 4'h0, 4'h5, FMT_BC7);
+    request(J, 4'h0, 4'h0, FMT_BC7);
+    request(K, 4'h0, 4'h0, FMT_BC7);
+    drain(1000);
+    a = accept_cycle[base + 1];
+    r = answer_cycle[base];
+    expect_value("ahead set: accepted after J", accept_cycle[base + 2] - a, 1);
+    expect_ready("ahead set", a + 2, r + 2, 1'b0);
+    expect_ready("ahead set reopened", r + 3, r + 3, 1'b1);
+    expect_cover("accept_behind_conflict", seen);
+    clocks(4);
+
+    // H on set 0 owned by a resident hit on J whose response is held
+    base = accepted_count;
+    rsp_budget = 0;
+    request(J, 4'h0, 4'h0, FMT_BC7);
+    request_after(8, H, 4'h0, FMT_BC7);
+    wait_accepted(base + 1);
+    clocks(12);
+    rsp_budget = -1;
+    drain(1000);
+    a = accept_cycle[base + 1];
+    r = answer_cycle[base];
+    expect_ready("owned set", a + 1, a + 1, 1'b1);
+    expect_ready("owned set", a + 2, r + 2, 1'b0);
+    expect_ready("owned set reopened", r + 3, r + 3, 1'b1);
+    clocks(4);
+
+    // H again while a queued H holds set 0 and K was the last to enter compare, so
+    // the second H conflicts although it hits
+    base = accepted_count;
+    rsp_budget = 0;
+    for (int n = 0; n < 5; n++) begin
+      request(L, 4'h0, 4'(n), FMT_BC7);
+    end
+    request(H, 4'h0, 4'h1, FMT_BC7);
+    request(K, 4'h0, 4'h2, FMT_BC7);
+    request_after(6, H, 4'h3, FMT_BC7);
+    wait_accepted(base + 7);
+    clocks(8);
+    rsp_budget = -1;
+    drain(1000);
+    a = accept_cycle[base + 7];
+    expect_ready("same key, one cycle", a + 1, a + 1, 1'b1);
+    expect_ready("same key, one cycle", a + 2, a + 2, 1'b0);
+    expect_ready("same key, one cycle", a + 3, a + 5, 1'b1);
+    clocks(4);
+
+    // A, B, A: the second A is accepted behind B, conflicts in turn and waits for B
+    base = accepted_count;
+    misses = l1_misses;
+    request(H, 4'h0, 4'h0, FMT_BC7);
+    request(J, 4'h0, 4'h0, FMT_BC7);
+    request(H, 4'h0, 4'h6, FMT_BC7);
+    drain(1000);
+    a = accept_cycle[base + 1];
+    r = answer_cycle[base + 1];
+    expect_value("A, B, A: accepted after B", accept_cycle[base + 2] - a, 1);
+    expect_value("A, B, A: misses", l1_misses - misses, 2);
+    expect_ready("A, B, A", a + 2, r + 2, 1'b0);
+    expect_ready("A, B, A reopened", r + 3, r + 3, 1'b1);
+    clocks(4);
+
+    // K2 one cycle after a queued K1 is exempt by the key that left compare
+    base = accepted_count;
+    seen = cover_count("exempt_after_compare");
+    rsp_budget = 0;
+    for (int n = 0; n < 5; n++) begin
+      request(L, 4'h0, 4'(n), FMT_BC7);
+    end
+    request(K, 4'h0, 4'h0, FMT_BC7);
+    request_after(1, K, 4'h2, FMT_BC7);
+    wait_accepted(base + 6);
+    clocks(10);
+    rsp_budget = -1;
+    drain(1000);
+    a = accept_cycle[base + 5];
+    expect_value("key that left compare: gap", accept_cycle[base + 6] - a, 2);
+    expect_ready("key that left compare", a + 1, a + 10, 1'b1);
+    expect_cover("exempt_after_compare", seen);
+    clocks(4);
+
+    // a new tile with a one-cycle gap after its first quad
+    base = accepted_count;
+    misses = l1_misses;
+    request(N, 4'h0, 4'h0, FMT_BC7);
+    request_after(1, N, 4'h2, FMT_BC7);
+    request(N, 4'h0, 4'h8, FMT_BC7);
+    request(N, 4'h0, 4'ha, FMT_BC7);
+    drain(1000);
+    expect_value("gapped tile: misses", l1_misses - misses, 1);
+    expect_ready("gapped tile", accept_cycle[base] + 1, accept_cycle[base + 3] + 4, 1'b1);
+    clocks(4);
+
+    // K3 passes compare in the cycle in which the answer to K2 releases set 2, and
+    // J on set 2 must then wait for K3
+    base = accepted_count;
+    seen = cover_count("owned_in_release_cycle");
+    request(K, 4'h0, 4'h0, FMT_BC7);
+    request_after(4, K, 4'h5, FMT_BC7);
+    request(K_OTHER, 4'h0, 4'h0, FMT_BC7);
+    drain(1000);
+    expect_cover("owned_in_release_cycle", seen);
+    a = accept_cycle[base + 2];
+    r = answer_cycle[base + 1];
+    expect_ready("release cycle", a + 2, r + 2, 1'b0);
+    expect_ready("release cycle reopened", r + 3, r + 3, 1'b1);
+    clocks(4);
+
+    // A queued hit on M issues while compare still holds the tag of X. Its issued
+    // entry has no known tag, so Z, with that tag on the set of M, conflicts.
+    base = accepted_count;
+    rsp_budget = 0;
+    for (int n = 0; n < 5; n++) begin
+      request(L, 4'h0, 4'(n), FMT_BC7);
+    end
+    request(M, 4'h0, 4'h0, FMT_BC7);
+    request(X, 4'h0, 4'h0, FMT_BC7);
+    wait_accepted(base + 6);
+    clocks(8);
+    rsp_budget = 1;
+    clocks(12);
+    found = 1'b0;
+    for (int i = 0; i < 5; i++) begin
+      if (dut.u_queue.issued_valid[i] && !dut.u_queue.issued_known[i]
+          && (dut.u_queue.issued_slot[i] == set_of(Z, 4'h0))
+          && (dut.u_queue.issued_tag[i] == tag_of(Z, 4'h0, FMT_BC7))) begin
+        found = 1'b1;
+      end
+    end
+    if (!found) begin
+      fail("issued entry with the tag of Z but no known tag was not built");
+    end
+    request(Z, 4'h0, 4'h0, FMT_BC7);
+    wait_accepted(base + 7);
+    clocks(6);
+    rsp_budget = -1;
+    drain(1000);
+    a = accept_cycle[base + 7];
+    expect_ready("unknown issued tag", a + 1, a + 1, 1'b1);
+    expect_ready("unknown issued tag", a + 2, a + 2, 1'b0);
+    clocks(4);
+
+    // both queues full and the skid
+    seen = 0;
+    misses = 0;
+    rsp_budget = 0;
+    for (int n = 0; n < 40; n++) begin
+      request(L, 4'h0, 4'(n % 16), FMT_BC7);
+    end
+    for (int c = 0; c < 200; c++) begin
+      @(posedge clk);
+      seen = seen + int'(dut.queue_full);
+    end
+    rsp_budget = -1;
+    drain(2000);
+    l1_delay_min = 80;
+    l1_delay_max = 80;
+    for (int n = 0; n < 12; n++) begin
+      request(24'h0a1000 + 24'(n), 4'h0, 4'h0, FMT_BC7);
+    end
+    for (int c = 0; c < 60; c++) begin
+      @(posedge clk);
+      misses = misses + int'(dut.miss_full);
+    end
+    drain(2000);
+    if ((seen == 0) || (misses == 0)) begin
+      fail("response queue or miss queue never full");
+    end
+  endtask
+
+  // A request that waits in lookup keeps its exemption after the issued hit that gave
+  // it is answered, and loses it when compare allocates its set for another key.
+  // Set 0 takes K and J, set 2 takes P and Q, set 4 takes F, all BC7.
+  task automatic test_exempt();
+    localparam logic [ADDR_BITS-1:0] K = 24'h0b0000;
+    localparam logic [ADDR_BITS-1:0] J = 24'h0b0040;
+    localparam logic [ADDR_BITS-1:0] P = 24'h0b0001;
+    localparam logic [ADDR_BITS-1:0] Q = 24'h0b0041;
+    localparam logic [ADDR_BITS-1:0] F = 24'h0b0002;
+    int base;
+    int a;
+    int r;
+    int g;
+    int kept;
+    int cleared;
+    l1_delay_min = 10;
+    l1_delay_max = 10;
+    request(K, 4'h0, 4'h0, FMT_BC7);
+    request(P, 4'h0, 4'h0, FMT_BC7);
+    request(F, 4'h0, 4'h0, FMT_BC7);
+    drain(1000);
+    clocks(4);
+
+    // K1 issued, three hits, P1, K2 queued, Z on P's set, X with key K behind Z
+    base = accepted_count;
+    kept = cover_count("kept_exemption");
+    rsp_budget = 0;
+    request(K, 4'h0, 4'h0, FMT_BC7);
+    request(F, 4'h0, 4'h1, FMT_BC7);
+    request(F, 4'h0, 4'h2, FMT_BC7);
+    request(F, 4'h0, 4'h4, FMT_BC7);
+    request(P, 4'h0, 4'h0, FMT_BC7);
+    request(K, 4'h0, 4'h5, FMT_BC7);
+    request(Q, 4'h0, 4'h0, FMT_BC7);
+    request(K, 4'h0, 4'h6, FMT_BC7);
+    wait_accepted(base + 7);
+    clocks(10);
+    rsp_budget = 5;
+    wait_answered(base + 4);
+    clocks(20);
+    a = accept_cycle[base + 6];
+    r = answer_cycle[base + 4];
+    expect_value("kept: accepted after Z", accept_cycle[base + 7] - a, 1);
+    expect_ready("kept: Z", a + 1, a + 1, 1'b1);
+    expect_ready("kept: Z", a + 2, r + 2, 1'b0);
+    expect_ready("kept: X keeps its exemption", r + 3, r + 8, 1'b1);
+    expect_cover("kept_exemption", kept);
+    rsp_budget = -1;
+    drain(1000);
+    clocks(4);
+
+    // K1 issued, four hits, K2 queued, J on set 0 conflicts and X behind it loses
+    // the kept exemption when J allocates
+    base = accepted_count;
+    cleared = cover_count("kept_exemption_cleared");
+    rsp_budget = 0;
+    request(K, 4'h0, 4'h0, FMT_BC7);
+    for (int n = 0; n < 4; n++) begin
+      request(F, 4'h0, 4'(n), FMT_BC7);
+    end
+    request(K, 4'h0, 4'h5, FMT_BC7);
+    request(J, 4'h0, 4'h0, FMT_BC7);
+    request(K, 4'h0, 4'h6, FMT_BC7);
+    wait_accepted(base + 7);
+    clocks(10);
+    rsp_budget = 6;
+    while (!allocate_cycle.exists(base + 6)) begin
+      @(posedge clk);
+    end
+    clocks(12);
+    a = accept_cycle[base + 6];
+    g = allocate_cycle[base + 6];
+    expect_value("cleared: accepted after J", accept_cycle[base + 7] - a, 1);
+    expect_ready("cleared: J and X", a + 2, g + 10, 1'b0);
+    expect_cover("kept_exemption_cleared", cleared);
+    rsp_budget = -1;
+    drain(1000);
+  endtask
+
+  // A core reset while a place is in use and flt_rsp_ready is high. The reset is
+  // driven between edges, so that it covers exactly the given number of edges.
+  task automatic test_reset_output();
+    for (int length = 1; length <= 3; length++) begin
+      for (int n = 0; n < 40; n++) begin
+        request(24'h0c0000 + 24'(n % 4), 4'h0, 4'(n % 16), FMT_BC7);
+      end
+      drain(1000);
+      for (int n = 0; n < 40; n++) begin
+        request(24'h0c0000 + 24'(n % 4), 4'h0, 4'(n % 16), FMT_BC7);
+      end
+      do begin
+        @(posedge clk);
+        #0.1;
+      end while (!((dut.u_output.count_effective != 2'd0) && flt_rsp_ready));
+      rst_sync_n = 1'b0;
+      to_send.delete();
+      clocks(length);
+      #0.1;
+      rst_sync_n = 1'b1;
+      for (int c = 0; c < 20; c++) begin
+        @(posedge clk);
+        if (flt_rsp_valid || (dut.u_output.count_effective != 2'd0)) begin
+          fail($sformatf("output not empty %0d cycles after a reset of %0d cycles", c, length));
+        end
+      end
+      request(24'h0c0000, 4'h0, 4'h3, FMT_BC7);
+      drain(1000);
+    end
+  endtask
+
   string test_name;
 
   initial begin
@@ -846,8 +1315,8 @@ module txd_req_tb;
     clocks(2);
     case (test_name)
       "hits": test_hits();
-      "stream": test_stream(0, 0);
-      "pause": test_stream(120, 60);
+      "stream": test_stream(0, 0, 0);
+      "pause": test_stream(120, 60, 0);
       "merge": test_merge();
       "random": test_random(3000, 0);
       "soak": test_random(3000, 1);
@@ -857,9 +1326,14 @@ module txd_req_tb;
       "disable": test_disable();
       "model": test_model_cases();
       "evict": test_evict();
+      "port": test_port();
+      "exempt": test_exempt();
+      "reset_output": test_reset_output();
+      "stream_gapped": test_stream(0, 0, 1);
       default: fail({"unknown test ", test_name});
     endcase
     clocks(30);
+    show_covers();
     if (!idle) begin
       fail("not idle at the end");
     end
