@@ -135,6 +135,8 @@ def main(argv=None):
     parser.add_argument("--spef", help="parasitics of a routed database; placement estimates otherwise")
     parser.add_argument("--sdc", default="constraints/func/txd.sdc")
     parser.add_argument("--work", default="build/measure")
+    parser.add_argument("--skew-limit", type=float, default=31.0,
+                        help="largest skew of the clk registers at SS (ps), from the specification")
     arguments = parser.parse_args(argv)
 
     try:
@@ -231,6 +233,11 @@ def main(argv=None):
         more = len(report["unclocked"]) - LISTED_UNCLOCKED
         misses.append(f"{len(report['unclocked'])} register clock pins with no clock arrival ({listed}"
                       + (f" and {more} more)" if more > 0 else ")"))
+    if registers["clk"]:
+        latencies = [sink["latency"] for sink in registers["clk"]]
+        skew = max(latencies) - min(latencies)
+        if skew > arguments.skew_limit:
+            misses.append(f"clk skew {skew:.1f} ps against {arguments.skew_limit:.1f} ps")
     if misses:
         return tools.finish("clock_tree", False, "; ".join(misses))
     summary = []

@@ -151,11 +151,14 @@ def cases(work, netlist, placed, tree, tree_spef, sdc):
         case("placed database without a tree", clock_tree + ["--design", placed], MISSED)
     else:
         case("placed database without a tree", None, MISSED)
+    # The skew limit is set apart from the tree's own skew, so that one database shows both verdicts.
     if tree:
-        case("database after the tree", clock_tree + ["--design", tree]
-             + (["--spef", tree_spef] if tree_spef else []), PASSED)
+        tree_clock = clock_tree + ["--design", tree] + (["--spef", tree_spef] if tree_spef else [])
+        case("database after the tree, skew limit 1,000 ps", tree_clock + ["--skew-limit", "1000"], PASSED)
+        case("database after the tree, skew limit 1 ps", tree_clock + ["--skew-limit", "1"], MISSED)
     else:
-        case("database after the tree", None, PASSED)
+        case("database after the tree, skew limit 1,000 ps", None, PASSED)
+        case("database after the tree, skew limit 1 ps", None, MISSED)
 
     # DENSITY MAP
     density = ["openroad", "-python", "-exit", "-no_splash", "-threads", "1", str(SCRIPTS / "density_map.py")]
