@@ -24,7 +24,10 @@ export TXD_SCAN_EN_FREE = 1
 export ABC_CLOCK_PERIOD_IN_PS = 909
 
 # LIBRARIES AND CORNERS
-export ASAP7_USE_VT = LVT SLVT
+# RVT cells are loaded for area and leakage recovery after placement alone
+# (flow/place_repair.tcl). Every other step keeps them as dont_use
+# (FLOW_DONT_USE in mk/flow.mk), so that synthesis and repair pick LVT first.
+export ASAP7_USE_VT = LVT SLVT RVT
 export CORNER = WC
 export CORNERS = slow fast
 

@@ -13,14 +13,14 @@ export PRE_GLOBAL_ROUTE_TCL = $(TXD_ROOT)/flow/grt.tcl
 export SKIP_INCREMENTAL_REPAIR = 0
 
 # AREA AND LEAKAGE RECOVERY
-# Recovery is off. The stock step (RECOVER_POWER) stopped run E's global
-# routing on report_power with two corners loaded (STA-0103). On run E's tree,
-# repair_timing -recover_power 10 took 145 s for 2,000 paths and resized 198
-# cells, and left worst slack, total negative slack and every row of the stage
-# table as they were (spread 160.6 ps before and after), because the cells on
-# the paths with room to spare are already the smallest allowed and in LVT.
-# At the full percentage it would cost about half an hour of every run for no
-# gain.
+# Recovery runs after placement (flow/place_repair.tcl), not here. With LVT
+# and SLVT alone, repair_timing -recover_power 10 on run E's tree took 145 s
+# for 2,000 paths, resized 198 cells and left every row of the stage table as
+# it was (spread 160.6 ps), because the cells on the paths with room to spare
+# were already the smallest allowed. With RVT loaded, the same command at 100%
+# on run G's placement resized 4,545 cells and took d01 and d02 from 183.2 and
+# 125.6 ps to 50.7 and 62.1 ps. The stock step here also stopped run E's
+# global routing on report_power with two corners loaded (STA-0103).
 export RECOVER_POWER = 0
 
 # DETAILED ROUTING

@@ -16,8 +16,9 @@ FLOW_THREADS = 8
 FLOW_ROUTE_THREADS = 12
 
 # The platform overwrites DONT_USE_CELLS in its own config, so the full list
-# goes on the command line. DFFHQx4 is added because it has no scan twin.
-FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+# goes on the command line. DFFHQx4 is added because it has no scan twin, and
+# RVT because only the recovery after placement may use it.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R
 
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) \
 	FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)' $(FLOW_ARGS)
