@@ -6,6 +6,7 @@ source $::env(TXD_ROOT)/flow/scan_reorder.tcl
 estimate_parasitics -placement
 source $::env(TXD_ROOT)/flow/clock_leaves.tcl
 source $::env(TXD_ROOT)/flow/port_clocks.tcl
+source $::env(TXD_ROOT)/flow/port_split.tcl
 
 # PORT DELAYS AFTER THE TREE
 # The port delays count from the mean clock arrival, which exists only now,
