@@ -254,12 +254,12 @@ SS, and six were outside the window (``output_valid``, ``output_count`` and
 the read places, all below the resized leaves). ``flow/port_clocks.tcl``
 runs after the leaf sizing and before the SDC is read again:
 
-- A port register more than 20 ps from the mean at SS is moved to a leaf net
+- A port register more than 15 ps from the mean at SS is moved to a leaf net
   of its own branch (the ungated tree, or any copy of its own gate) within
   40 um whose registers arrive within 10 ps of the mean. An early register
   with no such leaf gets a BUFx2 of its own on its clock pin.
 - A capture register whose input paths miss setup is clocked later, to at
-  most 25 ps after the mean, as far as the paths that it launches keep
+  most 15 ps after the mean, as far as the paths that it launches keep
   10 ps of slack. It moves to a later leaf nearby, or shares a BUFx2 with
   the other such registers of its leaf. On run E the request port's capture
   flags (``port_owned_astc``, ``port_owned_plain``, ``port_issued``,
@@ -268,12 +268,19 @@ runs after the leaf sizing and before the SDC is read again:
   replaced by flags formed in lookup ("Hit path and ordering").
 - A gate copy whose enable comes from an input and misses setup has its
   clock pin moved to a later net of the gate tree, as far as its latest
-  register stays within 25 ps of the mean and the paths that its registers
+  register stays within 15 ps of the mean and the paths that its registers
   launch keep 10 ps. The response port gate (``u_req.u_output.u_port_gate``)
   needs it, because its copies are clocked 66 to 116 ps before their
   registers and the enable from ``flt_rsp_ready`` missed setup by 31 ps.
   Gate copies get no buffer, because a BUFx2 at one copy's clock pin moved
   its registers 22 to 30 ps, more than the buffer's own delay.
+- A moved register that ends more than 40 ps from the mean, because its
+  move changed the load of the leaf that it joined, goes back to its own
+  clock net. On run F one group ended 50.3 ps after the mean without this.
+
+The moves keep to the 15 ps of the clock tree target. Runs E to H allowed
+20 ps before a move and 25 ps of useful skew, which alone is past that
+target. The request flags that needed the most are gone ("Hit path and ordering").
 
 Hold at FF on the moved registers is left to the hold repair that follows.
 Applied to run E's database after the tree, with placement parasitics and

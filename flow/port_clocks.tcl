@@ -9,8 +9,8 @@ source /opt/signoff/sdc.tcl
 # The flow sources this file inside a procedure, so whatever the procedures
 # below share is global.
 set port_clock clk
-set port_window 20.0             ;# ps at SS, against sign-off's 45.45
-set port_useful 25.0             ;# ps, the latest that a useful skew move may reach
+set port_window 15.0             ;# ps at SS, the clock tree's bound for every register
+set port_useful 15.0             ;# ps, the latest that a useful skew move may reach
 set port_limit 40.0              ;# ps, the furthest from the mean that a port register may end
 set ::port_reach 40.0            ;# um from a register to the leaf buffer it moves to
 set ::port_buffer BUFx2_ASAP7_75t_L
