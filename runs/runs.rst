@@ -216,6 +216,26 @@ standard-cell area from synthesis without macros.
      - -
      - 17,692
      - 161,008
+   * - run G, clock tree
+     - f4d8190, flow 8c85cac
+     - clock tree, setup and hold repair; stopped in global routing
+     - -45.6 (flow's repair, u_req.port_owned_plain[1]), 698 endpoints
+     - not read
+     - repair reached its 15 ps margin (5,603 hold buffers)
+     - not run
+     - -
+     - 17,692
+     - 161,008
+   * - run H, clock tree
+     - e771f52, flow c2e307b without recovery
+     - clock tree, setup and hold repair; stopped in global routing
+     - -53.3 (own timing, placement parasitics, g_lane[1].u_lane.d10_weight[33]); ideal clocks at placement -5.2
+     - -15.95
+     - -30.8 ps at FF on u_req.u_output.ready_seen, which repair could not reach
+     - not run
+     - -
+     - 17,740
+     - 160,132
 
 Records
 -------
@@ -254,3 +274,6 @@ Records
 - ``flow_09_run_f.rst``: the narrowed replicas through placement and the
   tree, the port step's overshoot, the ECO stage timed on run D, and area
   and leakage recovery measured on run E's tree.
+- ``flow_10_request_port.rst``: run G on a new machine, the request port
+  change placed and after the tree (run H), recovery after placement with
+  RVT, and the port split after the tree.

@@ -28,50 +28,55 @@ keeps it whatever the synthesized area). The failing report of run D called
 for one re-spin of the RTL after freeze, built again from synthesis: copies
 of the decode registers with the largest fanout, logic moved forward into
 d01 and d02, and registers that drive the response port (hit latency 6
-cycles). Its plan was reviewed first (`doc/design_review.rst`, rows O and
-P).
+cycles). After run F, whose setup failed after the tree only at the quad
+ports, the request port changed again (commit e771f52): `flt_req_ready`
+comes from a register, the conflict flags are formed in lookup, and
+`flt_rsp_ready` is sampled before it reaches the owned bits. Both plans
+were reviewed before their RTL was written (`doc/design_review.rst`, rows O,
+P and Q).
 
 | Quantity | Value |
 |---|---|
 | die | 222.48 um x 185.76 um, 41,327.9 um2 |
 | core | 218.16 um x 181.44 um, 39,583.0 um2, 2.16 um inside the die on every side |
-| utilization at floorplan | 54.55% at freeze (run D), 55.08% after the RTL re-spin (run E) |
+| utilization at floorplan | 54.55% at freeze (run D), 55.42% on the request port change (run H) |
 | core aspect | 1.202 |
 
 Run D, the frozen RTL, was built from synthesis to GDS and judged by a whole
 sign-off run (`runs/flow_07_run_d_to_gds.rst`,
-`runs/signoff_02_run_d.rst`). Run E, the re-spun RTL, has been built through
-placement and the clock tree, and its global routing with repair was under
-way when this was written (`runs/flow_08_run_e.rst`). What is closed and
-what is open:
+`runs/signoff_02_run_d.rst`). Runs E to I, the re-spun RTL and the request
+port change, have been built through placement and the tree
+(`runs/flow_08_run_e.rst`, `runs/flow_09_run_f.rst`,
+`runs/flow_10_request_port.rst`); none of them has been routed. What is
+closed and what is open:
 
 - Closed: reference model for every format, cross-checked against
-  independent decoders; Rumur models of the request protocol, with the
-  response port register; the full RTL; the testbench (14 of 14 items, ten
-  runs) with mutants at 30 of 30 and 20 of 20 and coverage of 99.87% of
-  lines and 99.45% of branches, in CI since freeze; decode latency of 16
-  cycles for every format; hit latency and throughput goals; on run D:
-  equivalence, the netlist-to-RTL proof, gate-level simulation, crossings,
-  structure, power and IR drop pass, and every scan chain flushes on the
-  routed netlist; on run E: equivalence of the re-spun netlist, hold repair
-  after the tree to its margin, and `flt_rsp_data` launched from registers
-  with 200 ps of output slack after the tree.
+  independent decoders; Rumur models of the request protocol with the
+  registered ready and the sampled response transfer; the full RTL; the
+  testbench (14 of 14 items, ten runs, with cycle-exact request port cases
+  in the stress runs) with mutants at 100% and 20 of 20 and coverage of
+  99.95% of lines and 99.55% of branches; decode latency of 16 cycles for
+  every format; hit latency and throughput goals; on run D: equivalence,
+  the netlist-to-RTL proof, gate-level simulation, crossings, structure,
+  power and IR drop pass, and every scan chain flushes on the routed
+  netlist; the replica check after placement (runs F, G and H); every quad
+  port input path placed with ideal clocks (run H, 40.5 ps or more).
 - Open, each with a row in `signoff/pending`: setup at SS (-91.9 ps on run
-  D; on run E the request port's flags stay at -53 ps after the repair at
-  global routing), output setup (run D), hold on scan inputs (run D), slew
-  and scan port buffers (run D; the flow now buffers the scan ports), LVS
-  shorts and the router's violations (run D, checked to the end), stage
-  balance (172.9 ps placed on run E, d01 and d02 high), and the replica
-  check on run E (13 copied bits that their consumers never read, removed
-  from the RTL after run E and not yet measured after placement). The clock tree misses
-  its 31 ps target (103.6 ps on run E). The hand-off views are built from
-  run D and agree with its flat timing within 5 ps; they are not signed off.
+  D; -53.3 ps after the tree on run H, where the decode stages lose 40 to
+  55 ps to skew and the derates on 390 ps of clock latency), output setup
+  (run D), hold on scan inputs (run D), slew and scan port buffers (run D;
+  the flow now buffers the scan ports), LVS shorts and the router's
+  violations (run D, checked to the end), stage balance (185.9 ps placed on
+  run G; recovery after placement, new in the flow, gave 65.2 ps on run G's
+  placement in a standalone test) and the clock tree (81.3 ps of skew on
+  run G against 31 ps). The hand-off views are built from run D and agree
+  with its flat timing within 5 ps; they are not signed off.
 
 ## Targets and results
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| core clock | 909 ps at SS with 5% OCV | sign-off on run D: setup -91.9 ps at SS (routed without repair after global routing), +46.8 ps at TT, +89.5 ps at FF; after the tree with placement parasitics -45.0 ps | runs/signoff_02, runs/flow_07 |
+| core clock | 909 ps at SS with 5% OCV | sign-off on run D: setup -91.9 ps at SS (routed without repair after global routing), +46.8 ps at TT, +89.5 ps at FF; after the tree with placement parasitics -45.0 ps (run D) and -53.3 ps (run H, request port change) | runs/signoff_02, runs/flow_07, runs/flow_10 |
 | hold | met at every corner | -17.5 ps at SS, -19.7 ps at TT, -26.6 ps at FF, on scan inputs | runs/signoff_02 |
 | port budgets | 590 ps, 410 ps, 4 ns | output setup -11.8 ps at SS on `flt_rsp_data`; inputs met | runs/signoff_02 |
 | port registers | within 5% of the period of the mean arrival | 42.6 ps at SS against 45.5 ps | sign-off `clocks`, run D |
@@ -79,16 +84,16 @@ what is open:
 | hit latency | at most 6 cycles | 6 since the response port registers (5 on run D) | bench workload run, goal `bench_max_hit_latency` |
 | tile rate | at most 4 cycles a tile | 4.000 | bench workload run |
 | hit rate | at most 1 cycle a quad | 1.000 | bench workload run |
-| utilization | 54% when the outline was fixed | 54.55% at floorplan (run D); 55.08% in the same outline after the RTL re-spin (run E) | `make measure-outline` |
+| utilization | 54% when the outline was fixed | 54.55% at floorplan (run D); 55.42% in the same outline with the request port change (run H) | `make measure-outline` |
 | aspect | 1.2 | 1.202 | same |
-| cells | 50,000 planned, 320,000 sign-off ceiling without buffers | 160,824 synthesized (run E); 148,360 without buffers and ties on run D | synthesis of commit bb6c4e7, sign-off `size` of run D |
-| SLVT share | at most 32% | 4.5% routed (run D), 0.8% placed (run E) | `make measure-vt-share` |
-| stage balance | every decode stage within 91 ps of every other | spread 317.5 ps routed (run D); 172.9 ps placed after the re-spin, d03 to d12 within -8 to +62 ps, d01 +165 ps (run E) | `make measure-stage-balance` |
-| clock tree | 31 ps of skew at SS (specification, Clock tree) | 81.8 ps after the tree and 90.8 ps routed (run D); 103.6 ps after the tree (run E) | `make measure-clock-tree` |
+| cells | 50,000 planned, 320,000 sign-off ceiling without buffers | 160,132 synthesized (run H); 148,360 without buffers and ties on run D | synthesis of commit e771f52, sign-off `size` of run D |
+| SLVT share | at most 32% | 4.5% routed (run D), 1.1% placed (run G) | `make measure-vt-share` |
+| stage balance | every decode stage within 91 ps of every other | spread 317.5 ps routed (run D); 185.9 ps placed (run G), d03 to d12 within -3 to +42 ps, d01 +183 ps; 65.2 ps with recovery after placement in a standalone test on run G | `make measure-stage-balance` |
+| clock tree | 31 ps of skew at SS (specification, Clock tree) | 81.8 ps after the tree and 90.8 ps routed (run D); 81.3 ps after the tree (run G) | `make measure-clock-tree` |
 | static IR drop | 3% per rail | 2.21% VDD, 1.72% VSS | sign-off `ir`, run D |
 | power | none set | 37.5 mW on the workload at TT | sign-off `power`, run D |
-| mutants | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 | sign-off `mutants`, run D |
-| coverage | 90% lines and branches | 99.86% and 99.44% | sign-off `coverage`, run D |
+| mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | sign-off `mutants` on the RTL and bench of commit e771f52 |
+| coverage | 90% lines and branches | 99.95% and 99.55% | sign-off `coverage`, same run |
 
 Figures that rest on the SRAM models are estimates, because their Liberty
 files are typical only.
