@@ -676,6 +676,15 @@ which no forward move can lengthen without a 32-bit carry chain. The spread
 therefore also needs area and leakage recovery on d01 and d02 and the
 repair after global routing, which run D skipped, both in the flow.
 
+Recovery with LVT and SLVT alone found nothing to give, because the cells on
+d01 and d02 were already the smallest allowed. The flow therefore loads RVT
+for the recovery before the tree alone and keeps it out of synthesis and
+every repair, so that LVT stays first. Recovery spends slack to about zero
+whatever margin it is given, so it runs against a setup uncertainty 100 ps
+above the constraint's. On run G's placement this left d01 and d02 at 50.7
+and 62.1 ps and the spread at 65.2 ps, against 185.9 ps without it
+(runs/flow_10_request_port.rst).
+
 Size
 ----
 

@@ -24,8 +24,8 @@ export TXD_SCAN_EN_FREE = 1
 export ABC_CLOCK_PERIOD_IN_PS = 909
 
 # LIBRARIES AND CORNERS
-# RVT cells are loaded for area and leakage recovery after placement alone
-# (flow/place_repair.tcl). Every other step keeps them as dont_use
+# RVT cells are loaded for area and leakage recovery before the tree alone
+# (flow/recover.tcl). Every other step keeps them as dont_use
 # (FLOW_DONT_USE in mk/flow.mk), so that synthesis and repair pick LVT first.
 export ASAP7_USE_VT = LVT SLVT RVT
 export CORNER = WC

@@ -1,3 +1,5 @@
+source $::env(TXD_ROOT)/flow/recover.tcl
+
 # SRAM CLOCK PINS
 # The tree builder would put the six SRAMs on a macro tree of their own and
 # clock them well before the registers that read and write them. Their clock

@@ -13,7 +13,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(TXD_ROOT)/flow/grt.tcl
 export SKIP_INCREMENTAL_REPAIR = 0
 
 # AREA AND LEAKAGE RECOVERY
-# Recovery runs after placement (flow/place_repair.tcl), not here. With LVT
+# Recovery runs before the tree (flow/recover.tcl), not here. With LVT
 # and SLVT alone, repair_timing -recover_power 10 on run E's tree took 145 s
 # for 2,000 paths, resized 198 cells and left every row of the stage table as
 # it was (spread 160.6 ps), because the cells on the paths with room to spare

@@ -17,7 +17,7 @@ FLOW_ROUTE_THREADS = 12
 
 # The platform overwrites DONT_USE_CELLS in its own config, so the full list
 # goes on the command line. DFFHQx4 is added because it has no scan twin, and
-# RVT because only the recovery after placement may use it.
+# RVT because only the recovery before the tree may use it.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R
 
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) \
@@ -49,7 +49,7 @@ $(eval $(call flow_stamp,floorplan,flow/floorplan.py flow/scan_swap.tcl))
 $(eval $(call flow_stamp,pdn,flow/pdn.tcl))
 $(eval $(call flow_stamp,gp,flow/place.mk flow/scan_stitch.tcl))
 $(eval $(call flow_stamp,place,flow/place_repair.tcl))
-$(eval $(call flow_stamp,cts,flow/cts.mk flow/setrc.tcl flow/pre_cts.tcl flow/clock_gate_clone.tcl flow/sram_clock.tcl flow/scan_reorder.tcl flow/clock_leaves.tcl flow/port_clocks.tcl flow/port_split.tcl flow/post_cts.tcl))
+$(eval $(call flow_stamp,cts,flow/cts.mk flow/setrc.tcl flow/recover.tcl flow/pre_cts.tcl flow/clock_gate_clone.tcl flow/sram_clock.tcl flow/scan_reorder.tcl flow/clock_leaves.tcl flow/port_clocks.tcl flow/port_split.tcl flow/post_cts.tcl))
 $(eval $(call flow_stamp,route,flow/route.mk flow/grt.tcl))
 $(eval $(call flow_stamp,eco,flow/eco.tcl flow/extract.tcl))
 
