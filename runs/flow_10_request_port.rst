@@ -1,5 +1,5 @@
-Runs G, H and I: the request port change, recovery and the port paths
-=====================================================================
+Runs G to J: the request port change, recovery, the port paths and the tree
+===========================================================================
 
 The machine that held run F was replaced, so every build of this record
 started from an empty build folder on the committed flow, eight threads per
@@ -9,8 +9,11 @@ placement took 21 minutes 28 seconds on run G against 52 minutes on run F.
 - Run G: run F's RTL (f4d8190) on the flow of commit 8c85cac, to the tree.
 - Run H: the request port change (commit e771f52) on the same flow, to the
   tree.
-- Run I: the same RTL with area and leakage recovery after placement and the
-  port split and port step limits after the tree (commit 1babc1a).
+- Run I: the same RTL on the flow of commit db6ef43: area and leakage
+  recovery at the start of the tree stage, and the port split and the 15 ps
+  port step limits after the tree.
+- Run J: run I's placement through the tree on the flow of commit 7db0371,
+  which adds the clock gate balance.
 
 Run G repeats run F
 -------------------
@@ -126,9 +129,64 @@ leakage gained is small (2.36 to 2.33 mW at placement); the step is there to
 spend the slack of d01 and d02, and it is the measure that closes the
 spread at placement.
 
+In the flow the step ran first in placement, before detailed placement
+(run I). There it had resized 6,900 cells in 51 minutes, printing a line
+every hundred, and was stopped. The same commands on run G's detailed
+placement with both corners loaded took 304 s on two threads (4,391 cells,
+TNS -64 ps). The step now opens the tree stage, on the detailed placement
+(``flow/recover.tcl``). There, on run I, it took about 18 minutes on eight
+threads and ended on its own limit:
+
+.. code-block:: text
+
+   [INFO RSZ-0142] 500 successive tries yielded negative slack. Ending power recovery
+   [INFO RSZ-0141] Resized 3079 instances.
+   worst slack max -6.11
+   tns max -129.71
+
+Why the flow's run is slower than the standalone one was not found.
+
+Clock gate balance
+------------------
+
+The tree builder treats the 334 gate copies as macro sinks and balances them
+against the ungated registers in whole buffers. Their clock pins end six to
+ten buffers below the root, at 270 to 360 ps, so the mean arrival of a
+copy's registers runs from 360.2 to 437.5 ps on run G, while inside one copy
+the registers agree within 1.3 ps at the median. That alone sets both tails
+of the 81.3 ps. Distance from the root and the leaf loads add little, and
+the leaf sizing could not close it (spread of leaf means 89.9 to 87.4 ps).
+
+A new step before the leaf sizing puts BUFx4 buffers in series at the clock
+input of every early gate copy and ungated leaf buffer, toward the 97th
+percentile of the register arrivals, in whole-buffer rounds whose offsets
+are all read before any edit. Trials on run G's placement, tree steps
+without the repairs, four threads:
+
+.. code-block:: text
+
+   trial                                   skew   min    p10    median  p90    max    buffers  depth
+   run G as built                          81.3   357.5  371.3  397.0   417.8  438.8  1,761    8-13
+   series buffers                          59.4   411.5  418.1  431.3   438.7  470.9  2,598    10-15
+   offsets read before edits, with trims   53.1   409.8  414.7  424.8   431.3  462.8  2,528    10-15
+     same, before the port step            30.2   409.6  414.1  424.0   430.0  439.7  2,511    10-14
+   without the size trims                  61.1   411.5  416.6  428.3   436.6  472.5  2,517    10-14
+     same, before the port step            29.7   411.3  416.3  427.7   434.8  441.0  2,511    10-14
+
+Moving copies onto later nets of the tree was tried first and rejected: the
+added wire loaded the shared nets, and one variant left 370 registers
+without a clock. Stepping the last buffer's size gained nothing, so the
+flow leaves it out. On this tree all of the excess over 31 ps came from the
+port step, which then still clocked 400 to 470 registers up to 25 ps late
+(40 ps after a move). The full tree stage with the repairs and the old port
+step gave 53.0 ps, setup -54.5 ps after repair (run G -45.6 ps) and hold
+-17.2 ps after repair (run G +15.0 ps), on the L1 input captures
+``u_seq.d00_data`` that the port step had moved about 30 ps late. The mean
+arrival rose from 397.0 to 424.1 ps, which costs about 2.7 ps more of the
+derates between branches. Run J builds the tree on run I's placement with
+the balance step, the 15 ps port step and the port split together.
+
 Not run
 -------
 
-- Global and detailed routing of runs G and H.
-- The effect of the port split and the 15 ps port step on hold and on the
-  input paths, and of recovery after the tree: run I.
+- Detailed routing of runs G, H and I.
