@@ -679,11 +679,13 @@ repair after global routing, which run D skipped, both in the flow.
 Recovery with LVT and SLVT alone found nothing to give, because the cells on
 d01 and d02 were already the smallest allowed. The flow therefore loads RVT
 for the recovery before the tree alone and keeps it out of synthesis and
-every repair, so that LVT stays first. Recovery spends slack to about zero
-whatever margin it is given, so it runs against a setup uncertainty 100 ps
-above the constraint's. On run G's placement this left d01 and d02 at 50.7
-and 62.1 ps and the spread at 65.2 ps, against 185.9 ps without it
-(runs/flow_10_request_port.rst).
+every repair, so that LVT stays first. Recovery works on the fan-in of the
+d01 and d02 registers alone, because over the whole design it stopped on its
+own limit of failed tries and left d01 and d02 as they were. It spends slack
+to about zero whatever margin it is given, so it runs against a setup
+uncertainty 100 ps above the constraint's, which holds it back in part. On
+run I's placement this left d01 and d02 at +10.9 and +67.2 ps and the spread
+at 73.3 ps, against 196.7 ps without it (runs/flow_10_request_port.rst).
 
 Size
 ----
