@@ -186,7 +186,46 @@ arrival rose from 397.0 to 424.1 ps, which costs about 2.7 ps more of the
 derates between branches. Run J builds the tree on run I's placement with
 the balance step, the 15 ps port step and the port split together.
 
+Runs I and J after the tree
+---------------------------
+
+Run I is the request port RTL with recovery over the whole design at the
+start of the tree stage, the port split and the 15 ps port step, and no
+clock gate balance. Run J is run I's placement through the tree with the
+balance step added (commit 7db0371). Both read the same recovered netlist
+(3,079 cells resized; the step is deterministic).
+
+.. code-block:: text
+
+   figure (SS, placement parasitics)        run H          run I          run J
+   clk skew (ps)                            -              136.7          55.3
+   clk arrival min / p10 / median / p90     -              341 / 380 / 411 / 433   438 / 444 / 455 / 461
+   clk arrival max (ps)                     -              477.9          493.2 (u_port_gate branch)
+   tree buffers, depth                      -              1,826, 7-13    2,762, 10-15
+   port registers after the port step       -18.6..+29.3   -66.2..+30.8   -12.2..+39.2
+   setup after the stage's repair (flow)    -45.6 ps, 976  -29.6 ps, 645  -28.0 ps, 586
+   hold after repair (15 ps margin)         not met        -28.3 ps, not met   +15.0, met (3,333 buffers)
+   own timing: WNS, TNS                     -53.3, -15.95 ns   -          -28.95, -6.45 ns
+   d01 / d02 after the tree (ps)            -              +134.2 / +135.8     +137.7 / +137.0
+   stage spread after the tree (ps)         191.5          165.8          166.6
+   tree stage run time                      22:40          49:53          44:42
+
+On run J the quad port paths after the tree are ``lookup_tile[0]`` -16.7 ps
+(run H -21.4 ps), the port gate copies' enable -8.5 ps at worst (run H
+-32.4 ps), and both outputs met (``flt_req_ready`` +15.3 ps,
+``flt_rsp_valid`` +27.9 ps). The balance took the skew from 136.7 to 55.3 ps
+on the same placement; p10 to p90 is 17 ps. The tail above is the response
+port gate's branch, which the port step's gate copy moves took to 39 ps
+after the mean; the step now undoes such moves (commit 367090c, run K). The
+SRAM clock pins now sit 10 to 32 ps before the mean.
+
+The recovery over the whole design did not lower d01 and d02: it stopped on
+its own limit and resized cells elsewhere. It now works on their fan-in
+alone (commit 367090c). On run I's placement, by hand on two threads, that
+took 78 s for 270 cells and left d01 and d02 at +10.9 and +67.2 ps, spread
+73.3 ps at placement.
+
 Not run
 -------
 
-- Detailed routing of runs G, H and I.
+- Detailed routing of runs G to J.
