@@ -236,6 +236,26 @@ standard-cell area from synthesis without macros.
      - -
      - 17,740
      - 160,132
+   * - run I, clock tree
+     - e771f52, flow db6ef43
+     - recovery over the whole design, clock tree, setup and hold repair; global routing started
+     - -29.6 (flow's repair, g_lane[2].u_lane.d09_tap_product[65]), 645 endpoints; skew 136.7 ps
+     - -6.45 (flow's end TNS)
+     - -28.3 ps on a fill buffer scan input, margin not met
+     - not read
+     - -
+     - 17,740
+     - 160,132
+   * - run J, clock tree
+     - e771f52, flow 7db0371, run I's placement
+     - clock gate balance, clock tree, setup and hold repair
+     - -28.0 (flow's repair), 586 endpoints; own timing -28.95; skew 55.3 ps
+     - -6.45 (own timing)
+     - +15.0 ps margin met (3,333 hold buffers)
+     - not run
+     - -
+     - 17,740
+     - 160,132
 
 Records
 -------
