@@ -274,9 +274,12 @@ runs after the leaf sizing and before the SDC is read again:
   registers and the enable from ``flt_rsp_ready`` missed setup by 31 ps.
   Gate copies get no buffer, because a BUFx2 at one copy's clock pin moved
   its registers 22 to 30 ps, more than the buffer's own delay.
-- A moved register that ends more than 40 ps from the mean, because its
-  move changed the load of the leaf that it joined, goes back to its own
-  clock net. On run F one group ended 50.3 ps after the mean without this.
+- A move changes the load of the leaf that it joins, so it can overshoot.
+  A gate copy whose registers end more than 15 ps from the mean goes back
+  to its own clock net, and so does a register that ends more than 15 ps
+  from the mean and further than it started. On run F one group ended
+  50.3 ps after the mean, and on run J the gate copy moves took registers
+  that had been within 12 ps of the mean to 39 ps.
 
 The moves keep to the 15 ps of the clock tree target. Runs E to H allowed
 20 ps before a move and 25 ps of useful skew, which alone is past that
