@@ -1,4 +1,4 @@
-Runs G to J: the request port change, recovery, the port paths and the tree
+Runs G to K: the request port change, recovery, the port paths and the tree
 ===========================================================================
 
 The machine that held run F was replaced, so every build of this record
@@ -14,6 +14,8 @@ placement took 21 minutes 28 seconds on run G against 52 minutes on run F.
   port step limits after the tree.
 - Run J: run I's placement through the tree on the flow of commit 7db0371,
   which adds the clock gate balance.
+- Run K: the same on the flow of commit 367090c, with recovery on the fan-in
+  of d01 and d02 alone and the port step's undo of overshooting moves.
 
 Run G repeats run F
 -------------------
@@ -225,7 +227,56 @@ alone (commit 367090c). On run I's placement, by hand on two threads, that
 took 78 s for 270 cells and left d01 and d02 at +10.9 and +67.2 ps, spread
 73.3 ps at placement.
 
+Run K: recovery on the d01 and d02 fan-in, and the port step's undo
+-------------------------------------------------------------------
+
+Run K is run I's placement through the tree on the flow of commit 367090c.
+In the flow, the recovery on the fan-in of d01 and d02 resized 747 cells in
+about 15 minutes (by hand on two threads it had resized 270 in 78 s, so the
+result depends on the thread count). The port step then undid the gate copy
+moves (3) and kept every port register within 11.2 ps of the mean.
+
+.. code-block:: text
+
+   figure (SS, placement parasitics)        run J               run K
+   clk skew (ps)                            55.3                38.5
+   clk arrival min / p10 / median / p90     438 / 444 / 455 / 461   441 / 446 / 454 / 462
+   response port gate branch (ps)           460.8 to 493.2      443.6 to 465.4
+   port registers after the port step       -12.2..+39.2        -10.2..+11.2
+   setup after the stage's repair (flow)    -28.0 ps, 586       -37.8 ps, 830 (u_port_gate copy enable)
+   end TNS after the stage's repair         -6.3 ns             -11.1 ns
+   hold after repair (15 ps margin)         +15.0, met          -5.7 ps on a scan input, not met
+   d01 / d02 after the tree (ps)            +137.7 / +137.0     -17.1 / +47.0
+   stage spread after the tree (ps)         166.6               93.5 (d08 -37.4, d06 +56.1)
+   tree stage run time                      44:42               40:59
+
+Run K brings the skew and the stage spread close to their limits, and
+costs setup: without the gate copy moves the response gate's enable from
+``flt_rsp_ready`` fails again (-37.8 ps), and the recovery took d01 below
+zero, past the 100 ps that the raised uncertainty was meant to keep. The
+enable is one INVx1 driving eight gate copies (208 ps of slew on run H), so
+the next step there is a stronger enable tree rather than skew. The
+recovery's target needs a margin that holds, for example a Vt swap of our
+own that stops at a slack figure.
+
+Global routing of run I
+-----------------------
+
+Run I's global routing (no gate balance) had no overflow (M2 55.1%, M3
+45.9%, 1,072,665 um of wire). Its repair on the global routing
+parasitics, at both corners, ended as follows:
+
+.. code-block:: text
+
+   setup  final |  WNS -17.162 ps  end TNS -3,860.7 ps  597 endpoints  u_unquant.d08_data[203]
+   hold   final |  +15.002 ps (margin met), 454 hold buffers in the last pass
+
+The stage took 56 minutes 46 seconds and peaked at 5.3 GB. This is the best
+setup figure of any run so far at global routing, on a tree without the
+gate balance (skew 136.7 ps).
+
 Not run
 -------
 
-- Detailed routing of runs G to J.
+- Detailed routing of runs G to K.
+- Global routing of runs J and K.

@@ -256,6 +256,26 @@ standard-cell area from synthesis without macros.
      - -
      - 17,740
      - 160,132
+   * - run I, global routing
+     - e771f52, flow db6ef43
+     - global routing with repair
+     - -17.2 (flow's repair, global routing parasitics, u_unquant.d08_data[203]), 597 endpoints
+     - -3.86 (flow's end TNS)
+     - +15.0 ps margin met
+     - 0
+     - -
+     - 17,740
+     - 160,132
+   * - run K, clock tree
+     - e771f52, flow 367090c, run I's placement
+     - recovery on the d01 and d02 fan-in, clock gate balance, clock tree, setup and hold repair
+     - -37.8 (flow's repair, u_port_gate copy enable), 830 endpoints; skew 38.5 ps; stage spread 93.5 ps
+     - -11.1 (flow's end TNS)
+     - -5.7 ps on a scan input, margin not met
+     - not run
+     - -
+     - 17,740
+     - 160,132
 
 Records
 -------
