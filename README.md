@@ -62,22 +62,23 @@ closed and what is open:
   netlist; the replica check after placement (runs F, G and H); every quad
   port input path placed with ideal clocks (run H, 40.5 ps or more).
 - Open, each with a row in `signoff/pending`: setup at SS (-91.9 ps on run
-  D; -28.0 ps after the tree on run J, where the decode stages lose 20 to
-  30 ps to skew and the derates on about 450 ps of clock latency), output setup
+  D; -28.0 ps after the tree on run J and -17.2 ps after global routing and
+  its repair on run I), output setup
   (run D), hold on scan inputs (run D), slew and scan port buffers (run D;
   the flow now buffers the scan ports), LVS shorts and the router's
-  violations (run D, checked to the end), stage balance (166.6 ps after
-  the tree on run J; recovery on the fan-in of d01 and d02 gave 73.3 ps at
-  placement by hand and is in the flow, not yet measured after the tree) and
-  the clock tree (55.3 ps of skew on run J against 31 ps, 81.3 ps before the
-  clock gate balance). The hand-off views are built from run D and agree
+  violations (run D, checked to the end), stage balance (93.5 ps after the
+  tree on run K, with recovery on the fan-in of d01 and d02) and the clock
+  tree (38.5 ps of skew on run K against 31 ps, 81.3 ps before the clock
+  gate balance). Run K's flow costs setup against run J's (-37.8 against
+  -28.0 ps after the tree), on the response gate's enable, which the gate
+  copy moves had covered. The hand-off views are built from run D and agree
   with its flat timing within 5 ps; they are not signed off.
 
 ## Targets and results
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| core clock | 909 ps at SS with 5% OCV | sign-off on run D: setup -91.9 ps at SS (routed without repair after global routing), +46.8 ps at TT, +89.5 ps at FF; after the tree with placement parasitics -45.0 ps (run D), -53.3 ps (run H, request port change) and -28.0 ps (run J, with the clock gate balance) | runs/signoff_02, runs/flow_07, runs/flow_10 |
+| core clock | 909 ps at SS with 5% OCV | sign-off on run D: setup -91.9 ps at SS (routed without repair after global routing), +46.8 ps at TT, +89.5 ps at FF; after the tree with placement parasitics -45.0 ps (run D), -53.3 ps (run H, request port change) and -28.0 ps (run J, with the clock gate balance); after global routing and its repair -17.2 ps (run I) | runs/signoff_02, runs/flow_07, runs/flow_10 |
 | hold | met at every corner | -17.5 ps at SS, -19.7 ps at TT, -26.6 ps at FF, on scan inputs | runs/signoff_02 |
 | port budgets | 590 ps, 410 ps, 4 ns | output setup -11.8 ps at SS on `flt_rsp_data`; inputs met | runs/signoff_02 |
 | port registers | within 5% of the period of the mean arrival | 42.6 ps at SS against 45.5 ps | sign-off `clocks`, run D |
@@ -89,8 +90,8 @@ closed and what is open:
 | aspect | 1.2 | 1.202 | same |
 | cells | 50,000 planned, 320,000 sign-off ceiling without buffers | 160,132 synthesized (run H); 148,360 without buffers and ties on run D | synthesis of commit e771f52, sign-off `size` of run D |
 | SLVT share | at most 32% | 4.5% routed (run D), 1.1% placed (run G) | `make measure-vt-share` |
-| stage balance | every decode stage within 91 ps of every other | spread 317.5 ps routed (run D); 166.6 ps after the tree (run J), d01 and d02 +137 ps, the rest -29 to +51 ps; 73.3 ps at placement with recovery on the fan-in of d01 and d02, by hand on run I's placement | `make measure-stage-balance` |
-| clock tree | 31 ps of skew at SS (specification, Clock tree) | 81.8 ps after the tree and 90.8 ps routed (run D); 81.3 ps after the tree (run G); 55.3 ps with the clock gate balance (run J) | `make measure-clock-tree` |
+| stage balance | every decode stage within 91 ps of every other | spread 317.5 ps routed (run D); 166.6 ps after the tree (run J), d01 and d02 +137 ps; 93.5 ps after the tree with recovery on the fan-in of d01 and d02 (run K) | `make measure-stage-balance` |
+| clock tree | 31 ps of skew at SS (specification, Clock tree) | 81.8 ps after the tree and 90.8 ps routed (run D); 81.3 ps after the tree (run G); 55.3 ps with the clock gate balance (run J), 38.5 ps with the port step's undo (run K) | `make measure-clock-tree` |
 | static IR drop | 3% per rail | 2.21% VDD, 1.72% VSS | sign-off `ir`, run D |
 | power | none set | 37.5 mW on the workload at TT | sign-off `power`, run D |
 | mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | sign-off `mutants` on the RTL and bench of commit e771f52 |
