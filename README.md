@@ -135,10 +135,9 @@ signoff run signoff/txd.toml --only lock,design,bench,coverage,mutants
 generated vectors equal their generator's output, and runs the command
 above beside the flow to global placement with its own checks and `signoff
 run --early` on the placed database. Coverage is part of it since RTL
-freeze. A dry run on a clean clone of commit 89aa3c6 (later commits change
-documents only) with an empty HOME passed in 20 minutes 50 seconds, with a
-global routing run sharing the machine; the last dry run on a quiet machine (commit 464feab) took 17
-minutes 27 seconds.
+freeze. A dry run on a clean clone of commit b42b18c (later commits change
+documents only) with an empty HOME passed in 11 minutes 36 seconds on the
+present machine, with a tree run sharing it.
 
 `make signoff` rebuilds the level from the sources to GDS, runs the whole
 `signoff run signoff/txd.toml`, the project's own measurements with their
