@@ -137,7 +137,7 @@ above beside the flow to global placement with its own checks and `signoff
 run --early` on the placed database. Coverage is part of it since RTL
 freeze. A dry run on a clean clone of commit b42b18c (later commits change
 documents only) with an empty HOME passed in 11 minutes 36 seconds on the
-present machine, with a tree run sharing it.
+present machine, with the measurement failure runs sharing it.
 
 `make signoff` rebuilds the level from the sources to GDS, runs the whole
 `signoff run signoff/txd.toml`, the project's own measurements with their
