@@ -275,8 +275,20 @@ The stage took 56 minutes 46 seconds and peaked at 5.3 GB. This is the best
 setup figure of any run so far at global routing, on a tree without the
 gate balance (skew 136.7 ps).
 
+Run K's global routing was started at the end of the session and stopped
+in its repair. It had no overflow (1,072,192 um of wire). At iteration 3,260
+of the repair, about 20 minutes in, setup stood at -50.5 ps on
+``g_lane[1].u_lane.d11_rounded[3]`` (end TNS -24.2 ns, 1,690 endpoints),
+where run I stood at -18.5 ps (-13.7 ns) at the same iteration. The tree of
+run K is 46 ps later on the mean than run I's (454.1 against 408.1 ps), all
+of it in unshared balance buffers, which the derates charge on every path
+between branches; that accounts for about 5 ps, and the rest is not yet
+explained. The flow that closes setup best so far is therefore run I's,
+and the balance step's cost at global routing must be read before it is
+kept.
+
 Not run
 -------
 
 - Detailed routing of runs G to K.
-- Global routing of runs J and K.
+- Global routing of run J, and the end of run K's.
