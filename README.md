@@ -71,7 +71,8 @@ closed and what is open:
   tree (38.5 ps of skew on run K against 31 ps, 81.3 ps before the clock
   gate balance). Run K's flow costs setup against run J's (-37.8 against
   -28.0 ps after the tree), on the response gate's enable, which the gate
-  copy moves had covered. The hand-off views are built from run D and agree
+  copy moves had covered, and its global routing repair stood at -50.5 ps
+  when it was stopped, against -18.5 ps for run I at the same point. The hand-off views are built from run D and agree
   with its flat timing within 5 ps; they are not signed off.
 
 ## Targets and results
