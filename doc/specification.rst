@@ -274,12 +274,9 @@ runs after the leaf sizing and before the SDC is read again:
   registers and the enable from ``flt_rsp_ready`` missed setup by 31 ps.
   Gate copies get no buffer, because a BUFx2 at one copy's clock pin moved
   its registers 22 to 30 ps, more than the buffer's own delay.
-- A move changes the load of the leaf that it joins, so it can overshoot.
-  A gate copy whose registers end more than 15 ps from the mean goes back
-  to its own clock net, and so does a register that ends more than 15 ps
-  from the mean and further than it started. On run F one group ended
-  50.3 ps after the mean, and on run J the gate copy moves took registers
-  that had been within 12 ps of the mean to 39 ps.
+- A moved register that ends more than 40 ps from the mean, because its
+  move changed the load of the leaf that it joined, goes back to its own
+  clock net. On run F one group ended 50.3 ps after the mean without this.
 
 The moves keep to the 15 ps of the clock tree target. Runs E to H allowed
 20 ps before a move and 25 ps of useful skew, which alone is past that
@@ -682,13 +679,17 @@ repair after global routing, which run D skipped, both in the flow.
 Recovery with LVT and SLVT alone found nothing to give, because the cells on
 d01 and d02 were already the smallest allowed. The flow therefore loads RVT
 for the recovery before the tree alone and keeps it out of synthesis and
-every repair, so that LVT stays first. Recovery works on the fan-in of the
-d01 and d02 registers alone, because over the whole design it stopped on its
-own limit of failed tries and left d01 and d02 as they were. It spends slack
-to about zero whatever margin it is given, so it runs against a setup
-uncertainty 100 ps above the constraint's, which holds it back in part. On
-run I's placement this left d01 and d02 at +10.9 and +67.2 ps and the spread
-at 73.3 ps, against 196.7 ps without it (runs/flow_10_request_port.rst).
+every repair, so that LVT stays first. Recovery spends slack to about zero
+whatever margin it is given, so it runs against a setup uncertainty 100 ps
+above the constraint's. On run G's placement, by hand, this left d01 and
+d02 at 50.7 and 62.1 ps and the spread at 65.2 ps. In the flow, over the
+whole design, it stopped on its own limit of failed tries (RSZ-0142) and
+left d01 and d02 at +134.2 and +135.8 ps after the tree of run I. On the
+fan-in of d01 and d02 alone it reached a spread of 93.5 ps after the tree of
+run K, but together with the clock gate balance of that run it cost setup
+at global routing, so the flow keeps run I's recovery until the stage
+balance is taken up again (runs/flow_10_request_port.rst,
+runs/flow_11_run_i_routed.rst).
 
 Size
 ----

@@ -1,12 +1,10 @@
 # CLOCK TREE
 # The builder's own clustering with BUFx12 alone gave the narrowest spread on
-# run D's placement. After the tree, the gate copies and leaf buffers that
-# arrive early get buffers in series at their clock input, and the leaf
-# buffers are then sized toward the mean arrival (flow/clock_leaves.tcl).
-# -balance_levels is left out because the builder now ignores it. Before the
-# tree, the SRAM clock pins are taken off and the clock gates are cloned into
-# groups of 32 registers (flow/pre_cts.tcl). The SRAMs join the tree after it
-# is built.
+# run D's placement. Leaf buffers are sized toward the mean arrival after the
+# tree (flow/clock_leaves.tcl). -balance_levels is left out because the
+# builder now ignores it. Before the tree, the SRAM clock pins are taken off
+# and the clock gates are cloned into groups of 32 registers
+# (flow/pre_cts.tcl). The SRAMs join the tree after it is built.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L
 export PRE_CTS_TCL = $(TXD_ROOT)/flow/pre_cts.tcl
 

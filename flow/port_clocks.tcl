@@ -11,7 +11,7 @@ source /opt/signoff/sdc.tcl
 set port_clock clk
 set port_window 15.0             ;# ps at SS, the clock tree's bound for every register
 set port_useful 15.0             ;# ps, the latest that a useful skew move may reach
-set port_limit 15.0              ;# ps, past which a move that made things worse is undone
+set port_limit 40.0              ;# ps, the furthest from the mean that a port register may end
 set ::port_reach 40.0            ;# um from a register to the leaf buffer it moves to
 set ::port_buffer BUFx2_ASAP7_75t_L
 set port_buffer_delay 20.0       ;# ps at SS, about what that buffer adds
@@ -189,10 +189,8 @@ foreach name [dict keys $port_registers] {
   }
 }
 set port_original_nets [dict create]
-set port_original_offsets [dict create]
 foreach name $port_pins {
   dict set port_original_nets $name [[sta::sta_to_db_pin [get_pins $name]] getNet]
-  dict set port_original_offsets $name [expr {[dict get $latencies $name] - $mean}]
 }
 puts [format "Port registers on %s: %d, from %+.1f to %+.1f ps of the mean arrival %.1f ps." \
   $port_clock [llength $port_pins] $early $late $mean]
@@ -218,8 +216,6 @@ foreach inst [$block getInsts] {
   }
 }
 set gates_moved {}
-set gate_original_nets [dict create]
-set gate_registers [dict create]
 dict for {gate slack} $port_gates {
   set slack [expr {$slack - $mean}]
   if {$slack >= 0} {
@@ -281,8 +277,6 @@ dict for {gate slack} $port_gates {
     }
   }
   if {$best ne ""} {
-    dict set gate_original_nets $gate [$iterm getNet]
-    dict set gate_registers $gate $registers
     $iterm disconnect
     $iterm connect [lindex $best 0]
     lappend gates_moved $gate
@@ -368,41 +362,18 @@ estimate_parasitics -placement
 # BACK WHERE A MOVE OVERSHOT
 # A move changes the load of the leaf that it joins, and a port clock buffer
 # also slows the edge, so a register can end later than planned (on run F one
-# group ended 50.3 ps after the mean, past sign-off's 45.45 ps, and on run J's
-# balanced tree the gate copy moves took registers from within 12 ps to
-# 39 ps). A gate copy whose registers end more than port_limit from the mean
-# goes back to its own clock net. So does a register that ends more than
-# port_limit from the mean and further than it started, and a buffer left
-# without loads is removed. Two rounds, because a return changes the loads
-# again.
+# group ended 50.3 ps after the mean, past sign-off's 45.45 ps). A register
+# that ends more than port_limit from the mean goes back to the net that it
+# had before this script, and a buffer left without loads is removed. Two
+# rounds, because a return changes the loads again.
 set returned 0
-set gates_returned 0
 for {set round 0} {$round < 2} {incr round} {
   lassign [port_latencies $port_clock] mean latencies
-  foreach gate $gates_moved {
-    set iterm [[$block findInst $gate] findITerm CLK]
-    set original [dict get $gate_original_nets $gate]
-    if {[$iterm getNet] eq $original} {
-      continue
-    }
-    set worst 0.0
-    foreach register [dict get $gate_registers $gate] {
-      if {[dict exists $latencies $register/CLK]} {
-        set worst [expr {max($worst, abs([dict get $latencies $register/CLK] - $mean))}]
-      }
-    }
-    if {$worst > $port_limit} {
-      $iterm disconnect
-      $iterm connect $original
-      incr gates_returned
-    }
-  }
   foreach name $port_pins {
     set offset [expr {[dict get $latencies $name] - $mean}]
     set iterm [sta::sta_to_db_pin [get_pins $name]]
     set original [dict get $port_original_nets $name]
-    if {abs($offset) <= $port_limit || abs($offset) <= abs([dict get $port_original_offsets $name])
-        || [$iterm getNet] eq $original} {
+    if {abs($offset) <= $port_limit || [$iterm getNet] eq $original} {
       continue
     }
     $iterm disconnect
@@ -424,7 +395,7 @@ for {set round 0} {$round < 2} {incr round} {
   }
   estimate_parasitics -placement
 }
-puts "Port registers returned to their own clock net: $returned, gate copies: $gates_returned."
+puts "Port registers returned to their own clock net: $returned."
 
 lassign [port_latencies $port_clock] mean latencies
 set early 0.0

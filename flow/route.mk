@@ -31,8 +31,10 @@ export RECOVER_POWER = 0
 # mk/flow.mk). The router's memory is set by the routed design and hardly by
 # its threads: at 10, 20 and 30% of the first pass, 6 threads stood at 14.0,
 # 25.1 and 29.9 GB against 15.8, 26.4 and 31.3 GB on 14, and took 2.1 to 2.4
-# times as long (runs/route_01_density_and_router_memory.rst). Run D peaked at
-# 47.8 GB on 14 threads in its second pass, so no thread count keeps the
-# router inside the machine's 48 GB with room to spare, and no other large
-# job may run beside it. Twelve threads keep most of the speed of fourteen
-# and leave three cores to the rest of the machine.
+# times as long (runs/route_01_density_and_router_memory.rst). Run I routed
+# to convergence on 12 threads in 1 hour 52 minutes with a peak of 47.6 GB
+# in its second pass, and a first attempt was stopped by the kernel at
+# 48.9 GB, on a machine of 48.3 GB (runs/flow_11_run_i_routed.rst). So no
+# thread count keeps the router inside the machine with room to spare, and
+# nothing else large may run beside it. Twelve threads keep most of the
+# speed of fourteen and leave three cores to the rest of the machine.
