@@ -276,6 +276,16 @@ standard-cell area from synthesis without macros.
      - -
      - 17,740
      - 160,132
+   * - run I, routed
+     - e771f52, flow db6ef43
+     - detailed routing to convergence (1 h 52 min, 12 threads, peak 47.6 GB); sign-off before the ECO stage
+     - -16.9 (sign-off, u_unquant.endpoints[516]), 13 endpoints; skew 132.5 ps; stage spread 152.3 ps
+     - -0.09 (sign-off)
+     - met at every corner (+1.9 ps at FF)
+     - -
+     - 0 (router and sign-off's routing and drc checks); LVS clean
+     - 17,740
+     - 160,132
 
 Records
 -------
@@ -317,3 +327,7 @@ Records
 - ``flow_10_request_port.rst``: run G on a new machine, the request port
   change placed and after the tree (run H), recovery after placement with
   RVT, and the port split after the tree.
+- ``flow_11_run_i_routed.rst``: run K's stalled repair traced to the clock
+  gate balance, run I's detailed routing to convergence and the router's
+  memory, the ECO stage's repair on routed parasitics, and the whole
+  sign-off run and own measurements on the routed database.

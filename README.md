@@ -6,13 +6,14 @@ tiles of 64-bit texels, keeps 64 tiles in four texel banks, and returns one
 2x2 quad of texels per clock to the filter unit. It is one flat ASAP7 macro at
 1.1 GHz with six SRAMs, placed once in each of the GPU's eight texture units.
 
-![Routed txd, run D](runs/layout_final_d.png)
+![Routed txd, run I](runs/layout_route_i.png)
 
-Run D routed (die 222.48 um x 185.76 um): the microcode SRAM in the
-north-west, the four texel banks and the tag SRAM in the east.
-Colours are units: request (red), ring (olive), sequencer (green), extractor
-(blue), partition (orange), unquantizer (purple), lanes (cyan), fill
-(magenta), bank (brown), and the buffers that the flow added (grey).
+Run I routed (die 222.48 um x 185.76 um, detailed routing converged with no
+violation): the microcode SRAM in the north-west, the four texel banks and
+the tag SRAM in the east. Colours are units: request (red), ring (olive),
+sequencer (green), extractor (blue), partition (orange), unquantizer
+(purple), lanes (cyan), fill (magenta), bank (brown), and the buffers that
+the flow added (grey).
 
 The specification is in `doc/`: the design and its pipeline
 (`specification.rst`), the ports and registers (`interface.rst`), the exact
@@ -43,12 +44,17 @@ P and Q).
 | core aspect | 1.202 |
 
 Run D, the frozen RTL, was built from synthesis to GDS and judged by a whole
-sign-off run (`runs/flow_07_run_d_to_gds.rst`,
-`runs/signoff_02_run_d.rst`). Runs E to I, the re-spun RTL and the request
-port change, have been built through placement and the tree
-(`runs/flow_08_run_e.rst`, `runs/flow_09_run_f.rst`,
-`runs/flow_10_request_port.rst`); none of them has been routed. What is
-closed and what is open:
+sign-off run (`runs/flow_07_run_d_to_gds.rst`, `runs/signoff_02_run_d.rst`).
+Run I, the request port change built by the flow of commit db6ef43, is the
+first run routed to convergence: detailed routing ended with no violation
+after five passes, in 1 hour 52 minutes on 12 threads
+(`runs/flow_11_run_i_routed.rst`). A whole sign-off run on its routed
+database, finished without the ECO stage, found routing, DRC and LVS clean,
+hold and output setup met at every corner, and setup at -16.9 ps on 13
+endpoints. The flow's tree stage is run I's again since this session: run
+K's clock gate balance brought the skew to 38.5 ps but delayed launches past
+their captures, and its repair at global routing stalled at -50.5 ps. What
+is closed and what is open:
 
 - Closed: reference model for every format, cross-checked against
   independent decoders; Rumur models of the request protocol with the
@@ -56,45 +62,50 @@ closed and what is open:
   testbench (14 of 14 items, ten runs, with cycle-exact request port cases
   in the stress runs) with mutants at 100% and 20 of 20 and coverage of
   99.95% of lines and 99.55% of branches; decode latency of 16 cycles for
-  every format; hit latency and throughput goals; on run D: equivalence,
-  the netlist-to-RTL proof, gate-level simulation, crossings, structure,
-  power and IR drop pass, and every scan chain flushes on the routed
-  netlist; the replica check after placement (runs F, G and H); every quad
-  port input path placed with ideal clocks (run H, 40.5 ps or more).
-- Open, each with a row in `signoff/pending`: setup at SS (-91.9 ps on run
-  D; -28.0 ps after the tree on run J and -17.2 ps after global routing and
-  its repair on run I), output setup
-  (run D), hold on scan inputs (run D), slew and scan port buffers (run D;
-  the flow now buffers the scan ports), LVS shorts and the router's
-  violations (run D, checked to the end), stage balance (93.5 ps after the
-  tree on run K, with recovery on the fan-in of d01 and d02) and the clock
-  tree (38.5 ps of skew on run K against 31 ps, 81.3 ps before the clock
-  gate balance). Run K's flow costs setup against run J's (-37.8 against
-  -28.0 ps after the tree), on the response gate's enable, which the gate
-  copy moves had covered, and its global routing repair stood at -50.5 ps
-  when it was stopped, against -18.5 ps for run I at the same point. The hand-off views are built from run D and agree
-  with its flat timing within 5 ps; they are not signed off.
+  every format; hit latency and throughput goals; on run I routed:
+  routing (no violation), DRC, LVS, hold, output setup, equivalence, the
+  netlist-to-RTL proof, gate-level simulation, crossings, structure,
+  power and IR drop, replicas, SLVT share, outline and the four-state
+  reset check. Scan flush last passed on run D's routed netlist.
+- Open, each with a row in `signoff/pending`: setup at SS (-16.9 ps on 13
+  endpoints, run I routed; the ECO stage's repair estimated +0.7 ps, its
+  routing not yet run), slew (29 pins, the same), the port registers'
+  distance from the mean arrival (54.0 ps against 45.45 ps) and the clock
+  slew at TT (106.5 ps against 60 ps on 85 pins), which run D passed and
+  run I's tree fails, stage balance (152.3 ps routed) and the clock tree
+  (132.5 ps of skew routed; 38.5 ps after the tree with run K's balance).
+- Detailed routing peaks at 47.6 GB on 12 threads, and the first attempt
+  on run I was stopped by the kernel at 48.9 GB on the machine's 48.3 GB.
+  The run that converged had a 16 GB swap file added by hand as a safety
+  net and swapped out 144 kB; no later machine has that file, so routing
+  does not yet fit the machine with room to spare.
+- The hand-off views of this session are built from run I's routed
+  database before the ECO stage (`make handoff`: Liberty within 1.5 ps of
+  flat timing at all three corners, LEF check and failure runs pass); they
+  are not signed off, and `doc/integration.rst` still gives run D's
+  figures. Release 1.0 is not made: it waits for a clean checkout's `make
+  signoff`.
 
 ## Targets and results
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| core clock | 909 ps at SS with 5% OCV | sign-off on run D: setup -91.9 ps at SS (routed without repair after global routing), +46.8 ps at TT, +89.5 ps at FF; after the tree with placement parasitics -45.0 ps (run D), -53.3 ps (run H, request port change) and -28.0 ps (run J, with the clock gate balance); after global routing and its repair -17.2 ps (run I) | runs/signoff_02, runs/flow_07, runs/flow_10 |
-| hold | met at every corner | -17.5 ps at SS, -19.7 ps at TT, -26.6 ps at FF, on scan inputs | runs/signoff_02 |
-| port budgets | 590 ps, 410 ps, 4 ns | output setup -11.8 ps at SS on `flt_rsp_data`; inputs met | runs/signoff_02 |
-| port registers | within 5% of the period of the mean arrival | 42.6 ps at SS against 45.5 ps | sign-off `clocks`, run D |
-| decode latency | at most 16 cycles, same for every format | 16 for all 47 format codes | `make measure-latency`, run D |
+| core clock | 909 ps at SS with 5% OCV | sign-off on run I routed (before the ECO stage): setup -16.9 ps at SS on 13 of 21,542 endpoints (TNS -91.5 ps), +79.6 ps at TT, +122.4 ps at FF; the ECO stage's repair on the same parasitics estimated +0.7 ps. Run D routed: -91.9 ps | runs/flow_11, runs/signoff_02 |
+| hold | met at every corner | met: +24.4 ps at SS, +15.1 ps at TT, +1.9 ps at FF, both modes (run I routed); -26.6 ps at FF on run D | runs/flow_11 |
+| port budgets | 590 ps, 410 ps, 4 ns | inputs and outputs met (run I routed); output setup -11.8 ps on run D | runs/flow_11 |
+| port registers | within 5% of the period of the mean arrival | 54.0 ps at SS against 45.5 ps, 21 of 593 over (run I routed); 42.6 ps on run D | sign-off `clocks`, runs/flow_11 |
+| decode latency | at most 16 cycles, same for every format | 16 for all 47 format codes | `make measure-latency` on run I routed |
 | hit latency | at most 6 cycles | 6 since the response port registers (5 on run D) | bench workload run, goal `bench_max_hit_latency` |
 | tile rate | at most 4 cycles a tile | 4.000 | bench workload run |
 | hit rate | at most 1 cycle a quad | 1.000 | bench workload run |
-| utilization | 54% when the outline was fixed | 54.55% at floorplan (run D); 55.42% in the same outline with the request port change (run H) | `make measure-outline` |
+| utilization | 54% when the outline was fixed | 54.55% at floorplan (run D); 55.40% in the same outline with the request port change (run I) | `make measure-outline` |
 | aspect | 1.2 | 1.202 | same |
-| cells | 50,000 planned, 320,000 sign-off ceiling without buffers | 160,132 synthesized (run H); 148,360 without buffers and ties on run D | synthesis of commit e771f52, sign-off `size` of run D |
-| SLVT share | at most 32% | 4.5% routed (run D), 1.1% placed (run G) | `make measure-vt-share` |
-| stage balance | every decode stage within 91 ps of every other | spread 317.5 ps routed (run D); 166.6 ps after the tree (run J), d01 and d02 +137 ps; 93.5 ps after the tree with recovery on the fan-in of d01 and d02 (run K) | `make measure-stage-balance` |
-| clock tree | 31 ps of skew at SS (specification, Clock tree) | 81.8 ps after the tree and 90.8 ps routed (run D); 81.3 ps after the tree (run G); 55.3 ps with the clock gate balance (run J), 38.5 ps with the port step's undo (run K) | `make measure-clock-tree` |
-| static IR drop | 3% per rail | 2.21% VDD, 1.72% VSS | sign-off `ir`, run D |
-| power | none set | 37.5 mW on the workload at TT | sign-off `power`, run D |
+| cells | 50,000 planned, 320,000 sign-off ceiling without buffers | 160,132 synthesized (request port change); 150,448 without buffers and ties and 173,562 placed on run I routed | synthesis of commit e771f52, sign-off `size` |
+| SLVT share | at most 32% | 7.0% routed (run I), 4.5% routed (run D) | `make measure-vt-share` |
+| stage balance | every decode stage within 91 ps of every other | spread 152.3 ps routed (run I: d09 -16.9 ps, d02 +135.5 ps), 317.5 ps routed (run D); 93.5 ps after the tree with recovery on the fan-in of d01 and d02 (run K, not in the flow) | `make measure-stage-balance` |
+| clock tree | 31 ps of skew at SS (specification, Clock tree) | 132.5 ps routed (run I), 90.8 ps routed (run D); 38.5 ps after the tree with run K's clock gate balance (not in the flow) | `make measure-clock-tree` |
+| static IR drop | 3% per rail | 2.22% (15.5 mV) worst rail on run I routed; 2.21% VDD, 1.72% VSS on run D | sign-off `ir` |
+| power | none set | 39.3 mW on the workload at TT (run I routed), 37.5 mW (run D) | sign-off `power` |
 | mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | sign-off `mutants` on the RTL and bench of commit e771f52 |
 | coverage | 90% lines and branches | 99.95% and 99.55% | sign-off `coverage`, same run |
 
@@ -106,16 +117,16 @@ files are typical only.
 Run A, an older build, had the first whole run
 (`runs/signoff_01_first_whole_run.rst`). Run D, the frozen RTL, was routed
 with two detailed routing passes, streamed to GDS and judged in both modes
-at the three corners (`runs/signoff_02_run_d.rst`). 22 checks pass,
-including rtl, equiv, gatesim, crossings, clocks, power and IR drop, and the
-figures are recorded in `runs/signoff.csv`. Failing, each with a row in
-`signoff/pending`: `slack` (setup at SS, output setup on `flt_rsp_data`,
-hold on scan inputs), `electrical` (slew, and 8 scan ports without a buffer)
-and `lvs` (208 shorts of the unfinished routing). The routing and DRC checks
-were later run to the end on the same database: routing in 56.5 minutes
-(no opens, 4,323 markers, 360 shorts) and drc in 51.3 minutes on 88 of
-437 windows (81 markers in 5 rules), both on six jobs
-(`runs/route_01_density_and_router_memory.rst`).
+at the three corners (`runs/signoff_02_run_d.rst`); its figures are the ones
+recorded in `runs/signoff.csv`. Run I's routed database, finished by the
+flow scripts' fill, final report and GDS steps outside the make targets and
+without the ECO stage, was judged by a whole run in 44 minutes on six jobs
+(`runs/flow_11_run_i_routed.rst`): SIGNOFF FAIL, 21 checks passed; routing,
+drc and lvs fail only because their pending rows had nothing left to hold
+(those rows are now removed); slack fails on setup, clocks on the port
+registers and the clock slew at TT, electrical on 29 slew pins, and record
+because the figures moved from run D's. The drc check ended after 33
+minutes and the routing check last.
 
 ## Tools
 
