@@ -185,6 +185,42 @@ signed off.
 Figures that rest on the SRAM timing views are estimates, since those views
 are typical only.
 
+Scan flush on the routed netlist
+--------------------------------
+
+``make scan-flush`` on the routed netlist (``6_final.v`` of the finished
+database): PASS, 8 chains of 10,616 flip-flops flush, in about 26 minutes.
+
+A balance held by launched slack (run L, not in the flow)
+---------------------------------------------------------
+
+To keep run K's skew without its late launches, the clock gate balance was
+changed in a worktree (not committed): a gate copy or leaf takes no more
+delay than the worst setup slack at the outputs of its registers, less
+10 ps, and a unit whose launched paths fail after a round gives one buffer
+back. Run L is run K's flow with that change, from run I's placement, up to
+the end of the tree stage (41 min 16 s, 3.6 GB); its global routing was
+started at the end of the session.
+
+.. code-block:: text
+
+   figure (SS, placement parasitics)       run I         run K         run L
+   balance buffers                          -             2,511 (run J) 720 in front of 385 of 565 units
+   units held by their launched slack       -             -             215 in the first round, 185 in the last
+   clk skew after the tree (ps)             136.7         38.5          116.2
+   port registers after the port step       -             -10.2..+11.2  -77.2..+19.0
+   setup after the stage's repair (flow)    -29.6, 645    -37.8, 830    -22.9, 353 (u_part.d07_fields[396])
+   end TNS after the stage's repair (ns)    -6.45         -11.1         -2.90
+   hold after repair (15 ps margin)         -28.3         -5.7          +15.0, met (2,190 buffers)
+
+Holding the delay within the launched slack gives the best setup after the
+tree of any run so far, but leaves about a third of the units where the
+builder put them, so the skew and the port registers stay near run I's: the
+queue entry gates, whose registers launch the request port's critical
+paths, sit 50 to 60 ps before the mean. It does not meet the clock rows as
+it stands; those early units need their paths shortened, or their
+registers moved to later branches, before their clocks can be delayed.
+
 Not run
 -------
 

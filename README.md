@@ -66,7 +66,8 @@ is closed and what is open:
   routing (no violation), DRC, LVS, hold, output setup, equivalence, the
   netlist-to-RTL proof, gate-level simulation, crossings, structure,
   power and IR drop, replicas, SLVT share, outline and the four-state
-  reset check. Scan flush last passed on run D's routed netlist.
+  reset check; scan flush on the routed netlist (8 chains, 10,616
+  flip-flops).
 - Open, each with a row in `signoff/pending`: setup at SS (-16.9 ps on 13
   endpoints, run I routed; the ECO stage's repair estimated +0.7 ps, its
   routing not yet run), slew (29 pins, the same), the port registers'
@@ -147,9 +148,9 @@ signoff run signoff/txd.toml --only lock,design,bench,coverage,mutants
 generated vectors equal their generator's output, and runs the command
 above beside the flow to global placement with its own checks and `signoff
 run --early` on the placed database. Coverage is part of it since RTL
-freeze. A dry run on a clean clone of commit b42b18c (later commits change
-documents only) with an empty HOME passed in 11 minutes 36 seconds on the
-present machine, with the measurement failure runs sharing it.
+freeze. A dry run on a clean clone of commit e27c3ed with an empty HOME
+passed in 12 minutes 13 seconds on the present machine, with a tree stage
+and the scan flush sharing it.
 
 `make signoff` rebuilds the level from the sources to GDS, runs the whole
 `signoff run signoff/txd.toml`, the project's own measurements with their
