@@ -141,8 +141,15 @@ results of the project. What fails:
 
 The ECO's repair covers the setup and slew rows. The clock rows are new:
 run D passed them. They come from run I's tree, which has 132.5 ps of skew
-(below): the port step's 15 ps limits leave port registers on early
-branches, and the port clock buffers that it adds drive slowly at TT.
+(below), and from the port step after it. The worst port register,
+``u_seq.d00_data[88]``, sits on a leaf of the block gate's branch
+(``clkbuf_1_0__f_u_seq.block_clk``, BUFx10, 11 sinks) that the port step,
+limited to 15 ps, did not move it from. The worst clock slew is at a leaf of
+the response gate's fifth copy (``clkbuf_2_1__f_u_req.u_output.port_clk_clone5``,
+BUFx12f) that drives 58 sinks, where the gate copy had 32 registers when
+the tree was built; the port step moves port registers onto other leaves
+and checks their arrival, not the load that a move adds to a leaf (read
+from the routed database with an own odb script).
 
 Own measurements on the routed database (``make measure`` with the routed
 database and its final-report SPEF):
