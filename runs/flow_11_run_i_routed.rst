@@ -58,7 +58,8 @@ allocator and the thread count were ruled out in
 ran the same command with a 16 GB swap file added to the machine by hand as
 a safety net. The kernel swapped out 36 pages (144 kB) over the whole run,
 so the route ran in memory, with its peak within about 1 GB of the
-machine's size. No machine that the project gets back has that swap file,
+machine's size. The swap file was removed again before the session ended,
+and no machine that the project gets back has one,
 so the flow's detailed routing does not yet fit the machine with room to
 spare; this stays in the routing row of ``signoff/pending``.
 
