@@ -229,6 +229,21 @@ paths, sit 50 to 60 ps before the mean. It does not meet the clock rows as
 it stands; those early units need their paths shortened, or their
 registers moved to later branches, before their clocks can be delayed.
 
+Run L's global routing had no overflow (1,073,317 um of wire). Its repair
+was stopped at iteration 1,800, about 20 minutes in, to end the session
+between runs:
+
+.. code-block:: text
+
+   repair after global routing    start (WNS, end TNS, endpoints)     iteration 1,800
+   run I                          -70.3 ps, -48.6 ns, 1,630           -28.4 ps, -24.0 ns
+   run L                          -70.9 ps, -30.9 ns, 1,234           -52.8 ps, -16.0 ns
+
+Run L has less total negative slack but a worse worst path, which stood for
+hundreds of iterations on ``u_seq.d01_config[168]`` and lane d09 and d11
+endpoints: the recovery on the d01 and d02 fan-in, from run K's flow, leaves
+d01 with no margin, as it did on run K.
+
 Not run
 -------
 

@@ -288,11 +288,11 @@ standard-cell area from synthesis without macros.
      - 160,132
    * - run L, clock tree
      - e771f52, flow of run K with the balance held by launched slack (not committed), run I's placement
-     - recovery on the d01 and d02 fan-in, balance, clock tree, setup and hold repair
+     - recovery on the d01 and d02 fan-in, balance, clock tree, setup and hold repair; global routing repair stopped at iteration 1,800 (-52.8 ps, end TNS -16.0 ns, against run I's -28.4 ps and -24.0 ns there)
      - -22.9 (flow's repair, u_part.d07_fields[396]), 353 endpoints; skew 116.2 ps
      - -2.90 (flow's end TNS)
      - +15.0 ps margin met
-     - not run
+     - 0
      - -
      - 17,740
      - 160,132
