@@ -51,10 +51,13 @@ after five passes, in 1 hour 52 minutes on 12 threads
 (`runs/flow_11_run_i_routed.rst`). A whole sign-off run on its routed
 database, finished without the ECO stage, found routing, DRC and LVS clean,
 hold and output setup met at every corner, and setup at -16.9 ps on 13
-endpoints. The flow's tree stage is run I's again since this session: run
-K's clock gate balance brought the skew to 38.5 ps but delayed launches past
-their captures, and its repair at global routing stalled at -50.5 ps. What
-is closed and what is open:
+endpoints. The flow's tree stage is run I's again since commit fad742f:
+run K's clock gate balance brought the skew to 38.5 ps but delayed launches
+past their captures, and its repair at global routing stalled at -50.5 ps;
+a balance held within each unit's launched slack (run L) gave the best setup
+after any tree (-22.9 ps) but left 116.2 ps of skew, and its repair at
+global routing stood at -52.8 ps on d01 where run I's stood at -28.4 ps.
+What is closed and what is open:
 
 - Closed: reference model for every format, cross-checked against
   independent decoders; Rumur models of the request protocol with the
