@@ -140,6 +140,11 @@ results of the project. What fails:
    record      the figures moved from run D's (runs/signoff.csv), which a
                final run records again
 
+With the pending rows rewritten from this run, ``signoff run --only
+slack,clocks,electrical`` on the same database gives all three checks OPEN
+(SIGNOFF PARTIAL), so each failing item has its row and no row is left
+empty.
+
 The ECO's repair covers the setup and slew rows. The clock rows are new:
 run D passed them. They come from run I's tree, which has 132.5 ps of skew
 (below), and from the port step after it. The worst port register,
