@@ -58,7 +58,7 @@ allocator and the thread count were ruled out in
 ran the same command with a 16 GB swap file added to the machine by hand as
 a safety net. The kernel swapped out 36 pages (144 kB) over the whole run,
 so the route ran in memory, with its peak within about 1 GB of the
-machine's size. The swap file was removed again before the session ended,
+machine's size. The swap file was removed again after the run,
 and no machine that the project gets back has one,
 so the flow's detailed routing does not yet fit the machine with room to
 spare; this stays in the routing row of ``signoff/pending``.
@@ -211,9 +211,8 @@ To keep run K's skew without its late launches, the clock gate balance was
 changed in a worktree (not committed): a gate copy or leaf takes no more
 delay than the worst setup slack at the outputs of its registers, less
 10 ps, and a unit whose launched paths fail after a round gives one buffer
-back. Run L is run K's flow with that change, from run I's placement, up to
-the end of the tree stage (41 min 16 s, 3.6 GB); its global routing was
-started at the end of the session.
+back. Run L is run K's flow with that change, from run I's placement, through the
+tree stage (41 min 16 s, 3.6 GB) and into the repair after global routing.
 
 .. code-block:: text
 
@@ -235,8 +234,8 @@ it stands; those early units need their paths shortened, or their
 registers moved to later branches, before their clocks can be delayed.
 
 Run L's global routing had no overflow (1,073,317 um of wire). Its repair
-was stopped at iteration 1,800, about 20 minutes in, to end the session
-between runs:
+was stopped at iteration 1,800, about 20 minutes in, so that no run was
+left going when the work was landed:
 
 .. code-block:: text
 
@@ -257,7 +256,7 @@ Not run
   The ECO's repair took under three minutes; its routing repeats a full
   first pass, which took 30 minutes in the routing above.
 - A clean checkout's ``make signoff``: with about five hours to global
-  routing and two more to route, it does not fit a session beside the work
+  routing and two more to route, it does not fit in one working day beside the work
   that it judges, and routing has no room to spare in memory.
 - ``signoff run --record``: ``runs/signoff.csv`` still holds run D's
   figures, which the record check therefore fails.

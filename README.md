@@ -83,7 +83,7 @@ What is closed and what is open:
   The run that converged had a 16 GB swap file added by hand as a safety
   net and swapped out 144 kB; no later machine has that file, so routing
   does not yet fit the machine with room to spare.
-- The hand-off views of this session are built from run I's routed
+- The latest hand-off views are built from run I's routed
   database before the ECO stage (`make handoff`: Liberty within 1.5 ps of
   flat timing at all three corners, LEF check and failure runs pass); they
   are not signed off, and `doc/integration.rst` still gives run D's
