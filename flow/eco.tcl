@@ -74,8 +74,12 @@ set pins_before [net_pins $block]
 
 # REPAIR
 # The nets that the repair creates have no parasitics until the extraction at
-# the end (EST-0027), so the repaired figures are optimistic on them.
+# the end (EST-0027), so the repaired figures are optimistic on them. The
+# clock leaves are mended first (flow/eco_clocks.tcl), so that the repair
+# sees the registers where they will be clocked.
 log_cmd global_route -start_incremental
+source $::env(TXD_ROOT)/flow/eco_clocks.tcl
+eco_clocks clk
 repair_design_helper
 repair_timing_helper -setup
 repair_timing_helper -hold
@@ -191,3 +195,5 @@ foreach corner {slow fast} {
   read_spef -corner $corner $::env(OBJECTS_DIR)/5_2_route_eco.spef
 }
 report_eco_figures final
+lassign [eco_clock_latencies clk] mean latencies
+eco_clock_report final $mean $latencies [eco_clock_port_registers] [eco_clock_leaves $latencies]

@@ -51,7 +51,7 @@ $(eval $(call flow_stamp,gp,flow/place.mk flow/scan_stitch.tcl))
 $(eval $(call flow_stamp,place,flow/place_repair.tcl))
 $(eval $(call flow_stamp,cts,flow/cts.mk flow/setrc.tcl flow/recover.tcl flow/pre_cts.tcl flow/clock_gate_clone.tcl flow/sram_clock.tcl flow/scan_reorder.tcl flow/clock_leaves.tcl flow/port_clocks.tcl flow/port_split.tcl flow/post_cts.tcl))
 $(eval $(call flow_stamp,route,flow/route.mk flow/grt.tcl))
-$(eval $(call flow_stamp,eco,flow/eco.tcl flow/extract.tcl))
+$(eval $(call flow_stamp,eco,flow/eco.tcl flow/eco_clocks.tcl flow/extract.tcl))
 
 .PHONY: FORCE
 FORCE:
