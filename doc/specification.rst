@@ -335,6 +335,37 @@ kept its leaf, and the response port gate's uncloned copy was not moved, so
 its enable still misses by 30.8 ps. Repair, routing and sign-off have not
 been run with the script.
 
+The moves above are chosen on placement estimates of the clock wires, and
+the routed wires differ. Run I's routed database, whose tree stage left its
+port registers from -66.2 to +30.8 ps of the mean, failed sign-off in two
+ways that those estimates hid: ``u_seq.d00_data[88]`` arrived 54.0 ps
+before the mean at SS, and a leaf of the response gate's fifth copy, which
+the moves had taken from 32 to 58 sinks, gave 106.5 ps of clock slew at TT
+against the 60 ps limit. The ECO stage therefore mends the clock leaves
+again on the routed parasitics (``flow/eco_clocks.tcl``), before its timing
+repair, and its routing lays the changed leaf nets anew:
+
+- A leaf whose worst sink slew at SS is over 80 ps sheds registers, furthest
+  first, to leaves of the same gate branch within 40 um that arrive within
+  8 ps of it at SS and FF, until it drives at most 36 sinks; one that sheds
+  nothing or not enough has its driver stepped one size up. BUFx12f's
+  output transition at SS is 1.46 times its transition at TT over a leaf's
+  load (its Liberty tables from 46 fF up), so 80 ps at SS is about 55 ps at
+  TT.
+- A port register more than 30 ps from the mean at SS or FF moves to a
+  leaf of its branch within 40 um that arrives within 12 ps of the mean at
+  both corners. An early one with no such leaf gets one or two BUFx2 of its
+  own on its clock pin, as many as its offset rounds to at 20 ps each.
+- A leaf takes a register only if it is driven by one of the tree's buffer
+  sizes, its slew at SS is at most 60 ps, it drives fewer than 36 sinks, and
+  it has taken fewer than four.
+
+On run I's tree with placement parasitics (a trial of the step alone, not
+the routed figures), the step moved 13 port registers, gave 21 registers of
+``u_seq.d00_data`` clock buffers, and took the port registers from -66.3 to
++30.8 ps to -28.6 to +25.1 ps. Without the last rule a one-register BUFx2
+leaf took 21 registers and 97 ps of slew at SS.
+
 Scan
 ----
 
