@@ -49,14 +49,19 @@ include mk/handoff.mk
 # Rebuilds the level from the sources to GDS, then runs every check of the
 # sign-off command and the project's own measurements. Every part runs, so
 # that all reports are written, and the target fails if any part failed.
+# The measurements and the scan flush read only the final database and run
+# beside the sign-off run; the hand-off views take its parasitics, so they
+# come after it.
 SIGNOFF_RUN_OUT ?= build/signoff/txd
 
 signoff: flow-final
 	@status=0; \
+	( side=0; for target in measure measure-failures scan-flush scan-flush-failures; do \
+		$(MAKE) --no-print-directory $$target || side=1; \
+	done; exit $$side ) & beside=$$!; \
 	signoff run signoff/txd.toml -j $(FLOW_THREADS) --out $(SIGNOFF_RUN_OUT) || status=1; \
-	for target in measure measure-failures scan-flush scan-flush-failures handoff; do \
-		$(MAKE) --no-print-directory $$target || status=1; \
-	done; \
+	wait $$beside || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
 
 # CONTINUOUS INTEGRATION
