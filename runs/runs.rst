@@ -297,6 +297,17 @@ standard-cell area from synthesis without macros.
      - 17,740
      - 160,132
 
+   * - run M, routed (clean checkout)
+     - e771f52, flow 3349da3 (run I's flow with the ECO stage's clock leaf step)
+     - a clean checkout's ``make signoff``: synthesis to detailed routing (eight passes, 1 h 58 min, 12 threads, peak 48.0 GB), ECO repair; the ECO's routing had not ended when recorded
+     - -20.8 (ECO stage, routed parasitics), 0.0 after its repair (estimated on new nets)
+     - -0.14 (ECO stage, routed)
+     - +2.9 ps at FF routed, +15.0 after the ECO's repair
+     - 0
+     - 0 (router)
+     - 17,740
+     - 160,132
+
 Records
 -------
 
@@ -341,3 +352,7 @@ Records
   gate balance, run I's detailed routing to convergence and the router's
   memory, the ECO stage's repair on routed parasitics, and the whole
   sign-off run and own measurements on the routed database.
+- ``flow_12_clean_build.rst``: run M, a clean checkout's build of the
+  committed flow: stage times, detailed routing and its memory, the clock
+  leaf step of the ECO stage on the tree and on the routed database, and
+  the ECO routing's memory.

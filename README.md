@@ -78,10 +78,24 @@ What is closed and what is open:
   slew at TT (106.5 ps against 60 ps on 85 pins), which run D passed and
   run I's tree fails, stage balance (152.3 ps routed) and the clock tree
   (132.5 ps of skew routed; 38.5 ps after the tree with run K's balance).
-- Detailed routing peaks at 47.6 GB on 12 threads, and the first attempt
-  on run I was stopped by the kernel at 48.9 GB on the machine's 48.3 GB.
-  The run that converged had a 16 GB swap file added by hand as a safety
-  net and swapped out 144 kB; no later machine has that file, so routing
+- Run M is a clean checkout's `make signoff` (an empty build folder, the
+  flow of run I with the ECO stage's clock leaf step of commit 3349da3;
+  `runs/flow_12_clean_build.rst`). It reached the tree in 1 hour 10
+  minutes and global routing with run I's figures, and detailed routing
+  converged in eight passes (1 hour 58 minutes, 12 threads). Its ECO stage
+  on the routed parasitics took setup at SS from -20.8 ps to 0.0 ps (an
+  estimate on the new nets), moved 51 registers off the two overloaded
+  clock leaves and gave the 21 earliest port registers clock buffers; its
+  routing had not ended when this was written, so run M has no signed-off
+  database yet.
+- Detailed routing peaks at 46.9 GB (router) and 48.0 GB (time) on 12
+  threads; on run M the machine's least free memory was 859 MB, and a
+  16 GB swap file, added by hand during the second pass as a safety net,
+  was not used. The ECO stage's routing runs in the session that also
+  holds the timing graph and both corners' parasitics, starts at 9.7 GB,
+  and on run M reached the machine's memory at 30% of its first pass,
+  where the kernel moved 2.5 GB to that swap file. Routing the ECO in a
+  session of its own is the next change to the flow; without swap, routing
   does not yet fit the machine with room to spare.
 - The latest hand-off views are built from run I's routed
   database before the ECO stage (`make handoff`: Liberty within 1.5 ps of
@@ -151,14 +165,20 @@ signoff run signoff/txd.toml --only lock,design,bench,coverage,mutants
 generated vectors equal their generator's output, and runs the command
 above beside the flow to global placement with its own checks and `signoff
 run --early` on the placed database. Coverage is part of it since RTL
-freeze. A dry run on a clean clone of commit e27c3ed with an empty HOME
-passed in 12 minutes 13 seconds on the present machine, with a tree stage
-and the scan flush sharing it.
+freeze. A dry run on a clean clone of commit 3349da3 with an empty HOME
+passed in 11 minutes 19 seconds on the present machine, with run M's global
+routing sharing it.
 
 `make signoff` rebuilds the level from the sources to GDS, runs the whole
-`signoff run signoff/txd.toml`, the project's own measurements with their
-failure runs, and the scan flush with its failure run. The flush alone takes
-about half an hour on Icarus, so it stays out of CI.
+`signoff run signoff/txd.toml` with the project's own measurements and the
+scan flush (each with its failure runs) beside it, and then the hand-off
+views. The flush alone takes about half an hour on Icarus, so it stays out
+of CI. From a clean checkout the flow takes about 1 hour 10 minutes to the
+tree, 50 minutes of global routing and 2 hours of detailed routing (run M),
+then the ECO stage, whose routing on run M took over an hour, and the
+finish; run I's whole sign-off run took 44 minutes. The whole target is
+thus longer than one working session, and a build folder that is kept
+lets `make signoff` go on from the last stage that it wrote.
 
 ## Make targets
 
