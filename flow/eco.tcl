@@ -7,15 +7,7 @@ set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
-proc report_eco_figures { label } {
-  foreach corner {slow fast} {
-    puts [format "ECO %s %s setup %.1f ps tns %.1f ps hold %.1f ps tns %.1f ps" $label $corner \
-      [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
-      [sta::worst_slack -corner $corner -min] [sta::total_negative_slack -corner $corner -min]]
-  }
-  puts [format "ECO %s slew %d capacitance %d" $label [sta::max_slew_violation_count] \
-    [sta::max_capacitance_violation_count]]
-}
+source $::env(TXD_ROOT)/flow/eco_common.tcl
 
 proc cell_layout { master } {
   set shapes [list [$master getWidth] [$master getHeight]]
@@ -163,37 +155,9 @@ puts "ECO nets rerouted [dict size $reroute], wires destroyed $destroyed"
 
 log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-# DETAILED ROUTING
-# However few nets changed, the router repeats pin access and track
-# assignment over the whole block. On run D's database that took 44 minutes
-# on 3 threads, and the first pass then grew past 15.9 GB within three
-# minutes, so this step needs the memory of a full route.
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_2_route_eco_drc.rpt -verbose 1]
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-log_cmd detailed_route {*}$route_args
-
-check_antennas -report_file $::env(REPORTS_DIR)/5_2_route_eco_antennas.log
-if { ![design_is_routed] } {
-  error "ECO left unrouted nets."
-}
-orfs_write_db $::env(RESULTS_DIR)/5_2_route_eco.odb
-
-# FILL
-log_cmd filler_placement $::env(FILL_CELLS)
-check_placement
-orfs_write_db $::env(RESULTS_DIR)/5_3_fillcell.odb
-
-# FIGURES AFTER THE ECO
-# Extraction comes last because it drops the router's patches.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(OBJECTS_DIR)/5_2_route_eco.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(OBJECTS_DIR)/5_2_route_eco.spef
-}
-report_eco_figures final
-lassign [eco_clock_latencies clk] mean latencies
-eco_clock_report final $mean $latencies [eco_clock_port_registers] [eco_clock_leaves $latencies]
+# The ECO's routing runs in a session of its own (flow/eco_route.tcl), which
+# reads this database with the guides of the incremental global routing. In
+# this session, which also holds the timing graph and both corners'
+# parasitics, run M's ECO routing started at 9.7 GB and reached the
+# machine's memory at 30% of its first pass.
+orfs_write_db $::env(RESULTS_DIR)/5_2_route_eco_placed.odb

@@ -51,7 +51,7 @@ $(eval $(call flow_stamp,gp,flow/place.mk flow/scan_stitch.tcl))
 $(eval $(call flow_stamp,place,flow/place_repair.tcl))
 $(eval $(call flow_stamp,cts,flow/cts.mk flow/setrc.tcl flow/recover.tcl flow/pre_cts.tcl flow/clock_gate_clone.tcl flow/sram_clock.tcl flow/scan_reorder.tcl flow/clock_leaves.tcl flow/port_clocks.tcl flow/port_split.tcl flow/post_cts.tcl))
 $(eval $(call flow_stamp,route,flow/route.mk flow/grt.tcl))
-$(eval $(call flow_stamp,eco,flow/eco.tcl flow/eco_clocks.tcl flow/extract.tcl))
+$(eval $(call flow_stamp,eco,flow/eco.tcl flow/eco_common.tcl flow/eco_clocks.tcl flow/eco_route.tcl flow/eco_figures.tcl flow/extract.tcl))
 
 .PHONY: FORCE
 FORCE:
@@ -63,7 +63,7 @@ flow-place: $(FLOW_RESULTS)/3_place.odb
 flow-cts: $(FLOW_RESULTS)/4_cts.odb
 flow-grt: $(FLOW_RESULTS)/5_1_grt.odb
 flow-route: $(FLOW_RESULTS)/5_route.odb
-flow-eco: $(FLOW_RESULTS)/5_2_route_eco.odb
+flow-eco: $(FLOW_OBJECTS)/5_2_route_eco.spef
 flow-final: $(FLOW_RESULTS)/6_final.gds
 
 # SYNTHESIS
@@ -114,13 +114,24 @@ $(FLOW_RESULTS)/5_2_route.spef: $(FLOW_RESULTS)/5_2_route.odb $(FLOW_STAMPS)/eco
 	$(FLOW_TIMED) $(FLOW_LOGS)/5_2_route_rc.log \
 		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_2_route_rc
 
-# The ECO places the fill cells itself and writes 5_3_fillcell.odb, because
-# the stock fill step reads only 5_2_route.odb.
-$(FLOW_RESULTS)/5_2_route_eco.odb: $(FLOW_RESULTS)/5_2_route.spef
+# Three sessions: the repair on the routed parasitics (flow/eco.tcl), the
+# routing and the fill cells (flow/eco_route.tcl) in a session without the
+# timing graph's parasitics, and the figures on a new extraction
+# (flow/eco_figures.tcl). The ECO places the fill cells itself and writes
+# 5_3_fillcell.odb, because the stock fill step reads only 5_2_route.odb.
+$(FLOW_RESULTS)/5_2_route_eco_placed.odb: $(FLOW_RESULTS)/5_2_route.spef
 	$(FLOW_TIMED) $(FLOW_LOGS)/5_2_route_eco.log \
-		$(ORFS) NUM_CORES=$(FLOW_ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_2_route_eco.odb
+$(FLOW_RESULTS)/5_2_route_eco.odb: $(FLOW_RESULTS)/5_2_route_eco_placed.odb
+	$(FLOW_TIMED) $(FLOW_LOGS)/5_2_route_eco_route.log \
+		$(ORFS) NUM_CORES=$(FLOW_ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_2_route_eco_route
+
+$(FLOW_OBJECTS)/5_2_route_eco.spef: $(FLOW_RESULTS)/5_2_route_eco.odb
+	$(FLOW_TIMED) $(FLOW_LOGS)/5_2_route_eco_figures.log \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_figures.tcl RUN_LOG_NAME_STEM=5_2_route_eco_figures
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_OBJECTS)/5_2_route_eco.spef
 	$(ORFS) do-5_route do-5_route.sdc
 
 # FINISHING
