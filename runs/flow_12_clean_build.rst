@@ -7,8 +7,9 @@ M, a clean checkout's ``make signoff``: a new clone of the repository with an
 empty ``build/``, started at commit 29c6049 (the flow of run I, commit
 db6ef43, with comment changes only). While global routing ran, the clone was
 moved to commit 3349da3, which adds the clock leaf step to the ECO stage
-(``flow/eco_clocks.tcl``), and then to 3644b5c, which runs the measurements
-and the scan flush beside the sign-off run. Neither changes an input of a
+(``flow/eco_clocks.tcl``), then to 3644b5c, which runs the measurements
+and the scan flush beside the sign-off run, and at the end to d37de01,
+which splits the ECO stage into three sessions (below). Neither changes an input of a
 stage before the ECO: the content stamps of ``mk/flow.mk`` left synthesis,
 placement, the tree and global routing as built, and the ECO stage, whose
 stamp covers ``flow/eco.tcl``, ``flow/eco_clocks.tcl`` and
@@ -52,8 +53,9 @@ own peak was 46.9 GB and time's 48.0 GB. At 10% of the second pass the
 machine had 3.7 GB left, so a 16 GB swap file was added by hand as a safety
 net (16:18, during the second pass). Sampled once a minute to the end, the
 kernel used none of it, and the least memory left was 859 MB, in the second
-pass. The swap file was removed after the run. Routing thus fits the
-machine's 48.3 GB at 12 threads, by under a gigabyte at its worst.
+pass. The file stayed on through the ECO stage below and was removed at
+18:46. Routing thus fits the machine's 48.3 GB at 12 threads, by under a
+gigabyte at its worst.
 
 The run repeats run I
 ---------------------
@@ -126,11 +128,48 @@ This routed database differs from run I's (setup -20.8 ps here against
 -16.9 ps, 4 slew pins against 30), because the router did not repeat.
 
 Its detailed routing keeps every net that still has its wires through the
-first three passes (the router's incremental mode) and routes the rest. Pin
-access took 6 minutes; the first pass then took the process from 9.7 GB to
-26.8 GB at 10%, 41.3 GB at 20% and 47.3 GB at 30%, more than the full
-route at the same point, since the ECO's session also holds the timing
-graph and both corners' parasitics. The kernel then moved up to FILL of it
-to the swap file. FILL
+first three passes (the router's incremental mode) and routes the rest, but
+it still ran pin access (6 minutes) and a first pass over the whole block,
+which took about 26 minutes, as long as the full route's, and left 2,265
+violations. Memory went from 9.7 GB at the start of routing to 26.8 GB at
+10% of the first pass, 41.3 GB at 20% and 47.3 GB at 30%, more than the
+full route at the same point (5.1 GB at its start), because this session
+also holds the timing graph and both corners' parasitics. From then on the
+kernel kept the process at about 46.5 to 47.5 GB by moving up to 3.3 GB of
+it to the swap file, and the machine's free memory stood under 1 GB in 40
+of the minute samples. The second pass was at 70% with 1,979 violations
+after 19 minutes when this routing was stopped by hand at 18:45, since it
+could not end before the work had to be landed, to try the split below.
 
-FILL: sign-off.
+The ECO stage is now three sessions (commit d37de01): the repair, which
+writes ``5_2_route_eco_placed.odb`` with the guides of its incremental
+global routing; the routing and fill cells, in a session that reads only
+that database (``flow/eco_route.tcl``); and the figures on a new
+extraction (``flow/eco_figures.tcl``). It was tried at once on run M, with
+no swap file: the repair session gave the same figures as above, line for
+line, and wrote its database about 5 minutes 20 seconds after it started; the routing session
+ran pin access in about 6 minutes and then, against the routing in the
+repair's session:
+
+.. code-block:: text
+
+   memory                     in the repair's session    in its own session
+   at the start of routing    9.7 GB                     4.8 GB
+   first pass 10%             26.8 GB (1:42)             21.8 GB (1:24)
+   first pass 20%             41.3 GB (4:47)             36.8 GB (4:06)
+   first pass 30%             47.3 GB (7:34), swapping   43.2 GB (6:44), 4.0 GB left
+
+It was stopped there at 19:06 so that the work could be landed. The routing
+in the repair's session needed up to about 50.5 GB (47 GB resident and
+3.3 GB in swap) after 30%, so its own session should need about 45.5 GB,
+within the machine's memory by about 2 GB; that has not been seen yet.
+Neither the routing session nor the figures session has run to its end.
+
+Not run
+-------
+
+- The ECO's routing to the end, the finish, and so the whole sign-off run,
+  the measurements, the scan flush and the hand-off views of run M. A
+  kept build folder lets ``make signoff`` go on from the ECO stage.
+- The routed layout and congestion pictures of run M: an openroad session
+  beside the router would have taken the memory that the router needed.

@@ -85,18 +85,19 @@ What is closed and what is open:
   converged in eight passes (1 hour 58 minutes, 12 threads). Its ECO stage
   on the routed parasitics took setup at SS from -20.8 ps to 0.0 ps (an
   estimate on the new nets), moved 51 registers off the two overloaded
-  clock leaves and gave the 21 earliest port registers clock buffers; its
-  routing had not ended when this was written, so run M has no signed-off
-  database yet.
+  clock leaves and gave the 21 earliest port registers clock buffers. Its
+  routing, in the repair's session, ran out of memory headroom (below) and
+  was stopped in its second pass, so run M has no finished or signed-off
+  database yet; the ECO stage now routes in a session of its own (commit
+  d37de01), and a kept build folder lets `make signoff` go on from there.
 - Detailed routing peaks at 46.9 GB (router) and 48.0 GB (time) on 12
   threads; on run M the machine's least free memory was 859 MB, and a
   16 GB swap file, added by hand during the second pass as a safety net,
   was not used. The ECO stage's routing runs in the session that also
-  holds the timing graph and both corners' parasitics, starts at 9.7 GB,
+  held the timing graph and both corners' parasitics, started at 9.7 GB,
   and on run M reached the machine's memory at 30% of its first pass,
-  where the kernel moved 2.5 GB to that swap file. Routing the ECO in a
-  session of its own is the next change to the flow; without swap, routing
-  does not yet fit the machine with room to spare.
+  where the kernel moved up to 3.3 GB to that swap file. Without swap,
+  routing does not yet fit the machine with room to spare.
 - The latest hand-off views are built from run I's routed
   database before the ECO stage (`make handoff`: Liberty within 1.5 ps of
   flat timing at all three corners, LEF check and failure runs pass); they
