@@ -93,11 +93,13 @@ What is closed and what is open:
 - Detailed routing peaks at 46.9 GB (router) and 48.0 GB (time) on 12
   threads; on run M the machine's least free memory was 859 MB, and a
   16 GB swap file, added by hand during the second pass as a safety net,
-  was not used. The ECO stage's routing runs in the session that also
-  held the timing graph and both corners' parasitics, started at 9.7 GB,
-  and on run M reached the machine's memory at 30% of its first pass,
-  where the kernel moved up to 3.3 GB to that swap file. Without swap,
-  routing does not yet fit the machine with room to spare.
+  was not used. The ECO stage's routing, in the session that also held
+  the timing graph and both corners' parasitics, started at 9.7 GB and on
+  run M reached the machine's memory at 30% of its first pass, where the
+  kernel moved up to 3.3 GB to that swap file. In a session of its own it
+  started at 4.8 GB and stood at 43.2 GB at the same point, with no swap,
+  when it was stopped. Routing does not yet fit the machine with room to
+  spare.
 - The latest hand-off views are built from run I's routed
   database before the ECO stage (`make handoff`: Liberty within 1.5 ps of
   flat timing at all three corners, LEF check and failure runs pass); they
