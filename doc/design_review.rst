@@ -430,5 +430,5 @@ runs (``+test=NAME``) and its directed cases.
      - The interface counts the closing from the last cycle in which the
        request conflicts, and the pipeline model's invariant states what the
        closing guarantees.
-     - ``make model``; no bench case yet runs a request that stops
-       conflicting while it waits in lookup
+     - ``make model``; unit ``lookup_release``, which failed in a scratch
+       copy that releases the owned bits one cycle late

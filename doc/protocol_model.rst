@@ -519,9 +519,15 @@ Verilator and runs every test.
     is accepted until two cycles after H is answered, and high in the cycle
     after that. With the port left open, the model accepts a second request
     behind J into the skid.
-11. Reopening while a request still waits in lookup. A request K waits in
-    lookup on an owned set that does not exempt it, while compare holds a
-    stalled miss on another set. When the owner's response is taken in cycle
-    r, the set is released at the end of r+1, K stops conflicting, and the
-    port is high in r+3 with K still in lookup. No testbench runs this case
-    yet.
+11. Reopening while a request still waits in lookup (``lookup_release``).
+    A request K waits in lookup on an owned set that does not exempt it,
+    while compare holds a stalled miss on another set. When the owner's
+    response is taken in cycle r, the set is released at the end of r+1, K
+    stops conflicting, and the port is high in r+3 with K still in lookup.
+    The test holds the miss behind a full response queue and checks K's
+    conflict in every cycle from the one after its acceptance to r+3, the
+    port from two cycles after that acceptance to r+3, and K's miss and
+    texels. It then runs the case again with a miss that conflicts on a
+    set whose owner is answered in r-1, so that only K's conflict keeps
+    the port low in r+2. In a scratch copy of the RTL that releases the
+    owned bits one cycle late, both runs failed.

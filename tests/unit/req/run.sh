@@ -23,7 +23,7 @@ fi
 
 passed=0
 failed=0
-for test in hits merge model evict port exempt stream stream_gapped pause random soak invalidate invalidate_tag_write reset reset_output disable; do
+for test in hits merge model evict port exempt lookup_release stream stream_gapped pause random soak invalidate invalidate_tag_write reset reset_output disable; do
   timeout 120 "$out/obj/txd_req_tb" "+test=$test" > "$out/$test.log" 2>&1
   if tail -n 20 "$out/$test.log" | grep -q "^UNIT PASS $test$" && ! grep -q -e "UNIT FAIL" -e "%Error" "$out/$test.log"; then
     passed=$((passed + 1))

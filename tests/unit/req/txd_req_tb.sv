@@ -528,12 +528,18 @@ module txd_req_tb;
   end
 
   // COVERS
-  // The bench counts the RTL covers of the request port itself, so that each test
-  // can show that it reached its case.
-  int covers [string];
+  // The bench counts the RTL covers of the request port, and one of its own for a
+  // conflict that ends while its request stays in lookup, so that each test can show
+  // that it reached its case.
+  int   covers [string];
+  logic held_conflicting = 1'b0;       // lookup kept a conflicting request into this cycle
 
   always @(posedge clk) begin
+    held_conflicting <= rst_sync_n && dut.lookup_valid && !dut.lookup_go && dut.lookup_conflict;
     if (rst_sync_n) begin
+      if (held_conflicting && !dut.lookup_conflict) begin
+        covers["lookup_release"]++;
+      end
       if (dut.lookup_conflict && dut.accept) begin
         covers["accept_behind_conflict"]++;
       end
@@ -555,6 +561,21 @@ module txd_req_tb;
         covers["issue_into_popped"]++;
       end
     end
+  end
+
+  // LOOKUP RECORD
+  typedef struct {
+    logic                 valid;
+    logic [ADDR_BITS-1:0] block;
+    logic                 conflict;
+    logic                 queue_full;  // response queue or miss queue
+  } lookup_state_t;
+
+  lookup_state_t lookup_at [int];
+
+  always @(posedge clk) begin
+    lookup_at[cycle] = '{dut.lookup_valid, dut.lookup_block, dut.lookup_conflict,
+                         dut.queue_full || dut.miss_full};
   end
 
   function automatic int cover_count(input string name);
@@ -630,6 +651,28 @@ module txd_req_tb;
       end
     end
     $display("check %s: flt_req_ready %0d from %0d to %0d", name, value, first, last);
+  endtask
+
+  // the request for block waits in lookup from first to last, with the conflict given
+  task automatic expect_lookup(input string name, input logic [ADDR_BITS-1:0] block, input int first,
+                               input int last, input logic conflict);
+    for (int c = first; c <= last; c++) begin
+      if (!lookup_at.exists(c)) begin
+        fail($sformatf("%s: cycle %0d not yet seen", name, c));
+        return;
+      end
+      if (!lookup_at[c].valid || (lookup_at[c].block != block)) begin
+        fail($sformatf("%s: block %06x is not in lookup in cycle %0d", name, block, c));
+        return;
+      end
+      if (lookup_at[c].conflict != conflict) begin
+        fail($sformatf("%s: conflict is %0d in cycle %0d, want %0d from %0d to %0d",
+                       name, lookup_at[c].conflict, c, conflict, first, last));
+        return;
+      end
+    end
+    $display("check %s: block %06x in lookup with conflict %0d from %0d to %0d", name, block, conflict,
+             first, last);
   endtask
 
   task automatic expect_cover(input string name, input int seen);
@@ -1270,6 +1313,92 @@ module txd_req_tb;
     drain(1000);
   endtask
 
+  // A request that conflicts in lookup and waits there while the last older request on
+  // its set is answered in cycle r. It must stop conflicting in r+2, still in lookup,
+  // and the port must open in r+3. Set 0 takes H and K, set 2 takes G and J, set 4
+  // takes L and set 6 takes C, all BC7.
+  task automatic test_lookup_release();
+    localparam logic [ADDR_BITS-1:0] H = 24'h0d0000;
+    localparam logic [ADDR_BITS-1:0] K = 24'h0d0040;
+    localparam logic [ADDR_BITS-1:0] G = 24'h0d0001;
+    localparam logic [ADDR_BITS-1:0] J = 24'h0d0041;
+    localparam logic [ADDR_BITS-1:0] L = 24'h0d0002;
+    localparam logic [ADDR_BITS-1:0] C = 24'h0d0003;
+    localparam int FILLERS = 36;
+    int base;
+    int waiting;
+    int a;
+    int r;
+    int misses;
+    int seen;
+    l1_delay_min = 10;
+    l1_delay_max = 10;
+    request(H, 4'h0, 4'h0, FMT_BC7);
+    request(G, 4'h0, 4'h0, FMT_BC7);
+    request(L, 4'h0, 4'h0, FMT_BC7);
+    drain(1000);
+    clocks(4);
+
+    // H and 36 hits on L fill the port register, three output places, the issue stage
+    // and the response queue, so the miss C waits in compare with K behind it in lookup
+    base = accepted_count;
+    misses = l1_misses;
+    seen = cover_count("lookup_release");
+    rsp_budget = 0;
+    request(H, 4'h0, 4'h0, FMT_BC7);
+    for (int n = 0; n < FILLERS; n++) begin
+      request(L, 4'h0, 4'(n % 16), FMT_BC7);
+    end
+    request(C, 4'h0, 4'h0, FMT_BC7);
+    request(K, 4'h0, 4'h5, FMT_BC7);
+    waiting = base + FILLERS + 2;
+    wait_accepted(waiting);
+    clocks(10);
+    rsp_budget = -1;
+    drain(1000);
+    a = accept_cycle[waiting];
+    r = answer_cycle[base];
+    if (lookup_at[r + 2].queue_full) begin
+      fail("full queue: a queue is still full in r+2, so the case is not built");
+    end
+    expect_lookup("full queue: K", K, a + 1, r + 1, 1'b1);
+    expect_lookup("full queue: K released", K, r + 2, r + 3, 1'b0);
+    expect_ready("full queue", a + 2, r + 2, 1'b0);
+    expect_ready("full queue reopened", r + 3, r + 3, 1'b1);
+    expect_value("full queue: K answered after C",
+                 int'(answer_cycle[waiting] > answer_cycle[waiting - 1]), 1);
+    expect_value("full queue: misses", l1_misses - misses, 2);
+    expect_cover("lookup_release", seen);
+    clocks(4);
+
+    // G and K answered in r-1 and r. J leaves compare in r+1, so in r+2 only the
+    // conflict of H in r+1 keeps the port low.
+    base = accepted_count;
+    misses = l1_misses;
+    seen = cover_count("lookup_release");
+    rsp_budget = 0;
+    request(G, 4'h0, 4'h0, FMT_BC7);
+    request(K, 4'h0, 4'h0, FMT_BC7);
+    request(J, 4'h0, 4'h0, FMT_BC7);
+    request(H, 4'h0, 4'ha, FMT_BC7);
+    waiting = base + 3;
+    wait_accepted(waiting);
+    clocks(10);
+    rsp_budget = -1;
+    drain(1000);
+    a = accept_cycle[waiting];
+    r = answer_cycle[base + 1];
+    expect_value("conflict ahead: G answered in r-1", answer_cycle[base], r - 1);
+    expect_lookup("conflict ahead: H", H, a + 1, r + 1, 1'b1);
+    expect_lookup("conflict ahead: H released", H, r + 2, r + 2, 1'b0);
+    expect_ready("conflict ahead", a + 2, r + 2, 1'b0);
+    expect_ready("conflict ahead reopened", r + 3, r + 3, 1'b1);
+    expect_value("conflict ahead: H answered after J",
+                 int'(answer_cycle[waiting] > answer_cycle[waiting - 1]), 1);
+    expect_value("conflict ahead: misses", l1_misses - misses, 2);
+    expect_cover("lookup_release", seen);
+  endtask
+
   // A core reset while a place is in use and flt_rsp_ready is high. The reset is
   // driven between edges, so that it covers exactly the given number of edges.
   task automatic test_reset_output();
@@ -1328,6 +1457,7 @@ module txd_req_tb;
       "evict": test_evict();
       "port": test_port();
       "exempt": test_exempt();
+      "lookup_release": test_lookup_release();
       "reset_output": test_reset_output();
       "stream_gapped": test_stream(0, 0, 1);
       default: fail({"unknown test ", test_name});
