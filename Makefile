@@ -5,7 +5,7 @@ PYTHON ?= python3
 VENV ?= build/venv
 SIGNOFF_OUT ?= build/signoff-ci
 
-.PHONY: all venv model-test vectors ucode bench mutants ci-function signoff clean
+.PHONY: all venv model-test vectors ucode bench mutants unit ci-function signoff clean
 
 all: bench
 
@@ -35,6 +35,18 @@ bench:
 
 mutants:
 	signoff run signoff/txd.toml --only lock,design,bench,mutants --out build/signoff-mutants
+
+# Unit testbenches of the request port, the controls, the front end and the
+# back end. Every one runs, and the target fails if any failed.
+UNIT_OUT ?= build/unit
+
+unit: venv
+	@status=0; \
+	UNIT_OUT=$(UNIT_OUT)/req bash tests/unit/req/run.sh || status=1; \
+	bash tests/unit/ctrl/run.sh $(UNIT_OUT)/ctrl || status=1; \
+	$(VENV)/bin/python tests/unit/front/run_front.py --build $(UNIT_OUT)/front || status=1; \
+	$(VENV)/bin/python tests/unit/back/run_back_units.py --work $(UNIT_OUT)/back || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/signoff-* build/venv

@@ -194,8 +194,9 @@ with the packages in `model/requirements.txt` and
 signoff run signoff/txd.toml --only lock,design,bench,coverage,mutants
 ```
 
-`.ci/run` installs what it uses, runs the model tests, checks that the
-generated vectors equal their generator's output, and runs the command
+`.ci/run` installs what it uses, runs the model tests and the unit
+testbenches (`make unit`), checks that the generated vectors equal their
+generator's output, and runs the command
 above beside the flow to global placement with its own checks and `signoff
 run --early` on the placed database. Coverage is part of it since RTL
 freeze. A dry run on a clean clone of commit 99f4083 (run N's flow and
@@ -224,6 +225,7 @@ the last stage that it wrote.
 | `make model-test` | reference model tests and cross-checks against independent decoders |
 | `make vectors` | microcode image and bench vectors from the reference model |
 | `make bench` | `signoff run --only lock,design,bench` |
+| `make unit` | unit testbenches of the request port, the controls, the front end and the back end (about 2.5 minutes) |
 | `make model` | Rumur protocol models (outside CI) |
 | `make -f mk/flow.mk flow-place` | synthesis, floorplan, power grid, scan swap and stitch, placement |
 | `make -f mk/flow.mk flow-final` | on to the clock tree, routing and GDS |
