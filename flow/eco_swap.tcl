@@ -16,6 +16,8 @@ puts "Using [ord::thread_count] thread(s)"
 #    time, until the endpoint meets the margin.
 # A swap that takes hold at any corner under eco_swap_hold_margin, or that
 # does not raise the slack it was made for, is undone.
+# 3. Stage balance: the fan-in of a decode stage with far more slack than the
+#    worst gets RVT twins, which share the same LEF geometry as well.
 #
 # Run M after the ECO's routing had 3 setup endpoints at SS under 0 ps
 # (-3.6 ps) and 9 clock pins of one leaf over sign-off's 60 ps at TT
@@ -194,5 +196,128 @@ while {$::eco_swap_count < $::eco_swap_limit && [incr tries] <= 2 * $::eco_swap_
 }
 
 puts "ECO swap: $::eco_swap_count cells given their SLVT twin, $::eco_swap_undone swaps undone"
+
+# 3. STAGE BALANCE
+# A decode stage whose worst setup path at SS has more than the balance limit
+# (10% of the period, less eco_swap_balance_margin) over the design's worst
+# gets area and leakage recovery on its fan-in: LVT cells get their RVT twin,
+# most slack first, as long as every path through the cell keeps
+# eco_swap_balance_floor. The stages are those of the registers' dNN_ names.
+# Run N left d01 and d02 at +117.2 and +134.9 ps against d09 at +2.8 ps.
+set ::eco_swap_balance_margin 10.0
+set ::eco_swap_balance_floor 40.0
+
+proc eco_swap_slow_twin {cell} {
+  set master [get_property $cell ref_name]
+  if {![regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_R} twin]} {
+    return ""
+  }
+  if {[llength [get_lib_cells -quiet */$twin]] == 0} {
+    return ""
+  }
+  return $twin
+}
+
+proc eco_swap_cell_slack {cell} {
+  set worst 1e9
+  foreach pin [get_pins -of_objects $cell -filter "direction==output"] {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+proc eco_swap_stages {} {
+  set stages {}
+  foreach register [all_registers -edge_triggered -cells] {
+    if {![regexp {(?:^|\.)d(\d\d)_} [get_full_name $register] -> stage]} {
+      continue
+    }
+    set data [get_pins -quiet [get_full_name $register]/D]
+    if {[llength $data] == 0} {
+      continue
+    }
+    dict lappend stages $stage $data
+  }
+  set slacks {}
+  dict for {stage pins} $stages {
+    set worst 1e9
+    foreach pin $pins {
+      set slack [get_property $pin slack_max]
+      if {$slack ne "" && $slack < $worst} {
+        set worst $slack
+      }
+    }
+    dict set slacks $stage [list $worst $pins]
+  }
+  return $slacks
+}
+
+proc eco_swap_stage_line {label stages} {
+  set parts {}
+  foreach stage [lsort [dict keys $stages]] {
+    lappend parts [format "d%s %+.1f" $stage [lindex [dict get $stages $stage] 0]]
+  }
+  puts "ECO balance $label: [join $parts {, }]"
+}
+
+set period [get_property [get_clocks clk] period]
+set design_worst [sta::worst_slack -corner slow -max]
+set balance_target [expr {$design_worst + 0.10 * $period - $::eco_swap_balance_margin}]
+set stages [eco_swap_stages]
+eco_swap_stage_line before $stages
+set candidates {}
+dict for {stage figures} $stages {
+  lassign $figures slack pins
+  if {$slack <= $balance_target} {
+    continue
+  }
+  puts [format "ECO balance: d%s at %+.1f ps, over %+.1f ps" $stage $slack $balance_target]
+  foreach cell [get_fanin -to $pins -flat -only_cells] {
+    set name [get_full_name $cell]
+    if {[dict exists $candidates $name] || [regexp {^(SDF|DFF|DHL|DLL|ICG)} [get_property $cell ref_name]]} {
+      continue
+    }
+    if {[eco_swap_slow_twin $cell] ne ""} {
+      dict set candidates $name $cell
+    }
+  }
+}
+
+set ordered {}
+dict for {name cell} $candidates {
+  lappend ordered [list [eco_swap_cell_slack $cell] $name $cell]
+}
+set balance_hold [eco_swap_hold]
+set balance_swaps 0
+set balance_undone 0
+foreach entry [lsort -real -decreasing -index 0 $ordered] {
+  lassign $entry slack name cell
+  # A cell with no timed data path through it is left as it is.
+  if {$slack < $::eco_swap_balance_floor + 2.0 || $slack > $period} {
+    continue
+  }
+  set old [get_property $cell ref_name]
+  set twin [eco_swap_slow_twin $cell]
+  if {![replace_cell $cell $twin]} {
+    error "ECO balance: $name could not be made $twin"
+  }
+  if {[eco_swap_cell_slack $cell] < $::eco_swap_balance_floor} {
+    replace_cell $cell $old
+    incr balance_undone
+    continue
+  }
+  incr balance_swaps
+}
+puts [format "ECO balance: %d of %d fan-in cells given their RVT twin, %d undone at the %.0f ps floor" \
+  $balance_swaps [dict size $candidates] $balance_undone $::eco_swap_balance_floor]
+# After some 3,000 swaps the incremental worst slack read -569.8 ps at SS
+# where a full update gives +2.8 ps, so the figures follow a full update.
+sta::find_timing -full_update
+puts [format "ECO balance: worst setup %.1f to %.1f ps at SS, hold %.1f to %.1f ps" \
+  $design_worst [sta::worst_slack -corner slow -max] $balance_hold [eco_swap_hold]]
+eco_swap_stage_line after [eco_swap_stages]
 eco_swap_report after
 orfs_write_db $::env(RESULTS_DIR)/5_4_route_swap.odb
