@@ -414,6 +414,23 @@ SS from -3.6 to +2.3 ps, hold from +24.5 to +20.0 ps at SS and +11.5 ps at
 FF unchanged, port registers -15.2 to +25.9 ps. The leaf's slew at TT went
 only from 62.2 to 60.9 ps, since its wire sets it; that miss stays open.
 
+The same step then balances the decode stages. A stage whose worst setup
+path at SS lies more than 80.9 ps (the balance limit of 90.9 ps less 10 ps)
+above the design's worst gets area and leakage recovery on its fan-in. Its
+LVT cells take their RVT twin, whose LEF also differs only in the Vt
+layers, in order of slack, most first. A swap that leaves any path through
+the cell under 40 ps at SS is undone. Registers and cells with no timed
+path through them keep their Vt. A slower cell adds to hold on its own
+paths, but its input capacitance also changes its driver's other loads a
+little, so the step reports hold at every corner after it and has no guard
+of its own. On
+run O's database (a trial in a session of its own before the step was
+committed) it swapped 2,926 of the 3,044 cells in the fan-in of d01 and
+d02 and undid 108. d01 went from +117.2 to +40.2 ps and d02 from +134.9
+to +39.9 ps, the design's worst setup stayed at +2.8 ps, hold at FF went
+from 9.6 to 9.2 ps, and no slew or capacitance limit was broken. The
+stage spread measured on that database was 37.9 ps.
+
 Scan
 ----
 
@@ -766,9 +783,11 @@ whole design, it stopped on its own limit of failed tries (RSZ-0142) and
 left d01 and d02 at +134.2 and +135.8 ps after the tree of run I. On the
 fan-in of d01 and d02 alone it reached a spread of 93.5 ps after the tree of
 run K, but together with the clock gate balance of that run it cost setup
-at global routing, so the flow keeps run I's recovery until the stage
-balance is taken up again (runs/flow_10_request_port.rst,
-runs/flow_11_run_i_routed.rst).
+at global routing (runs/flow_10_request_port.rst,
+runs/flow_11_run_i_routed.rst). The flow therefore keeps run I's recovery
+before the tree and balances the stages on the routed database, where no
+repair follows, with RVT twins in the Vt swap step (Vt swap on the routed
+database, above).
 
 Size
 ----

@@ -338,6 +338,26 @@ standard-cell area from synthesis without macros.
      - 0 (router and sign-off's routing and drc checks); LVS clean
      - 17,740
      - 160,122
+   * - run O, ECO under make
+     - e771f52, flow 549f433 (run M's stages to detailed routing)
+     - ``make signoff`` in run M's build folder with the ECO results set aside: extraction, ECO repair, routing (five passes, 57 min of router time, peak 46.3 GB), figures, Vt swap, finish, sign-off, measurements, scan flush and views; final database the same file as run N's
+     - +2.8 (sign-off); no clock pin over 60 ps at TT (46.7 ps); skew 132.2 ps; stage spread 132.0 ps; SIGNOFF PASS
+     - 0
+     - met at every corner (+9.6 ps at FF)
+     - 0
+     - 0 (router and sign-off's routing and drc checks); LVS clean
+     - 17,740
+     - 160,122
+   * - run P, stage balance
+     - e771f52, flow 5de0010 (run O to the ECO's figures)
+     - Vt swap step with the stage balance (2,926 fan-in cells of d01 and d02 to RVT), finish, sign-off, measurements, scan flush and views by ``make signoff``
+     - +2.8 (sign-off); stage spread 37.9 ps; skew 132.2 ps; SIGNOFF PASS
+     - 0
+     - met at every corner (+9.2 ps at FF)
+     - 0
+     - 0 (router and sign-off's routing and drc checks); LVS clean
+     - 17,740
+     - 160,122
 
 Records
 -------
@@ -391,3 +411,7 @@ Records
   database.
 - ``flow_13_long_leaf.rst``: run N, the ECO clock step's long-leaf rule on
   run M's routed database, how its sessions were run, and its sign-off.
+- ``flow_14_make_eco.rst``: run O, the ECO stage, the Vt swap and the whole
+  sign-off run under make's own control on run M's routed database, and
+  the release run on its final database; run P, the stage balance in the
+  Vt swap step.

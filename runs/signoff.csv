@@ -8,10 +8,10 @@ txd,core_area_um2,39583
 txd,die_area_um2,41327.9
 txd,excepted_endpoints,1440
 txd,exceptions,16
-txd,hold_slack_ns,0.009589
+txd,hold_slack_ns,0.009201
 txd,max_delays_ns,10.909
 txd,period_ns,0.909
-txd,power_mw,39.3588
+txd,power_mw,39.3537
 txd,setup_slack_ns,0.002836
 txd,synth_cells,160122
 txd,timed_endpoints,43763
