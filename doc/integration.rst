@@ -15,6 +15,15 @@ clock pins, all on one leaf). Run D is the frozen RTL (commit 8c0f401)
 routed to GDS and not signed off. Its figures are kept where run M has not
 produced the same figure.
 
+Release 1.1 is run P. It shares run M's stages up to detailed routing, and
+its ECO stage, run again with the long-leaf rule, moved one clock leaf
+driver by 33.9 um, left 378 cells new or resized and rerouted 702 nets.
+Its Vt swap then changes cell masters only. Sign-off on run P passes. We have not measured the figures of this document again on run P,
+apart from its timing models, whose port arcs were compared with its flat
+timing (README, Release 1.1). Figures that rest on the clock arrivals
+(port budgets counted from the mean, the ring's arrivals) can differ from
+run M's by the ECO's change of that leaf.
+
 Outline and pins
 ----------------
 

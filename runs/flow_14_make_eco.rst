@@ -134,8 +134,9 @@ slack read -569.8 ps after the swaps, where a full timing update gives
 +2.8 ps, so the step updates timing in full before its figures.
 
 ``make signoff SIGNOFF_RUN_FLAGS=--record`` at commit 5de0010 in the same
-build folder redid only the Vt swap (its content stamp changed), the
-finish and what follows:
+build folder redid only the Vt swap (its content stamp changed; 6 minutes
+50 seconds against 2 minutes 38 seconds without the balance), the finish
+and what follows:
 
 .. code-block:: text
 
@@ -176,3 +177,26 @@ measurements are unchanged (latency, replicas, SLVT share 7.0%, outline,
 four-state reset and scan flush pass), and the clock tree still fails at
 132.2 ps. ``runs/signoff.csv`` is recorded from this run. The wires and
 placement are run O's, so its pictures stand for run P too.
+
+Release run on run P
+~~~~~~~~~~~~~~~~~~~~
+
+The hand-off views of run P passed their checks with the same figures as
+run O's (models within 1.1, 1.5 and 1.4 ps of flat timing at SS, TT and
+FF, LEF check, failure runs 10 of 10, latency report). In the same clone at
+commit 909d70c, ``signoff run signoff/txd.toml --release`` took 29 minutes
+on 8 jobs, beside the end of ``make signoff``:
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS txd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Not run
+-------
+
+- A whole ``make signoff`` from an empty build folder through the present
+  ECO stage and Vt swap. Runs O and P keep run M's stages to detailed
+  routing, whose inputs make found unchanged.
+- The integration notes' figures (clock arrivals, power share, scan
+  lengths) were not measured again on run P.

@@ -6,11 +6,12 @@ tiles of 64-bit texels, keeps 64 tiles in four texel banks, and returns one
 2x2 quad of texels per clock to the filter unit. It is one flat ASAP7 macro at
 1.1 GHz with six SRAMs, placed once in each of the GPU's eight texture units.
 
-![Final txd, run M](runs/layout_final_m.png)
+![Final txd, run O](runs/layout_final_o.png)
 
-Run M's final database (die 222.48 um x 185.76 um, routed with no
-violation, after the ECO stage and the Vt swap): the microcode SRAM in the
-north-west, the four texel banks and the tag SRAM in the east. Colours are
+Run O's final database (die 222.48 um x 185.76 um, routed with no
+violation, after the ECO stage and the Vt swap), whose placement and wires
+run P keeps: the microcode SRAM in the north-west, the four texel banks
+and the tag SRAM in the east. Colours are
 units: request (red), ring (olive), sequencer (green), extractor (blue),
 partition (orange), unquantizer (purple), lanes (cyan), fill (magenta),
 bank (brown), and the buffers that the flow added (grey).
@@ -23,19 +24,25 @@ table (`design_review.rst`). Runs and their records are in `runs/`.
 
 ## Status
 
-Not signed off. The sign-off command passes: run N, run M's routed
-database taken through the ECO stage of commit b943e34 and finished by
-`make signoff` (`runs/flow_13_long_leaf.rst`), gave `SIGNOFF PASS txd: 28
-passed`. Setup, hold and output timing are met at every corner in both
-modes, routing, DRC and LVS are clean, no pin is over the slew limit, no
-clock pin is over 60 ps at TT and the port registers are within 25.8 ps of
-the mean arrival. Two of the project's own measurements fail and keep
-their rows in `signoff/pending` after three attempts each: stage balance
-(132.0 ps against 90.9 ps) and the clock tree (132.2 ps of skew against
-31 ps). Run N's ECO sessions ran outside make's control on a kept build
-folder (its record says how), so a clean checkout's `make signoff` through
-the new ECO stage is still to be run. Release 1.0 was made before run N,
-from run M's final database, and is not signed off (Release 1.0, below).
+Signed off by the sign-off command, with one of the project's own
+measurements still failing. Run P, `make signoff` on the committed flow
+(`runs/flow_14_make_eco.rst`), gave `SIGNOFF PASS txd: 28 passed`, and the
+release run on its final database `SIGNOFF PASS txd: 29 passed` (Release
+1.1, below). Setup, hold and output timing are met at every corner in
+both modes, routing, DRC and LVS are clean, no pin is over the slew limit,
+no clock pin is over 60 ps at TT and the port registers are within 25.8 ps
+of the mean arrival. Of the project's own measurements, stage balance now
+passes (37.9 ps against 90.9 ps) and the clock tree fails (132.2 ps of skew
+against 31 ps). Its row stays in `signoff/pending` after three attempts.
+
+Run P's stages to detailed routing are those of run M, which `make
+signoff` built from a clean checkout. Make checked their content stamps
+against the later commits, found them unchanged and kept them, and ran
+the ECO stage, the Vt swap, the finish, the sign-off run, the measurements,
+the scan flush and the hand-off views itself in the same build folder.
+No single session has built the whole level from an empty folder since
+the ECO stage changed, because that takes about 5 hours 20 minutes of
+stages and another hour of sign-off and views.
 
 RTL freeze was declared at commit 8c0f401, and the outline that 54%
 utilization and 1.2:1 gave then is fixed (`flow/floorplan.py` keeps it
@@ -58,60 +65,59 @@ P and Q).
 
 What is closed and what is open:
 
-- Closed on run N's final database: setup (+2.8 ps at SS, +90.5 ps at TT,
-  +128.7 ps at FF), hold (+21.3, +15.9 and +9.6 ps), the clock slew at TT
-  (46.7 ps), port budgets and the
-  port registers' window, slew, capacitance and fanout, routing (0
-  violations), DRC, LVS, IR drop (2.22%), power, equivalence, the
-  netlist-to-RTL proof, gate-level simulation, crossings, structure,
-  goals; and, of the project's own scripts, decode latency (16 cycles for
-  all 47 format codes), replicas, SLVT share (7.0%), outline, the
-  four-state reset check and the scan flush (8 chains, 10,616 flip-flops).
-  Also the reference model, the Rumur protocol models, the testbench (14
-  of 14 items), mutants (30 of 30 and 20 of 20) and coverage (99.95% of
+- Closed on run P's final database: setup (+2.8 ps at SS, +90.5 ps at TT,
+  +128.7 ps at FF), hold (+21.2, +15.9 and +9.2 ps), the clock slew at TT
+  (46.7 ps), port budgets and the port registers' window, slew,
+  capacitance and fanout, routing (0 violations), DRC, LVS, IR drop,
+  power, equivalence, the netlist-to-RTL proof, gate-level simulation,
+  crossings, structure, goals; and, of the project's own scripts, stage
+  balance (37.9 ps), decode latency (16 cycles for all 47 format codes),
+  replicas, SLVT share (7.0%), outline, the four-state reset check and the
+  scan flush (8 chains, 10,616 flip-flops). Also the reference model, the
+  Rumur protocol models, the testbench (14 of 14 items), the unit
+  testbenches, mutants (30 of 30 and 20 of 20) and coverage (99.95% of
   lines, 99.55% of branches).
-- Open, each with a row in `signoff/pending`: stage balance (132.0 ps on
-  run N; d02 +134.9 ps and d01 +117.2 ps against d09 +2.8 ps) and the
-  clock tree (132.2 ps of skew; 38.5 ps after the tree with run K's clock
-  gate balance, which stalled that run's repair). Run M's one open
-  sign-off item, the clock slew at TT on one leaf (60.9 ps), was closed in
-  run N by moving that leaf's driver to its registers.
+- Open, with a row in `signoff/pending`: the clock tree (132.2 ps of skew;
+  38.5 ps after the tree with run K's clock gate balance, which stalled
+  that run's repair).
 - The flow's last two steps on the routed database: the ECO stage
   repairs on routed parasitics, mends clock leaves and routes again in a
   session of its own (run M: setup at SS -20.8 to -3.6 ps routed, 4 slew
   pins to none, port registers 54.0 ps on run I to 25.8 ps), and the Vt swap
-  (`flow/eco_swap.tcl`) gives cells their SLVT twin, which keeps the
-  routing, for the last picoseconds (-3.6 to +2.3 ps with 9 cells).
+  (`flow/eco_swap.tcl`) gives cells their SLVT twin for the last
+  picoseconds (-5.4 to +2.8 ps with 9 cells on run O) and the fan-in of
+  stages with far more slack than the worst their RVT twin (2,926 cells on
+  run P, stage spread 132.0 to 37.9 ps). Twins keep the routing.
 - Memory: detailed routing peaks at 46.9 GB (router) and 48.0 GB (time)
-  on 12 threads, and the ECO's routing at 46.8 GB; the machine's least
-  free memory was 859 MB and 1,018 MB. A swap file added by hand as a
-  safety net during both was sampled throughout and never used. Routing
-  fits the machine's 48.3 GB, but by about a gigabyte, and nothing else
-  large may run beside it.
+  on 12 threads, and the ECO's routing at 46.3 GB; the machine's least
+  free memory was 859 MB on run M and 1,254 MB on run O. A swap file added
+  by hand as a safety net was sampled throughout; on run O the kernel held
+  at most 796 kB of it. Routing fits the machine's 48.3 GB, but by about a
+  gigabyte, and nothing else large may run beside it.
 
 ## Targets and results
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| core clock | 909 ps at SS with 5% OCV | setup +2.8 ps at SS, +90.5 ps at TT, +128.7 ps at FF (run N); +2.3 ps at SS on run M final; -16.9 ps on run I routed without the ECO stage, -91.9 ps on run D | sign-off `slack`, runs/flow_12 |
-| hold | met at every corner | +21.3 ps at SS, +15.9 ps at TT, +9.6 ps at FF, both modes (run N); -26.6 ps at FF on run D | sign-off `slack`, runs/flow_12 |
-| port budgets | 590 ps, 410 ps, 4 ns | met at every corner (run M final); output setup -11.8 ps on run D | sign-off `slack` |
-| port registers | within 5% of the period of the mean arrival | 25.9 ps at SS against 45.45 ps, none over (run M final); 54.0 ps on run I | sign-off `clocks` |
-| clock slew | 60 ps at TT | 46.7 ps, none over (run N); 60.9 ps on 7 of 10,622 clock pins, one leaf, on run M final; 106.5 ps on 85 pins on run I | sign-off `clocks` |
-| decode latency | at most 16 cycles, same for every format | 16 for all 47 format codes | `make measure-latency` on run M final |
+| core clock | 909 ps at SS with 5% OCV | setup +2.8 ps at SS, +90.5 ps at TT, +128.7 ps at FF (run P, as runs N and O); +2.3 ps at SS on run M final; -16.9 ps on run I routed without the ECO stage, -91.9 ps on run D | sign-off `slack`, runs/flow_14 |
+| hold | met at every corner | +21.2 ps at SS, +15.6 ps at TT, +9.2 ps at FF, both modes (run P); +9.6 ps at FF on runs N and O; -26.6 ps at FF on run D | sign-off `slack`, runs/flow_14 |
+| port budgets | 590 ps, 410 ps, 4 ns | met at every corner (run P); output setup -11.8 ps on run D | sign-off `slack` |
+| port registers | within 5% of the period of the mean arrival | 25.8 ps at SS against 45.45 ps, none over (run P); 54.0 ps on run I | sign-off `clocks` |
+| clock slew | 60 ps at TT | 46.7 ps, none over (runs N to P); 60.9 ps on 7 of 10,622 clock pins, one leaf, on run M final; 106.5 ps on 85 pins on run I | sign-off `clocks` |
+| decode latency | at most 16 cycles, same for every format | 16 for all 47 format codes | `make measure-latency` on run P final |
 | hit latency | at most 6 cycles | 6 since the response port registers (5 on run D) | bench workload run, goal `bench_max_hit_latency` |
 | tile rate | at most 4 cycles a tile | 4.000 | bench workload run |
 | hit rate | at most 1 cycle a quad | 1.000 | bench workload run |
 | utilization | 54% when the outline was fixed | 54.55% at floorplan (run D); 55.40% in the same outline with the request port change (run M) | `make measure-outline` |
 | aspect | 1.2 | 1.202 | same |
-| cells | 50,000 planned, 320,000 sign-off ceiling without buffers | 160,122 synthesized; 150,448 without buffers and ties and 173,938 placed on run M final | sign-off `size` |
-| SLVT share | at most 32% | 7.0% (run M final) | `make measure-vt-share` |
-| stage balance | every decode stage within 91 ps of every other | spread 132.0 ps (run N: d09 +2.8 ps, d02 +134.9 ps), 132.6 ps on run M final, 152.3 ps on run I, 317.5 ps on run D; 93.5 ps after the tree with recovery on the fan-in of d01 and d02 (run K, not in the flow) | `make measure-stage-balance` |
-| clock tree | 31 ps of skew at SS (specification, Clock tree) | 132.2 ps (runs M and N), 132.5 ps on run I, 90.8 ps on run D; 38.5 ps after the tree with run K's clock gate balance (not in the flow) | `make measure-clock-tree` |
-| static IR drop | 3% per rail | 2.22% (15.5 mV) worst rail (run M final) | sign-off `ir` |
-| power | none set | 39.4 mW on the workload at TT (run M final), 37.5 mW (run D) | sign-off `power` |
-| mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | sign-off `mutants`, run M |
-| coverage | 90% lines and branches | 99.95% and 99.55% | sign-off `coverage`, run M |
+| cells | 50,000 planned, 320,000 sign-off ceiling without buffers | 160,122 synthesized; 150,448 without buffers and ties and 173,938 placed on run P final | sign-off `size` |
+| SLVT share | at most 32% | 7.0% (run P final) | `make measure-vt-share` |
+| stage balance | every decode stage within 91 ps of every other | spread 37.9 ps (run P: d09 +2.8 ps, d05 +40.7 ps, d02 +39.9 ps) with RVT recovery on the routed database; 132.0 ps on runs N and O, 152.3 ps on run I, 317.5 ps on run D | `make measure-stage-balance` |
+| clock tree | 31 ps of skew at SS (specification, Clock tree) | 132.2 ps (runs M to P), 132.5 ps on run I, 90.8 ps on run D; 38.5 ps after the tree with run K's clock gate balance (not in the flow) | `make measure-clock-tree` |
+| static IR drop | 3% per rail | 2.22% (15.5 mV) worst rail (run P final) | sign-off `ir` |
+| power | none set | 39.35 mW on the workload at TT (run P final), 39.36 mW (run O), 37.5 mW (run D) | sign-off `power` |
+| mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | sign-off `mutants`, run P |
+| coverage | 90% lines and branches | 99.95% and 99.55% | sign-off `coverage`, run P |
 
 Figures that rest on the SRAM models are estimates, because their Liberty
 files are typical only.
@@ -138,31 +144,39 @@ the ECO clock step's long-leaf rule, gave SIGNOFF PASS, 28 checks passed,
 in 29 minutes on 8 jobs (`runs/flow_13_long_leaf.rst`); its figures are
 the ones now recorded in `runs/signoff.csv`.
 
-## Release 1.0
+Run O took the ECO stage under make's own control: `make signoff` in run
+M's kept build folder, with the ECO results set aside, ran the ECO
+sessions, the Vt swap, the finish and the sign-off run itself. Its final
+database is the same file as run N's, and it gave SIGNOFF PASS, 28 checks
+passed, in 30 minutes on 8 jobs. Run P added the stage balance to the Vt
+swap step and gave SIGNOFF PASS, 28 checks passed, with stage balance
+passing; its figures are the ones now recorded in `runs/signoff.csv`
+(`runs/flow_14_make_eco.rst`).
 
-Release 1.0 is run M's final database, built by `make signoff` from a
-clean checkout with the flow of commit 63f528a. It is not signed off. In
-the same clone, after `make signoff` and its hand-off views,
-`signoff run signoff/txd.toml --release` (27.5 minutes on 10 jobs) ended
-in:
+## Release 1.1
+
+Release 1.1 is run P's final database, made by `make signoff` with the
+flow of commit 5de0010 (Status, above). In the same clone, at commit
+909d70c with run P's figures in `runs/signoff.csv`, `signoff run
+signoff/txd.toml --release` (29 minutes on 8 jobs) ended in:
 
 ```
-SIGNOFF FAIL txd (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults
+SIGNOFF PASS txd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 ```
 
-The release bars allow no open item, so the pending clock slew at TT
-(60.9 ps against 60 ps on 7 clock pins) fails `clocks`; the record check
-passed against `runs/signoff.csv`. `make signoff` itself ended with
-SIGNOFF OPEN from the sign-off run and a failing status, because the
-project's stage balance and clock tree measurements fail.
+The record check passed against `runs/signoff.csv`. `make signoff`
+itself ended with a failing status, because the project's clock tree
+measurement fails (132.2 ps of skew against 31 ps). Release 1.0 was run
+M's final database and was not signed off: its release run failed
+`clocks` on the pending clock slew row at TT, which runs N to P closed.
 
 The hand-off views are built by `make handoff`, which `make signoff` runs
 after its sign-off run, into `build/handoff/`. None of them is committed.
-Sizes are run M's:
+Sizes are run P's:
 
 | View | File | Size |
 |---|---|---|
-| GDS | `gds/txd.gds` | 207.3 MB |
+| GDS | `gds/txd.gds` | 207.5 MB |
 | abstract (pins on the edges as routed, VDD and VSS on M8 and M9, obstructions to M7) | `lef/txd.lef` | 95.4 kB |
 | timing models, functional mode, SS, TT and FF | `lib/txd_SS.lib`, `lib/txd_TT.lib`, `lib/txd_FF.lib` | 498.8, 497.9 and 497.4 kB |
 | gate-level netlist, without and with physical cells | `netlist/txd.v`, `netlist/txd_physical.v` | 21.7 and 38.7 MB |
@@ -171,13 +185,13 @@ Sizes are run M's:
 | latency report | `latency.rst` | 5.7 kB |
 
 Each model's port arcs were compared with flat timing of the routed block
-at its corner: the worst differences are 1.1 ps at SS, 1.5 ps at TT and
-1.4 ps at FF against a tolerance of 5 ps. The hand-off failure runs,
-which give the comparison and the LEF check planted faults, failed as
-expected (10 of 10).
+at its corner: the worst differences are 1.1 ps at SS, 1.5 ps at TT and 1.4 ps at FF against a tolerance of 5 ps. The hand-off failure runs, which give the
+comparison and the LEF check planted faults, failed as expected
+(10 of 10).
 Arcs through the SRAMs rest on their typical-only views and are estimates.
 The integration notes (`doc/integration.rst`) give the top owner's figures
-from run M.
+from run M and have not been measured again on run P, whose own views
+were compared with its flat timing as above.
 
 ## Tools
 
@@ -213,8 +227,10 @@ on Icarus, so they stay out of CI. From a clean checkout, run M's stages
 took 5 hours 28 minutes (8 threads, routing 12): 1 hour 10 minutes to the
 tree, 50 minutes of global routing, 1 hour 58 minutes of detailed routing,
 and the ECO stage's repair, routing (1 hour 11 minutes), figures and Vt
-swap, then the finish. The sign-off run adds 28 to 31 minutes and the
-hand-off views follow. The whole target is longer than one working
+swap, then the finish. Under make in runs O and P, the ECO's routing took
+1 hour 3 minutes and the Vt swap with the stage balance 7 minutes, for
+5 hours 23 minutes of stages in all. The sign-off run adds 28 to 31
+minutes and the hand-off views follow. The whole target is longer than one working
 session, and a build folder that is kept lets `make signoff` go on from
 the last stage that it wrote.
 
