@@ -429,7 +429,8 @@ committed) it swapped 2,926 of the 3,044 cells in the fan-in of d01 and
 d02 and undid 108. d01 went from +117.2 to +40.2 ps and d02 from +134.9
 to +39.9 ps, the design's worst setup stayed at +2.8 ps, hold at FF went
 from 9.6 to 9.2 ps, and no slew or capacitance limit was broken. The
-stage spread measured on that database was 37.9 ps.
+stage spread measured on that database was 37.9 ps. Run P, in which
+``make signoff`` ran the committed step, gave the same figures.
 
 Scan
 ----
