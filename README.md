@@ -213,10 +213,10 @@ testbenches (`make unit`), checks that the generated vectors equal their
 generator's output, and runs the command
 above beside the flow to global placement with its own checks and `signoff
 run --early` on the placed database. Coverage is part of it since RTL
-freeze. A dry run on a clean clone of commit 99f4083 (run N's flow and
-records) with an empty HOME passed in 9 minutes 49 seconds on the present
-machine, with nothing else running; the release commit 8bf1557 passed in
-9 minutes 19 seconds. Later commits change documents only.
+freeze. A dry run on a clean clone of commit 4ac9c6d (release 1.1's
+records, with the unit testbenches) with an empty HOME passed in 13
+minutes 14 seconds on the present machine, with nothing else running.
+Later commits change documents only.
 
 `make signoff` rebuilds the level from the sources to GDS, runs the whole
 `signoff run signoff/txd.toml` with the project's own measurements and the
