@@ -40,9 +40,9 @@ signoff` built from a clean checkout. Make checked their content stamps
 against the later commits, found them unchanged and kept them, and ran
 the ECO stage, the Vt swap, the finish, the sign-off run, the measurements,
 the scan flush and the hand-off views itself in the same build folder.
-No single session has built the whole level from an empty folder since
-the ECO stage changed, because that takes about 5 hours 20 minutes of
-stages and another hour of sign-off and views.
+No build since the ECO stage changed has run every stage from an empty
+folder in one go, because that takes about 5 hours 20 minutes of stages
+and another hour of sign-off and views.
 
 RTL freeze was declared at commit 8c0f401, and the outline that 54%
 utilization and 1.2:1 gave then is fixed (`flow/floorplan.py` keeps it
