@@ -9,6 +9,11 @@ set block [ord::get_db_block]
 
 source $::env(TXD_ROOT)/flow/eco_common.tcl
 
+# PIN ACCESS OF THE ROUTED DATABASE
+# Each pin's preferred access point as the first routing left it, for the
+# check before the ECO's routing (flow/eco_common.tcl).
+puts "ECO access points recorded for [eco_access_write $block $::env(OBJECTS_DIR)/5_2_route_access.txt] pins"
+
 proc cell_layout { master } {
   set shapes [list [$master getWidth] [$master getHeight]]
   foreach mterm [$master getMTerms] {

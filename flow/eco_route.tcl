@@ -6,12 +6,46 @@ puts "Using [ord::thread_count] thread(s)"
 # its repair, legalization and incremental global routing. The router keeps
 # every net that still has its wires through its first three passes (its
 # incremental mode) and lays the destroyed ones anew from the guides; it
-# still runs pin access and a first pass over the whole block, and on run M
-# that first pass took about 26 minutes, as long as the full route's.
+# still runs a first pass over the whole block, and on run M that first pass
+# took about 26 minutes, as long as the full route's.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route_eco_placed.odb 5_1_grt.sdc
+source $::env(TXD_ROOT)/flow/eco_common.tcl
+set block [ord::get_db_block]
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_2_route_eco_drc.rpt -verbose 1]
+# PIN ACCESS
+# The router's pin access runs here, before the routing, which then takes its
+# points as they stand (-no_pin_access), so that the check below sees the
+# points that the router uses. A net that keeps its wires but has a pin whose
+# cell moved or whose preferred access point moved loses its wires and is
+# laid anew from its guides (flow/eco_common.tcl). The check then stops the
+# stage with the pins' names before routing, rather than the router an hour
+# into it.
+set access_args {}
+append_env_var access_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var access_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+log_cmd pin_access {*}$access_args
+set access_old [eco_access_read $::env(OBJECTS_DIR)/5_2_route_access.txt]
+set access_new [eco_access_points $block]
+lassign [eco_access_problems $block $access_old $access_new] stale missing
+set access_nets [dict create]
+set report [open $::env(REPORTS_DIR)/5_2_route_eco_access.rpt w]
+puts $report "# pin, net, recorded on the routed database (place, points), after the ECO's pin access"
+foreach problem [concat $stale $missing] {
+  puts $report [join $problem "\t"]
+}
+close $report
+foreach problem $stale {
+  dict set access_nets [lindex $problem 1] 1
+}
+foreach name [dict keys $access_nets] {
+  odb::dbWire_destroy [[$block findNet $name] getWire]
+}
+puts [format "ECO pin access: %d pins on kept wires with a moved cell or point, their %d nets laid anew; %d pins to route without a point" \
+  [llength $stale] [dict size $access_nets] [llength $missing]]
+eco_access_check $block $access_old $access_new
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_2_route_eco_drc.rpt -verbose 1 -no_pin_access]
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1

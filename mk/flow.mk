@@ -29,7 +29,7 @@ FLOW_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("desi
 FLOW_TIMED = env time -a -f 'Elapsed time: %E[h:]min:sec. CPU time: user %U sys %S (%P). Peak memory: %MKB.' -o
 
 .PHONY: flow-synth flow-floorplan flow-gp flow-place flow-cts flow-grt flow-route flow-eco flow-final flow-clean
-.PHONY: flow-check-placed flow-check-floorplan flow-early flow-ci flow-image flow-times
+.PHONY: flow-check-placed flow-check-floorplan flow-early flow-ci flow-image flow-times flow-eco-access-test
 
 # CONTENT STAMPS
 # A checkout is laid anew with new dates, so each stage depends on a stamp of
@@ -166,6 +166,18 @@ flow-ci:
 	$(MAKE) -f mk/flow.mk FLOW_VARIANT=ci flow-check-placed
 	$(MAKE) -f mk/flow.mk FLOW_VARIANT=ci flow-check-floorplan
 	$(MAKE) -f mk/flow.mk FLOW_VARIANT=ci flow-early
+
+# PIN ACCESS CHECK ON BAD INPUTS
+# The ECO's check before its routing (flow/eco_common.tcl) must stop on a cell
+# moved under kept wires and on a pin left without an access point
+# (flow/eco_access_test.tcl). Each case runs the router's pin access on the
+# ECO's placed database and writes nothing.
+flow-eco-access-test: $(FLOW_RESULTS)/5_2_route_eco_placed.odb
+	@mkdir -p $(FLOW_LOGS)
+	for case in moved cleared; do \
+		ECO_ACCESS_CASE=$$case $(ORFS) NUM_CORES=$(FLOW_ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/eco_access_test.tcl \
+			RUN_LOG_NAME_STEM=eco_access_test_$$case || exit 1; \
+	done
 
 # STAGE TIMES
 # Run time, peak memory and threads of every stage from the logs of a run.

@@ -1,0 +1,67 @@
+# Bad inputs for the ECO's pin access check (flow/eco_common.tcl), on the
+# ECO's placed database: ECO_ACCESS_CASE=moved moves a cell whose nets keep
+# their wires by two sites, and ECO_ACCESS_CASE=cleared takes the preferred
+# access points off a pin of a net to be routed, as a pin access that found
+# none would leave it. The check must stop and name that cell; the session
+# fails if it passes. Nothing is written.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_2_route_eco_placed.odb 5_1_grt.sdc
+source $::env(TXD_ROOT)/flow/eco_common.tcl
+set block [ord::get_db_block]
+set case $::env(ECO_ACCESS_CASE)
+
+# The first core cell, in the database's order, whose nets all keep wires
+# (moved) or whose nets are all to be routed (cleared).
+proc eco_access_victim { block kept } {
+  foreach inst [$block getInsts] {
+    if { ![$inst isCore] || [$inst getPlacementStatus] != "PLACED" } {
+      continue
+    }
+    set count 0
+    set ok 1
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net == "NULL" || [$net isSpecial] } {
+        continue
+      }
+      incr count
+      if { ([$net getWire] != "NULL") != $kept } {
+        set ok 0
+      }
+    }
+    if { $ok && $count >= 2 } {
+      return $inst
+    }
+  }
+  error "no cell for the case"
+}
+
+set access_args {}
+append_env_var access_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var access_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+if { $case == "moved" } {
+  set victim [eco_access_victim $block 1]
+  lassign [$victim getLocation] x y
+  set site [[lindex [$block getRows] 0] getSite]
+  $victim setLocation [expr { $x + 2 * [$site getWidth] }] $y
+  log_cmd pin_access {*}$access_args
+} elseif { $case == "cleared" } {
+  set victim [eco_access_victim $block 0]
+  log_cmd pin_access {*}$access_args
+  foreach iterm [$victim getITerms] {
+    $iterm clearPrefAccessPoints
+  }
+} else {
+  error "ECO_ACCESS_CASE must be moved or cleared"
+}
+puts "ECO access test ($case): [$victim getName]"
+set old [eco_access_read $::env(OBJECTS_DIR)/5_2_route_access.txt]
+set new [eco_access_points $block]
+if { [catch { eco_access_check $block $old $new } message] } {
+  puts "ECO access test ($case): the check failed as it should:\n$message"
+  if { [string first [$victim getName] $message] < 0 } {
+    error "ECO access test ($case): the check did not name [$victim getName]"
+  }
+} else {
+  error "ECO access test ($case): the check passed a bad input"
+}
