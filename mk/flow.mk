@@ -29,7 +29,7 @@ FLOW_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("desi
 FLOW_TIMED = env time -a -f 'Elapsed time: %E[h:]min:sec. CPU time: user %U sys %S (%P). Peak memory: %MKB.' -o
 
 .PHONY: flow-synth flow-floorplan flow-gp flow-place flow-cts flow-grt flow-route flow-eco flow-final flow-clean
-.PHONY: flow-check-placed flow-check-floorplan flow-early flow-ci flow-image flow-times flow-eco-access-test
+.PHONY: flow-check-placed flow-check-floorplan flow-early flow-ci flow-image flow-times flow-eco-access-test flow-access-repeat
 
 # CONTENT STAMPS
 # A checkout is laid anew with new dates, so each stage depends on a stamp of
@@ -178,6 +178,13 @@ flow-eco-access-test: $(FLOW_RESULTS)/5_2_route_eco_placed.odb
 		ECO_ACCESS_CASE=$$case $(ORFS) NUM_CORES=$(FLOW_ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/eco_access_test.tcl \
 			RUN_LOG_NAME_STEM=eco_access_test_$$case || exit 1; \
 	done
+
+# PIN ACCESS REPEATED
+# The router's pin access again on 5_1_grt.odb, compared pin by pin with the
+# points that the routing left (flow/access_repeat.tcl), on the routing's
+# thread count.
+flow-access-repeat: $(FLOW_RESULTS)/5_2_route_eco_placed.odb
+	$(ORFS) NUM_CORES=$(FLOW_ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/access_repeat.tcl RUN_LOG_NAME_STEM=access_repeat
 
 # STAGE TIMES
 # Run time, peak memory and threads of every stage from the logs of a run.

@@ -1,0 +1,31 @@
+# The stage table (scripts/flow_times.py) reads the thread count from this line.
+puts "Using [ord::thread_count] thread(s)"
+
+# PIN ACCESS REPEATED
+# Runs the router's pin access again on the database that detailed routing
+# read (5_1_grt.odb) and compares every pin's preferred access point with
+# the one that the routing left in its database, as flow/eco.tcl recorded
+# them. Equal points show that the router's pin access repeats on the same
+# input at this thread count; the first pins that differ are listed.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_1_grt.odb 5_1_grt.sdc
+source $::env(TXD_ROOT)/flow/eco_common.tcl
+set block [ord::get_db_block]
+set access_args {}
+append_env_var access_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var access_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+log_cmd pin_access {*}$access_args
+set routed [eco_access_read $::env(OBJECTS_DIR)/5_2_route_access.txt]
+set again [eco_access_points $block]
+set differ {}
+dict for {pin entry} $again {
+  if { ![dict exists $routed $pin] || [dict get $routed $pin] != $entry } {
+    lappend differ $pin
+  }
+}
+puts [format "Pin access repeated: %d pins, %d recorded by the routing, %d differ" \
+  [dict size $again] [dict size $routed] [llength $differ]]
+foreach pin [lrange $differ 0 9] {
+  set was [expr { [dict exists $routed $pin] ? [dict get $routed $pin] : "none" }]
+  puts "  $pin: routing $was, again [dict get $again $pin]"
+}
