@@ -86,7 +86,9 @@ proc eco_access_nets { block } {
 }
 
 # Pins on kept wires whose cell or preferred access point is not as recorded
-# (stale), and pins of nets to be routed with no access point (missing).
+# (stale), and pins of standard cells on nets to be routed with no access
+# point (missing). The router's preferred points are those of its standard
+# cell patterns, so the SRAMs' pins are not counted as missing.
 # Each is a list of the pin, its net, and its old and new entries.
 proc eco_access_problems { block old new } {
   lassign [eco_access_nets $block] kept open
@@ -104,6 +106,9 @@ proc eco_access_problems { block old new } {
   }
   foreach net $open {
     foreach iterm [$net getITerms] {
+      if { ![[$iterm getInst] isCore] } {
+        continue
+      }
       set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
       if { [llength [lindex [dict get $new $pin] 1]] == 0 } {
         lappend missing [list $pin [$net getName] none [dict get $new $pin]]
