@@ -182,8 +182,9 @@ flow-eco-access-test: $(FLOW_RESULTS)/5_2_route_eco_placed.odb
 # PIN ACCESS REPEATED
 # The router's pin access again on 5_1_grt.odb, compared pin by pin with the
 # points that the routing left (flow/access_repeat.tcl), on the routing's
-# thread count.
-flow-access-repeat: $(FLOW_RESULTS)/5_2_route_eco_placed.odb
+# thread count. It reads the points that flow/eco.tcl records at its start,
+# and builds nothing itself, so it can run beside the ECO's repair.
+flow-access-repeat:
 	$(ORFS) NUM_CORES=$(FLOW_ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/access_repeat.tcl RUN_LOG_NAME_STEM=access_repeat
 
 # STAGE TIMES
