@@ -64,12 +64,16 @@ include mk/handoff.mk
 # The measurements and the scan flush read only the final database and run
 # beside the sign-off run; the hand-off views take its parasitics, so they
 # come after it. SIGNOFF_RUN_FLAGS=--record writes the run's figures to
-# runs/signoff.csv, which the record check then compares.
+# runs/signoff.csv, which the record check then compares. The machine's
+# memory is sampled every 30 seconds into build/memory.log throughout, for
+# the stage table (make -f mk/flow.mk flow-times FLOW_MEMORY=build/memory.log).
 SIGNOFF_RUN_OUT ?= build/signoff/txd
 SIGNOFF_RUN_FLAGS ?=
 
-signoff: flow-final
-	@status=0; \
+signoff:
+	@mkdir -p build; scripts/memory_sampler.sh build/memory.log & sampler=$$!; trap "kill $$sampler" EXIT; \
+	$(MAKE) --no-print-directory flow-final || exit 1; \
+	status=0; \
 	( side=0; for target in measure measure-failures scan-flush scan-flush-failures; do \
 		$(MAKE) --no-print-directory $$target || side=1; \
 	done; exit $$side ) & beside=$$!; \

@@ -189,8 +189,9 @@ flow-access-repeat:
 
 # STAGE TIMES
 # Run time, peak memory and threads of every stage from the logs of a run.
+FLOW_MEMORY ?=
 flow-times:
-	python3 scripts/flow_times.py $(FLOW_LOGS)
+	python3 scripts/flow_times.py $(FLOW_LOGS) $(if $(FLOW_MEMORY),--memory $(FLOW_MEMORY))
 
 # LAYOUT PICTURE
 FLOW_REPORT_ODB ?= $(FLOW_RESULTS)/3_place.odb

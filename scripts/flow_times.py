@@ -1,5 +1,12 @@
 #!/usr/bin/env python3
-"""Print run time, peak memory and threads of each flow stage from a run's logs."""
+"""Print run time, peak memory and threads of each flow stage from a run's logs.
+
+With --memory, a file of samples of the machine's memory (scripts/memory_sampler.sh:
+epoch seconds, available MB, swap used MB on each line) adds the least available
+memory and the most swap in use during each stage. A stage runs from its log's
+last change less its elapsed time; the samples taken in that window, widened by
+the sampling interval of 30 seconds at each end, count for it, and a stage with
+none is an error."""
 
 import argparse
 import pathlib
@@ -37,6 +44,7 @@ TIME_LINE = re.compile(
     r"^Elapsed time: (?:(\d+):)?(\d+):(\d+(?:\.\d+)?)\[h:\]min:sec\. .*Peak memory: (\d+)KB\.$"
 )
 THREAD_LINE = re.compile(r"Using (\d+) thread\(s\)")
+SAMPLE_SECONDS = 30
 
 
 def read_log(path):
@@ -62,6 +70,18 @@ def read_log(path):
     return elapsed, peak_kb, threads
 
 
+def read_samples(path):
+    samples = []
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        fields = line.split()
+        if len(fields) != 3 or not all(field.isdigit() for field in fields):
+            raise ValueError(f"{path}:{number}: unparsed memory sample: {line!r}")
+        samples.append(tuple(int(field) for field in fields))
+    if not samples:
+        raise ValueError(f"{path}: no memory sample")
+    return samples
+
+
 def clock(seconds):
     seconds = round(seconds)
     return f"{seconds // 3600}:{seconds // 60 % 60:02d}:{seconds % 60:02d}"
@@ -72,6 +92,7 @@ def main():
     parser.add_argument("logs", type=pathlib.Path, help="log folder of one run")
     parser.add_argument("--first", choices=STAGES, help="first stage to list (default: the first)")
     parser.add_argument("--last", choices=STAGES, help="last stage to list (default: the last one logged)")
+    parser.add_argument("--memory", type=pathlib.Path, help="memory samples of the machine during the run")
     args = parser.parse_args()
 
     if not args.logs.is_dir():
@@ -97,18 +118,43 @@ def main():
             errors.append(f"{stage}: no log")
             continue
         try:
-            rows.append((stage, *read_log(path)))
+            rows.append((stage, *read_log(path), path.stat().st_mtime))
         except ValueError as error:
             errors.append(f"{stage}: {error}")
 
-    print(f"{'stage':<24} {'elapsed':>9} {'peak MB':>8} {'threads':>7}")
-    for stage, elapsed, peak_kb, threads in rows:
+    samples = []
+    if args.memory:
+        try:
+            samples = read_samples(args.memory)
+        except (OSError, ValueError) as error:
+            sys.exit(f"error: {error}")
+
+    header = f"{'stage':<24} {'elapsed':>9} {'peak MB':>8} {'threads':>7}"
+    if args.memory:
+        header += f" {'least free MB':>13} {'swap MB':>7}"
+    print(header)
+    for stage, elapsed, peak_kb, threads, end in rows:
         thread_text = str(threads) if threads is not None else "-"
-        print(f"{stage:<24} {clock(elapsed):>9} {peak_kb // 1024:>8} {thread_text:>7}")
+        line = f"{stage:<24} {clock(elapsed):>9} {peak_kb // 1024:>8} {thread_text:>7}"
+        if args.memory:
+            window = [sample for sample in samples if end - elapsed - SAMPLE_SECONDS <= sample[0] <= end + SAMPLE_SECONDS]
+            if not window:
+                errors.append(f"{stage}: no memory sample between its start and end")
+                line += f" {'-':>13} {'-':>7}"
+            else:
+                line += f" {min(s[1] for s in window):>13} {max(s[2] for s in window):>7}"
+        print(line)
     if rows:
         total = sum(row[1] for row in rows)
         peak = max(row[2] for row in rows)
-        print(f"{'total':<24} {clock(total):>9} {peak // 1024:>8}")
+        line = f"{'total':<24} {clock(total):>9} {peak // 1024:>8}"
+        if args.memory and samples:
+            start = min(row[4] - row[1] for row in rows)
+            end = max(row[4] for row in rows)
+            window = [sample for sample in samples if start <= sample[0] <= end]
+            if window:
+                line += f" {'':>7} {min(s[1] for s in window):>13} {max(s[2] for s in window):>7}"
+        print(line)
     for error in errors:
         print(f"error: {error}", file=sys.stderr)
     return 1 if errors else 0
