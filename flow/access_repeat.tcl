@@ -29,3 +29,15 @@ foreach pin [lrange $differ 0 9] {
   set was [expr { [dict exists $routed $pin] ? [dict get $routed $pin] : "none" }]
   puts "  $pin: routing $was, again [dict get $again $pin]"
 }
+
+# FIRST PASS REPEATED
+# With ACCESS_REPEAT_ROUTE set, the routing's first pass follows on these
+# points, with the arguments of the flow's detailed routing; its progress
+# lines compare with those of 5_2_route.log. Nothing is written.
+if { [env_var_exists_and_non_empty ACCESS_REPEAT_ROUTE] } {
+  set route_args [list -verbose 1 -no_pin_access -droute_end_iter 1]
+  append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+  log_cmd detailed_route {*}$route_args
+}

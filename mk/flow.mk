@@ -183,7 +183,9 @@ flow-eco-access-test: $(FLOW_RESULTS)/5_2_route_eco_placed.odb
 # The router's pin access again on 5_1_grt.odb, compared pin by pin with the
 # points that the routing left (flow/access_repeat.tcl), on the routing's
 # thread count. It reads the points that flow/eco.tcl records at its start,
-# and builds nothing itself, so it can run beside the ECO's repair.
+# and builds nothing itself, so it can run beside the ECO's repair. With
+# ACCESS_REPEAT_ROUTE=1 the first pass of detailed routing follows, for its
+# progress lines.
 flow-access-repeat:
 	$(ORFS) NUM_CORES=$(FLOW_ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/access_repeat.tcl RUN_LOG_NAME_STEM=access_repeat
 
