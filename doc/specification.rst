@@ -387,6 +387,48 @@ After the ECO's routing its registers' worst slew at SS was 51.0 ps, and
 the Vt swap below found no clock pin over 57 ps at TT (run N in the run
 table).
 
+Pin access of the ECO's routing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The router reaches each pin at one of the access points that its pin access
+step gives it, and that step runs afresh in every routing on the placement
+as it then stands. A cell's preferred point follows the cells around it: on
+a small design of the platform, a cell moved by two sites had both its
+pins' preferred points moved (from (45, 45) to (27, 81) and from (117, 45)
+to (135, 81) in database units from its origin). In its incremental mode
+the router keeps the wires of every net that the ECO did not touch, and a
+region of its first pass takes the pins that those wires touch inside it,
+and a pin none of whose access points lies inside that region stops the
+router with DRT-1231 (a pin without access point), as the router's source
+for the start of a region reads. A clean build of release 1.1
+stopped so at 70% of the ECO's first pass, on the scan enable pin of a
+flip-flop that the ECO had not changed, between two cells that it had
+placed one site away on either side.
+
+The ECO stage therefore works on access points as follows:
+
+- ``flow/eco.tcl`` records each pin's cell place and preferred access
+  points as the first routing left them in the routed database.
+- ``flow/eco_route.tcl`` runs the router's pin access on the ECO's
+  placement, before routing. A net that keeps its wires but has a pin whose
+  cell or preferred point moved loses its wires, so that the router lays it
+  anew from its guides.
+- A check then stops the stage before routing, naming the pins, if a pin of
+  a standard cell on a net to be routed has no access point, or if a kept
+  wire still meets a pin whose point moved. The router takes the points of
+  that pin access as they stand (``-no_pin_access``), so the check sees the
+  points that the router uses.
+
+``make -f mk/flow.mk flow-eco-access-test`` runs the check on two bad
+inputs made from the ECO's placed database: a cell moved by two sites under
+its kept wires, and a cell whose pins lost their preferred points. The
+check must stop and name the cell in both.
+
+The check compares preferred points only. A kept wire that the first
+routing joined to a pin at another of its access points, which the new pin
+access no longer gives, would pass the check and could still stop the
+router.
+
 Vt swap on the routed database
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
