@@ -24,21 +24,21 @@ set against [expr { [env_var_exists_and_non_empty ACCESS_REPEAT_AGAINST] ? $::en
 puts "Pin access repeated: [eco_access_write $block $out] pins written to $out"
 if { $against == "none" } {
   puts "Pin access repeated: compared with nothing"
-  return
-}
-set routed [eco_access_read $against]
-set again [eco_access_points $block]
-set differ {}
-dict for {pin entry} $again {
-  if { ![dict exists $routed $pin] || [dict get $routed $pin] != $entry } {
-    lappend differ $pin
+} else {
+  set routed [eco_access_read $against]
+  set again [eco_access_points $block]
+  set differ {}
+  dict for {pin entry} $again {
+    if { ![dict exists $routed $pin] || [dict get $routed $pin] != $entry } {
+      lappend differ $pin
+    }
   }
-}
-puts [format "Pin access repeated: %d pins, %d in %s, %d differ" \
-  [dict size $again] [dict size $routed] $against [llength $differ]]
-foreach pin [lrange $differ 0 9] {
-  set was [expr { [dict exists $routed $pin] ? [dict get $routed $pin] : "none" }]
-  puts "  $pin: before $was, again [dict get $again $pin]"
+  puts [format "Pin access repeated: %d pins, %d in %s, %d differ" \
+    [dict size $again] [dict size $routed] $against [llength $differ]]
+  foreach pin [lrange $differ 0 9] {
+    set was [expr { [dict exists $routed $pin] ? [dict get $routed $pin] : "none" }]
+    puts "  $pin: before $was, again [dict get $again $pin]"
+  }
 }
 
 # FIRST PASS REPEATED
