@@ -358,6 +358,16 @@ standard-cell area from synthesis without macros.
      - 0 (router and sign-off's routing and drc checks); LVS clean
      - 17,740
      - 160,122
+   * - run Q, build from an empty folder
+     - e771f52, flow f584845 to the tree, then 105df40 (the ECO's pin access check; no stage input before the ECO changed)
+     - ``make signoff`` from an empty folder, stopped in detailed routing (RUNQ_STAGE) when the work was landed; the tree stage and the repair at global routing repeated run I's figures, the router's first pass too (35,005)
+     - -17.162 (global routing repair, 597 endpoints)
+     - -3.861 (global routing repair)
+     - +15.002 ps after the repair at global routing (454 hold buffers), as run I
+     - 0
+     - 35,005 after the router's first pass
+     - -
+     - 160,128
 
 Records
 -------
@@ -415,3 +425,9 @@ Records
   sign-off run under make's own control on run M's routed database, and
   the release run on its final database; run P, the stage balance in the
   Vt swap step.
+- ``flow_15_build_from_empty.rst``: the clean build of v1.1 that stopped
+  with DRT-1231 in the ECO's routing, the router's source on that error,
+  the ECO stage's pin access and its check, and run Q, a build from an
+  empty folder with the stage table and the machine's memory, synthesis
+  and pin access repeated, and the router's first pass against runs I
+  and M.

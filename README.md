@@ -24,6 +24,20 @@ table (`design_review.rst`). Runs and their records are in `runs/`.
 
 ## Status
 
+Release 1.1 cannot be rebuilt from its checkout. A build of v1.1 (commit
+f584845) from an empty folder stopped in the ECO stage's routing with
+DRT-1231, a pin without access point, on a flip-flop that the ECO had not
+changed (`runs/flow_15_build_from_empty.rst`). The ECO stage now runs the
+router's pin access before its routing, lays anew each kept net whose pin
+moved its access point, and stops with the pins' names before routing if
+a pin is left without one (specification, "Pin access of the ECO's
+routing"). That change has been tried on the platform's small design only.
+Run Q, a new build from an empty folder with it, was stopped in detailed
+routing when this work was landed, because a whole `make signoff` takes
+about 8 hours on the present machine. No build has yet gone from an empty
+folder through the ECO stage and sign-off in one go, and there is no
+release 1.2.
+
 Signed off by the sign-off command, with one of the project's own
 measurements still failing. Run P, `make signoff` on the committed flow
 (`runs/flow_14_make_eco.rst`), gave `SIGNOFF PASS txd: 28 passed`, and the
@@ -40,9 +54,8 @@ signoff` built from a clean checkout. Make checked their content stamps
 against the later commits, found them unchanged and kept them, and ran
 the ECO stage, the Vt swap, the finish, the sign-off run, the measurements,
 the scan flush and the hand-off views itself in the same build folder.
-No build since the ECO stage changed has run every stage from an empty
-folder in one go, because that takes about 5 hours 20 minutes of stages
-and another hour of sign-off and views.
+Release 1.1 thus rests on a kept build folder, and its figures below are
+run P's.
 
 RTL freeze was declared at commit 8c0f401, and the outline that 54%
 utilization and 1.2:1 gave then is fixed (`flow/floorplan.py` keeps it
@@ -202,6 +215,21 @@ the ASAP7 platform (`$FLOW_HOME`), Icarus Verilog, KLayout, and Python 3.11
 with the packages in `model/requirements.txt` and
 `model/requirements-astc.txt`. `make model` also needs Debian's `rumur`.
 
+Memory: `make signoff` needs a machine of at least 48 GB with a swap
+file as a safety net, and nothing else large may run beside detailed
+routing or the ECO's routing. Measured peaks, 12 threads: detailed routing
+46.9 GB in the router's own figure and 48.0 GB in `time`'s (run M), 46.8 GB
+(a clean build of release 1.1); the ECO's routing 46.3 GB (run O). Every
+other flow stage peaked under 6 GB on those builds; the sign-off run's own
+peak has not been measured. On a machine of 48.3 GB the least available
+memory during routing was 859 MB (run M) and 940 MB (the clean build of
+release 1.1); a 16 GB swap file was on in both and the kernel used none of
+it on run M and at most 796 kB on run O. A first routing of run I without
+swap was stopped by the kernel at 48.9 GB. `make signoff` samples the
+machine's memory into `build/memory.log`, and `make -f mk/flow.mk
+flow-times FLOW_MEMORY=build/memory.log` gives each stage's least
+available memory beside its peak.
+
 ## Test command
 
 ```
@@ -230,9 +258,11 @@ and the ECO stage's repair, routing (1 hour 11 minutes), figures and Vt
 swap, then the finish. Under make in runs O and P, the ECO's routing took
 1 hour 3 minutes and the Vt swap with the stage balance 7 minutes, for
 5 hours 23 minutes of stages in all. The sign-off run adds 28 to 31
-minutes and the hand-off views follow. The whole target is longer than one working
-session, and a build folder that is kept lets `make signoff` go on from
-the last stage that it wrote.
+minutes and the hand-off views follow. On the present machine run Q
+took 3 hours 10 minutes to reach detailed routing (run M: 2 hours), so
+the whole target takes about 8 hours here, longer than one working
+session. A build folder that is kept lets `make signoff` go on from the
+last stage that it wrote, but a release is built from an empty folder.
 
 ## Make targets
 
@@ -246,7 +276,9 @@ the last stage that it wrote.
 | `make -f mk/flow.mk flow-place` | synthesis, floorplan, power grid, scan swap and stitch, placement |
 | `make -f mk/flow.mk flow-final` | on to the clock tree, routing and GDS |
 | `make -f mk/flow.mk flow-eco` | routing, then the repair and ECO stage on the routed database |
-| `make -f mk/flow.mk flow-times` | run time, peak memory and threads of each stage of a run |
+| `make -f mk/flow.mk flow-times` | run time, peak memory and threads of each stage of a run; with `FLOW_MEMORY=build/memory.log`, each stage's least available memory and swap in use |
+| `make -f mk/flow.mk flow-eco-access-test` | the ECO's pin access check on two bad inputs made from the ECO's placed database; fails if the check passes either |
+| `make -f mk/flow.mk flow-access-repeat` | the router's pin access again on `5_1_grt.odb`, compared pin by pin with the routing's points or another repeat's |
 | `make measure-density` | pin, cell, routing usage and router marker maps by bin |
 | `make handoff` | GDS, abstract LEF, Liberty at three corners, netlists, SPEF, SDC and the latency report |
 | `make signoff` | GDS, the whole sign-off run, the measurements, the scan flush and the hand-off views |
