@@ -401,9 +401,11 @@ region of its first pass takes the pins that those wires touch inside it,
 and a pin none of whose access points lies inside that region stops the
 router with DRT-1231 (a pin without access point), as the router's source
 for the start of a region reads. A clean build of release 1.1
-stopped so at 70% of the ECO's first pass, on the scan enable pin of a
-flip-flop that the ECO had not changed, between two cells that it had
-placed one site away on either side.
+stopped with that error at 70% of the ECO's first pass, on the scan enable pin of a
+flip-flop that the ECO had not changed. Its neighbours, one site away on
+either side, were those of the flow's own placement, whose routing had
+reached the pin. Whether the ECO moved that pin's access point or laid its
+net anew has not been settled (``runs/flow_15_build_from_empty.rst``).
 
 The ECO stage therefore works on access points as follows:
 
@@ -427,7 +429,8 @@ check must stop and name the cell in both.
 The check compares preferred points only. A kept wire that the first
 routing joined to a pin at another of its access points, which the new pin
 access no longer gives, would pass the check and could still stop the
-router.
+router. For a net laid anew the router takes the pins of a region from the
+global routing's pin regions, which the check does not see either.
 
 Vt swap on the routed database
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

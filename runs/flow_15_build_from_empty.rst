@@ -61,11 +61,26 @@ preferred access points moved, from (45, 45) to (27, 81) and from
 (117, 45) to (135, 81) database units from its origin; the pin access of
 the unchanged design, run twice, gave every pin the same point.
 
-What was not done: the failing pin itself was not examined, because that
-build's database is not on this machine and run Q has not reached the ECO
-stage. Whether the scan enable pin's points moved because of its new
-neighbours, or whether its net's wires had been destroyed and laid anew,
-is therefore not settled. The change below covers kept wires at a moved
+What run Q shows of the failing pin, on its global routing database,
+which so far repeats that build (below): the SDFHx1 stands at the same
+place, (95.526, 129.060) um, R0, and ``u_unquant.cell46165`` (NAND2x1,
+95.148 to 95.472 um) and ``u_unquant.cell45995`` (OA21x2, 96.930 to
+97.308 um) are already its neighbours there, one site away on each side.
+The ECO did not place them; the flow's own placement left those gaps, and
+its routing reached the pin. On that placement the router's pin access
+gives the scan enable pin its preferred point at (1215, 45) on M1, at the
+cell's right end, 0.16 um from the right neighbour. The pin's net,
+``net41049``, has 47 pins.
+
+What was not done: the ECO stage has not run on this database, so it is
+not known whether the ECO moved the pin's preferred point (the net keeping
+its wires) or touched ``net41049`` so that it was laid anew. In the second
+case the check below would pass and the router could stop again, since for
+a net laid anew the router takes the pins of a region from the global
+routing's pin regions, which the check does not see. Run Q's routed
+database, if its routing repeats run I's to the end as its first pass
+did, is the database on which that build stopped, and the ECO stage run on
+it settles the question. The change below covers kept wires at a moved
 point and pins with no point at all; it does not cover a kept wire joined
 at a point other than the preferred one that the new pin access no longer
 gives.
