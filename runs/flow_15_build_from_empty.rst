@@ -147,7 +147,7 @@ free memory there and lengthened the stage:
    5_1_grt                    1:26:39     5181       8         42776       0
    total to global routing    3:09:33     5181                 39847       0
 
-   5_2_route                  stopped in its pass LAST_PASS (below)
+   5_2_route                  1:55:57    46873      12           821       0   stopped in its third pass
 
 Figures that repeat earlier builds: the tree stage's port step ended with
 the port registers from -66.2 to +30.8 ps of the mean arrival 408.1 ps
@@ -170,7 +170,12 @@ points, no pin without one) equal those that the flow's routing printed.
 Detailed routing (12 threads) started at 17:48:44. Its pin access took
 10 min 22 s, with the repeats above beside it, and its first pass 45 min 5
 s, ending with 35,005 violations at 40.8 GB (peak 43.1 GB), as run I's
-first pass and that of the clean build of v1.1. PASS_TABLE
+first pass and that of the clean build of v1.1. Its second pass took 49
+min 41 s and left 4,698 violations, run I's figure again, with the
+router's peak of 46,873 MB (``time``'s the same) and the machine's least
+available memory of 821 MB; the swap file was not used. The routing was
+stopped at 19:44:23, 20% into its third pass, so that this work could be
+landed.
 
 The router's variation
 ----------------------
@@ -199,7 +204,11 @@ database of txd.
 What did not finish
 -------------------
 
-STOP_STATUS
+Run Q was stopped in detailed routing after 5 h 6 min of ``make
+signoff``. It has no routed database, so the ECO stage, its pin access
+check, ``make -f mk/flow.mk flow-eco-access-test``, the sign-off run, the
+measurements, the scan flush and the views have not run on it, and
+release 1.2 does not exist.
 
 On this machine the stages are slower than on the machine of the clean
 build of v1.1 (placement 11:44 against 5:43, global routing 1:26:39

@@ -360,12 +360,12 @@ standard-cell area from synthesis without macros.
      - 160,122
    * - run Q, build from an empty folder
      - e771f52, flow f584845 to the tree, then 105df40 (the ECO's pin access check; no stage input before the ECO changed)
-     - ``make signoff`` from an empty folder, stopped in detailed routing (RUNQ_STAGE) when the work was landed; the tree stage and the repair at global routing repeated run I's figures, the router's first pass too (35,005)
+     - ``make signoff`` from an empty folder, stopped 20% into the third pass of detailed routing (35,005 and 4,698 violations after the first two, as run I) when the work was landed; the tree stage and the repair at global routing repeated run I's figures, the router's first pass too (35,005)
      - -17.162 (global routing repair, 597 endpoints)
      - -3.861 (global routing repair)
      - +15.002 ps after the repair at global routing (454 hold buffers), as run I
      - 0
-     - 35,005 after the router's first pass
+     - 4,698 after the router's second pass
      - -
      - 160,128
 

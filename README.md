@@ -219,12 +219,13 @@ Memory: `make signoff` needs a machine of at least 48 GB with a swap
 file as a safety net, and nothing else large may run beside detailed
 routing or the ECO's routing. Measured peaks, 12 threads: detailed routing
 46.9 GB in the router's own figure and 48.0 GB in `time`'s (run M), 46.8 GB
-(a clean build of release 1.1); the ECO's routing 46.3 GB (run O). Every
+(a clean build of release 1.1), 46.9 GB by both through its second pass
+(run Q); the ECO's routing 46.3 GB (run O). Every
 other flow stage peaked under 6 GB on those builds; the sign-off run's own
 peak has not been measured. On a machine of 48.3 GB the least available
-memory during routing was 859 MB (run M) and 940 MB (the clean build of
-release 1.1); a 16 GB swap file was on in both and the kernel used none of
-it on run M and at most 796 kB on run O. A first routing of run I without
+memory during routing was 859 MB (run M), 940 MB (the clean build of
+release 1.1) and 821 MB (run Q); a 16 GB swap file was on in each and the
+kernel used none of it on runs M and Q and at most 796 kB on run O. A first routing of run I without
 swap was stopped by the kernel at 48.9 GB. `make signoff` samples the
 machine's memory into `build/memory.log`, and `make -f mk/flow.mk
 flow-times FLOW_MEMORY=build/memory.log` gives each stage's least
