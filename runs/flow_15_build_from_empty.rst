@@ -225,4 +225,6 @@ CI
 
 A dry run of ``.ci/run`` on a clean clone of commit 2659cc9 with an empty
 HOME passed in 23 min 21 s, with run Q's tree stage and the syntheses
-above running beside it (13 to 14 minutes alone on earlier commits).
+above running beside it. A second on commit 9021950, after run Q was
+stopped and with nothing else running, passed in 20 min 58 s (13 to 14
+minutes on earlier commits on the machine of release 1.1).

@@ -242,10 +242,10 @@ testbenches (`make unit`), checks that the generated vectors equal their
 generator's output, and runs the command
 above beside the flow to global placement with its own checks and `signoff
 run --early` on the placed database. Coverage is part of it since RTL
-freeze. A dry run on a clean clone of commit 4ac9c6d (release 1.1's
-records, with the unit testbenches) with an empty HOME passed in 13
-minutes 14 seconds on the present machine, with nothing else running.
-Later commits change documents only.
+freeze. A dry run on a clean clone of commit 9021950 with an empty HOME
+passed in 20 minutes 58 seconds on the present machine with nothing else
+running (13 minutes 14 seconds for commit 4ac9c6d on the machine of
+release 1.1). Later commits change documents and records only.
 
 `make signoff` rebuilds the level from the sources to GDS, runs the whole
 `signoff run signoff/txd.toml` with the project's own measurements and the
