@@ -429,8 +429,22 @@ check must stop and name the cell in both.
 The check compares preferred points only. A kept wire that the first
 routing joined to a pin at another of its access points, which the new pin
 access no longer gives, would pass the check and could still stop the
-router. For a net laid anew the router takes the pins of a region from the
-global routing's pin regions, which the check does not see either.
+router. Such joins are common: on the platform's small design (gcd, routed
+by the stock flow), 708 of the 1,149 pins that a wire reaches on M1 had no
+point of the wire at their preferred access point. The database gives each
+pin its preferred points only, not the full set that the router checks a
+region against, so no check before the routing can clear every kept wire.
+For a net laid anew the router takes the pins of a region from the global
+routing's pin regions, which the check does not see either.
+
+The make rule of the ECO's routing therefore answers DRT-1231 itself: if
+the routing with kept wires stops with that error, the routing runs again
+with no wire kept (``ECO_ROUTE_RELAY=all``), every signal net laid anew
+from the ECO's global routing guides as in the first detailed routing, which
+has never stopped with that error in this project. Any other failure stops
+the build. The stage table then lists the stopped routing and the relay. On
+gcd the relay routed all 429 nets to no violation in four passes; on this
+block it costs about a full detailed routing.
 
 Vt swap on the routed database
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -21,6 +21,29 @@ set block [ord::get_db_block]
 # laid anew from its guides (flow/eco_common.tcl). The check then stops the
 # stage with the pins' names before routing, rather than the router an hour
 # into it.
+# RELAY
+# With ECO_ROUTE_RELAY=all the routing keeps no wire at all: every signal net
+# is laid anew from the ECO's global routing guides, as in the first detailed
+# routing. The make rule runs this when the routing with kept wires (the
+# default, ECO_ROUTE_RELAY=changed) stopped with DRT-1231, since the router
+# checks a kept wire against pin access points that this step computes
+# afresh, and the database does not give each pin's full set of points, so
+# no check before the routing can tell every such wire.
+set relay [expr { [info exists ::env(ECO_ROUTE_RELAY)] ? $::env(ECO_ROUTE_RELAY) : "changed" }]
+if { $relay ni {changed all} } {
+  error "ECO_ROUTE_RELAY must be changed or all, not $relay"
+}
+if { $relay == "all" } {
+  set count 0
+  foreach net [$block getNets] {
+    if { ![$net isSpecial] && [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
+  }
+  puts "ECO relay: wires of all $count routed signal nets destroyed, every net laid anew from its guides"
+}
+
 set access_args {}
 append_env_var access_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var access_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1

@@ -124,9 +124,20 @@ $(FLOW_RESULTS)/5_2_route_eco_placed.odb: $(FLOW_RESULTS)/5_2_route.spef
 	$(FLOW_TIMED) $(FLOW_LOGS)/5_2_route_eco.log \
 		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco
 
+# The routing keeps the wires of every net that the ECO left alone. If the
+# router stops on such a wire with DRT-1231 (a pin without an access point
+# in a region that the wire reaches), the routing runs again with no wire
+# kept, every net laid anew from the ECO's guides (ECO_ROUTE_RELAY=all in
+# flow/eco_route.tcl), and the stage table lists both sessions. Any other
+# failure stops the build.
 $(FLOW_RESULTS)/5_2_route_eco.odb: $(FLOW_RESULTS)/5_2_route_eco_placed.odb
+	@rm -f $(FLOW_LOGS)/5_2_route_eco_relay.log
 	$(FLOW_TIMED) $(FLOW_LOGS)/5_2_route_eco_route.log \
-		$(ORFS) NUM_CORES=$(FLOW_ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_2_route_eco_route
+		$(ORFS) NUM_CORES=$(FLOW_ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_2_route_eco_route \
+	|| { grep -q 'ERROR DRT-1231' $(FLOW_LOGS)/5_2_route_eco_route.log || exit 1; \
+		echo "ECO routing stopped with DRT-1231 on a kept wire: routing again with every net laid anew"; \
+		ECO_ROUTE_RELAY=all $(FLOW_TIMED) $(FLOW_LOGS)/5_2_route_eco_relay.log \
+		$(ORFS) NUM_CORES=$(FLOW_ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_2_route_eco_relay; }
 
 $(FLOW_OBJECTS)/5_2_route_eco.spef: $(FLOW_RESULTS)/5_2_route_eco.odb
 	$(FLOW_TIMED) $(FLOW_LOGS)/5_2_route_eco_figures.log \

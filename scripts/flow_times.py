@@ -6,7 +6,11 @@ epoch seconds, available MB, swap used MB on each line) adds the least available
 memory and the most swap in use during each stage. A stage runs from its log's
 last change less its elapsed time; the samples taken in that window, widened by
 the sampling interval of 30 seconds at each end, count for it, and a stage with
-none is an error."""
+none is an error.
+
+A stage that failed is an error, save the ECO's routing with kept wires when
+the routing with every net laid anew (5_2_route_eco_relay) followed it: that
+row is marked 'stopped'. The relay has no row when it did not run."""
 
 import argparse
 import pathlib
@@ -33,6 +37,7 @@ STAGES = [
     "5_2_route_rc",
     "5_2_route_eco",
     "5_2_route_eco_route",
+    "5_2_route_eco_relay",
     "5_2_route_eco_figures",
     "5_4_route_swap",
     "6_1_fill",
@@ -47,13 +52,21 @@ THREAD_LINE = re.compile(r"Using (\d+) thread\(s\)")
 SAMPLE_SECONDS = 30
 
 
+# A stage whose failure the flow answers by running another
+RELAID = {"5_2_route_eco_route": "5_2_route_eco_relay"}
+# A stage that runs only after such a failure
+OPTIONAL = set(RELAID.values())
+
+
 def read_log(path):
+    """Elapsed seconds, peak kB, threads and the failure line (None if it passed)."""
     elapsed = None
     peak_kb = None
     threads = None
+    failure = None
     for line in path.read_text(errors="replace").splitlines():
         if line.startswith(("Command exited with non-zero status", "Command terminated by signal")):
-            raise ValueError(f"stage failed: {line.strip()}")
+            failure = line.strip()
         if line.startswith("Elapsed time:"):
             match = TIME_LINE.match(line.strip())
             if not match:
@@ -67,7 +80,7 @@ def read_log(path):
                 threads = int(match.group(1))
     if elapsed is None:
         raise ValueError("no time line")
-    return elapsed, peak_kb, threads
+    return elapsed, peak_kb, threads, failure
 
 
 def read_samples(path):
@@ -115,12 +128,20 @@ def main():
     for stage in STAGES[first : last + 1]:
         path = args.logs / f"{stage}.log"
         if not path.exists():
-            errors.append(f"{stage}: no log")
+            if stage not in OPTIONAL:
+                errors.append(f"{stage}: no log")
             continue
         try:
-            rows.append((stage, *read_log(path), path.stat().st_mtime))
+            elapsed, peak_kb, threads, failure = read_log(path)
         except ValueError as error:
             errors.append(f"{stage}: {error}")
+            continue
+        if failure:
+            relay = RELAID.get(stage)
+            if relay is None or not (args.logs / f"{relay}.log").exists():
+                errors.append(f"{stage}: stage failed: {failure}")
+                continue
+        rows.append((stage, elapsed, peak_kb, threads, path.stat().st_mtime, failure))
 
     samples = []
     if args.memory:
@@ -133,7 +154,7 @@ def main():
     if args.memory:
         header += f" {'least free MB':>13} {'swap MB':>7}"
     print(header)
-    for stage, elapsed, peak_kb, threads, end in rows:
+    for stage, elapsed, peak_kb, threads, end, failure in rows:
         thread_text = str(threads) if threads is not None else "-"
         line = f"{stage:<24} {clock(elapsed):>9} {peak_kb // 1024:>8} {thread_text:>7}"
         if args.memory:
@@ -143,6 +164,8 @@ def main():
                 line += f" {'-':>13} {'-':>7}"
             else:
                 line += f" {min(s[1] for s in window):>13} {max(s[2] for s in window):>7}"
+        if failure:
+            line += "  stopped"
         print(line)
     if rows:
         total = sum(row[1] for row in rows)
