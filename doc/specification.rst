@@ -404,8 +404,9 @@ for the start of a region reads. A clean build of release 1.1
 stopped with that error at 70% of the ECO's first pass, on the scan enable pin of a
 flip-flop that the ECO had not changed. Its neighbours, one site away on
 either side, were those of the flow's own placement, whose routing had
-reached the pin. Whether the ECO moved that pin's access point or laid its
-net anew has not been settled (``runs/flow_15_build_from_empty.rst``).
+reached the pin (``runs/flow_15_build_from_empty.rst``). The ECO had
+neither moved that pin's access point nor laid its net anew: the cause is
+the router's regions, below (``runs/flow_16_run_r.rst``).
 
 The ECO stage therefore works on access points as follows:
 
@@ -421,10 +422,11 @@ The ECO stage therefore works on access points as follows:
   that pin access as they stand (``-no_pin_access``), so the check sees the
   points that the router uses.
 
-``make -f mk/flow.mk flow-eco-access-test`` runs the check on two bad
+``make -f mk/flow.mk flow-eco-access-test`` runs the check on three bad
 inputs made from the ECO's placed database: a cell moved by two sites under
-its kept wires, and a cell whose pins lost their preferred points. The
-check must stop and name the cell in both.
+its kept wires, a cell whose pins lost their preferred points, and the
+database with the kept wires of the regions' test left in place. The check
+must stop and name the cell in each.
 
 The check compares preferred points only. A kept wire that the first
 routing joined to a pin at another of its access points, which the new pin
@@ -437,7 +439,31 @@ region against, so no check before the routing can clear every kept wire.
 For a net laid anew the router takes the pins of a region from the global
 routing's pin regions, which the check does not see either.
 
-The make rule of the ECO's routing therefore answers DRT-1231 itself: if
+What stopped the clean build of release 1.1 was not a moved access point.
+The router runs its first three passes in regions of 7 by 7 global routing
+cells (0.57 um each here), the region grid starting at cell 0, 5 and 2 in
+turn, and in those passes, while it keeps wires, it takes for each kept net
+every pin that a wire of the net ends on or meets by a via inside the
+region, and stops with DRT-1231 if none of the pin's access points lies in
+the region too. The first routing ends wires on the edges of its first
+pass's regions, and in its later passes the regions lie elsewhere, so such
+a wire never stopped it. On run R's ECO placed database the scan enable
+net ``net41049`` ends on M2 at (95.760, 129.105) um, on the gridline that
+bounds two regions of the first pass, over the left end of the SDFHx1's
+scan enable pin, which runs 1 um along M2; the pin's preferred point is at
+its right end, (96.741, 129.105) um, in the next region. Pin access gave
+all 580,330 pins the same preferred points as the first routing there.
+
+The ECO's routing therefore also lays anew every kept net that touches one
+of its pins (a point of its wire inside the pin's box) in a region of the
+first three passes that holds none of that pin's preferred points
+(``eco_access_regions`` in ``flow/eco_common.tcl``), and its check stops
+the stage if such a wire is still kept. Only the preferred points are
+known, so nets whose pins another point would serve are laid anew too: on
+run R's ECO placed database that is 29,343 pins on 23,255 nets, among them
+the pin above, and on gcd 42 pins on 41 of 429 nets.
+
+The make rule of the ECO's routing also answers DRT-1231 itself: if
 the routing with kept wires stops with that error, the routing runs again
 with no wire kept (``ECO_ROUTE_RELAY=all``), every signal net laid anew
 from the ECO's global routing guides as in the first detailed routing, which

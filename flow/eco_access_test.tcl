@@ -2,8 +2,11 @@
 # ECO's placed database: ECO_ACCESS_CASE=moved moves a cell whose nets keep
 # their wires by two sites, and ECO_ACCESS_CASE=cleared takes the preferred
 # access points off a pin of a net to be routed, as a pin access that found
-# none would leave it. The check must stop and name that cell; the session
-# fails if it passes. Nothing is written.
+# none would leave it, each after the nets that the ECO's routing lays anew
+# for the regions of its first passes have lost their wires, as there; and
+# ECO_ACCESS_CASE=region keeps those wires, so that a kept wire touches a
+# pin in a region without its preferred point. The check must stop and name
+# that cell; the session fails if it passes. Nothing is written.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route_eco_placed.odb 5_1_grt.sdc
 source $::env(TXD_ROOT)/flow/eco_common.tcl
@@ -39,6 +42,25 @@ proc eco_access_victim { block kept } {
 set access_args {}
 append_env_var access_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var access_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+if { $case ni {moved cleared region} } {
+  error "ECO_ACCESS_CASE must be moved, cleared or region"
+}
+log_cmd pin_access {*}$access_args
+set regions [eco_access_regions $block]
+if { $case == "region" } {
+  if { [llength $regions] == 0 } {
+    error "ECO access test (region): no pin touched by a kept wire in a region without its point"
+  }
+  set pin [lindex [lindex $regions 0] 0]
+  set victim [$block findInst [string range $pin 0 [expr { [string last / $pin] - 1 }]]]
+} else {
+  foreach problem $regions {
+    set wire [[$block findNet [lindex $problem 1]] getWire]
+    if { $wire != "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
 if { $case == "moved" } {
   set victim [eco_access_victim $block 1]
   lassign [$victim getLocation] x y
@@ -47,12 +69,9 @@ if { $case == "moved" } {
   log_cmd pin_access {*}$access_args
 } elseif { $case == "cleared" } {
   set victim [eco_access_victim $block 0]
-  log_cmd pin_access {*}$access_args
   foreach iterm [$victim getITerms] {
     $iterm clearPrefAccessPoints
   }
-} else {
-  error "ECO_ACCESS_CASE must be moved or cleared"
 }
 puts "ECO access test ($case): [$victim getName]"
 set old [eco_access_read $::env(OBJECTS_DIR)/5_2_route_access.txt]

@@ -66,6 +66,27 @@ foreach name [dict keys $access_nets] {
 }
 puts [format "ECO pin access: %d pins on kept wires with a moved cell or point, their %d nets laid anew; %d pins to route without a point" \
   [llength $stale] [dict size $access_nets] [llength $missing]]
+
+# A kept wire that touches a pin in a region of the router's first passes
+# that holds none of the pin's preferred points loses its net's wires too
+# (eco_access_regions in flow/eco_common.tcl), listed in the same report.
+set regions [eco_access_regions $block]
+set region_nets [dict create]
+set report [open $::env(REPORTS_DIR)/5_2_route_eco_access.rpt a]
+puts $report "# pin, net, wire point touching it, its preferred points, region grid offset without one of them"
+foreach problem $regions {
+  puts $report [join $problem "\t"]
+  dict set region_nets [lindex $problem 1] 1
+}
+close $report
+foreach name [dict keys $region_nets] {
+  set wire [[$block findNet $name] getWire]
+  if { $wire != "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+}
+puts [format "ECO pin access: %d pins touched by a kept wire in a first-pass region without their preferred point, their %d nets laid anew" \
+  [llength $regions] [dict size $region_nets]]
 eco_access_check $block $access_old $access_new
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_2_route_eco_drc.rpt -verbose 1 -no_pin_access]

@@ -180,12 +180,13 @@ flow-ci:
 
 # PIN ACCESS CHECK ON BAD INPUTS
 # The ECO's check before its routing (flow/eco_common.tcl) must stop on a cell
-# moved under kept wires and on a pin left without an access point
+# moved under kept wires, on a pin left without an access point and on a
+# kept wire that touches a pin in a first-pass region without its point
 # (flow/eco_access_test.tcl). Each case runs the router's pin access on the
 # ECO's placed database and writes nothing.
 flow-eco-access-test: $(FLOW_RESULTS)/5_2_route_eco_placed.odb
 	@mkdir -p $(FLOW_LOGS)
-	for case in moved cleared; do \
+	for case in moved cleared region; do \
 		ECO_ACCESS_CASE=$$case $(ORFS) NUM_CORES=$(FLOW_ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/eco_access_test.tcl \
 			RUN_LOG_NAME_STEM=eco_access_test_$$case || exit 1; \
 	done

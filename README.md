@@ -278,7 +278,7 @@ last stage that it wrote, but a release is built from an empty folder.
 | `make -f mk/flow.mk flow-final` | on to the clock tree, routing and GDS |
 | `make -f mk/flow.mk flow-eco` | routing, then the repair and ECO stage on the routed database |
 | `make -f mk/flow.mk flow-times` | run time, peak memory and threads of each stage of a run; with `FLOW_MEMORY=build/memory.log`, each stage's least available memory and swap in use |
-| `make -f mk/flow.mk flow-eco-access-test` | the ECO's pin access check on two bad inputs made from the ECO's placed database; fails if the check passes either |
+| `make -f mk/flow.mk flow-eco-access-test` | the ECO's pin access check on three bad inputs made from the ECO's placed database (a moved cell, a pin without access point, kept wires touching pins in a first-pass region without their point); fails if the check passes any |
 | `make -f mk/flow.mk flow-access-repeat` | the router's pin access again on `5_1_grt.odb`, compared pin by pin with the routing's points or another repeat's |
 | `make measure-density` | pin, cell, routing usage and router marker maps by bin |
 | `make handoff` | GDS, abstract LEF, Liberty at three corners, netlists, SPEF, SDC and the latency report |
