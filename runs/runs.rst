@@ -368,6 +368,16 @@ standard-cell area from synthesis without macros.
      - 4,698 after the router's second pass
      - -
      - 160,128
+   * - run R, run Q carried on
+     - e771f52, flow 2e70615 from detailed routing (run Q's stages to global routing kept), 2cbef67 from the ECO stage
+     - ``make signoff`` in run Q's folder: detailed routing in six passes as run I (35,005 / 4,698 / 3,642 / 116 / 6 / 0; peak 47.5 GB, least available memory 120 MB), the ECO stage as the clean build of v1.1, its routing stopped with DRT-1231 on the same pin; traced to the router's first-pass regions, fixed, and the ECO stage run again: 29,343 pins on 23,255 nets laid anew, first two passes without DRT-1231 (33,793 and 3,536 violations), stopped in the third pass when the work was landed
+     - +0.7 (the ECO's repair, estimated)
+     - 0.0 (the ECO's repair)
+     - +15.0 ps at FF after the ECO's repair
+     - 0
+     - 0 after detailed routing
+     - -
+     - 160,128
 
 Records
 -------
@@ -431,3 +441,7 @@ Records
   empty folder with the stage table and the machine's memory, synthesis
   and pin access repeated, and the router's first pass against runs I
   and M.
+- ``flow_16_run_r.rst``: run R, run Q's folder carried on through detailed
+  routing and the ECO stage, DRT-1231 traced to the router's first-pass
+  regions in an incremental routing, the ECO's fix and its check, and the
+  ECO's routing with it.

@@ -27,16 +27,23 @@ table (`design_review.rst`). Runs and their records are in `runs/`.
 Release 1.1 cannot be rebuilt from its checkout. A build of v1.1 (commit
 f584845) from an empty folder stopped in the ECO stage's routing with
 DRT-1231, a pin without access point, on a flip-flop that the ECO had not
-changed (`runs/flow_15_build_from_empty.rst`). The ECO stage now runs the
-router's pin access before its routing, lays anew each kept net whose pin
-moved its access point, and stops with the pins' names before routing if
-a pin is left without one (specification, "Pin access of the ECO's
-routing"). That change has been tried on the platform's small design only.
-Run Q, a new build from an empty folder with it, was stopped in detailed
-routing when this work was landed, because a whole `make signoff` takes
-about 8 hours on the present machine. No build has yet gone from an empty
-folder through the ECO stage and sign-off in one go, and there is no
-release 1.2.
+changed (`runs/flow_15_build_from_empty.rst`). Run R, run Q's build from an
+empty folder carried on in its folder, routed to the same database and
+stopped on the same pin (`runs/flow_16_run_r.rst`). The cause is the
+router's own: in the first three passes of an incremental routing it takes
+a pin wherever a kept wire of its net touches it inside a region, and
+stops if none of the pin's access points lies in that region; the first
+routing had ended that net's wire on a region edge over the far end of the
+flip-flop's 1 um scan enable pin. The ECO stage now lays anew every kept
+net with such a touch (29,343 pins on 23,255 nets on run R) and checks
+before routing that none is left, and if the router still stops with
+DRT-1231 the routing runs again with every net laid anew (specification,
+"Pin access of the ECO's routing"). On run R with that change the ECO's routing went through its first two
+passes and half its third without the error (33,793 and 3,536 violations)
+and was stopped to land this work. No build has yet
+gone from an empty folder through the ECO stage and sign-off in one go,
+and there is no release 1.2: a whole `make signoff` takes about 8 hours
+on the present machine, longer than a working session.
 
 Signed off by the sign-off command, with one of the project's own
 measurements still failing. Run P, `make signoff` on the committed flow
@@ -220,11 +227,11 @@ file as a safety net, and nothing else large may run beside detailed
 routing or the ECO's routing. Measured peaks, 12 threads: detailed routing
 46.9 GB in the router's own figure and 48.0 GB in `time`'s (run M), 46.8 GB
 (a clean build of release 1.1), 46.9 GB by both through its second pass
-(run Q); the ECO's routing 46.3 GB (run O). Every
+(run Q), 47.5 GB (run R); the ECO's routing 46.3 GB (run O). Every
 other flow stage peaked under 6 GB on those builds; the sign-off run's own
 peak has not been measured. On a machine of 48.3 GB the least available
 memory during routing was 859 MB (run M), 940 MB (the clean build of
-release 1.1) and 821 MB (run Q); a 16 GB swap file was on in each and the
+release 1.1), 821 MB (run Q) and 120 MB (run R, nothing else running); a 16 GB swap file was on in each and the
 kernel used none of it on runs M and Q and at most 796 kB on run O. A first routing of run I without
 swap was stopped by the kernel at 48.9 GB. `make signoff` samples the
 machine's memory into `build/memory.log`, and `make -f mk/flow.mk
@@ -245,7 +252,8 @@ run --early` on the placed database. Coverage is part of it since RTL
 freeze. A dry run on a clean clone of commit 9021950 with an empty HOME
 passed in 20 minutes 58 seconds on the present machine with nothing else
 running (13 minutes 14 seconds for commit 4ac9c6d on the machine of
-release 1.1). Later commits change documents and records only.
+release 1.1). Commit 2cbef67 passed in 26 minutes 26 seconds with the
+ECO's routing beside it.
 
 `make signoff` rebuilds the level from the sources to GDS, runs the whole
 `signoff run signoff/txd.toml` with the project's own measurements and the
