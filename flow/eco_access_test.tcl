@@ -5,8 +5,12 @@
 # none would leave it, each after the nets that the ECO's routing lays anew
 # for the regions of its first passes have lost their wires, as there; and
 # ECO_ACCESS_CASE=region keeps those wires, so that a kept wire touches a
-# pin in a region without its preferred point. The check must stop and name
-# that cell; the session fails if it passes. Nothing is written.
+# pin in a region without its points. ECO_ACCESS_CASE=class gives a pin of
+# a cell whose nets keep their wires another master's access point as its
+# preferred one, so that flow/eco_access_regions.py cannot find it among its
+# class's points and must stop rather than read the table on. The check must
+# stop and name that cell; the session fails if it passes. Nothing is
+# written.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route_eco_placed.odb 5_1_grt.sdc
 source $::env(TXD_ROOT)/flow/eco_common.tcl
@@ -42,8 +46,8 @@ proc eco_access_victim { block kept } {
 set access_args {}
 append_env_var access_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var access_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-if { $case ni {moved cleared region} } {
-  error "ECO_ACCESS_CASE must be moved, cleared or region"
+if { $case ni {moved cleared region class} } {
+  error "ECO_ACCESS_CASE must be moved, cleared, region or class"
 }
 log_cmd pin_access {*}$access_args
 set regions [eco_access_regions $block]
@@ -67,6 +71,30 @@ if { $case == "moved" } {
   set site [[lindex [$block getRows] 0] getSite]
   $victim setLocation [expr { $x + 2 * [$site getWidth] }] $y
   log_cmd pin_access {*}$access_args
+} elseif { $case == "class" } {
+  set victim [eco_access_victim $block 1]
+  set done 0
+  foreach iterm [$victim getITerms] {
+    set net [$iterm getNet]
+    if { $done || $net == "NULL" || [$net isSpecial] } {
+      continue
+    }
+    foreach ap [$iterm getPrefAccessPoints] {
+      set mpin [$ap getMPin]
+      foreach other [$block getAccessPoints] {
+        set other_pin [$other getMPin]
+        if { $other_pin != "NULL" && [$other_pin getMaster] != [$victim getMaster] } {
+          $iterm setAccessPoint $mpin $other
+          set done 1
+          break
+        }
+      }
+      break
+    }
+  }
+  if { !$done } {
+    error "ECO access test (class): no preferred point to replace on [$victim getName]"
+  }
 } elseif { $case == "cleared" } {
   set victim [eco_access_victim $block 0]
   foreach iterm [$victim getITerms] {

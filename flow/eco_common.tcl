@@ -148,129 +148,61 @@ proc eco_access_check { block old new } {
 # 7 by 7 global routing cells, the region grid starting at cell 0, 5 and 2
 # in turn (its strategy of offsets 0, -2 and -5). At the start of a region
 # it takes, for each net whose wires it keeps, every pin that a wire of the
-# net ends on or meets by a via inside the region, and stops with DRT-1231
-# if none of that pin's access points lies inside the region too. The first
-# routing laid those wires with other regions in its later passes, and it
-# ends wires on the edges of its first pass's regions, so a wire can end on
-# a pin at a region's edge, or in a region, while the pin's points lie in
-# the next one: an SDFHx1's scan enable pin runs 1 um along M2, and the
-# clean build of release 1.1 stopped on a wire that ended on its far end.
+# net ends on or meets by a via inside the region, gives it the access
+# points of its class (the cell's pin access index) that lie inside the
+# region, and stops with DRT-1231 if there is none. The first routing laid
+# those wires with other regions in its later passes, and it ends wires on
+# the edges of its first pass's regions, so a wire can end on a pin at a
+# region's edge, or in a region, while the pin's points lie in the next
+# one: an SDFHx1's scan enable pin runs 1 um along M2, and the clean build
+# of release 1.1 stopped on a wire that ended on its left end, 9 nm left of
+# the pin's first point, on a region's edge.
 # eco_access_regions lists each pin of a kept wire that a wire point
 # touches (a point of the wire or a via inside the pin's box) in a region
-# of those passes that holds none of the pin's preferred access points.
-# Only the preferred points are known, so a pin whose other points would
-# serve is listed too, and its net is laid anew without need.
-
-# Region edges along one axis: every seventh grid line from the offset on,
-# with both ends of the grid
-proc eco_region_edges { lines offset } {
-  set edges [list [lindex $lines 0]]
-  set count [llength $lines]
-  for { set index [expr { (7 + $offset) % 7 }] } { $index < $count } { incr index 7 } {
-    if { $index > 0 } {
-      lappend edges [lindex $lines $index]
-    }
-  }
-  if { [lindex $edges end] != [lindex $lines end] } {
-    lappend edges [lindex $lines end]
-  }
-  return $edges
-}
-
-# Indexes of the regions whose closed span holds the coordinate
-proc eco_region_spans { edges value } {
-  set spans {}
-  for { set index 0 } { $index < [llength $edges] - 1 } { incr index } {
-    if { [lindex $edges $index] <= $value && $value <= [lindex $edges [expr { $index + 1 }]] } {
-      lappend spans $index
-    } elseif { [lindex $edges $index] > $value } {
-      break
-    }
-  }
-  return $spans
-}
-
+# of those passes that holds none of the pin's access points. OpenROAD's
+# Tcl gives only a pin's preferred point, so the block is written to
+# objects/5_2_route_eco_access.odb and flow/eco_access_regions.py reads
+# every point of each pin's class with OpenROAD's Python. Each entry is the
+# pin, its net, the wire point, the class's points and the region grid
+# offset without one of them. A failed or missing reading stops the session
+# with the script's own lines.
 proc eco_access_regions { block } {
-  set grid [$block getGCellGrid]
-  set grid_x [$grid getGridX]
-  set grid_y [$grid getGridY]
-  # die edge as the last line
-  set die [$block getDieArea]
-  lappend grid_x [$die xMax]
-  lappend grid_y [$die yMax]
-  set grids {}
-  foreach offset {0 -2 -5} {
-    lappend grids [list $offset [eco_region_edges $grid_x $offset] [eco_region_edges $grid_y $offset]]
+  set db_file $::env(OBJECTS_DIR)/5_2_route_eco_access.odb
+  set out_file $::env(OBJECTS_DIR)/5_2_route_eco_access_regions.tsv
+  file delete -force $db_file $out_file
+  write_db $db_file
+  set ::env(ECO_ACCESS_DB) $db_file
+  set ::env(ECO_ACCESS_OUT) $out_file
+  set err_file $::env(OBJECTS_DIR)/5_2_route_eco_access_regions.err
+  if { [catch { exec [info nameofexecutable] -python -no_init -exit $::env(TXD_ROOT)/flow/eco_access_regions.py >@ stdout 2> $err_file } message] } {
+    set in [open $err_file r]
+    set lines [split [string trim [read $in]] \n]
+    close $in
+    set said [lsearch -all -inline $lines "eco_access_regions:*"]
+    if { [llength $said] == 0 } {
+      set said [lrange $lines end-4 end]
+    }
+    error "eco_access_regions failed ($message):\n[join $said \n]"
+  }
+  set in [open $out_file r]
+  set header [gets $in]
+  if { ![string match "# pin*" $header] } {
+    error "eco_access_regions: $out_file has no header"
   }
   set found {}
-  set decoder [odb::dbWireDecoder]
-  foreach net [$block getNets] {
-    if { [$net isSpecial] || [$net getWire] == "NULL" } {
-      continue
+  while { [gets $in line] >= 0 } {
+    set fields [split $line "\t"]
+    if { [llength $fields] != 5 } {
+      error "eco_access_regions: unparsed line in $out_file: $line"
     }
-    # wire points and via places
-    set points [dict create]
-    $decoder begin [$net getWire]
-    set point {}
-    while { 1 } {
-      set op [$decoder next]
-      if { $op == $odb::dbWireDecoder_END_DECODE } {
-        break
-      }
-      if { $op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT } {
-        set point [lrange [$decoder getPoint] 0 1]
-        dict set points $point 1
-      }
+    lassign $fields pin net point aps offset
+    set points {}
+    foreach ap [split $aps " "] {
+      lappend points [split $ap ,]
     }
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if { ![$inst isCore] } {
-        continue
-      }
-      set box [$iterm getBBox]
-      set touched {}
-      foreach point [dict keys $points] {
-        lassign $point x y
-        if { $x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax] } {
-          lappend touched $point
-        }
-      }
-      if { [llength $touched] == 0 } {
-        continue
-      }
-      lassign [$inst getLocation] origin_x origin_y
-      set aps {}
-      foreach ap [$iterm getPrefAccessPoints] {
-        lassign [$ap getPoint] x y
-        lappend aps [list [expr { $origin_x + $x }] [expr { $origin_y + $y }]]
-      }
-      foreach point $touched {
-        lassign $point x y
-        set bad ""
-        foreach entry $grids {
-          lassign $entry offset edges_x edges_y
-          foreach span_x [eco_region_spans $edges_x $x] {
-            foreach span_y [eco_region_spans $edges_y $y] {
-              set inside 0
-              foreach ap $aps {
-                lassign $ap ap_x ap_y
-                if { [lindex $edges_x $span_x] <= $ap_x && $ap_x <= [lindex $edges_x [expr { $span_x + 1 }]]
-                     && [lindex $edges_y $span_y] <= $ap_y && $ap_y <= [lindex $edges_y [expr { $span_y + 1 }]] } {
-                  set inside 1
-                }
-              }
-              if { !$inside } {
-                set bad $offset
-              }
-            }
-          }
-        }
-        if { $bad ne "" } {
-          lappend found [list [$inst getName]/[[$iterm getMTerm] getName] [$net getName] $point $aps $bad]
-          break
-        }
-      }
-    }
+    lappend found [list $pin $net $point $points $offset]
   }
+  close $in
+  file delete -force $db_file
   return $found
 }

@@ -25,10 +25,9 @@ set block [ord::get_db_block]
 # With ECO_ROUTE_RELAY=all the routing keeps no wire at all: every signal net
 # is laid anew from the ECO's global routing guides, as in the first detailed
 # routing. The make rule runs this when the routing with kept wires (the
-# default, ECO_ROUTE_RELAY=changed) stopped with DRT-1231, since the router
-# checks a kept wire against pin access points that this step computes
-# afresh, and the database does not give each pin's full set of points, so
-# no check before the routing can tell every such wire.
+# default, ECO_ROUTE_RELAY=changed) stopped with DRT-1231 all the same: the
+# checks below follow the router's rule as its source reads, and the relay
+# is the way on if a case that they do not know turns up.
 set relay [expr { [info exists ::env(ECO_ROUTE_RELAY)] ? $::env(ECO_ROUTE_RELAY) : "changed" }]
 if { $relay ni {changed all} } {
   error "ECO_ROUTE_RELAY must be changed or all, not $relay"
@@ -68,12 +67,13 @@ puts [format "ECO pin access: %d pins on kept wires with a moved cell or point, 
   [llength $stale] [dict size $access_nets] [llength $missing]]
 
 # A kept wire that touches a pin in a region of the router's first passes
-# that holds none of the pin's preferred points loses its net's wires too
-# (eco_access_regions in flow/eco_common.tcl), listed in the same report.
+# that holds none of the pin's access points loses its net's wires too
+# (eco_access_regions in flow/eco_common.tcl, which reads every point of
+# the pin's class), listed in the same report.
 set regions [eco_access_regions $block]
 set region_nets [dict create]
 set report [open $::env(REPORTS_DIR)/5_2_route_eco_access.rpt a]
-puts $report "# pin, net, wire point touching it, its preferred points, region grid offset without one of them"
+puts $report "# pin, net, wire point touching it, its class's access points, region grid offset without one of them"
 foreach problem $regions {
   puts $report [join $problem "\t"]
   dict set region_nets [lindex $problem 1] 1
@@ -85,7 +85,7 @@ foreach name [dict keys $region_nets] {
     odb::dbWire_destroy $wire
   }
 }
-puts [format "ECO pin access: %d pins touched by a kept wire in a first-pass region without their preferred point, their %d nets laid anew" \
+puts [format "ECO pin access: %d pins touched by a kept wire in a first-pass region without any of their points, their %d nets laid anew" \
   [llength $regions] [dict size $region_nets]]
 eco_access_check $block $access_old $access_new
 

@@ -51,7 +51,7 @@ $(eval $(call flow_stamp,gp,flow/place.mk flow/scan_stitch.tcl))
 $(eval $(call flow_stamp,place,flow/place_repair.tcl))
 $(eval $(call flow_stamp,cts,flow/cts.mk flow/setrc.tcl flow/recover.tcl flow/pre_cts.tcl flow/clock_gate_clone.tcl flow/sram_clock.tcl flow/scan_reorder.tcl flow/clock_leaves.tcl flow/port_clocks.tcl flow/port_split.tcl flow/post_cts.tcl))
 $(eval $(call flow_stamp,route,flow/route.mk flow/grt.tcl))
-$(eval $(call flow_stamp,eco,flow/eco.tcl flow/eco_common.tcl flow/eco_clocks.tcl flow/eco_route.tcl flow/eco_figures.tcl flow/extract.tcl))
+$(eval $(call flow_stamp,eco,flow/eco.tcl flow/eco_common.tcl flow/eco_access_regions.py flow/eco_clocks.tcl flow/eco_route.tcl flow/eco_figures.tcl flow/extract.tcl))
 $(eval $(call flow_stamp,swap,flow/eco_swap.tcl))
 
 .PHONY: FORCE
@@ -180,13 +180,14 @@ flow-ci:
 
 # PIN ACCESS CHECK ON BAD INPUTS
 # The ECO's check before its routing (flow/eco_common.tcl) must stop on a cell
-# moved under kept wires, on a pin left without an access point and on a
-# kept wire that touches a pin in a first-pass region without its point
-# (flow/eco_access_test.tcl). Each case runs the router's pin access on the
+# moved under kept wires, on a pin left without an access point, on a kept
+# wire that touches a pin in a first-pass region without its points, and on
+# a preferred point that is not among its pin's class of points, where the
+# reading of the points must stop (flow/eco_access_test.tcl). Each case runs the router's pin access on the
 # ECO's placed database and writes nothing.
 flow-eco-access-test: $(FLOW_RESULTS)/5_2_route_eco_placed.odb
 	@mkdir -p $(FLOW_LOGS)
-	for case in moved cleared region; do \
+	for case in moved cleared region class; do \
 		ECO_ACCESS_CASE=$$case $(ORFS) NUM_CORES=$(FLOW_ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/eco_access_test.tcl \
 			RUN_LOG_NAME_STEM=eco_access_test_$$case || exit 1; \
 	done
