@@ -422,46 +422,64 @@ The ECO stage therefore works on access points as follows:
   that pin access as they stand (``-no_pin_access``), so the check sees the
   points that the router uses.
 
-``make -f mk/flow.mk flow-eco-access-test`` runs the check on three bad
-inputs made from the ECO's placed database: a cell moved by two sites under
-its kept wires, a cell whose pins lost their preferred points, and the
-database with the kept wires of the regions' test left in place. The check
-must stop and name the cell in each.
+``make -f mk/flow.mk flow-eco-access-test`` runs the check on bad inputs
+made from the ECO's placed database: a cell moved by two sites under its
+kept wires, a cell whose pins lost their preferred points, the database
+with the kept wires of the regions' test left in place, and a preferred
+point taken from another master (below). The check must stop and name the
+cell in each.
 
 The check compares preferred points only. A kept wire that the first
 routing joined to a pin at another of its access points, which the new pin
-access no longer gives, would pass the check and could still stop the
-router. Such joins are common: on the platform's small design (gcd, routed
-by the stock flow), 708 of the 1,149 pins that a wire reaches on M1 had no
-point of the wire at their preferred access point. The database gives each
-pin its preferred points only, not the full set that the router checks a
-region against, so no check before the routing can clear every kept wire.
-For a net laid anew the router takes the pins of a region from the global
-routing's pin regions, which the check does not see either.
+access no longer gives, would pass that comparison. Such joins are common:
+on the platform's small design (gcd, routed by the stock flow), 708 of the
+1,149 pins that a wire reaches on M1 had no point of the wire at their
+preferred access point. For a net laid anew the router takes the pins of a
+region from the global routing's pin regions, which the check does not
+see.
 
 What stopped the clean build of release 1.1 was not a moved access point.
 The router runs its first three passes in regions of 7 by 7 global routing
 cells (0.57 um each here), the region grid starting at cell 0, 5 and 2 in
 turn, and in those passes, while it keeps wires, it takes for each kept net
 every pin that a wire of the net ends on or meets by a via inside the
-region, and stops with DRT-1231 if none of the pin's access points lies in
-the region too. The first routing ends wires on the edges of its first
-pass's regions, and in its later passes the regions lie elsewhere, so such
-a wire never stopped it. On run R's ECO placed database the scan enable
-net ``net41049`` ends on M2 at (95.760, 129.105) um, on the gridline that
+region, gives it every access point of its class (the cell's pin access
+index) that lies inside the region, and stops with DRT-1231 if there is
+none. The first routing ends wires on the edges of its first pass's
+regions, and in its later passes the regions lie elsewhere, so such a wire
+never stopped it. On run R's ECO placed database the scan enable net
+``net41049`` ends on M2 at (95.760, 129.105) um, on the gridline that
 bounds two regions of the first pass, over the left end of the SDFHx1's
-scan enable pin, which runs 1 um along M2; the pin's preferred point is at
-its right end, (96.741, 129.105) um, in the next region. Pin access gave
-all 580,330 pins the same preferred points as the first routing there.
+scan enable pin, which runs 1 um along M2; the pin's class has its access
+points from 95.769 um rightwards, all in the next region, and its
+preferred point at (96.741, 129.105) um. Pin access gave all 580,330 pins
+the same preferred points as the first routing there.
 
 The ECO's routing therefore also lays anew every kept net that touches one
 of its pins (a point of its wire inside the pin's box) in a region of the
-first three passes that holds none of that pin's preferred points
-(``eco_access_regions`` in ``flow/eco_common.tcl``), and its check stops
-the stage if such a wire is still kept. Only the preferred points are
-known, so nets whose pins another point would serve are laid anew too: on
-run R's ECO placed database that is 29,343 pins on 23,255 nets, among them
-the pin above, and on gcd 42 pins on 41 of 429 nets.
+first three passes that holds none of the access points of that pin's
+class (``eco_access_regions`` in ``flow/eco_common.tcl``), and its check
+stops the stage if such a wire is still kept. OpenROAD's Tcl gives a pin's
+preferred point only; its Python gives the table of a master pin's
+classes only as a pointer to a C++ vector of vectors. So the ECO's routing
+session writes its block after the pin access, and
+``flow/eco_access_regions.py`` (run by ``openroad -python``) reads that
+table with ctypes, in the standard library's layout of three pointers per
+vector. It checks its reading: the preferred point of every pin on a wired
+net must be found in the pin's class, or it stops the stage. On run R's
+ECO placed database (read in a session of its own, with the first
+routing's points) it found 578,202 preferred points in their classes and
+listed 703 pins on 690 nets, among them the pin above, in 53 s. The first
+version of this step judged by preferred points only and listed 29,343
+pins on 23,255 nets there, which made the ECO's routing about as long as a
+full detailed routing (``runs/flow_16_run_r.rst``). On gcd's routed
+database it lists 1 pin.
+
+``make -f mk/flow.mk flow-eco-access-test`` has a fourth bad input for
+this reading: a pin of a cell whose nets keep their wires is given another
+master's access point as its preferred one, and the reading must stop and
+name the cell. On gcd all four bad inputs stopped the check with the
+cell's name.
 
 The make rule of the ECO's routing also answers DRT-1231 itself: if
 the routing with kept wires stops with that error, the routing runs again

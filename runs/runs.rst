@@ -378,6 +378,16 @@ standard-cell area from synthesis without macros.
      - 0 after detailed routing
      - -
      - 160,128
+   * - run S, run R carried on
+     - e771f52, flow c7d61ea from the ECO stage (run Q's stages to global routing and run R's detailed routing kept)
+     - ``make signoff SIGNOFF_RUN_FLAGS=--record`` in run R's folder: the ECO's repair as before, 703 pins on 690 nets laid anew by the class points, the ECO's routing in eight passes without DRT-1231 (4,631 / 1,859 / 1,828 / 6 / 3 / 2 / 2 / 0; 1 h 55 min; peak 47.5 GB, least available memory 172 MB), Vt swap (7 cells), finish, sign-off run: SIGNOFF PASS, 28 passed; scan flush passed
+     - +2.0 (sign-off)
+     - 0
+     - +11.6 ps at FF (sign-off)
+     - 0
+     - 0 (router and sign-off's routing and drc checks); LVS clean
+     - 19,990.6
+     - 160,128
 
 Records
 -------
@@ -445,3 +455,8 @@ Records
   routing and the ECO stage, DRT-1231 traced to the router's first-pass
   regions in an incremental routing, the ECO's fix and its check, and the
   ECO's routing with it.
+- ``flow_17_run_s.rst``: run S, run R's folder carried on with the
+  regions' check judged on every access point of a pin's class, the ECO's
+  routing to convergence, the sign-off run (SIGNOFF PASS), the stage table
+  with memory, and what was tried on the router's variation. Layout
+  picture ``layout_final_s.png``.

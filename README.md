@@ -24,26 +24,32 @@ table (`design_review.rst`). Runs and their records are in `runs/`.
 
 ## Status
 
-Release 1.1 cannot be rebuilt from its checkout. A build of v1.1 (commit
-f584845) from an empty folder stopped in the ECO stage's routing with
-DRT-1231, a pin without access point, on a flip-flop that the ECO had not
-changed (`runs/flow_15_build_from_empty.rst`). Run R, run Q's build from an
-empty folder carried on in its folder, routed to the same database and
-stopped on the same pin (`runs/flow_16_run_r.rst`). The cause is the
-router's own: in the first three passes of an incremental routing it takes
-a pin wherever a kept wire of its net touches it inside a region, and
-stops if none of the pin's access points lies in that region; the first
-routing had ended that net's wire on a region edge over the far end of the
+Release 1.1 cannot be rebuilt from its checkout, and there is no release
+1.2 yet. A build of v1.1 (commit f584845) from an empty folder stopped in
+the ECO stage's routing with DRT-1231, a pin without access point, on a
+flip-flop that the ECO had not changed (`runs/flow_15_build_from_empty.rst`).
+The cause is the router's own (`runs/flow_16_run_r.rst`): in the first
+three passes of an incremental routing it takes a pin wherever a kept wire
+of its net touches it inside a region, and stops if none of the access
+points of the pin's class lies in that region; the first routing had ended
+that net's wire on a region edge, 9 nm left of the first point of the
 flip-flop's 1 um scan enable pin. The ECO stage now lays anew every kept
-net with such a touch (29,343 pins on 23,255 nets on run R) and checks
-before routing that none is left, and if the router still stops with
-DRT-1231 the routing runs again with every net laid anew (specification,
-"Pin access of the ECO's routing"). On run R with that change the ECO's routing went through its first two
-passes and half its third without the error (33,793 and 3,536 violations)
-and was stopped to land this work. No build has yet
-gone from an empty folder through the ECO stage and sign-off in one go,
-and there is no release 1.2: a whole `make signoff` takes about 8 hours
-on the present machine, longer than a working session.
+net with such a touch, judged against every point of the pin's class
+(read with OpenROAD's Python), and checks before routing that none is
+left; if the router still stops with DRT-1231, the routing runs again with
+every net laid anew (specification, "Pin access of the ECO's routing").
+
+Run S carried run R's build folder on with that change at commit c7d61ea
+(`runs/flow_17_run_s.rst`): 703 pins on 690 nets were laid anew, the ECO's
+routing converged in eight passes with no DRT-1231 (1 h 55 min of router
+time, peak 47.5 GB), and `make signoff` went on through the Vt swap, the
+finish, the sign-off run, the measurements, the scan flush and the hand-off
+views: `SIGNOFF PASS txd: 28 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults, record`. Its stages up to detailed routing were
+built in two earlier sittings of the same folder (runs Q and R), so run S
+is not a build from an empty folder in one go, and it is not a release:
+the stages add up to 8 h 48 min on the present machine, longer than a
+working session.
 
 Signed off by the sign-off command, with one of the project's own
 measurements still failing. Run P, `make signoff` on the committed flow
@@ -227,12 +233,15 @@ file as a safety net, and nothing else large may run beside detailed
 routing or the ECO's routing. Measured peaks, 12 threads: detailed routing
 46.9 GB in the router's own figure and 48.0 GB in `time`'s (run M), 46.8 GB
 (a clean build of release 1.1), 46.9 GB by both through its second pass
-(run Q), 47.5 GB (run R); the ECO's routing 46.3 GB (run O). Every
+(run Q), 47.5 GB (run R); the ECO's routing 46.3 GB (run O) and 47.5 GB
+(run S). Every
 other flow stage peaked under 6 GB on those builds; the sign-off run's own
 peak has not been measured. On a machine of 48.3 GB the least available
 memory during routing was 859 MB (run M), 940 MB (the clean build of
-release 1.1), 821 MB (run Q) and 120 MB (run R, nothing else running); a 16 GB swap file was on in each and the
-kernel used none of it on runs M and Q and at most 796 kB on run O. A first routing of run I without
+release 1.1), 821 MB (run Q) and 120 MB (run R, nothing else running),
+and during the ECO's routing 172 MB (run S, nothing else running); a 16 GB
+swap file was on in each and the kernel used none of it on runs M, Q and S
+and at most 796 kB on run O. A first routing of run I without
 swap was stopped by the kernel at 48.9 GB. `make signoff` samples the
 machine's memory into `build/memory.log`, and `make -f mk/flow.mk
 flow-times FLOW_MEMORY=build/memory.log` gives each stage's least
@@ -286,7 +295,7 @@ last stage that it wrote, but a release is built from an empty folder.
 | `make -f mk/flow.mk flow-final` | on to the clock tree, routing and GDS |
 | `make -f mk/flow.mk flow-eco` | routing, then the repair and ECO stage on the routed database |
 | `make -f mk/flow.mk flow-times` | run time, peak memory and threads of each stage of a run; with `FLOW_MEMORY=build/memory.log`, each stage's least available memory and swap in use |
-| `make -f mk/flow.mk flow-eco-access-test` | the ECO's pin access check on three bad inputs made from the ECO's placed database (a moved cell, a pin without access point, kept wires touching pins in a first-pass region without their point); fails if the check passes any |
+| `make -f mk/flow.mk flow-eco-access-test` | the ECO's pin access check on four bad inputs made from the ECO's placed database (a moved cell, a pin without access point, kept wires touching pins in a first-pass region without any point of their class, a preferred point from another master); fails if the check passes any |
 | `make -f mk/flow.mk flow-access-repeat` | the router's pin access again on `5_1_grt.odb`, compared pin by pin with the routing's points or another repeat's |
 | `make measure-density` | pin, cell, routing usage and router marker maps by bin |
 | `make handoff` | GDS, abstract LEF, Liberty at three corners, netlists, SPEF, SDC and the latency report |
