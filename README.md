@@ -45,7 +45,8 @@ routing converged in eight passes with no DRT-1231 (1 h 55 min of router
 time, peak 47.5 GB), and `make signoff` went on through the Vt swap, the
 finish, the sign-off run, the measurements, the scan flush and the hand-off
 views: `SIGNOFF PASS txd: 28 passed; not applicable: frozen, antenna,
-rebuilt, levels, faults, record`. Its stages up to detailed routing were
+rebuilt, levels, faults, record`, and `make signoff` ended with status 1
+only because the pending clock tree measurement fails. Its stages up to detailed routing were
 built in two earlier sittings of the same folder (runs Q and R), so run S
 is not a build from an empty folder in one go, and it is not a release:
 the stages add up to 8 h 48 min on the present machine, longer than a
