@@ -210,7 +210,7 @@ CI
 A dry run of ``.ci/run`` at commit c7d61ea on a clean clone with an empty
 HOME passed in 25 min 58 s, with run S's scan flush failure runs and its
 hand-off views beside it; over the 20-minute budget because of them (the
-last CI run on this machine, with nothing beside it, took 19 min 38 s).
+CI run of the last landing took 19 min 38 s).
 
 Layout
 ------
