@@ -185,7 +185,9 @@ module txd
   logic [QUAD_DATA_BITS-1:0]    bank_read_word;
 
   // REQUEST AND TAGS
-  txd_req u_req (
+  txd_req #(
+    .LANES(LANES)
+  ) u_req (
     .clk(clk),
     .rst_sync_n(rst_sync_n),
     .scan_en(scan_en),
@@ -243,7 +245,9 @@ module txd
   );
 
   // DECODE FRONT END
-  txd_seq u_seq (
+  txd_seq #(
+    .LANES(LANES)
+  ) u_seq (
     .clk(clk),
     .rst_sync_n(rst_sync_n),
     .scan_en(scan_en),

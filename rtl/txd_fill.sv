@@ -33,7 +33,7 @@ module txd_fill
 );
 
   localparam int STEPS = 16 / LANES;
-  localparam int LAST_WRITE = (LANES == 2) ? 20 : DECODE_LATENCY;
+  localparam int LAST_WRITE = last_write_latency(LANES);
 
   // STEP PIPELINE
   logic                d09_valid;

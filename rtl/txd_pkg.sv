@@ -22,6 +22,24 @@ package txd_pkg;
   localparam int BANK_ADDR_BITS = 8;
   localparam int DECODE_LATENCY = 16;
 
+  // Cycles that a tile holds the lane sequencer of the unquantizer: 16 / lanes steps,
+  // each taking two cycles with 8 lanes. The block port takes at most one block in
+  // this many cycles.
+  function automatic int tile_cycles(input int lanes);
+    return (16 / lanes) * ((lanes == 8) ? 2 : 1);
+  endfunction
+
+  // Cycles from the block transfer to the last fill write of its tile: the decode
+  // latency with 4 and 8 lanes, 20 with 2, whose fill writes a quad every other cycle.
+  function automatic int last_write_latency(input int lanes);
+    return (lanes == 2) ? 20 : DECODE_LATENCY;
+  endfunction
+
+  // Cycles between two fill writes of one tile: 2 with 2 lanes, else 1.
+  function automatic int fill_write_gap(input int lanes);
+    return (lanes == 2) ? 2 : 1;
+  endfunction
+
   // FORMAT CODES
   // Bit 5 marks ASTC, bit 4 sRGB within ASTC, bits 3:0 the footprint.
   localparam logic [5:0] FMT_BC1 = 6'd0;

@@ -1,6 +1,9 @@
 // Request and tag stage with the miss queue, response order and texel output.
 module txd_req
   import txd_pkg::*;
+#(
+  parameter int LANES = 4
+)
 (
   input  logic                      clk,
   input  logic                      rst_sync_n,
@@ -69,6 +72,11 @@ module txd_req
 
   localparam int QUEUE_DEPTH = 32;
   localparam int OUTPUT_DEPTH = 3;
+  // The block port takes at most one block in the cycles that a tile holds the lane
+  // sequencer; the last fill write of a tile comes a fixed time after its block.
+  localparam int BLOCK_SPACING = tile_cycles(LANES);
+  localparam int SPACING_BITS = $clog2(BLOCK_SPACING);
+  localparam int LAST_WRITE = last_write_latency(LANES);
 
   // KEY, SET AND TAG
   // The key is {block, tile, format} with the tile bits that the format does not use
@@ -137,7 +145,7 @@ module txd_req
   logic                      read_from_buffer;
   logic [QUAD_DATA_BITS-1:0] read_data;
   logic                      block_ready;
-  logic [1:0]                block_spacing;
+  logic [SPACING_BITS-1:0]   block_spacing;
   logic                      invalidate_waiting;
   logic                      idle_status;
 
@@ -201,7 +209,7 @@ module txd_req
   logic                      taken_seen;            // response taken in the cycle before
   logic                      throttle;
   logic                      block_transfer;
-  logic [1:0]                block_spacing_next;
+  logic [SPACING_BITS-1:0]   block_spacing_next;
   logic                      invalidate_done;
   logic [QUAD_DATA_BITS-1:0] buffer_read_data;
   logic                      read_capture_clk;
@@ -515,7 +523,9 @@ module txd_req
   assign bank_read_origin = issue_origin;
 
   // FILL BUFFERS
-  txd_req_fill_buffer u_fill_buffer (
+  txd_req_fill_buffer #(
+    .LANES(LANES)
+  ) u_fill_buffer (
     .clk(clk),
     .rst_sync_n(rst_sync_n),
     .scan_en(scan_en),
@@ -588,21 +598,21 @@ module txd_req
 
   always_comb begin
     if (block_transfer) begin
-      block_spacing_next = 2'd3;
-    end else if (block_spacing != 2'd0) begin
-      block_spacing_next = block_spacing - 2'd1;
+      block_spacing_next = SPACING_BITS'(BLOCK_SPACING - 1);
+    end else if (block_spacing != '0) begin
+      block_spacing_next = block_spacing - SPACING_BITS'(1);
     end else begin
-      block_spacing_next = 2'd0;
+      block_spacing_next = '0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
-      block_spacing <= 2'd0;
+      block_spacing <= '0;
       block_ready <= 1'b0;
     end else begin
       block_spacing <= block_spacing_next;
-      block_ready <= (block_spacing_next == 2'd0) && !throttle;
+      block_ready <= (block_spacing_next == '0) && !throttle;
     end
   end
 
@@ -639,13 +649,15 @@ module txd_req
     $onehot0(buffer_hit));
   a_bank_data_after_read: assert property (@(posedge clk) disable iff (!rst_sync_n)
     read_valid && !read_from_buffer |-> $past(bank_read_valid && bank_read_grant));
-  a_block_spacing: assert property (@(posedge clk) disable iff (!rst_sync_n)
-    block_transfer |-> !$past(block_transfer) && !$past(block_transfer, 2) && !$past(block_transfer, 3));
+  for (genvar k = 1; k < BLOCK_SPACING; k++) begin : g_block_spacing
+    a_block_spacing: assert property (@(posedge clk) disable iff (!rst_sync_n)
+      block_transfer |-> !$past(block_transfer, k));
+  end
   // verilator lint_off TICKCOUNT
   a_decode_latency: assert property (@(posedge clk) disable iff (!rst_sync_n)
-    fill_valid && fill_last |-> $past(blk_accept, DECODE_LATENCY)
-                                && (fill_slot == $past(blk_slot, DECODE_LATENCY))
-                                && (fill_id == $past(blk_id, DECODE_LATENCY)));
+    fill_valid && fill_last |-> $past(blk_accept, LAST_WRITE)
+                                && (fill_slot == $past(blk_slot, LAST_WRITE))
+                                && (fill_id == $past(blk_id, LAST_WRITE)));
   // verilator lint_on TICKCOUNT
   a_invalidate_clean: assert property (@(posedge clk) disable iff (!rst_sync_n)
     invalidate_done |-> !tag_write_grant && !compare_allocate);

@@ -1,6 +1,9 @@
 // Two fill buffers that keep the last two tiles written, for waiting requests.
 module txd_req_fill_buffer
   import txd_pkg::*;
+#(
+  parameter int LANES = 4
+)
 (
   input  logic                      clk,
   input  logic                      rst_sync_n,
@@ -23,6 +26,8 @@ module txd_req_fill_buffer
   input  logic [QUAD_BITS-1:0]      read_origin,
   output logic [QUAD_DATA_BITS-1:0] read_data
 );
+
+  localparam int WRITE_GAP = fill_write_gap(LANES);
 
   logic [1:0]                buffer_complete;
   logic [SET_BITS-1:0]       buffer_slot [2];
@@ -143,8 +148,10 @@ module txd_req_fill_buffer
   // ASSERTIONS
   a_one_copy_per_slot: assert property (@(posedge clk) disable iff (!rst_sync_n)
     &buffer_complete |-> buffer_slot[0] != buffer_slot[1]);
+  // Quads 1 to 3 follow the quad before them by the fill's write gap.
   a_quads_in_order: assert property (@(posedge clk) disable iff (!rst_sync_n)
-    fill_valid && (fill_quad != 2'd0) |-> $past(fill_valid) && (fill_quad == $past(fill_quad) + 2'd1));
+    fill_valid && (fill_quad != 2'd0) |-> $past(fill_valid, WRITE_GAP)
+                                          && (fill_quad == $past(fill_quad, WRITE_GAP) + 2'd1));
   a_last_is_quad_three: assert property (@(posedge clk) disable iff (!rst_sync_n)
     fill_valid |-> fill_last == (fill_quad == 2'd3));
 

@@ -2,6 +2,9 @@
 module txd_seq
   import txd_pkg::*;
   import txd_decode_pkg::*;
+#(
+  parameter int LANES = 4
+)
 (
   input  logic                      clk,
   input  logic                      rst_sync_n,
@@ -618,12 +621,12 @@ module txd_seq
   end
 
   // ASSERTIONS
-  property accept_spacing;
-    @(posedge clk) disable iff (!rst_sync_n)
-    blk_accept |-> !$past(blk_accept, 1) && !$past(blk_accept, 2) && !$past(blk_accept, 3);
-  endproperty
+  localparam int BLOCK_SPACING = tile_cycles(LANES);
 
-  assert property (accept_spacing)
-    else $error("block accepted within four cycles of the last one");
+  for (genvar k = 1; k < BLOCK_SPACING; k++) begin : g_accept_spacing
+    accept_spacing: assert property (@(posedge clk) disable iff (!rst_sync_n)
+      blk_accept |-> !$past(blk_accept, k))
+      else $error("block accepted within %0d cycles of the last one", BLOCK_SPACING);
+  end
 
 endmodule

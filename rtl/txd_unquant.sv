@@ -46,7 +46,7 @@ module txd_unquant
 
   localparam int STEPS = 16 / LANES;
   localparam int SPACING = (LANES == 8) ? 2 : 1;
-  localparam int RUN_CYCLES = STEPS * SPACING;
+  localparam int RUN_CYCLES = tile_cycles(LANES);
 
   // FORMAT DECODE
   family_t family;
@@ -632,12 +632,13 @@ module txd_unquant
     );
   end
 
-  // Endpoints widen to 16 bits by replication, or for sRGB colour with 0x80 below.
+  // Endpoints widen to 16 bits by replication, or for the sRGB formats with 0x80 below,
+  // alpha included.
   always_comb begin
     for (int p = 0; p < 4; p++) begin
       for (int c = 0; c < 4; c++) begin
-        astc_pair[p][0][16*c +: 16] = widen(cem_endpoint0[p][8*c +: 8], d08_format[4] && c != 3);
-        astc_pair[p][1][16*c +: 16] = widen(cem_endpoint1[p][8*c +: 8], d08_format[4] && c != 3);
+        astc_pair[p][0][16*c +: 16] = widen(cem_endpoint0[p][8*c +: 8], d08_format[4]);
+        astc_pair[p][1][16*c +: 16] = widen(cem_endpoint1[p][8*c +: 8], d08_format[4]);
       end
       if (d08_void_extent) begin
         astc_pair[p][0] = d08_data[63:0];

@@ -14,9 +14,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_case_analysis 0 [get_ports scan_mode]
 # The flow exports TXD_SCAN_EN_FREE and leaves scan_en free, so that the shift
 # paths get hold repair along with the functional ones. scan_en then takes no
-# setup check, because it is held at 0 in functional mode and changes only in
-# shift, whose own constraints time it at 10 ns. Timed at 909 ps, its tree to
-# every flip-flop failed by 208 ps after the clock tree.
+# setup check here, because it is held at 0 in functional mode and changes
+# only in test: the shift constraints leave it free and time it against the
+# 10 ns tester clock. Timed at 909 ps, its tree to every flip-flop failed by
+# 208 ps after the clock tree.
 if {[info exists ::env(TXD_SCAN_EN_FREE)]} {
   set_false_path -setup -from [get_ports scan_en]
 } else {

@@ -9,9 +9,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # CASE ANALYSIS
-# Shift mode selects the scan input of every flip-flop and opens every clock
-# gate through its test enable.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free: its tree to the SE pin of every scan flip-flop and to
+# the test enable of every clock gate is timed here against the 10 ns tester
+# clock, and so are the capture paths through the D pins that it selects
+# between shifts.
 # The reset pins bypass their synchronizers, so the tester controls every reset.
 set_case_analysis 1 [get_ports scan_mode]
 

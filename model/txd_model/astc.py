@@ -576,11 +576,6 @@ def expand_endpoint(value, srgb):
     return value << 8 | (0x80 if srgb else value)
 
 
-def alpha_channel_rule(channel, srgb):
-    # sRGB applies to R, G and B only; alpha is always bit-replicated
-    return srgb and channel != 3
-
-
 def interpolate(low, high, weight):
     return (low * (64 - weight) + high * weight + 32) >> 6
 
@@ -679,8 +674,7 @@ def texel(decoded, s, t):
     colour = []
     for channel in range(4):
         weight = effective[1] if channel == config.component else effective[0]
-        srgb = alpha_channel_rule(channel, decoded.srgb)
-        colour.append(output_channel(endpoint_pair[0][channel], endpoint_pair[1][channel], weight, srgb))
+        colour.append(output_channel(endpoint_pair[0][channel], endpoint_pair[1][channel], weight, decoded.srgb))
     return tuple(colour)
 
 
