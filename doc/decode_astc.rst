@@ -360,9 +360,16 @@ Each 8-bit endpoint channel c is expanded to 16 bits, interpolated with the
 texel's weight w and cut to its top 8 bits:
 
 * linear: E = c * 257 (c << 8 OR c)
-* sRGB, R, G and B: E = (c << 8) OR 80h; alpha as linear
+* sRGB, every channel with alpha included: E = (c << 8) OR 80h
 * C = (E0 * (64 - w) + E1 * w + 32) >> 6
 * channel = C >> 8
+
+The decoder follows edition 1.4.0 of the Khronos Data Format Specification
+("Weight Application") in this sRGB expansion. We have not read the 1.4.0
+text itself. The rule is taken as Arm's change log of astcenc 5.2.0 gives it
+("Align with KDFS 1.4.0 rounding update"), and astcenc 5.2.0 decodes so. For example,
+sRGB alpha endpoints 10h and F0h at weight 21 give E0 = 1080h, E1 = F080h and
+alpha 90, where bit replication would give 89.
 
 A void-extent block returns bits 15:8 of each stored 16-bit channel
 (R at block bits 79:64, G 95:80, B 111:96, A 127:112).
@@ -388,7 +395,8 @@ Differences from other readings
 -------------------------------
 
 We checked the rules above against the text of the specification and against
-Arm's astcenc as wrapped by astc-encoder-py 0.1.12, decoding to 8-bit output.
+Arm's astcenc 5.2.0, as the command of Debian's astcenc package runs it
+(``-dl`` and ``-ds``, 8-bit PNG output).
 
 .. list-table::
    :header-rows: 1
@@ -398,9 +406,9 @@ Arm's astcenc as wrapped by astc-encoder-py 0.1.12, decoding to 8-bit output.
      - This decoder
      - astcenc
    * - sRGB alpha expansion
-     - "for the alpha channel in any case" bit replication (Weight Application section)
-     - bit replication
-     - bit replication
+     - (c << 8) OR 80h as in R, G and B (edition 1.4.0). Editions 1.1 to 1.3 bit-replicate alpha.
+     - (c << 8) OR 80h
+     - (c << 8) OR 80h
    * - linear output
      - decode_float16 by default (C / 65536 to FP16), top 8 bits in decode_unorm8
      - top 8 bits (decode_unorm8)
@@ -408,7 +416,7 @@ Arm's astcenc as wrapped by astc-encoder-py 0.1.12, decoding to 8-bit output.
    * - error colour
      - magenta, or four NaNs in linear decode only
      - magenta
-     - NaN in linear and sRGB, 255 in every 8-bit channel
+     - magenta in linear and sRGB, for every error block and HDR partition
    * - void-extent coordinates
      - checked in "Illegal Encodings", may go unchecked by the LDR profile
      - checked
@@ -419,15 +427,15 @@ Verification
 
 ``model/tests/test_astc.py`` holds directed blocks whose figures were worked
 by hand from the specification (a void-extent block, one- and two-partition
-blocks, a dual-plane block, a block with one HDR partition and one case for
-each error), unit tests of each step with spot values, and a texel-by-texel
-comparison with astcenc. Partition hash figures come from the
-specification's own C text, compiled. The comparison maps the error colour
-difference above and covers:
+blocks, a dual-plane block, a block with one HDR partition, the sRGB alpha
+example above and one case for each error), unit tests of each step with spot
+values, and a texel-by-texel comparison with the astcenc command. The test
+fails unless that command is astcenc 5.2.0 or later. Partition hash figures
+come from the specification's own C text, compiled. The comparison covers:
 
-* blocks from astcenc's encoder for random, grey, opaque, gradient, edge and
-  flat images, two by two blocks for each of the 14 footprints in both
-  profiles (672 blocks)
+* blocks from astcenc's encoder (as wrapped by astc-encoder-py) for random,
+  grey, opaque, gradient, edge and flat images, two by two blocks for each of
+  the 14 footprints in both profiles (672 blocks)
 * 1,500 random blocks with a legal block mode, 400 void-extent blocks and
   3,000 blocks of random bits, all footprints, linear and sRGB
 

@@ -1,8 +1,13 @@
 import random
+import re
+import shutil
+import struct
+import subprocess
 import sys
 from pathlib import Path
 
 import pytest
+from PIL import Image
 
 sys.path.insert(0, str(Path(__file__).resolve().parents[1]))
 
@@ -409,11 +414,68 @@ def test_tile_follows_footprint_rows_and_columns():
 
 
 # CROSS-CHECK AGAINST ASTCENC
-# astc-encoder-py wraps Arm's astcenc, decoding to 8-bit RGBA. Error blocks
-# give NaN there (allowed for linear decode only), which its 8-bit output
-# stores as 255 in every channel; we return magenta, and the comparison maps it.
+# Debian's astcenc command (5.2.0 or later) is the decode reference. It takes
+# each footprint and profile as one .astc image and writes 8-bit PNG.
+# astc-encoder-py only compresses the test images into encoder blocks, because
+# the astcenc inside it predates 5.2.0 and bit-replicates sRGB alpha.
+
+REFERENCE_VERSION = (5, 2, 0)
+ASTC_FILE_MAGIC = 0x5CA1AB13
+
 
 class Reference:
+    def __init__(self, folder):
+        self.command = shutil.which("astcenc")
+        self.folder = folder
+        self.footprints = {}
+
+    def version(self):
+        banner = subprocess.run([self.command, "-version"], capture_output=True, text=True, check=True).stdout
+        match = re.search(r"astcenc v(\d+)\.(\d+)\.(\d+)", banner)
+        assert match, f"no version in astcenc banner: {banner!r}"
+        return tuple(int(field) for field in match.groups())
+
+    def decode(self, cases):
+        """Footprint rows of RGBA8 texels for each (block, width, height, srgb)."""
+        pending = {}
+        for case in cases:
+            if case not in self.footprints:
+                block, width, height, srgb = case
+                pending.setdefault((width, height, srgb), {})[block] = None
+        for (width, height, srgb), blocks in pending.items():
+            for block, rows in zip(blocks, self.run(list(blocks), width, height, srgb)):
+                self.footprints[(block, width, height, srgb)] = rows
+        return [self.footprints[case] for case in cases]
+
+    def run(self, blocks, width, height, srgb):
+        # Blocks side by side in one row of the image
+        image_width = width * len(blocks)
+        header = struct.pack("<I3B", ASTC_FILE_MAGIC, width, height, 1)
+        for size in (image_width, height, 1):
+            header += size.to_bytes(3, "little")
+        stem = self.folder / f"{width}x{height}_{'srgb' if srgb else 'linear'}"
+        compressed = stem.with_suffix(".astc")
+        compressed.write_bytes(header + b"".join(blocks))
+        decompressed = stem.with_suffix(".png")
+        command = [self.command, "-ds" if srgb else "-dl", str(compressed), str(decompressed), "-silent", "-j", "1"]
+        subprocess.run(command, check=True)
+
+        with Image.open(decompressed) as picture:
+            assert picture.mode == "RGBA" and picture.size == (image_width, height)
+            data = picture.tobytes()
+        stride = 4 * image_width
+        footprints = []
+        for index in range(len(blocks)):
+            rows = []
+            for t in range(height):
+                start = t * stride + 4 * width * index
+                row = data[start:start + 4 * width]
+                rows.append(list(zip(row[0::4], row[1::4], row[2::4], row[3::4])))
+            footprints.append(rows)
+        return footprints
+
+
+class Encoder:
     def __init__(self):
         import astc_encoder
 
@@ -429,12 +491,6 @@ class Reference:
             self.contexts[key] = module.ASTCContext(config)
         return self.contexts[key]
 
-    def decode(self, block, width, height, srgb):
-        module = self.module
-        image = module.ASTCImage(module.ASTCType.U8, width, height, 1)
-        data = self.context(width, height, srgb).decompress(bytes(block), image, module.ASTCSwizzle()).data
-        return [[tuple(data[4 * (width * t + s):4 * (width * t + s) + 4]) for s in range(width)] for t in range(height)]
-
     def compress(self, pixels, image_width, image_height, width, height, srgb):
         module = self.module
         image = module.ASTCImage(module.ASTCType.U8, image_width, image_height, 1, pixels)
@@ -443,22 +499,23 @@ class Reference:
 
 
 @pytest.fixture(scope="module")
-def reference():
-    return Reference()
+def reference(tmp_path_factory):
+    reference = Reference(tmp_path_factory.mktemp("astcenc"))
+    assert reference.command, "astcenc not found (Debian package astcenc)"
+    version = reference.version()
+    assert version >= REFERENCE_VERSION, f"astcenc {version} is older than {REFERENCE_VERSION}"
+    return reference
 
 
-def model_as_reference(block, width, height, srgb):
-    decoded = astc.decode_block(block, width, height, srgb)
-    if decoded.error:
-        return [[(255, 255, 255, 255)] * width for _ in range(height)]
-    return [[astc.texel(decoded, s, t) for s in range(width)] for t in range(height)]
+@pytest.fixture(scope="module")
+def encoder():
+    return Encoder()
 
 
 def mismatches(reference, cases):
     found = []
-    for block, width, height, srgb in cases:
-        expected = reference.decode(block, width, height, srgb)
-        actual = model_as_reference(block, width, height, srgb)
+    for (block, width, height, srgb), expected in zip(cases, reference.decode(cases)):
+        actual = astc.decode_footprint(block, width, height, srgb)
         if expected != actual:
             texel = next((s, t) for t in range(height) for s in range(width) if expected[t][s] != actual[t][s])
             found.append((block.hex(), f"{width}x{height}", "srgb" if srgb else "linear", texel,
@@ -490,14 +547,14 @@ def image(rng, kind, width, height):
     return bytes(pixels)
 
 
-def encoder_cases(reference, seed):
+def encoder_cases(encoder, seed):
     rng = random.Random(seed)
     cases = []
     for width, height in formats.ASTC_FOOTPRINTS:
         for srgb in (False, True):
             for kind in ("noise", "opaque", "grey", "gradient", "edges", "flat"):
                 pixels = image(rng, kind, 2 * width, 2 * height)
-                for block in reference.compress(pixels, 2 * width, 2 * height, width, height, srgb):
+                for block in encoder.compress(pixels, 2 * width, 2 * height, width, height, srgb):
                     cases.append((block, width, height, srgb))
     return cases
 
@@ -564,49 +621,73 @@ def kinds(cases):
     return seen
 
 
-def test_cross_check_encoder_blocks(reference):
-    cases = encoder_cases(reference, 11)
+@pytest.fixture(scope="module")
+def comparison(reference, encoder):
+    sets = {
+        "encoder": encoder_cases(encoder, 11),
+        "legal mode": legal_mode_cases(7, 1500),
+        "void extent": void_extent_cases(5, 400),
+        "random": raw_cases(3, 3000),
+    }
+
+    # One astcenc run per footprint and profile for all sets
+    reference.decode([case for cases in sets.values() for case in cases])
+    return sets
+
+
+def test_cross_check_encoder_blocks(reference, comparison):
+    cases = comparison["encoder"]
     assert len(cases) == 14 * 2 * 6 * 4
     seen = kinds(cases)
     assert {"void extent", "1 partitions", "2 partitions", "3 partitions", "dual plane"} <= seen
     assert mismatches(reference, cases) == []
 
 
-def test_cross_check_legal_mode_blocks(reference):
-    cases = legal_mode_cases(7, 1500)
+def test_cross_check_legal_mode_blocks(reference, comparison):
+    cases = comparison["legal mode"]
     seen = kinds(cases)
     assert {"4 partitions", "dual plane", "error"} <= seen
     assert {f"mode {mode}" for mode in range(16)} <= seen
     assert mismatches(reference, cases) == []
 
 
-def test_cross_check_void_extent_blocks(reference):
-    cases = void_extent_cases(5, 400)
+def test_cross_check_void_extent_blocks(reference, comparison):
+    cases = comparison["void extent"]
     assert {"void extent", "error"} <= kinds(cases)
     assert mismatches(reference, cases) == []
 
 
-def test_cross_check_random_blocks(reference):
-    assert mismatches(reference, raw_cases(3, 3000)) == []
+def test_cross_check_random_blocks(reference, comparison):
+    assert mismatches(reference, comparison["random"]) == []
 
 
-def test_cross_check_sees_a_wrong_model(reference, monkeypatch):
+def test_cross_check_sees_a_wrong_model(reference, comparison, monkeypatch):
     monkeypatch.setattr(astc, "interpolate", lambda low, high, weight: (low * (64 - weight) + high * weight) >> 6)
-    assert len(mismatches(reference, encoder_cases(reference, 11))) > 50
+    assert len(mismatches(reference, comparison["encoder"])) > 50
 
 
-def test_srgb_alpha_is_bit_replicated(reference):
+@pytest.mark.parametrize("srgb, endpoints, alphas", [
+    (False, (0x1010, 0xF0F0), [16, 89, 167, 240]),
+    (True, (0x1080, 0xF080), [16, 90, 167, 240]),
+])
+def test_alpha_endpoint_expansion(reference, srgb, endpoints, alphas):
     # Mode 0x042, CEM 4 (luminance and alpha) with alpha 0x10 and 0xF0, weight of texel (x, y) = x
     colours = [(17, 0x10), (25, 0xF0), (33, 0x10), (41, 0xF0)]
     block = build_block([(0, 0x042), (13, 4)] + colours, [index % 4 for index in range(16)], 2)
-    ours = astc.decode_footprint(block, 4, 4, True)
-    theirs = reference.decode(block, 4, 4, True)
-    assert [texel[3] for texel in ours[0]] == [16, 89, 167, 240]
-    assert [texel[3] for texel in theirs[0]] == [16, 89, 167, 240]
-    assert [texel[:3] for texel in ours[0]] == [texel[:3] for texel in theirs[0]]
+    assert (astc.expand_endpoint(0x10, srgb), astc.expand_endpoint(0xF0, srgb)) == endpoints
+    ours = astc.decode_footprint(block, 4, 4, srgb)
+    theirs = reference.decode([(block, 4, 4, srgb)])[0]
+    assert [texel[3] for texel in ours[0]] == alphas
+    assert [texel[3] for texel in theirs[0]] == alphas
+    assert ours == theirs
 
 
-def test_reference_error_colour(reference):
-    block = bytes(16)
-    assert astc.decode_footprint(block, 4, 4, False)[0][0] == MAGENTA
-    assert reference.decode(block, 4, 4, False)[0][0] == (255, 255, 255, 255)
+@pytest.mark.parametrize("srgb", [False, True])
+def test_reference_error_colour(reference, srgb):
+    # Reserved mode, and the block above with one HDR partition
+    hdr = build_block([(0, 0x042), (11, 1), (13, 0x25), (23, 0b000001), (94, 2), (29, 0x40), (37, 0x40)])
+    reserved, partial = reference.decode([(bytes(16), 4, 4, srgb), (hdr, 4, 4, srgb)])
+    assert reserved == [[MAGENTA] * 4] * 4
+    assert partial[0] == [MAGENTA, MAGENTA, MAGENTA, (64, 64, 64, 255)]
+    assert astc.decode_footprint(bytes(16), 4, 4, srgb) == reserved
+    assert astc.decode_footprint(hdr, 4, 4, srgb) == partial
