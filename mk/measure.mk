@@ -71,3 +71,9 @@ measure-density:
 	mkdir -p $(MEASURE_OUT)
 	openroad -python -exit -no_splash -threads 1 scripts/measure/density_map.py $(MEASURE_DB) \
 		$(if $(MEASURE_MARKERS),--markers $(MEASURE_MARKERS)) --out $(MEASURE_OUT)/density
+
+# New-tile stream rate against the L1 latency, and the wait from a block return to its response,
+# on the top-level testbench with a port monitor around it
+.PHONY: measure-stream
+measure-stream:
+	$(MEASURE)/stream_rate.py --threads $(MEASURE_THREADS) --work $(MEASURE_OUT)/stream

@@ -66,6 +66,7 @@ TILE_STREAM = 0x02
 HIT_STREAM = 0x04
 PAUSE_STREAM = 0x08
 LATENCY_PROBE = 0x10
+MEASURED = 0x20     # ignored by the testbench, read by the monitor in tests/measure
 
 # CONTROL FLAGS
 BROADCAST = 0x01
@@ -1659,6 +1660,71 @@ def invalidate(run):
     run.signal(CONTROL, done)
 
 
+# MEASUREMENT RUNS
+# The L1 model raises l1_blk_valid one cycle after its own latency has run, so
+# it is set one lower than the latency counted from the miss transfer.
+STREAM_LATENCIES = (2, 4, 6, 8, 10, 12, 14, 16, 20)
+STREAM_TILES = 128
+QUAD_ORIGINS = (0, 1, 2, 4, 5, 6, 8, 9, 10)
+
+
+def stream_l1(run):
+    rng = run.rng
+    run.prologue()
+    run.op(RSP_MODE, arg=100)
+
+    # Consecutive words take the 64 sets in turn, so a set comes back after 64
+    # tiles, long after its last response.
+    codes = family_codes()
+    for latency in STREAM_LATENCIES:
+        run.l1_mode(latency - 1, latency - 1, 100, True)
+        for index in range(STREAM_TILES):
+            code = codes[index % len(codes)]
+            block = run.new_word(any_block(rng, code))
+            run.tile(block, 0, code, MEASURED)
+        run.check()
+    run.probe()
+
+
+def miss_wait(run):
+    rng = run.rng
+    run.prologue()
+    run.l1_mode(1, 30, 100)
+    run.op(RSP_MODE, arg=100)
+
+    def alone(block, tile, code):
+        run.request(block, tile, rng.choice(QUAD_ORIGINS), code)
+        run.check()
+
+    # every directed block of the BC, ETC2 and EAC formats, both halves of an 8-byte word
+    directed = [(code, bc_blocks) for code in range(formats.BC1, formats.BC7 + 1)]
+    directed += [(code, etc_blocks) for code in range(formats.ETC2_RGB8, formats.EAC_RG11_SNORM + 1)]
+    for code, blocks_of in directed:
+        for label, block in blocks_of(rng, code):
+            address = run.new_word(block)
+            tiles = (0, 1) if code in formats.HALF_FORMATS else (rng.randrange(16),)
+            for tile in tiles:
+                alone(address, tile, code)
+
+    # every block kind and error of every ASTC footprint, linear and sRGB, on
+    # every tile of the footprint and on one outside it
+    for footprint in range(len(formats.ASTC_FOOTPRINTS)):
+        width, height = formats.ASTC_FOOTPRINTS[footprint]
+        for base in (formats.ASTC_BASE, formats.ASTC_SRGB_BASE):
+            code = base + footprint
+            for kind in ASTC_KINDS + ASTC_ERRORS:
+                address = run.new_word(astc_kind_block(rng, width, height, kind))
+                for tile in astc_tiles(code):
+                    alone(address, tile, code)
+                if (width + 3) // 4 < 4:
+                    alone(address, (width + 3) // 4 | rng.randrange((height + 3) // 4) << 2, code)
+
+    # unsupported format codes
+    for code in UNSUPPORTED:
+        alone(run.new_word(random_bytes(rng, 16)), rng.randrange(16), code)
+    run.probe()
+
+
 RUNS = {
     "workload": (workload, 0x010000),
     "bc": (bc, 0x020000),
@@ -1669,6 +1735,8 @@ RUNS = {
     "ring_reset": (ring_reset, 0x070000),
     "ring": (ring, 0x080000),
     "invalidate": (invalidate, 0x090000),
+    "stream_l1": (stream_l1, 0x0A0000),
+    "miss_wait": (miss_wait, 0x0B0000),
 }
 
 
