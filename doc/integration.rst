@@ -108,13 +108,18 @@ Clocks and port budgets
      - Ports timed against it
    * - ``clk``
      - 909 ps
-     - ``l1_*``, ``flt_*``, ``scan_en``, ``scan_mode``, ``scan_in[6:0]``, ``scan_out[6:0]``
+     - ``l1_*``, ``flt_*``, ``scan_in[6:0]``, ``scan_out[6:0]``, and ``scan_en`` in shift mode
    * - ``ring_clk``
      - 10 ns, asynchronous to ``clk``
      - ``ring_in_*``, ``ring_out_*``, ``scan_in[7]``, ``scan_out[7]``
 
 Both clocks enter on the north edge and have no generated clock inside the
 block. In shift mode both run at 10 ns.
+
+Functional mode holds ``scan_en`` at 0. Shift mode leaves it free, so its
+tree to every scan flip-flop and clock gate is timed there against the 10 ns
+``clk`` with the shift budget of 4 ns. ``scan_mode`` is static and is held
+in both modes, so no path starts from it.
 
 The port budgets are counted from the mean clock arrival at the block's
 registers, not from the clock pin. A budget of 590 ps on an input means that
@@ -242,8 +247,8 @@ The lengths below are traced by the scan flush on run M's final netlist.
      - ``ring_clk``
      - 410
 
-Shift mode holds ``scan_en`` and ``scan_mode`` high and shifts both domains at
-100 MHz (10 ns), so a full load of the longest chain takes 1,458 cycles
+Shift mode holds ``scan_mode`` high, with ``scan_en`` high while the chains
+shift, and shifts both domains at 100 MHz (10 ns), so a full load of the longest chain takes 1,458 cycles
 (14.6 us). ASAP7's scan flip-flop has only an inverted output, so every
 stage inverts, and a chain of even length returns its input unchanged.
 ``scan_mode`` replaces each reset synchronizer by its reset pin, so the

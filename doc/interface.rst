@@ -28,7 +28,7 @@ Clocks, resets and test
      - ring clock, 10 ns, asynchronous to ``clk``
    * - ``ring_rst_n``
      - in
-     - ring reset, active low, asserted asynchronously, released on ``ring_clk``
+     - ring reset, active low, asserted asynchronously, released on ``ring_clk``, held low for at least two ``ring_clk`` cycles
    * - ``scan_en``
      - in
      - shift enable, 0 in functional mode
@@ -225,9 +225,13 @@ inside the block, which a place select in front of the port did not meet.
 The register costs one cycle of latency. A request for a resident tile,
 accepted while no older request is unanswered and with ``flt_rsp_ready``
 high, has its texels taken on the sixth rising edge after the one that took
-the request. This hit latency of 6 cycles is the limit. With
-``flt_rsp_ready`` high the port returns one quad per cycle, and after a pause
-it delivers again from the first cycle in which ready is high.
+the request. This hit latency of 6 cycles is the limit. A request that
+waits for its tile, with nothing older unanswered and ``flt_rsp_ready`` high,
+has its texels taken 21 cycles after the block transfer (25 with 2 lanes).
+No other response time is bounded. Fill writes take the bank port first, so
+a request that reads the banks also waits for the fills of later misses.
+With ``flt_rsp_ready`` high the port returns one quad per cycle, and after a
+pause it delivers again from the first cycle in which ready is high.
 
 ``flt_req_ready`` is low in the cycle after any of these holds:
 
@@ -268,7 +272,9 @@ one cycle after it happens.
 For example, when a new tile's miss waits for a full miss queue and a second
 request for that tile waits behind it, the port opens in the cycle after the
 stalled miss takes the miss entry that retires first, and a request offered
-then is accepted before the L1 returns that miss.
+then is accepted before the L1 returns that miss. A miss entry is free from
+the cycle after it retires, so the stalled miss takes it one cycle later, and
+the queue holds seven misses in that cycle.
 
 Misses follow two rules. A request misses exactly when its key is not the key
 of the last miss allocated on its set, counted in request order, or when a
@@ -397,7 +403,8 @@ consecutive cycles. The header decides what happens to the whole packet.
 Reads must not be broadcast. A node forwards a broadcast read and answers
 nothing. The master sends nothing after a read until its reply has returned.
 A node answers every read that it takes with a reply whose header has hop
-count 0, broadcast 0, opcode 5, the refused bit and the address of the read,
+count 0, broadcast 0, opcode 5, the refused bit, set only when this
+microcode read was refused, and the address of the read,
 and which every later node forwards unchanged back to the master.
 
 - The status reply leaves the node two cycles after the read header arrived.
@@ -451,7 +458,7 @@ falls, so a packet that was being forwarded is cut at that cycle.
      - Ring node and registers
      - Microcode FIFO
    * - ``ring_rst_n`` alone
-     - node cleared, control register cleared (decode disabled), refused flag cleared, a read waiting for its word gets no reply
+     - node cleared, control register cleared (decode disabled), refused flag cleared, a read waiting for its word gets no reply, and an invalidate written shortly before the reset may or may not clear the tags
      - emptied, and words not yet written are lost
    * - ``rst_n`` alone
      - unchanged, accesses refused while the core is in reset
@@ -462,7 +469,12 @@ Control and status registers
 
 A control write sets the control register from its data flit. Bit 0 is
 written by every control write, so a write that starts an invalidate must
-carry the wanted decode enable too.
+carry the wanted decode enable too. The core sees a new decode enable one
+ring cycle after the ring edge that takes the data flit, through a two-flop
+synchronizer, and ``flt_req_ready`` follows in the next core cycle. So the
+request port closes after a write that disables decode, or may open after
+one that enables it, within about one ring cycle and four core cycles of
+that edge.
 
 .. list-table::
    :header-rows: 1

@@ -436,26 +436,8 @@ Stream rate and L1 latency
 
 The 32-entry response queue holds eight tiles of four quads. A stream of new
 tiles keeps one tile per four cycles while those eight tiles cover the round
-trip from a tile's first request to its first response. The unit testbench
-measured it with the L1 answering a fixed number of cycles after it takes
-the miss. The figures below were measured before ``flt_req_ready`` was
-registered and have not been measured again since.
-
-.. list-table::
-   :header-rows: 1
-
-   * - L1 latency (cycles)
-     - 2 to 10
-     - 12
-     - 14
-     - 16
-     - 20
-   * - cycles per tile
-     - 4.00
-     - 4.11
-     - 4.34
-     - 4.57
-     - 5.03
+trip from a tile's first request to its first response. The specification
+gives the rate against the L1 latency ("Throughput and latency").
 
 Testbench cases
 ---------------

@@ -82,7 +82,7 @@ Clocks, resets and modes
    * - ``shift``
      - mode
      -
-     - both clocks at 10 ns, ``scan_en`` and ``scan_mode`` high
+     - both clocks at 10 ns, ``scan_mode`` high, ``scan_en`` high while the chains shift and timed against the 10 ns clocks
 
 Each reset enters its domain through a two-stage synchronizer that asserts
 asynchronously and releases on the domain's clock. These two flip-flops are
@@ -1144,7 +1144,7 @@ domain. The microcode FIFO and its write logic are reset by ``ring_rst_n``
 only, so a core reset neither loses an accepted word nor replays an old one.
 A ring reset alone clears the ring node and the control register, which
 disables decode, and empties the microcode FIFO, so a word in flight is lost
-and never written in part. After either reset the node discards ring flits
+and never written in part. After a ring reset the node discards ring flits
 until a head flit.
 
 Throughput and latency
@@ -1177,29 +1177,31 @@ buffer do not count.
 
 The 32-entry response queue holds eight tiles of four quads, so a stream of
 new tiles keeps one tile per four cycles while those eight tiles cover the
-round trip from a tile's first request to its first response. The request
-unit's own testbench measured the rate against a fixed L1 latency:
+round trip from a tile's first request to its first response. Beyond that,
+the eight miss entries bound the rate. ``make measure-stream`` measures it on
+the top-level testbench with a stream of 128 new tiles at each fixed L1
+latency, counted from the miss transfer to the first cycle in which its block
+is valid, and takes the steady rate over tiles 16 to 120 (RTL of commit
+2a5dc15):
 
 .. list-table::
    :header-rows: 1
 
    * - L1 latency (cycles)
-     - 2 to 10
-     - 12
+     - 2 to 12
      - 14
      - 16
      - 20
    * - cycles per tile
      - 4.00
-     - 4.11
-     - 4.34
-     - 4.57
-     - 5.03
+     - 4.25
+     - 4.50
+     - 5.00
 
-The rates were the same after ``flt_req_ready`` moved to a register. A stream
-with one idle request cycle after the first quad of each tile runs at 4.99
-cycles per tile with an L1 latency of 2 to 16, which is the rate at which it
-is offered, so its port never closes.
+On the request unit's own testbench (``stream_gapped``, L1 delay of 2 to
+16), a stream with one idle request cycle after the first quad of each tile
+runs at 4.99 cycles per tile, which is the rate at which it is offered, so
+its port never closes.
 
 The protocol of the request and tag stage was model-checked with Rumur before
 its RTL was written. The models, their sizes, what they leave out and what
