@@ -37,7 +37,8 @@ mutants:
 	signoff run signoff/txd.toml --only lock,design,bench,mutants --out build/signoff-mutants
 
 # Unit testbenches of the request port, the controls, the front end and the
-# back end. Every one runs, and the target fails if any failed.
+# back end, and whole-block runs at two, four and eight lanes. Every one runs,
+# and the target fails if any failed.
 UNIT_OUT ?= build/unit
 
 unit: venv
@@ -46,6 +47,7 @@ unit: venv
 	bash tests/unit/ctrl/run.sh $(UNIT_OUT)/ctrl || status=1; \
 	$(VENV)/bin/python tests/unit/front/run_front.py --build $(UNIT_OUT)/front || status=1; \
 	$(VENV)/bin/python tests/unit/back/run_back_units.py --work $(UNIT_OUT)/back || status=1; \
+	$(VENV)/bin/python tests/unit/lanes/run_lanes.py --build $(UNIT_OUT)/lanes || status=1; \
 	exit $$status
 
 clean:

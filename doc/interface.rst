@@ -321,7 +321,8 @@ L1 miss request and block return
      - id of that miss
 
 The L1 answers each miss once, in any order. A return whose id has no
-outstanding miss is accepted and dropped.
+outstanding miss is accepted and dropped. ``l1_blk_ready`` takes at most one
+block every four cycles (every eight in a build with two lanes).
 
 Ring
 ----

@@ -193,6 +193,11 @@ We scaled the pipeline down where the scale does not change the protocol:
 What the models leave out
 -------------------------
 
+- Two lanes. The pipeline model has the timing of four and eight lanes, with
+  a tile's fill writes in consecutive cycles and a block every tile's worth
+  of writes. With two lanes the writes of a tile leave a free bank cycle
+  between them and a block is taken every eight cycles. The whole-block unit
+  runs under ``tests/unit/lanes`` cover that case.
 - Throughput. Neither model measures rate. The stream after a pause of
   ``flt_rsp_ready`` is measured by the unit testbench (see below).
 - Quad origins, bank addresses and the swizzle. The pipeline model reads

@@ -719,8 +719,8 @@ quad, aligned or not, reads exactly one word from each bank.
 Decode pipeline
 ---------------
 
-A block is accepted at most once every four cycles, and after acceptance it
-never stalls. Cycle 0 is the cycle of the L1 block transfer. Registers are
+A block is accepted at most once every four cycles (every eight with two
+lanes), and after acceptance it never stalls. Cycle 0 is the cycle of the L1 block transfer. Registers are
 named by the stage of their function (``d03_`` for extraction, although one
 such register serves four cycles of a block), and the stage balance report
 groups paths by these names.
@@ -1151,7 +1151,8 @@ Throughput and latency
 ----------------------
 
 Decode latency is fixed by the stage table: accept in cycle 0, last bank
-write in cycle 16.
+write in cycle 16. The figures of this section are those of the built four
+lanes ("Units" gives the timing with two).
 
 Hit latency is six cycles for a hit with no older request waiting and
 ``flt_rsp_ready`` high, from the stages in "Hit path and ordering". That is

@@ -113,6 +113,9 @@ module txd_bank_tb;
 
   int          fill_slots [$];
   int          fill_step = 0;
+  int          fill_gap = 1;           // cycles from one write of a tile to the next
+  int          fill_wait = 0;
+  int          reads_inside_fill = 0;  // granted between two writes of one tile
   int          generation = 0;
   logic [63:0] fill_texels [16];
   read_t       read_now;
@@ -158,14 +161,17 @@ module txd_bank_tb;
       end
       check_next = 1'b0;
 
-      // fill writes come in bursts of four quads, one tile at a time
+      // Fill writes come four quads a tile, one tile at a time, in consecutive cycles
+      // as with four and eight lanes or every other cycle as with two.
       fill_valid = 1'b0;
       if (fill_step == 0 && ($urandom % 100) < 15) begin
         fill_slots.push_back($urandom % 8 + 8 * ($urandom % 8));
         start_fill(fill_slots[fill_slots.size() - 1]);
         fill_step = 1;
+        fill_gap = 1 + $urandom % 2;
+        fill_wait = 0;
       end
-      if (fill_step > 0) begin
+      if (fill_step > 0 && fill_wait == 0) begin
         fill_valid = 1'b1;
         fill_slot = 6'(fill_slots[fill_slots.size() - 1]);
         fill_quad = 2'(fill_step - 1);
@@ -200,6 +206,9 @@ module txd_bank_tb;
       end
 
       if (read_pending && bank_read_grant) begin
+        if (fill_step > 1) begin
+          reads_inside_fill++;
+        end
         quad_expected = expected_quad(read_now.slot, read_now.origin_x, read_now.origin_y);
         checked = read_now;
         check_next = 1'b1;
@@ -220,7 +229,10 @@ module txd_bank_tb;
           fills_done++;
         end else begin
           fill_step++;
+          fill_wait = fill_gap - 1;
         end
+      end else if (fill_step > 0) begin
+        fill_wait--;
       end
     end
 
@@ -232,8 +244,12 @@ module txd_bank_tb;
     if (reads_refused == 0) begin
       fail("no read met a fill write");
     end
+    if (reads_inside_fill == 0) begin
+      fail("no read came between two fill writes of one tile");
+    end
     if (errors == 0) begin
-      $display("PASS txd_bank_tb: %0d reads, %0d repeated after a fill, %0d tiles filled", reads_done, reads_refused, fills_done);
+      $display("PASS txd_bank_tb: %0d reads, %0d repeated after a fill, %0d between two writes of a tile, %0d tiles filled",
+               reads_done, reads_refused, reads_inside_fill, fills_done);
     end else begin
       $fatal(1, "FAIL txd_bank_tb: %0d mismatches", errors);
     end

@@ -1,8 +1,15 @@
 // Unit testbench of txd_req with filter, L1, decode and bank stand-ins.
-module txd_req_tb;
+module txd_req_tb #(
+  parameter int LANES = 4
+);
   import txd_pkg::*;
 
   localparam int WATCHDOG_CYCLES = 200000;
+  // Two lanes write a quad every other cycle, the last in cycle 20, and take a block
+  // every 8 cycles. Four and eight lanes write the quads in cycles 13 to 16.
+  localparam int WRITE_GAP = (LANES == 2) ? 2 : 1;
+  localparam int LAST_WRITE = (LANES == 2) ? 20 : 16;
+  localparam int BLOCK_CYCLES = (LANES == 2) ? 8 : 4;
 
   // CLOCK AND RESET
   logic clk = 1'b0;
@@ -61,7 +68,9 @@ module txd_req_tb;
   logic                      invalidate_pending;
   logic                      idle;
 
-  txd_req dut (.*);
+  txd_req #(
+    .LANES(LANES)
+  ) dut (.*);
 
   txd_sram_tags u_tags (
     .clk(clk),
@@ -168,8 +177,8 @@ module txd_req_tb;
   end
 
   // DECODE STAND-IN
-  // A block accepted in cycle 0 writes aligned quad q in cycle 13+q.
-  int           decode_latency = DECODE_LATENCY;
+  // A block accepted in cycle 0 writes aligned quad q in cycle 13+q, or 14+2q with two lanes.
+  int           decode_latency = LAST_WRITE;
   logic         line_valid [32];
   logic [5:0]   line_slot [32];
   logic [3:0]   line_tile [32];
@@ -206,7 +215,7 @@ module txd_req_tb;
     fill_data = '0;
     for (int q = 0; q < 4; q++) begin
       int age;
-      age = decode_latency - 3 + q - 1;
+      age = decode_latency - 1 - WRITE_GAP * (3 - q);
       if (line_valid[age]) begin
         fill_valid = 1'b1;
         fill_slot = line_slot[age];
@@ -507,9 +516,19 @@ module txd_req_tb;
   // PORT RULES
   logic decode_enable_before = 1'b1;
   logic idle_while_disabled = 1'b0;
+  int   last_block_cycle = -1000;
 
   always @(posedge clk) begin
     decode_enable_before <= decode_enable;
+    if (!rst_sync_n) begin
+      last_block_cycle <= -1000;
+    end else if (l1_blk_valid && l1_blk_ready) begin
+      if (cycle - last_block_cycle < BLOCK_CYCLES) begin
+        fail($sformatf("block taken %0d cycles after the one before, under %0d", cycle - last_block_cycle,
+                       BLOCK_CYCLES));
+      end
+      last_block_cycle <= cycle;
+    end
     if (!rst_sync_n) begin
       if (flt_req_ready || l1_blk_ready || flt_rsp_valid || l1_miss_valid) begin
         fail("port active in reset");
@@ -799,7 +818,7 @@ module txd_req_tb;
       tile_cycles = 4.0 * real'(last_response_cycle - first_response_cycle) / real'(responses - 1);
       $display("FIGURE tile_cycles %0.2f", tile_cycles);
     end
-    if (tile_cycles > 4.2) begin
+    if (tile_cycles > 1.05 * real'(BLOCK_CYCLES)) begin
       fail($sformatf("stream at %0.2f cycles a tile", tile_cycles));
     end
   endtask
@@ -1438,7 +1457,7 @@ module txd_req_tb;
     end
     trace = $test$plusargs("trace");
     if ($test$plusargs("late_decode")) begin
-      decode_latency = DECODE_LATENCY + 1;
+      decode_latency = LAST_WRITE + 1;
     end
     reset_all(4);
     clocks(2);
