@@ -3,6 +3,7 @@
 
 import argparse
 import json
+import re
 import subprocess
 import sys
 import time
@@ -123,7 +124,15 @@ def build(lanes, out, jobs):
     return binary
 
 
-def judge(output, returncode):
+def block_to_response(output):
+    """Cycles from the block transfer to the response of the lone misses, as (min, max, count)."""
+    found = re.search(r"^FIGURE block_to_response min (\S+) max (\S+) requests (\d+)$", output, re.MULTILINE)
+    if not found or found.group(3) == "0":
+        return None
+    return int(found.group(1)), int(found.group(2)), int(found.group(3))
+
+
+def judge(output, returncode, name):
     lines = output.splitlines()
     problems = [line for line in lines if line.startswith("FAIL") or "%Error" in line
                 or "Assertion failed" in line]
@@ -131,6 +140,11 @@ def judge(output, returncode):
         problems.append(f"simulation exited with {returncode}")
     if "LANES PASS" not in lines:
         problems.append("no LANES PASS line")
+    waits = block_to_response(output)
+    if waits is None and name == "lone":
+        problems.append("no lone miss had its block to response time measured")
+    if waits is not None and waits[0] != waits[1]:
+        problems.append(f"block to response took {waits[0]} to {waits[1]} cycles over {waits[2]} lone misses")
     return problems
 
 
@@ -153,6 +167,7 @@ def main(argv=None):
     binaries = {lanes: build(lanes, out, arguments.jobs) for lanes in (2, 4, 8)}
     passed = 0
     failed = 0
+    waits = {lanes: [] for lanes in (2, 4, 8)}
     for lanes, name, assertions in runs:
         label = f"lanes{lanes} {name} assertions {'on' if assertions else 'off'}"
         if binaries[lanes] is None:
@@ -171,7 +186,10 @@ def main(argv=None):
             output, returncode = (expired.stdout or b"").decode(), -1
         log = out / f"lanes{lanes}_{name}_{'on' if assertions else 'off'}.log"
         log.write_text(output)
-        problems = judge(output, returncode)
+        problems = judge(output, returncode, name)
+        measured = block_to_response(output)
+        if measured is not None:
+            waits[lanes].append(measured)
         figures = " ".join(line.split(" ", 1)[1] for line in output.splitlines() if line.startswith("FIGURE"))
         if problems:
             failed += 1
@@ -181,6 +199,20 @@ def main(argv=None):
         else:
             passed += 1
             print(f"pass {label}: {figures}")
+
+    # Every run at one lane count must give the same block to response time.
+    for lanes, figures in waits.items():
+        if not figures:
+            continue
+        low = min(figure[0] for figure in figures)
+        high = max(figure[1] for figure in figures)
+        count = sum(figure[2] for figure in figures)
+        if low != high:
+            failed += 1
+            print(f"FAIL lanes{lanes} block to response: {low} to {high} cycles over {count} lone misses")
+        else:
+            passed += 1
+            print(f"pass lanes{lanes} block to response: {low} cycles over {count} lone misses")
     print(f"{passed} passed, {failed} failed in {time.monotonic() - start:.0f} s")
     return 1 if failed else 0
 

@@ -200,6 +200,22 @@ module txd_lanes_tb #(
   longint last_accepted_count = 0;
   longint oldest_accepted = 0;
 
+  // block to response of a lone miss
+  bit          edge_block = 1'b0;        // port events of the last rising edge
+  bit          edge_miss = 1'b0;
+  bit          edge_response = 1'b0;
+  bit          edge_ready = 1'b0;
+  logic [2:0]  edge_block_id = '0;
+  logic [2:0]  edge_miss_id = '0;
+  longint      edge_cycle = 0;
+  int          lone_index = -1;          // record of the lone request waiting
+  int          lone_id = -1;             // L1 miss id taken for it
+  longint      lone_block = -1;          // cycle of its block transfer
+  bit          lone_ready = 1'b0;        // flt_rsp_ready high since that transfer
+  longint      fill_wait_min = -1;
+  longint      fill_wait_max = -1;
+  longint      fill_wait_count = 0;
+
   function automatic void report(input string text);
     errors++;
     $display("FAIL cycle %0d: %s", cycle, text);
@@ -214,6 +230,11 @@ module txd_lanes_tb #(
       $display("FIGURE min_block_spacing %0d", min_block_spacing);
     end
     $display("FIGURE max_answer_cycles %0d", max_answer);
+    if (fill_wait_count > 0) begin
+      $display("FIGURE block_to_response min %0d max %0d requests %0d", fill_wait_min, fill_wait_max, fill_wait_count);
+    end else begin
+      $display("FIGURE block_to_response min - max - requests 0");
+    end
     $display("lanes %0d: requests %0d offered, %0d accepted, %0d answered, %0d misses, %0d blocks, %0d errors",
              LANES, offered_count, u_filter.accepted_count, u_filter.response_count, u_filter.miss_count,
              block_count, total_errors());
@@ -285,6 +306,61 @@ module txd_lanes_tb #(
     if (total_errors() >= ERROR_LIMIT) begin
       $display("stopped after %0d failures", total_errors());
       finish_run();
+    end
+  end
+
+  // BLOCK TO RESPONSE
+  always @(posedge clk) begin
+    edge_cycle++;
+    edge_block = rst_n && l1_blk_valid && l1_blk_ready;
+    edge_block_id = l1_blk_id;
+    edge_miss = rst_n && l1_miss_valid && l1_miss_ready;
+    edge_miss_id = l1_miss_id;
+    edge_response = rst_n && flt_rsp_valid && flt_rsp_ready;
+    edge_ready = flt_rsp_ready;
+  end
+
+  // The edge's events are matched to the filter model's queue at the falling edge, after
+  // the model has moved it. A request accepted with nothing older unanswered stays at the
+  // head of the queue until its response, so at most one is followed at a time.
+  always @(negedge clk) begin
+    if (!rst_n) begin
+      lone_index = -1;
+    end else begin
+      if (lone_index >= 0 && lone_block >= 0) begin
+        lone_ready = lone_ready && edge_ready;
+      end
+
+      // its response
+      if (lone_index >= 0 && edge_response) begin
+        if (lone_block >= 0 && lone_ready) begin
+          if (fill_wait_count == 0 || edge_cycle - lone_block < fill_wait_min) begin
+            fill_wait_min = edge_cycle - lone_block;
+          end
+          if (fill_wait_count == 0 || edge_cycle - lone_block > fill_wait_max) begin
+            fill_wait_max = edge_cycle - lone_block;
+          end
+          fill_wait_count++;
+        end
+        lone_index = -1;
+      end
+
+      // its miss and block transfer
+      if (lone_index >= 0 && lone_id < 0 && edge_miss && u_filter.waiting[0].missed) begin
+        lone_id = int'(edge_miss_id);
+      end
+      if (lone_index >= 0 && lone_id >= 0 && lone_block < 0 && edge_block && int'(edge_block_id) == lone_id) begin
+        lone_block = edge_cycle;
+        lone_ready = edge_ready;
+      end
+
+      // a new lone request
+      if (lone_index < 0 && u_filter.waiting.size() > 0 && u_filter.waiting[0].alone) begin
+        lone_index = u_filter.waiting[0].index;
+        lone_id = -1;
+        lone_block = -1;
+        lone_ready = 1'b0;
+      end
     end
   end
 
