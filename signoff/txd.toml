@@ -40,6 +40,15 @@ stage = "layout"
 reason = "scan flip-flops are swapped in and chains are stitched after placement"
 
 # CLOCK DOMAIN CROSSINGS
+# In shift mode scan_mode replaces each reset synchronizer by its reset pin,
+# and scan_en is free, so a reset pin reaches the registers of its domain
+# through their functional inputs.
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "in scan_mode the reset synchronizers are bypassed and the tester drives both reset pins as test inputs (the specification's reset rules); the shift constraints time their paths against the 10 ns shift period"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
