@@ -388,6 +388,16 @@ standard-cell area from synthesis without macros.
      - 0 (router and sign-off's routing and drc checks); LVS clean
      - 19,990.6
      - 160,128
+   * - run T, a new clone
+     - 2a5dc15 (two-lane block spacing, sRGB ASTC alpha with 0x80, scan_en free in shift mode)
+     - ``make signoff SIGNOFF_RUN_FLAGS=--record`` from an empty folder in one go, 3 h 28 min of stages: detailed routing in seven passes (35,152 first, 53 min, peak 47.5 GB), 611 nets laid anew by the class points, the ECO's routing in five passes without DRT-1231 (1 h 0 min, peak 47.6 GB, least available memory 142 MB), Vt swap (118 cells); sign-off run: SIGNOFF FAIL, 25 passed; failed: crossings, slack, electrical
+     - -14.4 (sign-off, 151 endpoints); 14 pins over the slew limit at FF
+     - -0.931
+     - +7.4 ps at FF (sign-off)
+     - 0
+     - 0 (router and sign-off's routing and drc checks); LVS clean
+     - 19,995.0
+     - 160,187
 
 Records
 -------
@@ -460,3 +470,8 @@ Records
   routing to convergence, the sign-off run (SIGNOFF PASS), the stage table
   with memory, and what was tried on the router's variation. Layout
   picture ``layout_final_s.png``.
+- ``flow_18_run_t.rst``: run T, the two-lane, sRGB alpha and scan_en mends
+  built from an empty folder in one go, its stage table with memory, the
+  setup and slew misses at sign-off and their path, the scan_en slacks in
+  shift mode, and the tests of the mends. Layout picture
+  ``layout_final_t.png``.

@@ -6,12 +6,12 @@ tiles of 64-bit texels, keeps 64 tiles in four texel banks, and returns one
 2x2 quad of texels per clock to the filter unit. It is one flat ASAP7 macro at
 1.1 GHz with six SRAMs, placed once in each of the GPU's eight texture units.
 
-![Final txd, run O](runs/layout_final_o.png)
+![Final txd, run T](runs/layout_final_t.png)
 
-Run O's final database (die 222.48 um x 185.76 um, routed with no
-violation, after the ECO stage and the Vt swap), whose placement and wires
-run P keeps: the microcode SRAM in the north-west, the four texel banks
-and the tag SRAM in the east. Colours are
+Run T's final database (die 222.48 um x 185.76 um, routed with no
+violation, after the ECO stage and the Vt swap, not signed off): the
+microcode SRAM in the north-west, the four texel banks and the tag SRAM in
+the east. Colours are
 units: request (red), ring (olive), sequencer (green), extractor (blue),
 partition (orange), unquantizer (purple), lanes (cyan), fill (magenta),
 bank (brown), and the buffers that the flow added (grey).
@@ -24,8 +24,27 @@ table (`design_review.rst`). Runs and their records are in `runs/`.
 
 ## Status
 
-Release 1.1 cannot be rebuilt from its checkout, and there is no release
-1.2 yet. A build of v1.1 (commit f584845) from an empty folder stopped in
+The present RTL is not signed off, and there is no release 1.2. Commit
+2a5dc15 spaces the block port's transfers by the lane count (8 cycles with
+two lanes), states the two-lane assertions for every lane count, expands
+sRGB ASTC alpha with 0x80 as edition 1.4.0 of the Khronos Data Format
+Specification does, and leaves `scan_en` free in the shift constraints so
+that it is timed against the 10 ns tester clock. Run T built that commit
+from an empty folder in one go (`make signoff SIGNOFF_RUN_FLAGS=--record`,
+3 h 28 min of stages and a 21-minute sign-off run on the present machine,
+`runs/flow_18_run_t.rst`). Its ECO stage laid 611 nets anew by the class
+points and routed them without DRT-1231. The sign-off run ended in `SIGNOFF FAIL txd
+(not signed off): 25 passed; failed: crossings, slack, electrical`. Setup
+misses by 14.4 ps at SS on 151 endpoints of the d07 to d08 stage, whose
+worst path loses about 100 ps to the clock skew of the pending clock tree
+row, 14 pins are up to 4.6 ps over the slew limit at FF, and the reset
+pins' crossing failed in shift mode. The last is mended in the sign-off
+configuration (commit dfd5f49, 10 of 10 crossings items on run T). The
+`scan_en` paths are the worst setup paths of shift mode, +2.71 ns at SS,
++3.56 ns at TT and +3.97 ns at FF.
+
+Release 1.1 (run P, below) is the last signed-off layout, of the RTL before
+2a5dc15, and it cannot be rebuilt from its checkout. A build of v1.1 (commit f584845) from an empty folder stopped in
 the ECO stage's routing with DRT-1231, a pin without access point, on a
 flip-flop that the ECO had not changed (`runs/flow_15_build_from_empty.rst`).
 The cause is the router's own (`runs/flow_16_run_r.rst`): in the first
@@ -52,8 +71,8 @@ is not a build from an empty folder in one go, and it is not a release:
 the stages add up to 8 h 48 min on the present machine, longer than a
 working session.
 
-Signed off by the sign-off command, with one of the project's own
-measurements still failing. Run P, `make signoff` on the committed flow
+Release 1.1 was signed off by the sign-off command, with one of the
+project's own measurements still failing. Run P, `make signoff` on the committed flow
 (`runs/flow_14_make_eco.rst`), gave `SIGNOFF PASS txd: 28 passed`, and the
 release run on its final database `SIGNOFF PASS txd: 29 passed` (Release
 1.1, below). Setup, hold and output timing are met at every corner in
@@ -227,7 +246,9 @@ sign-off command, which judges everything the project builds), Verilator,
 Yosys with its built-in `read_slang`, OpenROAD and OpenROAD-flow-scripts with
 the ASAP7 platform (`$FLOW_HOME`), Icarus Verilog, KLayout, and Python 3.11
 with the packages in `model/requirements.txt` and
-`model/requirements-astc.txt`. `make model` also needs Debian's `rumur`.
+`model/requirements-astc.txt`. `make model` also needs Debian's `rumur`,
+and `make model-test` Debian's `astcenc` (5.2.0 or later), the decode
+reference of the ASTC comparison.
 
 Memory: `make signoff` needs a machine of at least 48 GB with a swap
 file as a safety net, and nothing else large may run beside detailed
@@ -235,14 +256,16 @@ routing or the ECO's routing. Measured peaks, 12 threads: detailed routing
 46.9 GB in the router's own figure and 48.0 GB in `time`'s (run M), 46.8 GB
 (a clean build of release 1.1), 46.9 GB by both through its second pass
 (run Q), 47.5 GB (run R); the ECO's routing 46.3 GB (run O) and 47.5 GB
-(run S). Every
+(run S), and on run T 47.5 GB (detailed routing) and 47.6 GB (the ECO's
+routing). Every
 other flow stage peaked under 6 GB on those builds; the sign-off run's own
 peak has not been measured. On a machine of 48.3 GB the least available
 memory during routing was 859 MB (run M), 940 MB (the clean build of
 release 1.1), 821 MB (run Q) and 120 MB (run R, nothing else running),
-and during the ECO's routing 172 MB (run S, nothing else running); a 16 GB
-swap file was on in each and the kernel used none of it on runs M, Q and S
-and at most 796 kB on run O. A first routing of run I without
+and during the ECO's routing 172 MB (run S, nothing else running); on run
+T 323 MB and 142 MB. A 16 GB swap file was on in each and the kernel used
+none of it on runs M, Q and S, at most 796 kB on run O and 165 MB during
+run T's ECO routing. A first routing of run I without
 swap was stopped by the kernel at 48.9 GB. `make signoff` samples the
 machine's memory into `build/memory.log`, and `make -f mk/flow.mk
 flow-times FLOW_MEMORY=build/memory.log` gives each stage's least
@@ -277,10 +300,10 @@ and the ECO stage's repair, routing (1 hour 11 minutes), figures and Vt
 swap, then the finish. Under make in runs O and P, the ECO's routing took
 1 hour 3 minutes and the Vt swap with the stage balance 7 minutes, for
 5 hours 23 minutes of stages in all. The sign-off run adds 28 to 31
-minutes and the hand-off views follow. On the present machine run Q
-took 3 hours 10 minutes to reach detailed routing (run M: 2 hours), so
-the whole target takes about 8 hours here, longer than one working
-session. A build folder that is kept lets `make signoff` go on from the
+minutes and the hand-off views follow. On the present machine (15 cores of AMD EPYC family 26) run T's stages took
+3 hours 28 minutes from an empty folder: 33 minutes of clock tree, 29 of
+global routing, 53 of detailed routing and 1 hour of the ECO's routing. On
+an earlier machine (family 23) runs Q to S needed about 8 hours 48 minutes. A build folder that is kept lets `make signoff` go on from the
 last stage that it wrote, but a release is built from an empty folder.
 
 ## Make targets
@@ -290,7 +313,7 @@ last stage that it wrote, but a release is built from an empty folder.
 | `make model-test` | reference model tests and cross-checks against independent decoders |
 | `make vectors` | microcode image and bench vectors from the reference model |
 | `make bench` | `signoff run --only lock,design,bench` |
-| `make unit` | unit testbenches of the request port, the controls, the front end and the back end (about 2.5 minutes) |
+| `make unit` | unit testbenches of the request port (four and two lanes), the controls, the front end and the back end, and whole-block runs at two, four and eight lanes (about 3 minutes) |
 | `make model` | Rumur protocol models (outside CI) |
 | `make -f mk/flow.mk flow-place` | synthesis, floorplan, power grid, scan swap and stitch, placement |
 | `make -f mk/flow.mk flow-final` | on to the clock tree, routing and GDS |
@@ -302,4 +325,5 @@ last stage that it wrote, but a release is built from an empty folder.
 | `make handoff` | GDS, abstract LEF, Liberty at three corners, netlists, SPEF, SDC and the latency report |
 | `make signoff` | GDS, the whole sign-off run, the measurements, the scan flush and the hand-off views |
 | `make scan-flush` | shifts a pattern through every scan chain of the final netlist |
+| `make measure-stream` | stream rate against the L1 latency and the wait from a block return to its response, on the top-level testbench |
 | `make measure` | the project's own measurements: stage balance, decode latency, replicas, SLVT share, outline, four-state reset check, clock arrival by branch |
