@@ -282,11 +282,11 @@ testbenches (`make unit`), checks that the generated vectors equal their
 generator's output, and runs the command
 above beside the flow to global placement with its own checks and `signoff
 run --early` on the placed database. Coverage is part of it since RTL
-freeze. A dry run on a clean clone of commit 9021950 with an empty HOME
-passed in 20 minutes 58 seconds on the present machine with nothing else
-running (13 minutes 14 seconds for commit 4ac9c6d on the machine of
-release 1.1). Commit 2cbef67 passed in 26 minutes 26 seconds with the
-ECO's routing beside it.
+freeze. A dry run on a clean clone of commit dfd5f49 with an empty HOME
+passed in 13 minutes 3 seconds on the present machine, with run T's scan
+flush failure runs, hand-off views and pin access test beside it. On the
+earlier machine of family 23, commit 9021950 passed in 20 minutes 58
+seconds with nothing else running.
 
 `make signoff` rebuilds the level from the sources to GDS, runs the whole
 `signoff run signoff/txd.toml` with the project's own measurements and the
