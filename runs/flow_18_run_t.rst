@@ -141,6 +141,24 @@ Tests of the mends
   99.55% of branches), equivalence, the RTL proof, gate-level simulation,
   LVS, DRC, IR drop (2.22%), routing and clocks passed.
 
+Measurements, scan flush and views
+----------------------------------
+
+Beside the sign-off run: stage balance PASS (spread 71.5 ps), decode
+latency PASS (16 cycles for all 47 blocks), replicas PASS, SLVT share PASS
+(8.7%), outline PASS (55.41%), four-state reset PASS, clock tree FAIL (clk
+skew 127.0 ps against 31 ps, the pending row). Scan flush PASS (8 chains of
+10,616 flip-flops), its failure runs 12 of 12. Hand-off views: the timing
+models within 1.2, 1.7 and 1.6 ps of flat timing at SS, TT and FF
+(tolerance 5 ps), the abstract check passed, and the views' failure runs
+caught 9 of 10. The miss: the failure run that moves the first setup arc of
+the SS model by 15 ps moved only its rise constraint, and on run T's model
+the rise of ``flt_req_valid`` (-125.8 ps) stays under its fall (-107.7 ps),
+which the comparison takes, so nothing changed. The failure run now moves
+both edges, and on run T's views it then caught 10 of 10. ``make
+signoff`` ended with status 1 (the sign-off run, the clock tree and that
+miss).
+
 What failed or was not done
 ---------------------------
 

@@ -20,15 +20,18 @@ def run(command):
 
 
 def shift_first_setup(text, shift_ps):
-    """Moves the first setup arc of the model by shift_ps and returns the new text and the pin's name."""
+    """Moves the first setup arc of the model, rise and fall, by shift_ps and returns the new text and the pin's name."""
+    # Both edges move, since the comparison takes the larger of the two.
+    setup = re.compile(r'timing_type : setup_rising;\s*rise_constraint\(scalar\) \{\s*values\("(-?[\d.]+)"\);\s*\}'
+                       r'\s*fall_constraint\(scalar\) \{\s*values\("(-?[\d.]+)"\)')
     for pin in re.finditer(r'pin\("([^"]+)"\)\s*\{', text):
-        setup = re.compile(r'timing_type : setup_rising;\s*rise_constraint\(scalar\) \{\s*values\("(-?[\d.]+)"\)')
         match = setup.search(text, pin.end())
         following = text.find('pin("', pin.end())
         if match and (following < 0 or match.start() < following):
-            value = float(match.group(1)) + shift_ps
-            start, end = match.span(1)
-            return text[:start] + f"{value:.5f}" + text[end:], pin.group(1)
+            rise = f"{float(match.group(1)) + shift_ps:.5f}"
+            fall = f"{float(match.group(2)) + shift_ps:.5f}"
+            text = text[:match.start(1)] + rise + text[match.end(1):match.start(2)] + fall + text[match.end(2):]
+            return text, pin.group(1)
     raise SystemExit("no setup arc found in the model")
 
 
