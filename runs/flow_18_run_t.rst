@@ -159,6 +159,20 @@ both edges, and on run T's views it then caught 10 of 10. ``make
 signoff`` ended with status 1 (the sign-off run, the clock tree and that
 miss).
 
+The ECO's pin access check on txd
+----------------------------------
+
+``make -f mk/flow.mk flow-eco-access-test`` ran on run T's ECO placed
+database after the sign-off run (12 threads, 23 min 53 s for the four
+cases), and the check stopped on every bad input, naming the cell:
+
+.. code-block:: text
+
+   moved    kept wire, moved access point: place30753/A (net _003738_) was {130896 132030 MX} {{45 81 M1}}, now {131004 132030 MX} {{27 117 M1}}
+   cleared  no access point: g_lane\[0\].u_lane.cell11234/Y (net _003301_)
+   region   kept wire in a region without the pin's point: g_lane\[0\].u_lane.d11_rounded\[79\]$_DFF_P_/QN (net _000014_) touched at 144765 6975
+   class    eco_access_regions: the preferred point of place30753/A is not in its class 0; the pin access table was not read right
+
 What failed or was not done
 ---------------------------
 
@@ -170,7 +184,6 @@ What failed or was not done
 - ``runs/signoff.csv`` of run T's folder is not committed, since it
   belongs to a release.
 - The integration notes were not measured again.
-- ``flow-eco-access-test`` has not run on txd.
 - Comments in ``rtl/txd_fill.sv`` and ``rtl/txd_unquant.sv`` still give
   four-lane cycle numbers, and nothing bars a lane count other than 2, 4
   and 8. They were left so that the RTL stays that of run T.
