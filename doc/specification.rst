@@ -478,8 +478,8 @@ database it lists 1 pin.
 ``make -f mk/flow.mk flow-eco-access-test`` has a fourth bad input for
 this reading: a pin of a cell whose nets keep their wires is given another
 master's access point as its preferred one, and the reading must stop and
-name the cell. On gcd all four bad inputs stopped the check with the
-cell's name.
+name the cell. On gcd and on txd (run T's ECO placed database) all four
+bad inputs stopped the check with the cell's name.
 
 The make rule of the ECO's routing also answers DRT-1231 itself: if
 the routing with kept wires stops with that error, the routing runs again
