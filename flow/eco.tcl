@@ -72,13 +72,29 @@ set pins_before [net_pins $block]
 # REPAIR
 # The nets that the repair creates have no parasitics until the extraction at
 # the end (EST-0027), so the repaired figures are optimistic on them. The
-# clock leaves are mended first (flow/eco_clocks.tcl), so that the repair
-# sees the registers where they will be clocked.
+# clock leaves are mended first (flow/eco_clocks.tcl), and registers that
+# start the worst paths are clocked earlier (eco_clock_early_launch), so that
+# the repair sees the registers where they will be clocked.
+#
+# Margins. Run T's ECO repaired to -6.1 ps at SS by these figures and read
+# -37.0 ps after its routing, and 14 pins that the repair had left under the
+# slew limit were over it at FF after the routing (up to 0.3246 ns against
+# 0.32). The repair therefore aims at eco_setup_margin of setup slack and
+# mends slews within eco_slew_margin percent of their limit. On run T's
+# routed database with the early launch, a margin of 15 ps gave +15.1 ps
+# (1,597 cells resized, most by a threshold swap) and 25 ps gave +8.3 ps
+# (4,126 resized), so 15 ps it is.
+set eco_setup_margin 15
+set eco_slew_margin 10
 log_cmd global_route -start_incremental
 source $::env(TXD_ROOT)/flow/eco_clocks.tcl
 eco_clocks clk
+eco_clock_early_launch clk
+set ::env(SLEW_MARGIN) $eco_slew_margin
 repair_design_helper
+set ::env(SETUP_SLACK_MARGIN) $eco_setup_margin
 repair_timing_helper -setup
+unset ::env(SETUP_SLACK_MARGIN)
 repair_timing_helper -hold
 report_eco_figures repaired
 

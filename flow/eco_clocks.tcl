@@ -20,6 +20,9 @@
 #    or FF moves to a leaf of its branch within reach that arrives within
 #    eco_clock_port_target of the mean at both corners and has room. An
 #    early one with no such leaf gets a clock buffer of its own.
+# 3. A register that starts a path under eco_skew_margin at SS, with setup
+#    slack to spare at its own inputs, is clocked from the net above its
+#    leaf (eco_clock_early_launch, at the end).
 #
 # A moved register has no wire on its new leaf until the ECO's routing, so
 # the figures between this step and the final extraction are estimates.
@@ -427,4 +430,123 @@ proc eco_clocks {clock} {
     puts "ECO clocks: no leaf within reach near the mean for $entry"
   }
   return [expr {$shed + [dict size $resized] + $moved + [dict size $delayed]}]
+}
+
+# EARLY LAUNCH
+# On run T's routed database the worst setup paths at SS started at a few
+# registers with long fan-out cones and much slack at their own inputs:
+# u_part.d07_fields[526] and [529] (101 of the 148 endpoints under 0 ps
+# after the Vt swap, all to u_unquant.d08_data; the worst path had 38 SLVT
+# cells and no LVT one left), u_req.u_queue.head[0] and u_unquant.step[0]
+# and [1]. Their clocks arrived 390 to 402 ps at SS, against 330 to 354 ps
+# at the d08 captures, and their D inputs had 172 to 285 ps of setup slack.
+# Such a register is clocked one level higher up: its clock pin moves from
+# its leaf net to the net at the input of the leaf's driver, which arrives
+# one buffer delay (about 30 ps at SS) earlier. Only a register that starts
+# a path under eco_skew_margin at SS qualifies, whose data inputs keep
+# eco_skew_input_floor of setup slack after the move, that no other step of
+# this file moved, and that is not a port register (sign-off holds those
+# near the mean). At most eco_skew_net_adds registers join one net, and at
+# most eco_skew_limit move in all. The hold repair that follows mends the
+# paths from them that now arrive early.
+set ::eco_skew_margin 10.0        ;# ps
+set ::eco_skew_input_floor 40.0   ;# ps
+set ::eco_skew_net_adds 8
+set ::eco_skew_limit 64
+
+proc eco_clock_early_launch {clock} {
+  set block [ord::get_db_block]
+  set ports [dict create]
+  foreach name [eco_clock_port_registers] {
+    dict set ports $name 1
+  }
+  # Launch registers of the paths under the margin, with their worst slack.
+  # Path ends are read to names first, since a later query makes them stale.
+  set launch [dict create]
+  foreach end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+      -slack_max $::eco_skew_margin] {
+    set start [get_property $end startpoint]
+    if {[$start is_top_level_port]} {
+      continue
+    }
+    set inst [[sta::sta_to_db_pin $start] getInst]
+    set slack [get_property $end slack]
+    set name [$inst getName]
+    if {![dict exists $launch $name] || $slack < [dict get $launch $name]} {
+      dict set launch $name $slack
+    }
+  }
+  set moves {}
+  set skipped [dict create]
+  set adds [dict create]
+  set ordered {}
+  dict for {name slack} $launch {
+    lappend ordered [list $name $slack]
+  }
+  foreach entry [lsort -real -index 1 $ordered] {
+    lassign $entry name slack
+    if {[llength $moves] >= $::eco_skew_limit} {
+      dict incr skipped "limit"
+      continue
+    }
+    set inst [$block findInst $name]
+    set clk [$inst findITerm CLK]
+    if {$clk eq "NULL" || [$clk getNet] eq "NULL"} {
+      dict incr skipped "no clock pin"
+      continue
+    }
+    set clk_name "$name/CLK"
+    if {[dict exists $ports $clk_name] || [dict exists $::eco_clock_moved $clk_name]} {
+      dict incr skipped "port or moved register"
+      continue
+    }
+    set leaf [$clk getNet]
+    set driver [$leaf getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      dict incr skipped "leaf not driven by a buffer"
+      continue
+    }
+    set upper [[[$driver getInst] findITerm A] getNet]
+    if {$upper eq "NULL"} {
+      dict incr skipped "leaf driver without input net"
+      continue
+    }
+    if {[dict exists $adds [$upper getName]] && [dict get $adds [$upper getName]] >= $::eco_skew_net_adds} {
+      dict incr skipped "net full"
+      continue
+    }
+    set clk_pin [get_pins $clk_name]
+    set driver_pin [get_pins [[$driver getInst] getName]/A]
+    set gain [expr {[get_property $clk_pin arrival_max_rise] - [get_property $driver_pin arrival_max_rise]}]
+    set inputs 1e9
+    foreach pin [get_pins -of_objects [get_cells $name] -filter "direction==input"] {
+      if {[get_property $pin lib_pin_name] eq "CLK"} {
+        continue
+      }
+      set input_slack [get_property $pin slack_max]
+      if {$input_slack ne "" && $input_slack ne "INF" && $input_slack < $inputs} {
+        set inputs $input_slack
+      }
+    }
+    if {$inputs - $gain < $::eco_skew_input_floor} {
+      dict incr skipped "input slack"
+      continue
+    }
+    lappend moves [list $name $clk $upper $slack $gain $inputs]
+    dict incr adds [$upper getName]
+  }
+  foreach move $moves {
+    lassign $move name clk upper slack gain inputs
+    $clk disconnect
+    $clk connect $upper
+    puts [format "ECO clocks early launch: %s to %s, %.1f ps earlier at SS, its paths from %+.1f ps, its inputs %+.1f ps" \
+      $name [$upper getName] $gain $slack $inputs]
+  }
+  set reasons {}
+  dict for {reason count} $skipped {
+    lappend reasons "$count $reason"
+  }
+  puts "ECO clocks early launch: [llength $moves] of [dict size $launch] launch registers under\
+    [format %.0f $::eco_skew_margin] ps clocked one level up[expr {[llength $reasons] ? " (not moved: [join $reasons {, }])" : ""}]"
+  return [llength $moves]
 }
