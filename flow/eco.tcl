@@ -83,7 +83,9 @@ set pins_before [net_pins $block]
 # mends slews within eco_slew_margin percent of their limit. On run T's
 # routed database with the early launch, a margin of 15 ps gave +15.1 ps
 # (1,597 cells resized, most by a threshold swap) and 25 ps gave +8.3 ps
-# (4,126 resized), so 15 ps it is.
+# (4,126 resized), so 15 ps it is. The hold repair keeps the same margin: a
+# first try that left it out ended at +8.7 ps, the hold buffers having taken
+# the rest.
 set eco_setup_margin 15
 set eco_slew_margin 10
 log_cmd global_route -start_incremental
@@ -94,8 +96,8 @@ set ::env(SLEW_MARGIN) $eco_slew_margin
 repair_design_helper
 set ::env(SETUP_SLACK_MARGIN) $eco_setup_margin
 repair_timing_helper -setup
-unset ::env(SETUP_SLACK_MARGIN)
 repair_timing_helper -hold
+unset ::env(SETUP_SLACK_MARGIN)
 report_eco_figures repaired
 
 # LEGALIZE NEW, RESIZED AND MOVED CELLS
