@@ -449,9 +449,23 @@ proc eco_clocks {clock} {
 # near the mean). At most eco_skew_net_adds registers join one net, and at
 # most eco_skew_limit move in all. The hold repair that follows mends the
 # paths from them that now arrive early.
+#
+# The net above a leaf is a trunk net, whose slew at its far sinks can be
+# large, and it grows when registers join it. Run U's ECO moved registers
+# with no slew rule: a register took the slew of its leaf driver's input
+# plus 0 to 6 ps, six registers ended over 57 ps at TT, and four over
+# sign-off's 60 ps (up to 145.9 ps, u_fill.g_convert[0].d11_kind_rep[1] on
+# clknet_5_25_0, whose leaf drivers saw 118 to 122 ps at SS before the ECO).
+# With six registers joined and the net routed anew, clknet_5_10_0's leaf
+# driver inputs went from 61 to 66 ps at SS to 68 to 81 ps, and
+# clknet_5_0_0's from 54 to 59 ps to 59 to 70 ps, whose registers then read
+# at most 54.2 ps at TT; no net took more than six. Slews there are 1.25 to 1.36 times as large at SS
+# as at TT. A register therefore moves only if its leaf driver's input sees
+# at most eco_skew_slew at SS and lies within eco_clock_reach of it.
+set ::eco_skew_slew 55.0          ;# ps at SS
 set ::eco_skew_margin 10.0        ;# ps
 set ::eco_skew_input_floor 40.0   ;# ps
-set ::eco_skew_net_adds 8
+set ::eco_skew_net_adds 6
 set ::eco_skew_limit 64
 
 proc eco_clock_early_launch {clock} {
@@ -517,6 +531,17 @@ proc eco_clock_early_launch {clock} {
     }
     set clk_pin [get_pins $clk_name]
     set driver_pin [get_pins [[$driver getInst] getName]/A]
+    # The register takes the upper net's slew where the leaf driver meets it.
+    if {[get_property $driver_pin slew_max] > $::eco_skew_slew} {
+      dict incr skipped "slew of the net above"
+      continue
+    }
+    lassign [eco_clock_location $inst] x y
+    lassign [eco_clock_location [$driver getInst]] driver_x driver_y
+    if {double(abs($x - $driver_x) + abs($y - $driver_y)) / [$block getDbUnitsPerMicron] > $::eco_clock_reach} {
+      dict incr skipped "far from its leaf driver"
+      continue
+    }
     set gain [expr {[get_property $clk_pin arrival_max_rise] - [get_property $driver_pin arrival_max_rise]}]
     set inputs 1e9
     foreach pin [get_pins -of_objects [get_cells $name] -filter "direction==input"] {
