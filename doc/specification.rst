@@ -387,6 +387,53 @@ After the ECO's routing its registers' worst slew at SS was 51.0 ps, and
 the Vt swap below found no clock pin over 57 ps at TT (run N in the run
 table).
 
+Early launch and the ECO's margins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On run T's final database the worst setup paths at SS started at a few
+registers with long fan-out cones: ``u_part.d07_fields[526]`` and
+``[529]`` launched 101 of the 148 failing paths, all into
+``u_unquant.d08_data``, and the worst of them had 38 SLVT cells and no LVT
+one left for the Vt swap. Both registers were clocked at 402 ps at SS, on
+leaves of the ungated register tree, while their D inputs had 282 and
+285 ps of setup slack. ``u_req.u_queue.head[0]`` and
+``u_unquant.step[0]`` and ``[1]`` launched most of the others, with the
+same kind of room at their inputs. The ECO stage therefore clocks such
+registers one level up the tree before its repair
+(``eco_clock_early_launch`` in ``flow/eco_clocks.tcl``):
+
+- A register that starts a path under 10 ps of setup slack at SS has its
+  clock pin moved from its leaf net to the net at the input of the leaf's
+  driver, which arrives one buffer delay earlier (25 to 37 ps at SS on run
+  T's routed database), if its data inputs keep 40 ps of setup slack after
+  the move, no other clock step moved it, and it is not a port register.
+- Its leaf driver's input sees at most 55 ps of slew at SS and lies within
+  40 um of it, since the register takes that slew plus a few picoseconds,
+  and the trunk net's slew grows when registers join it and it is routed
+  anew. At most six registers join one net, and at most 64 move in all.
+- The paths from it that now reach their captures earlier are left to the
+  hold repair.
+
+The repair then aims at 15 ps of setup slack at SS, in its hold pass too,
+and mends slews within 10% of their limit, because run T's ECO lost 31 ps
+of setup between its estimate and its routing and left 14 pins over the
+slew limit at FF. On run T's routed database, in trial sessions of the
+repair alone (estimates for the nets that it changes), the early launch
+moved 55 of 85 launch registers and took TNS at SS from -7.09 to -2.68 ns
+before any repair. The repair then reached +0.3 ps with no margin (423
+cells resized, against -6.1 ps and 2,057 cells without the early launch),
++15.1 ps with 15 ps (1,597 cells, most by a threshold swap) and +8.3 ps
+with 25 ps (4,126 cells).
+
+Run U, the ECO stage redone in run T's build folder without the slew rule,
+read -12.0 ps after the ECO's routing and +2.2 ps after the Vt swap, but
+four moved registers were over the clock slew limit at TT (up to
+145.9 ps). Run V, with the rule, moved 47 registers, repaired to +7.8 ps
+(short of the margin, at the tag SRAM's path into a clock gate's enable),
+read -12.1 ps after the routing and +2.0 ps after the Vt swap, and signed
+off with the worst clock pin at 51.6 ps at TT
+(``runs/flow_19_runs_u_v.rst``).
+
 Pin access of the ECO's routing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -398,6 +398,26 @@ standard-cell area from synthesis without macros.
      - 0 (router and sign-off's routing and drc checks); LVS clean
      - 19,995.0
      - 160,187
+   * - run U, run T carried on
+     - 2a5dc15, flow 6a4307e from the ECO stage (run T's stages to detailed routing kept)
+     - ``make signoff SIGNOFF_RUN_FLAGS=--record`` in run T's folder: the ECO stage's early launch (55 registers clocked one level up), repair to 15 ps of setup margin (+15.1 ps estimated), the ECO's routing in seven passes (47 min), Vt swap (6 cells); sign-off run: SIGNOFF FAIL, 27 passed; failed: clocks (4 clock pins of moved registers over 60 ps at TT, up to 145.9 ps)
+     - +2.2 (sign-off)
+     - 0
+     - +7.7 ps at FF (sign-off)
+     - 0
+     - 0 (router and sign-off's routing and drc checks); LVS clean
+     - 20,001.2
+     - 160,187
+   * - run V, run T carried on
+     - 2a5dc15, flow a652005 from the ECO stage
+     - the same with the early launch's slew rule (47 registers moved), repair to +7.8 ps estimated, the ECO's routing in seven passes (52 min, least available memory 359 MB), Vt swap (91 cells); sign-off run: SIGNOFF PASS, 28 passed; scan flush passed
+     - +2.0 (sign-off)
+     - 0
+     - +8.1 ps at FF (sign-off)
+     - 0
+     - 0 (router and sign-off's routing and drc checks); LVS clean
+     - 20,000.8
+     - 160,187
 
 Records
 -------
@@ -475,3 +495,9 @@ Records
   setup and slew misses at sign-off and their path, the scan_en slacks in
   shift mode, and the tests of the mends. Layout picture
   ``layout_final_t.png``.
+- ``flow_19_runs_u_v.rst``: runs U and V, run T's build folder carried on
+  with the ECO stage's early launch and margins: the launch registers of
+  run T's failing paths, the trial repairs, run U's clock slew misses and
+  the slew rule that followed, run V's sign-off (SIGNOFF PASS), its stage
+  times and memory, and the scan_en slacks. Layout picture
+  ``layout_final_v.png``.

@@ -6,12 +6,11 @@ tiles of 64-bit texels, keeps 64 tiles in four texel banks, and returns one
 2x2 quad of texels per clock to the filter unit. It is one flat ASAP7 macro at
 1.1 GHz with six SRAMs, placed once in each of the GPU's eight texture units.
 
-![Final txd, run T](runs/layout_final_t.png)
+![Final txd, run V](runs/layout_final_v.png)
 
-Run T's final database (die 222.48 um x 185.76 um, routed with no
-violation, after the ECO stage and the Vt swap, not signed off): the
-microcode SRAM in the north-west, the four texel banks and the tag SRAM in
-the east. Colours are
+Run V's final database (die 222.48 um x 185.76 um, routed with no
+violation, signed off): the microcode SRAM in the north-west, the four
+texel banks and the tag SRAM in the east. Colours are
 units: request (red), ring (olive), sequencer (green), extractor (blue),
 partition (orange), unquantizer (purple), lanes (cyan), fill (magenta),
 bank (brown), and the buffers that the flow added (grey).
@@ -24,71 +23,44 @@ table (`design_review.rst`). Runs and their records are in `runs/`.
 
 ## Status
 
-The present RTL is not signed off, and there is no release 1.2. Commit
-2a5dc15 spaces the block port's transfers by the lane count (8 cycles with
-two lanes), states the two-lane assertions for every lane count, expands
-sRGB ASTC alpha with 0x80 as edition 1.4.0 of the Khronos Data Format
-Specification does, and leaves `scan_en` free in the shift constraints so
-that it is timed against the 10 ns tester clock. Run T built that commit
-from an empty folder in one go (`make signoff SIGNOFF_RUN_FLAGS=--record`,
-3 h 28 min of stages and a 21-minute sign-off run on the present machine,
-`runs/flow_18_run_t.rst`). Its ECO stage laid 611 nets anew by the class
-points and routed them without DRT-1231. The sign-off run ended in `SIGNOFF FAIL txd
-(not signed off): 25 passed; failed: crossings, slack, electrical`. Setup
-misses by 14.4 ps at SS on 151 endpoints of the d07 to d08 stage, whose
-worst path loses about 100 ps to the clock skew of the pending clock tree
-row, 14 pins are up to 4.6 ps over the slew limit at FF, and the reset
-pins' crossing failed in shift mode. The last is mended in the sign-off
-configuration (commit dfd5f49, 10 of 10 crossings items on run T). The
-`scan_en` paths are the worst setup paths of shift mode, +2.71 ns at SS,
-+3.56 ns at TT and +3.97 ns at FF.
+The present RTL (commit 2a5dc15: the block port's transfers spaced by the
+lane count, the two-lane assertions stated for every lane count, sRGB ASTC
+alpha expanded with 0x80 as edition 1.4.0 of the Khronos Data Format
+Specification does, and `scan_en` timed in shift mode against the 10 ns
+tester clock) is signed off on run V's layout:
 
-Release 1.1 (run P, below) is the last signed-off layout, of the RTL before
-2a5dc15, and it cannot be rebuilt from its checkout. A build of v1.1 (commit f584845) from an empty folder stopped in
-the ECO stage's routing with DRT-1231, a pin without access point, on a
-flip-flop that the ECO had not changed (`runs/flow_15_build_from_empty.rst`).
-The cause is the router's own (`runs/flow_16_run_r.rst`): in the first
-three passes of an incremental routing it takes a pin wherever a kept wire
-of its net touches it inside a region, and stops if none of the access
-points of the pin's class lies in that region; the first routing had ended
-that net's wire on a region edge, 9 nm left of the first point of the
-flip-flop's 1 um scan enable pin. The ECO stage now lays anew every kept
-net with such a touch, judged against every point of the pin's class
-(read with OpenROAD's Python), and checks before routing that none is
-left; if the router still stops with DRT-1231, the routing runs again with
-every net laid anew (specification, "Pin access of the ECO's routing").
+```
+SIGNOFF PASS txd: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+```
 
-Run S carried run R's build folder on with that change at commit c7d61ea
-(`runs/flow_17_run_s.rst`): 703 pins on 690 nets were laid anew, the ECO's
-routing converged in eight passes with no DRT-1231 (1 h 55 min of router
-time, peak 47.5 GB), and `make signoff` went on through the Vt swap, the
-finish, the sign-off run, the measurements, the scan flush and the hand-off
-views: `SIGNOFF PASS txd: 28 passed; not applicable: frozen, antenna,
-rebuilt, levels, faults, record`, and `make signoff` ended with status 1
-only because the pending clock tree measurement fails. Its stages up to detailed routing were
-built in two earlier sittings of the same folder (runs Q and R), so run S
-is not a build from an empty folder in one go, and it is not a release:
-the stages add up to 8 h 48 min on the present machine, longer than a
-working session.
+Run V is `make signoff SIGNOFF_RUN_FLAGS=--record` at commit a652005 in
+run T's build folder (`runs/flow_19_runs_u_v.rst`). Run T built 2a5dc15
+from an empty folder in one go (`runs/flow_18_run_t.rst`) and failed
+sign-off on setup and slew. Make found the content of every input of the
+stages up to detailed routing unchanged since and kept them, and redid the
+extraction of the routed database, the ECO stage with the early launch
+(specification, "Early launch and the ECO's margins"), the Vt swap, the
+finish, the sign-off run, the measurements, the scan flush and the
+hand-off views. So run V is not a build from an empty folder in one go,
+and it is not a release: there is no release 1.2, and `runs/signoff.csv`
+holds run V's figures. The flow's sessions repeat exactly at a fixed
+thread count on this machine (run T's ECO redone in a trial session gave
+its figures to the last digit), but why the router gave other results
+between runs I and M on the earlier machine was not found.
 
-Release 1.1 was signed off by the sign-off command, with one of the
-project's own measurements still failing. Run P, `make signoff` on the committed flow
-(`runs/flow_14_make_eco.rst`), gave `SIGNOFF PASS txd: 28 passed`, and the
-release run on its final database `SIGNOFF PASS txd: 29 passed` (Release
-1.1, below). Setup, hold and output timing are met at every corner in
-both modes, routing, DRC and LVS are clean, no pin is over the slew limit,
-no clock pin is over 60 ps at TT and the port registers are within 25.8 ps
-of the mean arrival. Of the project's own measurements, stage balance now
-passes (37.9 ps against 90.9 ps) and the clock tree fails (132.2 ps of skew
-against 31 ps). Its row stays in `signoff/pending` after three attempts.
+`scan_en` in shift mode, worst path of each check at sign-off on run V
+(`timing/shift/CORNER/sta.tsv` of the sign-off run; its setup paths are
+the first ones of `timing/shift/CORNER/setup.rpt`): setup +2.7078 ns at
+SS, +3.5574 ns at TT and +3.9717 ns at FF, all to
+`u_ring.u_ucode_fifo.storage[1][47]`; hold +48.2 ps at SS, +48.0 ps at TT
+and +43.0 ps at FF.
 
-Run P's stages to detailed routing are those of run M, which `make
-signoff` built from a clean checkout. Make checked their content stamps
-against the later commits, found them unchanged and kept them, and ran
-the ECO stage, the Vt swap, the finish, the sign-off run, the measurements,
-the scan flush and the hand-off views itself in the same build folder.
-Release 1.1 thus rests on a kept build folder, and its figures below are
-run P's.
+Release 1.1 (run P, below) is the last release, of the RTL before 2a5dc15.
+It cannot be rebuilt from its checkout: a build of v1.1 (commit f584845)
+from an empty folder stopped in the ECO stage's routing with DRT-1231
+(`runs/flow_15_build_from_empty.rst`, cause and fix in
+`runs/flow_16_run_r.rst` and the specification, "Pin access of the ECO's
+routing").
 
 RTL freeze was declared at commit 8c0f401, and the outline that 54%
 utilization and 1.2:1 gave then is fixed (`flow/floorplan.py` keeps it
@@ -111,93 +83,78 @@ P and Q).
 
 What is closed and what is open:
 
-- Closed on run P's final database: setup (+2.8 ps at SS, +90.5 ps at TT,
-  +128.7 ps at FF), hold (+21.2, +15.9 and +9.2 ps), the clock slew at TT
-  (46.7 ps), port budgets and the port registers' window, slew,
-  capacitance and fanout, routing (0 violations), DRC, LVS, IR drop,
-  power, equivalence, the netlist-to-RTL proof, gate-level simulation,
-  crossings, structure, goals; and, of the project's own scripts, stage
-  balance (37.9 ps), decode latency (16 cycles for all 47 format codes),
-  replicas, SLVT share (7.0%), outline, the four-state reset check and the
-  scan flush (8 chains, 10,616 flip-flops). Also the reference model, the
-  Rumur protocol models, the testbench (14 of 14 items), the unit
+- Closed on run V's final database: setup (+2.0 ps at SS, +91.2 ps at TT,
+  +139.5 ps at FF), hold (+17.1, +13.4 and +8.1 ps, both modes), the clock
+  slew at TT (51.6 ps, `u_part.d07_fields[528]`, a register that the early
+  launch moved), port budgets and the port registers' window (44.1 ps
+  against 45.45 ps at SS), slew, capacitance and fanout, routing (0
+  violations), DRC, LVS, IR drop (2.26%), power, equivalence, the
+  netlist-to-RTL proof, gate-level simulation, crossings, structure,
+  goals; and, of the project's own scripts, stage balance (51.7 ps),
+  decode latency (16 cycles for all 47 format codes), replicas, SLVT share
+  (9.0%), outline, the four-state reset check and the scan flush (8
+  chains, 10,616 flip-flops). Also the reference model, the Rumur protocol
+  models (four-lane timing only), the testbench (14 of 14 items), the unit
   testbenches, mutants (30 of 30 and 20 of 20) and coverage (99.95% of
   lines, 99.55% of branches).
-- Open, with a row in `signoff/pending`: the clock tree (132.2 ps of skew;
-  38.5 ps after the tree with run K's clock gate balance, which stalled
-  that run's repair).
-- The flow's last two steps on the routed database: the ECO stage
-  repairs on routed parasitics, mends clock leaves and routes again in a
-  session of its own (run M: setup at SS -20.8 to -3.6 ps routed, 4 slew
-  pins to none, port registers 54.0 ps on run I to 25.8 ps), and the Vt swap
-  (`flow/eco_swap.tcl`) gives cells their SLVT twin for the last
-  picoseconds (-5.4 to +2.8 ps with 9 cells on run O) and the fan-in of
-  stages with far more slack than the worst their RVT twin (2,926 cells on
-  run P, stage spread 132.0 to 37.9 ps). Twins keep the routing.
-- Memory: detailed routing peaks at 46.9 GB (router) and 48.0 GB (time)
-  on 12 threads, and the ECO's routing at 46.3 GB; the machine's least
-  free memory was 859 MB on run M and 1,254 MB on run O. A swap file added
-  by hand as a safety net was sampled throughout; on run O the kernel held
-  at most 796 kB of it. Routing fits the machine's 48.3 GB, but by about a
-  gigabyte, and nothing else large may run beside it.
+- Open, with a row in `signoff/pending`: the clock tree (126.6 ps of skew
+  on run V against 31 ps; 38.5 ps after the tree with run K's clock gate
+  balance, which stalled that run's repair). The early launch widens the
+  skew on purpose for 47 registers, within that spread.
+- Open, not judged by any check: comments in `rtl/txd_fill.sv` and
+  `rtl/txd_unquant.sv` still give four-lane cycle numbers, and nothing in
+  the RTL bars a lane count other than 2, 4 and 8. They were left so that
+  the RTL stays the one that runs T to V laid out.
+- The flow's last steps on the routed database: the ECO stage mends clock
+  leaves and clocks the launch registers of the worst paths one level up
+  the tree, repairs on routed parasitics to 15 ps of setup margin, and
+  routes again in a session of its own; the Vt swap (`flow/eco_swap.tcl`)
+  then gives cells their SLVT twin for the last picoseconds (run V: -12.1
+  to +2.0 ps with 91 cells) and the fan-in of stages with far more slack
+  than the worst their RVT twin. Twins keep the routing. The ECO's routing
+  lost 27 ps (run U) and 20 ps (run V) of setup against the repair's
+  estimate; which nets lost it was not traced.
 
 ## Targets and results
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| core clock | 909 ps at SS with 5% OCV | setup +2.8 ps at SS, +90.5 ps at TT, +128.7 ps at FF (run P, as runs N and O); +2.3 ps at SS on run M final; -16.9 ps on run I routed without the ECO stage, -91.9 ps on run D | sign-off `slack`, runs/flow_14 |
-| hold | met at every corner | +21.2 ps at SS, +15.6 ps at TT, +9.2 ps at FF, both modes (run P); +9.6 ps at FF on runs N and O; -26.6 ps at FF on run D | sign-off `slack`, runs/flow_14 |
-| port budgets | 590 ps, 410 ps, 4 ns | met at every corner (run P); output setup -11.8 ps on run D | sign-off `slack` |
-| port registers | within 5% of the period of the mean arrival | 25.8 ps at SS against 45.45 ps, none over (run P); 54.0 ps on run I | sign-off `clocks` |
-| clock slew | 60 ps at TT | 46.7 ps, none over (runs N to P); 60.9 ps on 7 of 10,622 clock pins, one leaf, on run M final; 106.5 ps on 85 pins on run I | sign-off `clocks` |
-| decode latency | at most 16 cycles, same for every format | 16 for all 47 format codes | `make measure-latency` on run P final |
+| core clock | 909 ps at SS with 5% OCV | setup +2.0 ps at SS, +91.2 ps at TT, +139.5 ps at FF (run V); -14.4 ps at SS on run T; +2.8 ps at SS on release 1.1 (run P) | sign-off `slack`, runs/flow_19 |
+| hold | met at every corner | +17.1 ps at SS, +13.4 ps at TT, +8.1 ps at FF, both modes (run V); +9.2 ps at FF on run P | sign-off `slack`, runs/flow_19 |
+| port budgets | 590 ps, 410 ps, 4 ns | met at every corner (run V) | sign-off `slack` |
+| port registers | within 5% of the period of the mean arrival | 44.1 ps at SS against 45.45 ps, none over (run V); 25.8 ps on run P | sign-off `clocks` |
+| clock slew | 60 ps at TT | 51.6 ps, none over (run V); 145.9 ps on 4 pins on run U, whose early launch had no slew rule | sign-off `clocks` |
+| decode latency | at most 16 cycles, same for every format | 16 for all 47 format codes | `make measure-latency` on run V final |
 | hit latency | at most 6 cycles | 6 since the response port registers (5 on run D) | bench workload run, goal `bench_max_hit_latency` |
 | tile rate | at most 4 cycles a tile | 4.000 | bench workload run |
 | hit rate | at most 1 cycle a quad | 1.000 | bench workload run |
 | utilization | 54% when the outline was fixed | 54.55% at floorplan (run D); 55.40% in the same outline with the request port change (run M) | `make measure-outline` |
 | aspect | 1.2 | 1.202 | same |
-| cells | 50,000 planned, 320,000 sign-off ceiling without buffers | 160,122 synthesized; 150,448 without buffers and ties and 173,938 placed on run P final | sign-off `size` |
-| SLVT share | at most 32% | 7.0% (run P final) | `make measure-vt-share` |
-| stage balance | every decode stage within 91 ps of every other | spread 37.9 ps (run P: d09 +2.8 ps, d05 +40.7 ps, d02 +39.9 ps) with RVT recovery on the routed database; 132.0 ps on runs N and O, 152.3 ps on run I, 317.5 ps on run D | `make measure-stage-balance` |
-| clock tree | 31 ps of skew at SS (specification, Clock tree) | 132.2 ps (runs M to P), 132.5 ps on run I, 90.8 ps on run D; 38.5 ps after the tree with run K's clock gate balance (not in the flow) | `make measure-clock-tree` |
-| static IR drop | 3% per rail | 2.22% (15.5 mV) worst rail (run P final) | sign-off `ir` |
-| power | none set | 39.35 mW on the workload at TT (run P final), 39.36 mW (run O), 37.5 mW (run D) | sign-off `power` |
-| mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | sign-off `mutants`, run P |
-| coverage | 90% lines and branches | 99.95% and 99.55% | sign-off `coverage`, run P |
+| cells | 50,000 planned, 320,000 sign-off ceiling without buffers | 160,187 synthesized; 150,581 without buffers and ties and 174,129 placed on run V final | sign-off `size` |
+| SLVT share | at most 32% | 9.0% (run V final) | `make measure-vt-share` |
+| stage balance | every decode stage within 91 ps of every other | spread 51.7 ps (run V) with RVT recovery on the routed database; 37.9 ps on run P, 317.5 ps on run D | `make measure-stage-balance` |
+| clock tree | 31 ps of skew at SS (specification, Clock tree) | 126.6 ps (run V), 132.2 ps (runs M to P); 38.5 ps after the tree with run K's clock gate balance (not in the flow) | `make measure-clock-tree` |
+| static IR drop | 3% per rail | 2.26% (15.8 mV) worst rail (run V final) | sign-off `ir` |
+| power | none set | 39.61 mW on the workload at TT (run V final), 39.35 mW (run P) | sign-off `power` |
+| mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | sign-off `mutants`, run V |
+| coverage | 90% lines and branches | 99.95% and 99.55% | sign-off `coverage`, run V |
 
 Figures that rest on the SRAM models are estimates, because their Liberty
 files are typical only.
 
 ## Whole sign-off runs
 
-Run A, an older build, had the first whole run
-(`runs/signoff_01_first_whole_run.rst`). Run D, the frozen RTL, was routed
-with two detailed routing passes, streamed to GDS and judged in both modes
-at the three corners (`runs/signoff_02_run_d.rst`). Run I's routed
-database, finished outside the make targets and without the ECO stage, was
-judged in 44 minutes (`runs/flow_11_run_i_routed.rst`): SIGNOFF FAIL on
-setup, slew, the port registers and the clock slew at TT.
-
-Run M is the first whole run on a database that `make signoff` built from
-a clean checkout (`runs/flow_12_clean_build.rst`). On the ECO's routed
-database it gave SIGNOFF FAIL, 24 checks passed, with setup at -3.6 ps on
-3 endpoints and 9 clock pins over the slew limit at TT; the Vt swap step
-followed from that report. On the swapped database `make signoff
-SIGNOFF_RUN_FLAGS=--record` gave SIGNOFF OPEN, 27 checks passed, open:
-clocks (the pending clock slew row), in 27.5 minutes on 8 jobs; its
-figures were recorded in `runs/signoff.csv` for release 1.0. Run N, with
-the ECO clock step's long-leaf rule, gave SIGNOFF PASS, 28 checks passed,
-in 29 minutes on 8 jobs (`runs/flow_13_long_leaf.rst`); its figures are
-the ones now recorded in `runs/signoff.csv`.
-
-Run O took the ECO stage under make's own control: `make signoff` in run
-M's kept build folder, with the ECO results set aside, ran the ECO
-sessions, the Vt swap, the finish and the sign-off run itself. Its final
-database is the same file as run N's, and it gave SIGNOFF PASS, 28 checks
-passed, in 30 minutes on 8 jobs. Run P added the stage balance to the Vt
-swap step and gave SIGNOFF PASS, 28 checks passed, with stage balance
-passing; its figures are the ones now recorded in `runs/signoff.csv`
-(`runs/flow_14_make_eco.rst`).
+Every run that decided something has a row in `runs/runs.rst` and a
+record in `runs/`. The last three, on the present RTL: run T, from an
+empty folder, `SIGNOFF FAIL txd (not signed off): 25 passed; failed:
+crossings, slack, electrical` (setup -14.4 ps at SS, 14 slew pins at FF;
+the crossings entry for the reset pins in shift mode came after it);
+run U, its build folder with the early launch and the ECO's margins,
+`SIGNOFF FAIL txd (not signed off): 27 passed; failed: clocks` (four
+clock pins over 60 ps at TT, all moved by the early launch); run V, the
+same with the early launch's slew rule, `SIGNOFF PASS txd: 28 passed`
+(`runs/flow_18_run_t.rst`, `runs/flow_19_runs_u_v.rst`). Run V's
+sign-off run took about 25 minutes on 8 jobs.
 
 ## Release 1.1
 
@@ -256,8 +213,8 @@ routing or the ECO's routing. Measured peaks, 12 threads: detailed routing
 46.9 GB in the router's own figure and 48.0 GB in `time`'s (run M), 46.8 GB
 (a clean build of release 1.1), 46.9 GB by both through its second pass
 (run Q), 47.5 GB (run R); the ECO's routing 46.3 GB (run O) and 47.5 GB
-(run S), and on run T 47.5 GB (detailed routing) and 47.6 GB (the ECO's
-routing). Every
+(run S), on run T 47.5 GB (detailed routing) and 47.6 GB (the ECO's
+routing), and for the ECO's routing 47.6 GB on run U and 47.2 GB on run V. Every
 other flow stage peaked under 6 GB on those builds; the sign-off run's own
 peak has not been measured. On a machine of 48.3 GB the least available
 memory during routing was 859 MB (run M), 940 MB (the clean build of
@@ -265,7 +222,9 @@ release 1.1), 821 MB (run Q) and 120 MB (run R, nothing else running),
 and during the ECO's routing 172 MB (run S, nothing else running); on run
 T 323 MB and 142 MB. A 16 GB swap file was on in each and the kernel used
 none of it on runs M, Q and S, at most 796 kB on run O and 165 MB during
-run T's ECO routing. A first routing of run I without
+run T's ECO routing. During the ECO's routing of run U the least available
+memory was 296 MB with no swap in use, and of run V 359 MB with up to
+952 MB of swap in use. A first routing of run I without
 swap was stopped by the kernel at 48.9 GB. `make signoff` samples the
 machine's memory into `build/memory.log`, and `make -f mk/flow.mk
 flow-times FLOW_MEMORY=build/memory.log` gives each stage's least
@@ -282,11 +241,10 @@ testbenches (`make unit`), checks that the generated vectors equal their
 generator's output, and runs the command
 above beside the flow to global placement with its own checks and `signoff
 run --early` on the placed database. Coverage is part of it since RTL
-freeze. A dry run on a clean clone of commit dfd5f49 with an empty HOME
-passed in 13 minutes 3 seconds on the present machine, with run T's scan
-flush failure runs, hand-off views and pin access test beside it. On the
-earlier machine of family 23, commit 9021950 passed in 20 minutes 58
-seconds with nothing else running.
+freeze. A dry run on a clean clone of commit a652005 with an empty HOME
+passed in 11 minutes 37 seconds on the present machine, beside run V's
+ECO stage and the start of its routing. On the earlier machine of family 23, commit 9021950 passed in
+20 minutes 58 seconds with nothing else running.
 
 `make signoff` rebuilds the level from the sources to GDS, runs the whole
 `signoff run signoff/txd.toml` with the project's own measurements and the
@@ -303,7 +261,7 @@ swap, then the finish. Under make in runs O and P, the ECO's routing took
 minutes and the hand-off views follow. On the present machine (15 cores of AMD EPYC family 26) run T's stages took
 3 hours 28 minutes from an empty folder: 33 minutes of clock tree, 29 of
 global routing, 53 of detailed routing and 1 hour of the ECO's routing. On
-an earlier machine (family 23) runs Q to S needed about 8 hours 48 minutes. A build folder that is kept lets `make signoff` go on from the
+an earlier machine (family 23) runs Q to S needed about 8 hours 48 minutes. From the routed database on, run V's extraction, ECO stage (6 minutes), ECO routing (52 minutes), figures, Vt swap (6 minutes) and finish took 1 hour 11 minutes. A build folder that is kept lets `make signoff` go on from the
 last stage that it wrote, but a release is built from an empty folder.
 
 ## Make targets
