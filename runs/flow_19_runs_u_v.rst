@@ -183,8 +183,13 @@ Measurements beside the sign-off run: stage balance PASS (spread 51.7 ps),
 decode latency PASS (16 cycles for all 47 blocks), replicas PASS, SLVT
 share PASS (9.0% of 174,129 cells), outline PASS (55.41%), four-state
 reset PASS, clock tree FAIL (clk skew 126.6 ps against 31 ps, the pending
-row), scan flush PASS (8 chains of 10,616 flip-flops). The layout picture
-is ``runs/layout_final_v.png``.
+row), scan flush PASS (8 chains of 10,616 flip-flops); the measurements'
+failure runs 40 of 40 and the scan flush's 12 of 12 as expected. Hand-off
+views after the sign-off run: the timing models within 1.2, 1.7 and 1.6 ps
+of flat timing at SS, TT and FF (tolerance 5 ps), the abstract check
+passed, the views' failure runs caught 10 of 10, and the latency report
+passed. ``make signoff`` ended with status 1, from the clock tree
+measurement alone. The layout picture is ``runs/layout_final_v.png``.
 
 What is still open
 ------------------

@@ -55,6 +55,14 @@ SS, +3.5574 ns at TT and +3.9717 ns at FF, all to
 `u_ring.u_ucode_fifo.storage[1][47]`; hold +48.2 ps at SS, +48.0 ps at TT
 and +43.0 ps at FF.
 
+Beside and after the sign-off run, `make signoff` on run V ran the
+project's measurements (all pass but the pending clock tree row, and their
+failure runs 40 of 40), the scan flush (and its failure runs 12 of 12) and
+the hand-off views: the timing models are within 1.2, 1.7 and 1.6 ps of
+flat timing at SS, TT and FF against a tolerance of 5 ps, the abstract
+check passed and the views' failure runs caught 10 of 10. It ended with
+status 1 from the clock tree measurement alone.
+
 Release 1.1 (run P, below) is the last release, of the RTL before 2a5dc15.
 It cannot be rebuilt from its checkout: a build of v1.1 (commit f584845)
 from an empty folder stopped in the ECO stage's routing with DRT-1231
