@@ -43,9 +43,9 @@ extraction of the routed database, the ECO stage with the early launch
 finish, the sign-off run, the measurements, the scan flush and the
 hand-off views. So run V is not a build from an empty folder in one go,
 and it is not a release: there is no release 1.2, and `runs/signoff.csv`
-holds run V's figures. The flow's sessions repeat exactly at a fixed
-thread count on this machine (run T's ECO redone in a trial session gave
-its figures to the last digit), but why the router gave other results
+holds run V's figures. Run T's ECO session, redone in a trial session at
+the same thread count on this machine, gave its figures to the last digit,
+but why the router gave other results
 between runs I and M on the earlier machine was not found.
 
 `scan_en` in shift mode, worst path of each check at sign-off on run V
@@ -79,8 +79,7 @@ d02, and registers that drive the response port (hit latency 6 cycles).
 After run F the request port changed again (commit e771f52): `flt_req_ready`
 comes from a register, the conflict flags are formed in lookup, and
 `flt_rsp_ready` is sampled before it reaches the owned bits. Both plans
-were reviewed before their RTL was written (`doc/design_review.rst`, rows O,
-P and Q).
+are in the review table (`doc/design_review.rst`, rows O, P and Q).
 
 | Quantity | Value |
 |---|---|
