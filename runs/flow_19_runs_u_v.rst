@@ -10,8 +10,8 @@ the measurements and the scan flush. Both ran on the machine of run T (15
 cores, AMD EPYC family 26 model 2, 48,330 MB, a 16 GB swap file added by
 hand as a safety net), with nothing large beside the routing.
 
-The ECO stage's own session repeats exactly: run T's ECO redone in a trial
-session at 8 threads gave run T's figures to the last digit (-6.140 ps,
+Run T's ECO repair, redone in a trial session on 6 threads (the flow
+runs it on 8), gave run T's figures to the last digit (-6.140 ps,
 2,057 cells resized).
 
 What run T's final database showed

@@ -43,8 +43,8 @@ extraction of the routed database, the ECO stage with the early launch
 finish, the sign-off run, the measurements, the scan flush and the
 hand-off views. So run V is not a build from an empty folder in one go,
 and it is not a release: there is no release 1.2, and `runs/signoff.csv`
-holds run V's figures. Run T's ECO session, redone in a trial session at
-the same thread count on this machine, gave its figures to the last digit,
+holds run V's figures. Run T's ECO repair, redone in a trial session on 6 threads
+against the flow's 8 on this machine, gave its figures to the last digit,
 but why the router gave other results
 between runs I and M on the earlier machine was not found.
 
