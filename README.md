@@ -248,9 +248,10 @@ testbenches (`make unit`), checks that the generated vectors equal their
 generator's output, and runs the command
 above beside the flow to global placement with its own checks and `signoff
 run --early` on the placed database. Coverage is part of it since RTL
-freeze. A dry run on a clean clone of commit a652005 with an empty HOME
-passed in 11 minutes 37 seconds on the present machine, beside run V's
-ECO stage and the start of its routing. On the earlier machine of family 23, commit 9021950 passed in
+freeze. A dry run on a clean clone of commit da23a21 with an empty HOME
+passed in 11 minutes 16 seconds on the present machine with nothing else
+running (commit a652005: 11 minutes 37 seconds, beside run V's ECO
+stage). On the earlier machine of family 23, commit 9021950 passed in
 20 minutes 58 seconds with nothing else running.
 
 `make signoff` rebuilds the level from the sources to GDS, runs the whole
