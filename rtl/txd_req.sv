@@ -649,11 +649,21 @@ module txd_req
     $onehot0(buffer_hit));
   a_bank_data_after_read: assert property (@(posedge clk) disable iff (!rst_sync_n)
     read_valid && !read_from_buffer |-> $past(bank_read_valid && bank_read_grant));
+  // A core reset clears the pipeline, so a transfer before it does not count: the check
+  // passes when the core reset was active at an edge between the two transfers. The
+  // terms cover the 16 cycles of a one-lane tile; those at k and beyond are false.
+  // verilator lint_off TICKCOUNT
   for (genvar k = 1; k < BLOCK_SPACING; k++) begin : g_block_spacing
     a_block_spacing: assert property (@(posedge clk) disable iff (!rst_sync_n)
-      block_transfer |-> !$past(block_transfer, k));
+      block_transfer && $past(block_transfer, k)
+      |-> (k > 1 && !$past(rst_sync_n, 1)) || (k > 2 && !$past(rst_sync_n, 2))
+          || (k > 3 && !$past(rst_sync_n, 3)) || (k > 4 && !$past(rst_sync_n, 4))
+          || (k > 5 && !$past(rst_sync_n, 5)) || (k > 6 && !$past(rst_sync_n, 6))
+          || (k > 7 && !$past(rst_sync_n, 7)) || (k > 8 && !$past(rst_sync_n, 8))
+          || (k > 9 && !$past(rst_sync_n, 9)) || (k > 10 && !$past(rst_sync_n, 10))
+          || (k > 11 && !$past(rst_sync_n, 11)) || (k > 12 && !$past(rst_sync_n, 12))
+          || (k > 13 && !$past(rst_sync_n, 13)) || (k > 14 && !$past(rst_sync_n, 14)));
   end
-  // verilator lint_off TICKCOUNT
   a_decode_latency: assert property (@(posedge clk) disable iff (!rst_sync_n)
     fill_valid && fill_last |-> $past(blk_accept, LAST_WRITE)
                                 && (fill_slot == $past(blk_slot, LAST_WRITE))

@@ -623,10 +623,22 @@ module txd_seq
   // ASSERTIONS
   localparam int BLOCK_SPACING = tile_cycles(LANES);
 
+  // A core reset clears the pipeline, so a block accepted before it does not count: the
+  // check passes when the core reset was active at an edge between the two acceptances.
+  // The terms cover the 16 cycles of a one-lane tile; those at k and beyond are false.
+  // verilator lint_off TICKCOUNT
   for (genvar k = 1; k < BLOCK_SPACING; k++) begin : g_accept_spacing
     accept_spacing: assert property (@(posedge clk) disable iff (!rst_sync_n)
-      blk_accept |-> !$past(blk_accept, k))
+      blk_accept && $past(blk_accept, k)
+      |-> (k > 1 && !$past(rst_sync_n, 1)) || (k > 2 && !$past(rst_sync_n, 2))
+          || (k > 3 && !$past(rst_sync_n, 3)) || (k > 4 && !$past(rst_sync_n, 4))
+          || (k > 5 && !$past(rst_sync_n, 5)) || (k > 6 && !$past(rst_sync_n, 6))
+          || (k > 7 && !$past(rst_sync_n, 7)) || (k > 8 && !$past(rst_sync_n, 8))
+          || (k > 9 && !$past(rst_sync_n, 9)) || (k > 10 && !$past(rst_sync_n, 10))
+          || (k > 11 && !$past(rst_sync_n, 11)) || (k > 12 && !$past(rst_sync_n, 12))
+          || (k > 13 && !$past(rst_sync_n, 13)) || (k > 14 && !$past(rst_sync_n, 14)))
       else $error("block accepted within %0d cycles of the last one", BLOCK_SPACING);
   end
+  // verilator lint_on TICKCOUNT
 
 endmodule

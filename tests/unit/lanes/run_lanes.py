@@ -63,6 +63,26 @@ def burst(folder):
     return finish(run, folder)
 
 
+def reset_return(folder):
+    """One request for a new BC1 tile, whose block the bench follows with a core reset
+    (+reset_after_block), so that the request is dropped; then, after a pause that
+    outlasts the reset, that tile again and two new ones, each alone."""
+    run = Run("reset_return", 3, 0x001234)
+    run.l1_mode(L1_LATENCY, L1_LATENCY, 100, True)
+    run.op(RSP_MODE, arg=100)
+    first = run.new_word(gen_vectors.bc1_block(run.rng))
+    run.request(first, 0, 0, formats.BC1)
+    run.op(GAP, arg=60)
+    run.cache.reset()
+    run.request(first, 0, 5, formats.BC1)
+    run.op(GAP, arg=40)
+    for _ in range(2):
+        block = run.new_word(gen_vectors.bc1_block(run.rng))
+        run.request(block, 0, 0, formats.BC1)
+        run.op(GAP, arg=40)
+    return finish(run, folder)
+
+
 def tile_of(rng, code):
     if formats.is_astc(code):
         return rng.choice(astc_tiles(code))
@@ -157,19 +177,23 @@ def main(argv=None):
 
     out = Path(arguments.build).resolve()
     out.mkdir(parents=True, exist_ok=True)
-    vectors = {"lone": lone(out), "burst": burst(out), "random": random_run(out, arguments.seed)}
+    vectors = {"lone": lone(out), "burst": burst(out), "random": random_run(out, arguments.seed),
+               "reset_return": reset_return(out)}
 
-    # Two-lane runs with the assertions off show the port behaviour alone.
-    runs = [(2, "burst", False), (2, "random", False)]
-    runs += [(lanes, name, True) for lanes in (2, 4, 8) for name in ("lone", "burst", "random")]
+    # Two-lane runs with the assertions off show the port behaviour alone. The
+    # reset_return vectors run with a core reset of one cycle (long) and of less
+    # than one (short) right after their first block transfer.
+    runs = [(2, "burst", False, ""), (2, "random", False, "")]
+    runs += [(lanes, name, True, "") for lanes in (2, 4, 8) for name in ("lone", "burst", "random")]
+    runs += [(lanes, "reset_return", True, pulse) for lanes in (2, 4, 8) for pulse in ("long", "short")]
 
     start = time.monotonic()
     binaries = {lanes: build(lanes, out, arguments.jobs) for lanes in (2, 4, 8)}
     passed = 0
     failed = 0
     waits = {lanes: [] for lanes in (2, 4, 8)}
-    for lanes, name, assertions in runs:
-        label = f"lanes{lanes} {name} assertions {'on' if assertions else 'off'}"
+    for lanes, name, assertions, pulse in runs:
+        label = f"lanes{lanes} {name}{' ' + pulse if pulse else ''} assertions {'on' if assertions else 'off'}"
         if binaries[lanes] is None:
             failed += 1
             print(f"FAIL {label}: no build")
@@ -177,14 +201,16 @@ def main(argv=None):
         command = [str(binaries[lanes]), f"+vectors={vectors[name]}", f"+seed={arguments.seed}"]
         if not assertions:
             command.append("+assertions_off")
-        if name != "lone":
+        if name in ("burst", "random"):
             command.append("+full_rate")
+        if pulse:
+            command.append(f"+reset_after_block={pulse}")
         try:
             ran = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, timeout=120)
             output, returncode = ran.stdout + ran.stderr, ran.returncode
         except subprocess.TimeoutExpired as expired:
             output, returncode = (expired.stdout or b"").decode(), -1
-        log = out / f"lanes{lanes}_{name}_{'on' if assertions else 'off'}.log"
+        log = out / f"lanes{lanes}_{name}{'_' + pulse if pulse else ''}_{'on' if assertions else 'off'}.log"
         log.write_text(output)
         problems = judge(output, returncode, name)
         measured = block_to_response(output)

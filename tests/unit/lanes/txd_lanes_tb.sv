@@ -200,6 +200,12 @@ module txd_lanes_tb #(
   longint last_accepted_count = 0;
   longint oldest_accepted = 0;
 
+  // core reset right after a block transfer (+reset_after_block=long or short)
+  string       reset_after_block = "";
+  bit          reset_armed = 1'b0;
+  int          reset_count = 0;
+  longint      reset_dropped = 0;       // requests that a core reset dropped unanswered
+
   // block to response of a lone miss
   bit          edge_block = 1'b0;        // port events of the last rising edge
   bit          edge_miss = 1'b0;
@@ -364,6 +370,45 @@ module txd_lanes_tb #(
     end
   end
 
+  // A block taken before a core reset does not count in the spacing, even when the
+  // reset falls and rises between two clock edges.
+  always @(negedge rst_n) begin
+    last_block = -1;
+  end
+
+  // CORE RESET AFTER A BLOCK
+  // rst_n falls just after the rising edge that takes the first block (edge 0). A long
+  // pulse rises just after edge 1, a short one before it. From the cycle in which rst_n
+  // rises, the L1 offers a return with the id of the miss that the reset dropped, which
+  // the block must take and drop.
+  task automatic reset_after_transfer(input logic [2:0] id, input logic [5:0] format);
+    #(period_ns * 0.1);
+    reset_dropped += longint'(u_filter.waiting.size()) + (u_filter.offering ? 64'd1 : 64'd0);
+    rst_n = 1'b0;
+    if (reset_after_block == "long") begin
+      @(posedge clk);
+      #(period_ns * 0.05);
+    end else begin
+      #(period_ns * 0.5);
+    end
+    u_l1.stale_data = {32'hDEAD_0001, 32'h5A5A_1234, 32'h0F0F_F0F0, 32'h8001_7FFE};
+    u_l1.stale_format = format;
+    u_l1.stale_id = id;
+    u_l1.stale_pending = 1'b1;
+    u_l1.present_stale();
+    rst_n = 1'b1;
+    reset_count++;
+  endtask
+
+  always @(posedge clk) begin
+    if (reset_armed && rst_n && l1_blk_valid && l1_blk_ready) begin
+      reset_armed = 1'b0;
+      fork
+        reset_after_transfer(l1_blk_id, l1_blk_format);
+      join_none
+    end
+  end
+
   // CONTROL
   task automatic status_wait(input logic [31:0] mask, input logic [31:0] value);
     logic [31:0] status;
@@ -454,6 +499,11 @@ module txd_lanes_tb #(
     end
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
+    if ($value$plusargs("reset_after_block=%s", reset_after_block)
+        && reset_after_block != "long" && reset_after_block != "short") begin
+      report($sformatf("+reset_after_block=%s, expected long or short", reset_after_block));
+      finish_run();
+    end
     u_l1.seed(seed);
     u_filter.seed(seed + 1);
     if (!$value$plusargs("vectors=%s", path)) begin
@@ -490,13 +540,24 @@ module txd_lanes_tb #(
 
     prologue();
     @(posedge clk);
+    reset_armed = (reset_after_block != "");
     filter_stream();
     repeat (20) begin
       @(posedge clk);
     end
 
-    if (u_filter.response_count != offered_count) begin
-      report($sformatf("%0d requests offered, %0d answered", offered_count, u_filter.response_count));
+    if (u_filter.response_count != offered_count - reset_dropped) begin
+      report($sformatf("%0d requests offered, %0d dropped by a core reset, %0d answered", offered_count,
+                       reset_dropped, u_filter.response_count));
+    end
+    if (reset_after_block != "") begin
+      if (reset_count != 1) begin
+        report($sformatf("%0d core resets after a block transfer, expected 1", reset_count));
+      end
+      if (u_l1.stale_pending) begin
+        report("the return offered after the core reset was never taken");
+      end
+      $display("FIGURE core_resets %0d dropped_requests %0d", reset_count, reset_dropped);
     end
     if (u_l1.outstanding.size() > 0) begin
       report($sformatf("%0d L1 misses still outstanding at the end", u_l1.outstanding.size()));
