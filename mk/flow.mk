@@ -68,11 +68,18 @@ flow-eco: $(FLOW_OBJECTS)/5_2_route_eco.spef
 flow-final: $(FLOW_RESULTS)/6_final.gds
 
 # SYNTHESIS
-# A new SDC only needs the database step, not Yosys again.
+# A new SDC only needs the database step, not Yosys again. The stages after
+# Yosys follow the content of its netlist, so that a change of the RTL that
+# gives the same netlist (an assertion, a comment) keeps the layout.
 $(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_STAMPS)/synth.sha
 	$(ORFS) do-yosys-canonicalize do-yosys
 
-$(FLOW_RESULTS)/1_synth.odb: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_STAMPS)/sdc.sha
+# The stamp holds the content's hash alone, not the folder's path.
+$(FLOW_STAMPS)/netlist.sha: $(FLOW_RESULTS)/1_2_yosys.v FORCE
+	@sha256sum < $< > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(FLOW_RESULTS)/1_synth.odb: $(FLOW_STAMPS)/netlist.sha $(FLOW_STAMPS)/sdc.sha
 	cp constraints/func/txd.sdc $(FLOW_RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth
 
