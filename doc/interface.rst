@@ -322,7 +322,8 @@ L1 miss request and block return
 
 The L1 answers each miss once, in any order. A return whose id has no
 outstanding miss is accepted and dropped. ``l1_blk_ready`` takes at most one
-block every four cycles (every eight in a build with two lanes).
+block every four cycles (every eight in a build with two lanes), and a block
+taken before a core reset does not count.
 
 Ring
 ----
