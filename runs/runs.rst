@@ -418,6 +418,16 @@ standard-cell area from synthesis without macros.
      - 0 (router and sign-off's routing and drc checks); LVS clean
      - 20,000.8
      - 160,187
+   * - run W, run T carried on
+     - 5aaf7a0 (spacing assertions restated across a core reset; netlist unchanged), checkout 62e4ab1
+     - ``make flow-synth`` (Yosys again, netlist byte for byte run T's, every later stage kept), then ``make signoff SIGNOFF_RUN_FLAGS=--record``; sign-off run: SIGNOFF PASS, 28 passed, figures as run V's; scan flush passed
+     - +2.0 (sign-off)
+     - 0
+     - +8.1 ps at FF (sign-off)
+     - 0
+     - 0 (router and sign-off's routing and drc checks); LVS clean
+     - 20,000.8
+     - 160,187
 
 Records
 -------
@@ -501,3 +511,7 @@ Records
   the slew rule that followed, run V's sign-off (SIGNOFF PASS), its stage
   times and memory, and the scan_en slacks. Layout picture
   ``layout_final_v.png``.
+- ``flow_20_run_w.rst``: run W, the restated spacing assertions on run V's
+  layout: the netlist against runs T and V, the content stamp of the
+  netlist, the sign-off run (SIGNOFF PASS) and what ran beside it, and the
+  new whole-block unit case before and after the mend.

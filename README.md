@@ -9,7 +9,7 @@ tiles of 64-bit texels, keeps 64 tiles in four texel banks, and returns one
 ![Final txd, run V](runs/layout_final_v.png)
 
 Run V's final database (die 222.48 um x 185.76 um, routed with no
-violation, signed off): the microcode SRAM in the north-west, the four
+violation, SIGNOFF PASS in the sign-off run, not signed off: see Status): the microcode SRAM in the north-west, the four
 texel banks and the tag SRAM in the east. Colours are
 units: request (red), ring (olive), sequencer (green), extractor (blue),
 partition (orange), unquantizer (purple), lanes (cyan), fill (magenta),
@@ -23,45 +23,56 @@ table (`design_review.rst`). Runs and their records are in `runs/`.
 
 ## Status
 
-The present RTL (commit 2a5dc15: the block port's transfers spaced by the
-lane count, the two-lane assertions stated for every lane count, sRGB ASTC
-alpha expanded with 0x80 as edition 1.4.0 of the Khronos Data Format
-Specification does, and `scan_en` timed in shift mode against the 10 ns
-tester clock) is signed off on run V's layout:
+The design is not signed off. The requirements count it as signed off
+when one `make signoff` from a clean checkout gives SIGNOFF PASS at every
+level and the project's own scripts pass. Neither holds: the project's
+clock tree measurement fails (126.6 ps of skew against 31 ps, the
+pending row below), and no run of the present flow and RTL has gone from
+a clean checkout to its verdict in one go.
+
+The last sign-off run, run W, is `make signoff SIGNOFF_RUN_FLAGS=--record`
+at commit 62e4ab1 (the present RTL: the spacing assertions restated so
+that a block taken before a core reset does not count) in run T's build
+folder (`runs/flow_20_run_w.rst`). Its sign-off run ended in:
 
 ```
 SIGNOFF PASS txd: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 ```
 
-Run V is `make signoff SIGNOFF_RUN_FLAGS=--record` at commit a652005 in
-run T's build folder (`runs/flow_19_runs_u_v.rst`). Run T built 2a5dc15
-from an empty folder in one go (`runs/flow_18_run_t.rst`) and failed
-sign-off on setup and slew. Make found the content of every input of the
-stages up to detailed routing unchanged since and kept them, and redid the
-extraction of the routed database, the ECO stage with the early launch
-(specification, "Early launch and the ECO's margins"), the Vt swap, the
-finish, the sign-off run, the measurements, the scan flush and the
-hand-off views. So run V is not a build from an empty folder in one go,
-and it is not a release: there is no release 1.2, and `runs/signoff.csv`
-holds run V's figures. Run T's ECO repair, redone in a trial session on 6 threads
-against the flow's 8 on this machine, gave its figures to the last digit,
-but why the router gave other results
-between runs I and M on the earlier machine was not found.
+`make signoff` on run W ended with status 1, from the clock tree
+measurement alone. Just before it, `make flow-synth` in the same folder
+reran Yosys on the present RTL, which gave the netlist of runs T to V
+byte for byte (sha256 85aa1ae6...), so make kept every stage after it and
+`make signoff` redid the sign-off run, the measurements and the scan
+flush with their failure runs, the hand-off views' failure runs and
+the latency report. The
+stages up to detailed routing are run T's build of commit 2a5dc15 from
+an empty folder (`runs/flow_18_run_t.rst`); the ECO stage onward, with
+its early launch (specification, "Early launch and the ECO's margins"),
+is run V's at commit a652005 (`runs/flow_19_runs_u_v.rst`). So the layout
+is run V's, it is not a release (there is no release 1.2), and
+`runs/signoff.csv` holds its figures, which run W wrote again unchanged.
+Run T's ECO repair, redone in a trial session on 6 threads against the
+flow's 8 on this machine, gave its figures to the last digit, but why the
+router gave other results between runs I and M on the earlier machine
+was not found.
 
-`scan_en` in shift mode, worst path of each check at sign-off on run V
+`scan_en` in shift mode, worst path of each check at sign-off on run W
 (`timing/shift/CORNER/sta.tsv` of the sign-off run; its setup paths are
 the first ones of `timing/shift/CORNER/setup.rpt`): setup +2.7078 ns at
 SS, +3.5574 ns at TT and +3.9717 ns at FF, all to
 `u_ring.u_ucode_fifo.storage[1][47]`; hold +48.2 ps at SS, +48.0 ps at TT
 and +43.0 ps at FF.
 
-Beside and after the sign-off run, `make signoff` on run V ran the
-project's measurements (all pass but the pending clock tree row, and their
-failure runs 40 of 40), the scan flush (and its failure runs 12 of 12) and
-the hand-off views: the timing models are within 1.2, 1.7 and 1.6 ps of
-flat timing at SS, TT and FF against a tolerance of 5 ps, the abstract
-check passed and the views' failure runs caught 10 of 10. It ended with
-status 1 from the clock tree measurement alone.
+Beside and after the sign-off run, `make signoff` on run W ran the
+project's measurements (all pass but the pending clock tree row; their
+failure runs 40 of 40) and the scan flush (8 chains of 10,616
+flip-flops; its failure runs 12 of 12). The hand-off views follow the
+content of the final database and GDS, which run W did not change, so
+make kept run V's views and their comparisons (timing models within 1.2,
+1.7 and 1.6 ps of flat timing at SS, TT and FF against a tolerance of
+5 ps; abstract check passed), and ran the views' failure runs (10 of 10
+caught) and the latency report (PASS) again.
 
 Release 1.1 (run P, below) is the last release, of the RTL before 2a5dc15.
 It cannot be rebuilt from its checkout: a build of v1.1 (commit f584845)
@@ -143,8 +154,8 @@ What is closed and what is open:
 | clock tree | 31 ps of skew at SS (specification, Clock tree) | 126.6 ps (run V), 132.2 ps (runs M to P); 38.5 ps after the tree with run K's clock gate balance (not in the flow) | `make measure-clock-tree` |
 | static IR drop | 3% per rail | 2.26% (15.8 mV) worst rail (run V final) | sign-off `ir` |
 | power | none set | 39.61 mW on the workload at TT (run V final), 39.35 mW (run P) | sign-off `power` |
-| mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | sign-off `mutants`, run V |
-| coverage | 90% lines and branches | 99.95% and 99.55% | sign-off `coverage`, run V |
+| mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | sign-off `mutants`, runs V and W |
+| coverage | 90% lines and branches | 99.95% and 99.55% | sign-off `coverage`, runs V and W |
 
 Figures that rest on the SRAM models are estimates, because their Liberty
 files are typical only.
@@ -152,7 +163,7 @@ files are typical only.
 ## Whole sign-off runs
 
 Every run that decided something has a row in `runs/runs.rst` and a
-record in `runs/`. The last three, on the present RTL: run T, from an
+record in `runs/`. The last four, on the present netlist: run T, from an
 empty folder, `SIGNOFF FAIL txd (not signed off): 25 passed; failed:
 crossings, slack, electrical` (setup -14.4 ps at SS, 14 slew pins at FF;
 the crossings entry for the reset pins in shift mode came after it);
@@ -161,7 +172,10 @@ run U, its build folder with the early launch and the ECO's margins,
 clock pins over 60 ps at TT, all moved by the early launch); run V, the
 same with the early launch's slew rule, `SIGNOFF PASS txd: 28 passed`
 (`runs/flow_18_run_t.rst`, `runs/flow_19_runs_u_v.rst`). Run V's
-sign-off run took about 25 minutes on 8 jobs.
+sign-off run took about 25 minutes on 8 jobs. Runs T to V laid out the
+RTL of commit 2a5dc15; run W, the same folder with the present RTL
+(its spacing assertions restated, the netlist unchanged), gave run V's
+verdict and figures (`runs/flow_20_run_w.rst`).
 
 ## Release 1.1
 
@@ -248,10 +262,10 @@ testbenches (`make unit`), checks that the generated vectors equal their
 generator's output, and runs the command
 above beside the flow to global placement with its own checks and `signoff
 run --early` on the placed database. Coverage is part of it since RTL
-freeze. A dry run on a clean clone of commit da23a21 with an empty HOME
-passed in 11 minutes 16 seconds on the present machine with nothing else
-running (commit a652005: 11 minutes 37 seconds, beside run V's ECO
-stage). On the earlier machine of family 23, commit 9021950 passed in
+freeze. A dry run on a clean clone of commit 62e4ab1 with an empty HOME
+passed in 12 minutes 10 seconds on the present machine, beside run W's
+scan flush (commit da23a21: 11 minutes 16 seconds with nothing else
+running). On the earlier machine of family 23, commit 9021950 passed in
 20 minutes 58 seconds with nothing else running.
 
 `make signoff` rebuilds the level from the sources to GDS, runs the whole
@@ -279,7 +293,7 @@ last stage that it wrote, but a release is built from an empty folder.
 | `make model-test` | reference model tests and cross-checks against independent decoders |
 | `make vectors` | microcode image and bench vectors from the reference model |
 | `make bench` | `signoff run --only lock,design,bench` |
-| `make unit` | unit testbenches of the request port (four and two lanes), the controls, the front end and the back end, and whole-block runs at two, four and eight lanes (about 3 minutes) |
+| `make unit` | unit testbenches of the request port (four and two lanes), the controls, the front end and the back end, and whole-block runs at two, four and eight lanes, among them a core reset right after a block transfer with a return for a dropped miss after it (about 3 minutes) |
 | `make model` | Rumur protocol models (outside CI) |
 | `make -f mk/flow.mk flow-place` | synthesis, floorplan, power grid, scan swap and stitch, placement |
 | `make -f mk/flow.mk flow-final` | on to the clock tree, routing and GDS |
